@@ -1,0 +1,64 @@
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "hdr_*"
+modes = ["func"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[goal]]
+figure = "bench_verdicts_per_us"
+min = 1020
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20
