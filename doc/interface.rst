@@ -350,8 +350,11 @@ valid for one cycle. Every response port is 0 while its valid is low.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - scan shift; in the RTL the outputs are 0
 
-After its reset is released, a bank clears the live masks of all eight SRAMs
-and every phase entry in 256 cycles. It takes no lookup or write until then.
+After its reset is released, a bank writes zeros to every word of its eight
+SRAMs and to every phase entry, at the first edge at which it samples
+``rst_n`` high and the 255 edges that follow. A lookup or write may arrive
+from the 256th edge after the first one on. The response ports are 0 from the
+third edge of a reset on, and may hold any value before it.
 A bank asserts that a lookup and a write never arrive in the same cycle on one
 table.
 
