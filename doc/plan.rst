@@ -1,0 +1,720 @@
+Viseite-RDR plan
+================
+
+Viseite-RDR resolves each decoded order header from the session parser into a
+verdict for the order sequencer. The symbol selects an instrument bucket in one
+of eight banks, and the instrument record that matches gives the segment. A
+hash of firm and segment then selects a permission bucket, again in one of the
+eight banks, where the order is checked against the permission record and the
+bank's copy of the trading-phase table. Both lookups go out along the spine and
+back, so every message crosses it four times, and every message takes the same
+path and the same number of cycles whatever its banks. The design is built in
+ASAP7 at 1.0625 GHz, with about 172,000 cells and 64 SRAMs. Ports, registers,
+record layouts, reason codes, hashes and the software rules are specified in
+Viseite-RDR interface, cited below as the interface specification.
+
+Levels and units
+----------------
+
+The design has two levels. The bank is hardened once and placed eight times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``rdr``
+     - one
+     - hub column, spine with four taps, table update and APB logic
+   * - bank
+     - ``rdr_bank``
+     - ``u_bank_n0`` to ``u_bank_n3``, ``u_bank_s0`` to ``u_bank_s3``
+     - four instrument ways, four permission ways, phase table, entitlement
+       check, update receiver
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``rdr_ingress``
+     - top
+     - ingress register at the west pins, 32-cycle slot counter, registered
+       ``hdr_ready``
+   * - ``rdr_hash``
+     - top
+     - symbol hash (bank and bucket) and permission hash of segment and firm
+   * - ``rdr_context``
+     - top
+     - fixed delay lines that carry header and instrument fields to the
+       permission launch and to the verdict
+   * - ``rdr_spine_tap``
+     - top, four copies (``u_tap0`` to ``u_tap3``)
+     - request and update stations of one position, response OR and return
+       station
+   * - ``rdr_verdict``
+     - top
+     - reason merge and verdict register at the west pins
+   * - ``rdr_apb``
+     - top, ``pclk``
+     - APB slave, staging registers, command, status synchronizers
+   * - ``rdr_update``
+     - top, ``clk``
+     - command crossing, placement of writes and flips in reserved slots,
+       version register, count of the bank clear after reset
+   * - ``rdr_bank_inst``
+     - bank
+     - four 256x128 ways, way-1 to way-3 index hashes of the symbol, key
+       compare, way select
+   * - ``rdr_bank_perm``
+     - bank
+     - four 256x64 ways, way-1 to way-3 index hashes of segment and firm, key
+       compare, per-way checks, way select
+   * - ``rdr_phase_table``
+     - bank
+     - flop table of ``NUM_SEGMENTS`` segments in two versions of 64 bits,
+       one read and one write port, a clock gate for each entry
+   * - ``rdr_entitle``
+     - bank
+     - phase checks, segment range and the reason priority
+   * - ``rdr_bank_update``
+     - bank
+     - update receiver and the clear sequence after reset
+
+The SRAMs (``fakeram_256x128`` and ``fakeram_256x64`` of the ASAP7 platform),
+the clock gates (``ICGx1_ASAP7_75t_R``) and the synchronizers stand behind the
+wrappers ``rdr_sram_256x128``, ``rdr_sram_256x64``, ``rdr_clock_gate``,
+``rdr_sync`` and ``rdr_reset_sync``. The hash masks are generated into
+``rdr_hash_pkg`` from the masks that the interface specification lists.
+
+Pipeline
+--------
+
+Edge E0 is the edge at which ``hdr_valid`` and ``hdr_ready`` are both high.
+Bank edges count from the bank input register, as in the interface
+specification, section Bank ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+     - bank edge
+   * - E0
+     - ingress register
+     - hub, west pins
+     -
+   * - E1
+     - symbol hash registered, version stamped
+     - hub
+     -
+   * - E2
+     - instrument request station
+     - spine, tap of the bank's position
+     -
+   * - E3
+     - bank input register
+     - bank, port band
+     - 0
+   * - E4
+     - SRAMs sample the way addresses (way hashes computed from E3)
+     - bank, SRAM columns
+     - 1
+   * - E5
+     - key compare, match and way fields registered
+     - bank, logic channels
+     - 2
+   * - E6
+     - way select into the bank output register
+     - bank, port band
+     - 3
+   * - E7
+     - return station (north OR south response)
+     - spine, tap
+     -
+   * - E8
+     - hub return register, at the end of the OR chain
+     - hub
+     -
+   * - E9
+     - permission hash registered
+     - hub
+     -
+   * - E10
+     - permission request station
+     - spine, tap of the bank's position
+     -
+   * - E11
+     - bank input register
+     - bank, port band
+     - 0
+   * - E12
+     - SRAMs sample the way addresses, phase entry read and registered
+     - bank
+     - 1
+   * - E13
+     - per-way match and checks, phase checks, segment range, registered
+     - bank
+     - 2
+   * - E14
+     - way select and reason priority into the bank output register
+     - bank, port band
+     - 3
+   * - E15
+     - return station
+     - spine, tap
+     -
+   * - E16
+     - hub return register
+     - hub
+     -
+   * - E17
+     - verdict register
+     - hub, west pins
+     -
+
+A message whose instrument misses still occupies its permission slot, with the
+request's valid low, so the timing of later messages never depends on a hit.
+The latency limit of 20 cycles leaves three spare cycles. A station added on
+one leg is taken from another leg so that the total stays at 17, or the latency
+changes once for every bank alike.
+
+Bus plan
+--------
+
+Each leg runs in registered hops of one cycle, from the hub to a station at the
+bank's position and from the station to the bank, or back. A hop is one cycle
+at any position, so every bank has the same latency. No leg passes through a
+bank, and no bank carries a feedthrough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - stations
+     - cycles
+     - layers
+   * - instrument request
+     - hub register (E1), tap station (E2), bank input register (E3)
+     - 2
+     - M6 along the spine, M5 down to the bank pins
+   * - instrument response
+     - bank output register (E6), tap return station (E7), hub register (E8)
+     - 2
+     - M5 from the bank pins, M6 along the spine
+   * - permission request
+     - E9, E10, E11
+     - 2
+     - as the instrument request
+   * - permission response
+     - E14, E15, E16
+     - 2
+     - as the instrument response
+   * - update
+     - hub register (E1 or E9), tap station, bank input register
+     - 2
+     - M4 along the spine, M5 down to the bank pins
+
+A request leg is one bus from the hub register, passing the four taps. Each tap
+registers it and qualifies the valid of each of its two banks by the bank
+number. A response leg is one bus as well. Each tap registers the OR of its
+north and south banks (a bank drives zeros while its valid is low), and the
+return hop runs west through the taps, where each tap ORs its own register
+into the bus with an OR2 that stands in place of a repeater.
+
+The taps stand at the middle of their positions along the spine, at x of about
+111, 281, 451 and 621 um in die coordinates. The spine hop is thus about
+100 um long at position 0 and 620 um at position 3. The hop from a station to
+a bank pin is under 110 um at every position, because the pins are spread
+along the 160 um edge that faces the spine.
+
+.. list-table:: Planned hop delays at the slow corner, position 3
+   :header-rows: 1
+
+   * - leg
+     - spine hop
+     - station to bank
+   * - instrument and permission request
+     - 489 ps (52%) on M6
+     - within the bank budgets
+   * - instrument and permission response, with the OR chain
+     - 518 ps (55%) on M6
+     - within the bank budgets
+   * - update
+     - about 540 ps (58%) on M4, estimate
+     - within the bank budgets
+
+The update figure is an estimate. It adds to the request hop the 53 ps by
+which the same 620 um hop was slower on M4 than on M6 in Viseite-RDR design
+review (row DR-5). The station to bank hops are covered by the bank's port budgets,
+given in Viseite-RDR bank budgets. Measured figures for every leg and position
+come from the spine report at placement and are kept in the run records.
+
+If placed timing shows any response hop above 65% of the period (612 ps), a
+mid-spine station is added to both response legs at every position, and the
+latency becomes 19 for every bank. Request and update hops are planned further
+below that line. A request hop above it would need the same station on both
+request legs and on the update leg together, because a write must stay in step
+with the reserved slot.
+
+At a spine height of 33 um there are 515 tracks on M6 and 687 on M4. The two
+request buses (about 150 wires) and the two response buses (68 wires together) take
+about 42% of M6, and the update bus (141 wires) about 21% of M4.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domain
+     - tree
+   * - ``clk``
+     - hub, spine taps, banks
+     - enters on the west edge at the spine's height and runs east along the
+       spine to the taps and the eight bank ``clk`` pins
+   * - ``pclk``
+     - APB registers at the north end of the hub
+     - a small tree in the hub column
+
+The clock frequencies are those of the interface specification, section Clocks
+and resets.
+
+.. list-table:: Timing corners
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - checks
+   * - slow
+     - SS, 0.63 V, 100 C
+     - setup and hold
+   * - fast
+     - FF
+     - hold and setup
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps, with 5% on-chip
+variation on cells and nets, early and late, and 10% on the SRAMs, whose views
+are typical only.
+
+The top's tree drives each bank's ``clk`` pin early by that bank's own
+insertion delay, taken from its timing view, so that the spine stations and the
+bank's port registers see the same arrival. In each bank the SRAM clock pins
+are scheduled about 40 ps ahead of the bank's registers. The SRAM inputs need
+50 ps of hold, 55 ps with the 10% derate, which a flop's fast-corner
+clock-to-output of about 30 ps cannot give. The early clock covers most of the
+difference and moves the SRAM read 40 ps earlier. Hold buffers make up the
+rest.
+
+The two clocks meet only in these crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - command request, with target, data and command held
+     - ``pclk``
+     - ``clk``
+     - four-phase request and acknowledge, the request through a two-stage
+       synchronizer, the held data sampled after it
+   * - command acknowledge
+     - ``clk``
+     - ``pclk``
+     - two-stage synchronizer
+   * - ``VERSION``, ``CORE_READY``
+     - ``clk``
+     - ``pclk``
+     - two-stage synchronizer on each bit
+
+The constraints bound every crossing path with a maximum delay, and none uses
+clock groups.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Every other register resets
+synchronously or not at all, because ASAP7 has no scan flop with an
+asynchronous reset. The synchronized core reset reaches each bank through a
+register in its tap, so the bank's ``rst_n`` is synchronous and is timed as
+data. ``hdr_ready`` is the ready register ANDed with the reset synchronizer's
+output, so it falls as soon as ``rst_n`` is asserted, and ``apb_pready`` is
+formed likewise with the APB reset. The minimum reset lengths, and what a reset
+of one domain does to the other, are those of the interface specification,
+sections Clocks and resets and Resets alone and together.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+with ``scan_en`` high. The clock gates take ``scan_en`` as their test enable,
+so every register shifts. No chain mixes clocks, and no chain ends on the first
+stage of a synchronizer. The reset synchronizers use flops with an asynchronous
+reset, which have no scan version, and stay out of the chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - contents
+     - clock
+   * - bank chains 0 to 3
+     - the bank's flops, stitched by location
+     - ``clk``
+   * - top chain ``4b + c`` (0 to 31)
+     - a segment of top flops, then chain ``c`` of bank ``b``
+     - ``clk``
+   * - top chain 32
+     - the ``pclk`` flops
+     - ``pclk``
+
+The ASAP7 scan flop has only an inverted output, so the value inverts at every
+flop of a chain. At 64 segments a bank holds about 9,100 flops, so a top chain
+is about 2,400 flops long (estimate).
+
+Table updates and epochs
+------------------------
+
+Software stages a record in the APB registers and commits it. ``rdr_apb``
+holds the target and data and raises the request. ``rdr_update`` samples the
+held data once the request has crossed, acknowledges, and places the write in
+a reserved slot, chosen as the interface specification states. The
+reserved slot is the cycle in every 32 in which ``hdr_ready`` is low, and it
+travels down the pipeline as an empty message.
+
+A write is launched on the update bus in the cycle in which the reserved slot
+leaves the hub on the leg of the table it writes. That is E1 for an instrument
+write and E9 for a permission or phase write. The update leg has the same
+stations as the request legs, so the bank takes the write at E3 or E11 and
+writes it at E4 or E12, the edge at which the empty slot would have read that
+table. A lookup and a write therefore never meet on an SRAM or a phase entry,
+and the bank asserts this. Each tap raises ``upd_valid`` for the bank that an
+instrument or permission write names, and for every bank on a phase write.
+
+An epoch flip crosses like a commit and is taken in a reserved slot that
+carries no write. It toggles the version register at ingress, which is the
+only epoch state. Each message is stamped at E1 with the version it entered
+under and carries that bit to both lookups. A write that follows a flip uses a
+later reserved slot, 32 cycles on, and every message has read its last table
+at E12, so no write lands while a message of the previous epoch can still
+read. ``STATUS`` reads the version through a synchronizer.
+
+After its reset is released, each bank writes zeros to every address of its
+eight SRAMs and to every phase entry. The top counts the same cycles, with the
+reset distribution delay through the taps and a margin, before ``hdr_ready``
+first rises and before a command is taken.
+
+What is visible at the ports is specified in the interface specification,
+sections Table writes and epochs, Software rules, Order header and Resets
+alone and together.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The die is a strip between the parser and the sequencer, which both lie to the
+west. A hub column runs the full height at the west end, the spine runs east
+from it between two rows of four banks, and the south row is mirrored so that
+every bank's ports face the spine.
+
+The die is 1 + 30 + 3 × 170 + 160 + 1 = 702 um wide. That is a core margin of
+1 um at each end, the hub column of 30 um, and four banks of 160 um at a pitch
+of 170 um, which leaves channels of 10 um between them, within the limit of
+12 um. The die is 1 + 160 + 33 + 160 + 1 = 355 um tall, with the two bank rows
+on either side of the spine. The request and response buses need 217 M6 tracks,
+or 14 um of spine, and the spine is made 33 um tall to hold them with the taps'
+cells and room for the mid-spine stations of the fallback in section Bus plan.
+The channels carry no cells. The top's 12,000 cells take about 2,400 um² of the
+32,700 um² of hub and spine (estimate), so the die size is set by the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - hub column
+     - 1 to 31
+     - 1 to 354
+     - ingress and verdict registers against the west pins, hashes, context
+       delay lines, update logic, APB logic at the north end
+   * - spine
+     - 31 to 701
+     - 161 to 194
+     - taps ``u_tap0`` to ``u_tap3``, each about the middle of its position
+   * - south row
+     - 31 to 701
+     - 1 to 161
+     - ``u_bank_s0`` to ``u_bank_s3``, orientation MX
+   * - north row
+     - 31 to 701
+     - 194 to 354
+     - ``u_bank_n0`` to ``u_bank_n3``, orientation R0
+   * - bank at position ``p``
+     - 31 + 170p to 191 + 170p
+     - by row
+     -
+
+Bank positions are snapped to the row and track grid and to the manufacturing
+grid.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - pitch needed
+   * - west
+     - ``clk``, ``rst_n``, ``hdr_*``, ``verdict_*``
+     - 261
+     - M4
+     - 12.5 um of edge at the 48 nm pitch, against 353 um
+   * - north, over the hub column
+     - APB and scan
+     - 150
+     - M5
+     - 7.2 um of edge at the 48 nm pitch, against 30 um
+
+``clk`` and ``rst_n`` stand at the spine's height, with the header and verdict
+pins on either side of them. The APB and scan pins stay over the hub column,
+because the north banks block M1 to M6 east of it. There they use one M5 track
+in four.
+
+Bank
+~~~~
+
+The bank's outline follows from its area at a utilization of 53%, with the
+SRAMs counted, and its width from the column plan.
+
+.. list-table:: Bank area
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+     - basis
+   * - four ``fakeram_256x128``
+     - 5,618
+     - 16.72 um × 84.0 um each
+   * - four ``fakeram_256x64``
+     - 2,809
+     - 16.72 um × 42.0 um each
+   * - standard cells at 20,000 cells
+     - 4,460 to 5,100 (estimate)
+     - see below
+
+The phase table takes about 58.5 um² a segment (128 scan flops of 0.3645 um²,
+about 140 logic cells of about 0.08 um² and two clock gates), which is
+3,430 um² at 20,000 cells. Lookups, checks and update add about 460 um², hold
+repair about 130 um² and tap cells about 120 um². Cell area grows by 8% to 24%
+from the scan netlist to routing, which gives 4,460 to 5,100 um². The outline
+is then (8,427 + 4,460) / 0.53 = 24,300 um² to (8,427 + 5,100) / 0.53 =
+25,500 um², a square of 156 um to 160 um.
+
+Across the bank, from west to east, the SRAM columns and the logic between
+them take 4 × 16.72 + 2 × 20 + 53.12 = 160.0 um. The outline is therefore
+160 um by 160 um, and the utilization comes to 50% to 53% with the SRAMs
+counted (estimate).
+
+.. list-table:: Bank slices, R0, x from the west edge
+   :header-rows: 1
+
+   * - slice
+     - x (um)
+     - contents
+   * - column 0, MY
+     - 0 to 16.72
+     - way 0, pins facing east
+   * - channel A
+     - 16.72 to 36.72
+     - compares, match registers and SRAM input hold buffers of ways 0 and 1
+   * - column 1, R0
+     - 36.72 to 53.44
+     - way 1, pins facing west
+   * - phase-table slot
+     - 53.44 to 106.56
+     - ``rdr_phase_table``
+   * - column 2, MY
+     - 106.56 to 123.28
+     - way 2, pins facing east
+   * - channel B
+     - 123.28 to 143.28
+     - compares, match registers and SRAM input hold buffers of ways 2 and 3
+   * - column 3, R0
+     - 143.28 to 160.0
+     - way 3, pins facing west
+
+Each column stands against the north edge, away from the spine, with the
+256x128 of its way from y = 76 um to 160 um and the 256x64 of the same way
+from y = 34 um to 76 um. The 34 um band along the south edge holds the port
+registers, the entitlement check and the update receiver, and is the port band.
+Every SRAM's pins lie on its west edge in the R0 abstract, so column 0,
+mirrored, faces channel A with column 1, and column 2 faces channel B with
+column 3. The phase table fills its slot at a local density of 55% to 65%
+(estimate) and may reach into the port band below it.
+
+The bank has 369 signal pins, all on the south edge, on M5. They are placed in
+the order of the data flow from west to east: instrument request (74),
+instrument response (61), permission request (75), permission response (7),
+update (141), then clock, reset and scan (11). At the M5 pitch of 48 nm they
+need 17.7 um of edge. Spread over 160 um they lie about 0.43 um apart, one pin
+in nine tracks. An MX copy keeps the same order from west to east, so the taps
+see one pin plan in both rows.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - use
+   * - bank
+     - M1, M2
+     - standard-cell rails
+   * - bank
+     - M5, M6
+     - straps over the cell area, M5 straps over the SRAMs joining their M4
+       rails, supply pins on M6
+   * - top
+     - M1, M2, M5, M6
+     - rails and straps over the hub and spine rows
+   * - top
+     - M7
+     - straps over each bank joining its M6 pins, and over the hub and spine
+   * - top
+     - M8, M9
+     - mesh over the whole die
+
+Static IR drop is held within 3% of the supply on each rail. Because the drops
+of the two levels add, 1.5% is given to the bank (from its M6 supply pins to
+its cells) and 1.5% to the top (from its sources to the bank pins and the
+top's own cells). At the nominal 0.7 V each share is 10.5 mV. The drop is
+computed with 2.0 mW for each 256x128 and 1.2 mW for each 256x64.
+
+.. list-table:: Power, estimate
+   :header-rows: 1
+
+   * - part
+     - power
+     - basis
+   * - 32 SRAMs 256x128
+     - 64.0 mW
+     - 2.0 mW each
+   * - 32 SRAMs 256x64
+     - 38.4 mW
+     - 1.2 mW each
+   * - registers clocked every cycle and clock gates
+     - about 12 mW
+     - about 12,000 at about 1 µW each at 1.0625 GHz, clock pin and tree share
+   * - logic and repair cells
+     - about 15 mW
+     - about 100,000 cells at about 0.15 µW
+   * - total
+     - about 130 mW
+     - about 190 mA at 0.7 V, of which a bank draws about 22 mA
+
+The phase-table flops are clock gated and change only on phase writes, so they
+add little beyond leakage, which this estimate leaves out. The workload run of
+the testbench gives the activity from which the sign-off power and drop are
+measured.
+
+Threshold voltages
+------------------
+
+Synthesis and repair may use LVT, RVT and SLVT cells. SLVT cells stay at or
+below 28% of the cells at each level, counted separately for the bank and the
+top. LVT is not limited. SLVT is meant for the paths that need it at the slow
+corner, which are the compare and way select after the SRAM read and the spine
+hops.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate (cells)
+     - main contents
+   * - bank
+     - 20,000
+     - phase table about 270 cells a segment, lookups, checks, update and clear
+       about 2,400, hold repair at the SRAM inputs and on shift paths 1,000 to
+       2,500 (Viseite-RDR design review, row DR-6)
+   * - top
+     - 12,000
+     - context delay lines about 1,500 flops, spine stations about 1,500 flops,
+       hub, APB and update logic
+   * - total
+     - 172,000
+     - eight banks and the top, with 64 SRAMs
+
+Counts are of logic cells, without tap, end-cap, fill and decap cells.
+
+``NUM_SEGMENTS`` is a parameter of ``rdr_bank``, with its default in
+``rdr_pkg``. Any value from 32 to 80 is accepted. It changes the size of the
+phase table only, and neither capacity nor throughput. After the first
+placement with scan, ``NUM_SEGMENTS`` is set within that range so that the
+placed bank, with scan and hold repair, comes nearest 20,000 cells. The lines
+above give 56 to 61 segments, depending on the hold repair (estimate). The
+cell-count run record gives the counts behind the choice.
+
+Value of NUM_SEGMENTS
+~~~~~~~~~~~~~~~~~~~~~
+
+NUM_SEGMENTS is set to 64 until the first placed count.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - limits file
+     - modes
+     - clocks
+   * - top
+     - ``rdr``
+     - ``signoff/rdr.limits.toml``
+     - ``func``, ``shift``
+     - ``clk``, ``pclk``
+   * - bank
+     - ``rdr_bank``
+     - ``signoff/rdr_bank.limits.toml``
+     - ``func``, ``shift``
+     - ``clk``
+
+.. list-table:: Bank instances
+   :header-rows: 1
+
+   * - bank
+     - instance
+     - position
+     - row
+     - orientation
+   * - 0 to 3
+     - ``u_bank_n0`` to ``u_bank_n3``
+     - 0 to 3, west to east
+     - 0, north
+     - R0
+   * - 4 to 7
+     - ``u_bank_s0`` to ``u_bank_s3``
+     - 0 to 3, west to east
+     - 1, south
+     - MX
+
+The workload run of the testbench prints ``FIGURE verdicts_per_us``, the
+verdicts per microsecond at the run's clock period, and
+``FIGURE latency_cycles``, the one latency seen. The run fails if any message
+has a different latency. The top's limits file holds the goals on both.
