@@ -271,12 +271,15 @@ that follows a flip uses a later slot, 32 cycles on, and by then every message
 of the old epoch has left the tables.
 
 Phase writes go to all eight banks, and name the segment in ``address[6:0]``
-(``address[7]`` is 0) and the version in ``way[0]``. A bank ignores a phase
+and the version in ``way[0]``. ``address[7]`` and ``way[1]`` are ignored. A bank ignores a phase
 write to a segment at or above ``NUM_SEGMENTS``. Instrument and permission
 writes go to one bank, and name the way and the slot address in that way.
 
 Software rules
 --------------
+
+The design treats the symbol as 64 bits. Software and the tests write a
+ticker as ASCII text, first character in bits 63:56, padded with spaces.
 
 The design does not check these rules. A table that breaks them still gives
 verdicts as the lookup rules above state, but not the ones that software
@@ -286,17 +289,22 @@ intended.
    record that differs from it in the shadow live bit alone. This both stages
    the removal of a record (the shadow bit cleared) and carries a record into
    the next epoch (the shadow bit set).
-#. A new or replacement record is written into a slot that is live in neither
-   version, with only the shadow live bit set. The record that it replaces has
-   its shadow bit cleared by rule 1.
+#. A new or replacement record is written into a slot that is not live in the
+   current version, with only the shadow live bit set. The record that it
+   replaces has its shadow bit cleared by rule 1.
 #. After a flip, every record that stays live is given the new shadow bit by
    rule 1, and every slot live only in the new shadow version is cleared, before
    the next flip.
 #. To move a record to another of its four slots, software stages a copy there
    as a replacement, flips, and then clears the old slot.
 #. Each table holds at most 4,096 records live in one version (half of its
-   8,192 slots), and an epoch stages at most 1,024 replacements. The placement
-   trials of the reference model fix these figures.
+   8,192 slots), and at most 1,024 records are staged in one epoch. Every
+   record written by rule 2 counts, whether it is new, a replacement or the
+   copy of a move. A replacement whose three other slots are all live in the
+   current version is staged after moves in earlier epochs. At these figures
+   the placement trials of the reference model staged at least 80% of the
+   replacements in the epoch asked for and every replacement within four
+   epochs.
 
 Update port of the bank
 -----------------------
@@ -395,19 +403,23 @@ write-only bits return 0.
      - read and write
      - record bits 31:0, 63:32, 95:64 and 127:96
 
-A transfer to any other address is refused, and a refused read returns 0.
-``TARGET`` and ``DATA`` are not reset, so they read as unknown until written.
+A transfer to any other address is refused, and so is a write of ``ID`` or
+``STATUS``. A refused read returns 0. Bits of ``TARGET`` outside its fields
+are not stored and read as 0. ``TARGET`` and ``DATA`` are not reset, so they
+read as unknown until written.
 
-``VERSION`` is the current version and ``CORE_READY`` is 1 when the core is out
-of reset and its tables are clear, both read through synchronizers. ``BUSY`` is
-1 from an accepted command until its crossing has finished.
+``VERSION`` is the current version and ``CORE_READY`` is 1 from the edge at
+which ``hdr_ready`` first rises after a core reset, both read through
+synchronizers. ``BUSY`` is 1 from an accepted command until its crossing has
+finished. Once ``BUSY`` reads 0, the command's reserved slot has passed.
 
 A write of ``COMMAND`` with ``WRITE`` set commits the staged record to the table
 and slot that ``TARGET`` names. One with ``FLIP`` set flips the epoch. A
 command is refused when ``BUSY`` is 1, when ``CORE_READY`` is 0, when both bits
 are set, or when ``WRITE`` names table 3. A write of ``COMMAND`` with neither
-bit set is accepted and does nothing. Writes of ``TARGET`` and ``DATA`` are
-refused while ``BUSY`` is 1, because the crossing holds them.
+bit set is accepted, does nothing and leaves ``BUSY`` at 0. Writes of
+``TARGET`` and ``DATA`` are refused while ``BUSY`` is 1, because the crossing
+holds them.
 
 Resets alone and together
 -------------------------
