@@ -416,8 +416,8 @@ finished. Once ``BUSY`` reads 0, the command's reserved slot has passed.
 A write of ``COMMAND`` with ``WRITE`` set commits the staged record to the table
 and slot that ``TARGET`` names. One with ``FLIP`` set flips the epoch. A
 command is refused when ``BUSY`` is 1, when ``CORE_READY`` is 0, when both bits
-are set, or when ``WRITE`` names table 3. A write of ``COMMAND`` with neither
-bit set is accepted, does nothing and leaves ``BUSY`` at 0. Writes of
+are set, or when ``WRITE`` names table 3. Otherwise a write of ``COMMAND``
+with neither bit set is accepted, does nothing and leaves ``BUSY`` at 0. Writes of
 ``TARGET`` and ``DATA`` are refused while ``BUSY`` is 1, because the crossing
 holds them.
 
