@@ -1,0 +1,25 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# standard cell rails, M5 and M6 straps, supply pins on M6 for the top
+define_pdn_grid -name core -voltage_domains Core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs
+# Their VDD and VSS rails run east-west on M4 inside the macro. M5 straps of
+# their own pick them up and reach the M6 straps. Pitch and offset keep every
+# strap clear of the ends of the rails.
+define_pdn_grid -name sram -voltage_domains Core -macro -cells {fakeram_256x128 fakeram_256x64} \
+    -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.4
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
