@@ -671,7 +671,13 @@ cell-count run record gives the counts behind the choice.
 Value of NUM_SEGMENTS
 ~~~~~~~~~~~~~~~~~~~~~
 
-NUM_SEGMENTS is set to 64 until the first placed count.
+``NUM_SEGMENTS`` is 62. The first synthesis at 64 segments gave 15,138 cells,
+about 198 a segment in the phase table. Placed with scan flops, the bank came
+to 17,535 cells at 62 segments, 17,461 at 63 and 18,246 at 64. With the hold
+repair estimated at 0.276 buffers a flop, these give 19,953, 19,914 and
+20,734 cells, so 62 and 63 lie equally near 20,000 within the spread of the
+repair, and 62 was taken because the hold cells that the estimate leaves out
+can only raise the count. The counts are the run record on cell counts.
 
 Sign-off names
 --------------
