@@ -1,0 +1,95 @@
+{
+ "top": "rdr",
+ "files": [
+  "rtl/common/rdr_pkg.sv",
+  "rtl/common/rdr_hash_pkg.sv",
+  "rtl/common/rdr_clock_gate.sv",
+  "rtl/common/rdr_sync.sv",
+  "rtl/common/rdr_reset_sync.sv",
+  "rtl/common/rdr_sram_256x128.sv",
+  "rtl/common/rdr_sram_256x64.sv",
+  "rtl/bank/rdr_bank_update.sv",
+  "rtl/bank/rdr_bank_inst.sv",
+  "rtl/bank/rdr_bank_perm.sv",
+  "rtl/bank/rdr_phase_table.sv",
+  "rtl/bank/rdr_entitle.sv",
+  "rtl/bank/rdr_bank.sv",
+  "rtl/top/rdr_ingress.sv",
+  "rtl/top/rdr_hash.sv",
+  "rtl/top/rdr_context.sv",
+  "rtl/top/rdr_return.sv",
+  "rtl/top/rdr_spine_tap.sv",
+  "rtl/top/rdr_verdict.sv",
+  "rtl/top/rdr_update.sv",
+  "rtl/top/rdr_apb.sv",
+  "rtl/top/rdr.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "rdr_tb",
+  "files": [
+   "tb/rdr_tb_pkg.sv",
+   "tb/rdr_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=positions",
+   "+test=reasons",
+   "+test=writes",
+   "+test=flip",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=resets",
+   "+test=apb"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/rdr_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64",
+  "rdr_bank"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/top/config.mk",
+  "sdc": [
+   "constraints/rdr_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_verdicts_per_us",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,147 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set block [ord::get_db_block]
+set period [expr {[get_property [get_clocks clk] period]}]
+
+# station registers of each leg, by name within u_tap<position>
+set stations {
+    inst_req {^(north_|south_)?inst_req_}
+    perm_req {^(north_|south_)?perm_req_}
+    upd {^(north_|south_)?upd_}
+    inst_rsp {^inst_(valid|hit|index|segment|lot_class|collar_low|collar_high)\y}
+    perm_rsp {^perm_(valid|accept|reason)\y}
+}
+
+# hub registers that launch each request leg
+set launches {
+    inst_req {^u_hash\.inst_}
+    perm_req {^u_hash\.perm_}
+    upd {^u_update\.upd_}
+}
+
+# bank pins of each leg
+set bank_pins {
+    inst_req inst_req_* perm_req perm_req_* upd upd_*
+    inst_rsp inst_rsp_* perm_rsp perm_rsp_*
+}
+
+# registers whose names match
+proc registers_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm CLK] ne "NULL" && [regexp $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+proc pins_of {cells pin} {
+    lmap cell $cells { sta::find_pin "$cell/$pin" }
+}
+
+# manhattan distance from each driver to its load along a path
+proc wire_length {points} {
+    set block [ord::get_db_block]
+    set length 0.0
+    set last {}
+    foreach point $points {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        set inst_name [get_full_name [$pin instance]]
+        set iterm [[$block findInst $inst_name] findITerm [string range $name [string length $inst_name]+1 end]]
+        lassign [$iterm getAvgXY] found x y
+        if {[get_property $pin direction] eq "input" && [llength $last]} {
+            set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y]
+    }
+    expr {$length / [$block getDbUnitsPerMicron]}
+}
+
+# the worst path of a hop, as {delay slack wire}: delay runs from the clock
+# edge, or from the bank pin with -after, to the hop's end.
+proc hop {args} {
+    set after {}
+    if {[lindex $args 0] eq "-after"} {
+        set after [lindex $args 1]
+        set args [lrange $args 2 end]
+    }
+    set ends [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
+    set worst {}
+    foreach end $ends {
+        set points [get_property $end points]
+        set delay [get_property [lindex $points end] arrival]
+        if {$after ne ""} {
+            foreach point $points {
+                if {[string match $after [get_full_name [get_property $point pin]]]} {
+                    set delay [expr {$delay - [get_property $point arrival]}]
+                    break
+                }
+            }
+        }
+        set slack [get_property $end slack]
+        if {![llength $worst] || $slack < [lindex $worst 1]} {
+            set worst [list $delay $slack [wire_length $points]]
+        }
+    }
+    return $worst
+}
+
+proc row {leg hop position bank result planned} {
+    upvar period period rows rows
+    if {![llength $result]} {
+        lappend rows [list $leg $hop $position $bank - - - - $planned]
+        return
+    }
+    lassign $result delay slack wire
+    lappend rows [list $leg $hop $position $bank [format %.0f $delay] \
+        [format %.0f [expr {100.0 * $delay / $period}]] [format %.0f $slack] [format %.0f $wire] $planned]
+}
+
+proc legs {} {
+    upvar period period rows rows stations stations launches launches bank_pins bank_pins hub_return hub_return
+    set rows {}
+    for {set position 0} {$position < 4} {incr position} {
+        dict for {leg pattern} $stations {
+            set station [registers_matching "^u_tap$position/[string range $pattern 1 end]"]
+            if {[string match *_rsp $leg]} {
+                foreach bank [list u_bank_n$position u_bank_s$position] {
+                    set through [get_pins $bank/[dict get $bank_pins $leg]]
+                    row $leg bank $position $bank \
+                        [hop -after $bank/[dict get $bank_pins $leg] -through $through -to [pins_of $station D]] 40
+                }
+                row $leg spine $position hub [hop -from [pins_of $station CLK] -to [pins_of $hub_return D]] 55
+            } else {
+                set hub [registers_matching [dict get $launches $leg]]
+                row $leg spine $position hub [hop -from [pins_of $hub CLK] -to [pins_of $station D]] 52
+                foreach bank [list u_bank_n$position u_bank_s$position] {
+                    row $leg bank $position $bank \
+                        [hop -from [pins_of $station CLK] -to [get_pins $bank/[dict get $bank_pins $leg]]] 40
+                }
+            }
+        }
+    }
+    return $rows
+}
+
+set hub_return [registers_matching {^u_return\.}]
+estimate_parasitics -placement
+set placed [legs]
+
+# the same legs with every signal wire priced as M6, the bus plan's layer
+set_wire_rc -signal -layer M6
+estimate_parasitics -placement
+set on_m6 [legs]
+
+set out [open $::env(SPINE_REPORT) w]
+puts $out [format "%-9s %-6s %-8s %-10s %6s %5s %6s %6s %6s %6s %5s" \
+    leg hop position end delay pct slack wire m6_ps m6_pct plan]
+foreach placed_row $placed m6_row $on_m6 {
+    lassign $placed_row leg hop position bank delay pct slack wire planned
+    lassign $m6_row - - - - m6_delay m6_pct
+    puts $out [format "%-9s %-6s %-8s %-10s %6s %5s %6s %6s %6s %6s %5s" \
+        $leg $hop $position $bank $delay $pct $slack $wire $m6_delay $m6_pct $planned]
+}
+close $out
