@@ -437,8 +437,11 @@ An APB reset (``presetn``) ends the transfer in progress and clears ``BUSY``.
 ``apb_pready`` is low from the moment ``presetn`` falls until the synchronizer
 releases. The core's tables, version and messages are not touched. A command
 that is in its crossing when the APB reset asserts is carried out in full or
-not at all, and the order is free. After the release, ``BUSY`` may read 1 until
-the core has finished that crossing.
+not at all: the core carries it out only if its reserved slot comes before
+the core has seen the request fall, and which of the two happens is free.
+After the release, ``BUSY`` may read 1 until the core has finished that
+crossing, and once ``BUSY`` reads 0 the command has been carried out or never
+will be.
 
 Both resets together act as both alone.
 

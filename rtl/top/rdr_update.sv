@@ -38,9 +38,7 @@ module rdr_update (
 
   state_t state;
   state_t state_next;
-  state_t finish;
   logic   request;
-  logic   dropped;
   logic   capture;
   logic   capture_clk;
   logic   flip;
@@ -53,7 +51,9 @@ module rdr_update (
     .q     (request)
   );
 
-  // command sequence
+  // command sequence. a request that falls before its launch was ended by an
+  // apb reset, and the command is dropped without an ack, so that busy never
+  // reads 0 ahead of a late write
   always_comb begin
     state_next = state;
     case (state)
@@ -63,9 +63,11 @@ module rdr_update (
         end
       end
       WAIT_SLOT: begin
-        if (slot_ingress) begin
+        if (!request) begin
+          state_next = IDLE;
+        end else if (slot_ingress) begin
           if (flip) begin
-            state_next = finish;
+            state_next = RELEASE;
           end else if (upd_table == INSTRUMENT_TABLE) begin
             state_next = LAUNCH_INSTRUMENT;
           end else begin
@@ -74,11 +76,13 @@ module rdr_update (
         end
       end
       LAUNCH_INSTRUMENT: begin
-        state_next = finish;
+        state_next = request ? RELEASE : IDLE;
       end
       LAUNCH_PERMISSION: begin
-        if (slot_permission) begin
-          state_next = finish;
+        if (!request) begin
+          state_next = IDLE;
+        end else if (slot_permission) begin
+          state_next = RELEASE;
         end
       end
       RELEASE: begin
@@ -101,21 +105,6 @@ module rdr_update (
       state <= FLUSH;
     end else begin
       state <= state_next;
-    end
-  end
-
-  // a request that fell during the command was ended by an apb reset. the
-  // command then finishes without an ack, so that a new request is not taken
-  // for the old one
-  assign finish = (request & ~dropped) ? RELEASE : IDLE;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropped <= 1'b0;
-    end else if (state == IDLE) begin
-      dropped <= 1'b0;
-    end else if (!request) begin
-      dropped <= 1'b1;
     end
   end
 
@@ -152,7 +141,7 @@ module rdr_update (
     if (!rst_n) begin
       upd_valid <= 1'b0;
     end else begin
-      upd_valid <= (state == LAUNCH_INSTRUMENT) | ((state == LAUNCH_PERMISSION) & slot_permission);
+      upd_valid <= request & ((state == LAUNCH_INSTRUMENT) | ((state == LAUNCH_PERMISSION) & slot_permission));
     end
   end
 
@@ -160,7 +149,7 @@ module rdr_update (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       version <= 1'b0;
-    end else if ((state == WAIT_SLOT) & slot_ingress & flip) begin
+    end else if ((state == WAIT_SLOT) & slot_ingress & flip & request) begin
       version <= ~version;
     end
   end
