@@ -3,7 +3,7 @@ include tools/tools.mk
 BUILD := build
 BANK := $(BUILD)/bank
 STAMPS := $(BANK)/stamps
-THREADS ?= 8
+THREADS ?= 6
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -78,6 +78,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 # run a script of our own in the flow's setting: $(call orfs_run,SCRIPT,LOG,SETTINGS)
 orfs_run = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
+# timing, limits and cell summary of a stage: $(call report_stage,STAGE,REPORT)
+report_stage = $(call orfs_run,$(BANK_FLOW)/report_stage.tcl,report_$(2),REPORT_STAGE=$(1)) \
+	&& cp $(BANK_LOGS)/report_$(2).log $(BANK_REPORTS)/$(2).rpt
 
 # floorplan and scan targets that flow/check_floorplan.tcl holds a placed bank to
 CHECK_SETTINGS := \
@@ -111,13 +114,12 @@ $(BANK_RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.md5 $(BANK_RESULTS)/2_f
 	@grep -E "^scan (chain|stitch)" $(BANK_REPORTS)/global_place.log
 
 $(STAMPS)/place.md5: $(STAMPS)/global_place.md5 FORCE
-	$(call stamp,$(STAMPS)/global_place.md5 $(BANK_FLOW)/place_repair.tcl $(BANK_FLOW)/report_place.tcl,$(THREADS))
+	$(call stamp,$(STAMPS)/global_place.md5 $(BANK_FLOW)/release_regions.tcl $(BANK_FLOW)/place_repair.tcl $(BANK_FLOW)/report_stage.tcl,$(THREADS))
 
 $(BANK_RESULTS)/3_place.odb: $(STAMPS)/place.md5 $(BANK_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 		> $(BANK_REPORTS)/detail_place.log 2>&1 || { tail -30 $(BANK_REPORTS)/detail_place.log; exit 1; }
-	$(call orfs_run,$(BANK_FLOW)/report_place.tcl,report_place)
-	cp $(BANK_LOGS)/report_place.log $(BANK_REPORTS)/place.rpt
+	$(call report_stage,3_place,place)
 	RESULTS_DIR=$(BANK_RESULTS) STAGE=3_place DEF_FILE=$(BANK)/place.def \
 		$(OPENROAD_EXE) -exit -no_init $(BANK_FLOW)/write_def.tcl > /dev/null
 	$(CHECK_SETTINGS) LEGAL=1 CHECK_DEF=$(BANK)/place.def \
@@ -128,23 +130,142 @@ $(BANK_RESULTS)/3_place.odb: $(STAMPS)/place.md5 $(BANK_RESULTS)/3_3_place_gp.od
 .PHONY: place-bank
 place-bank: $(BANK_RESULTS)/3_place.odb
 
-# timing and abstract views of the placed bank, one session a corner, from
-# the constraints without their driving cell
-BANK_VIEWS := $(BANK)/views
-$(STAMPS)/views.md5: $(STAMPS)/place.md5 FORCE
-	$(call stamp,$(STAMPS)/place.md5 $(BANK_SDC) $(BANK_FLOW)/write_views.tcl,)
+# clock tree, with the SRAM clocks, the chains stitched again by clock and the
+# repair of setup and hold in the flow's hook after it
+BANK_BACKEND := $(BANK_FLOW)/backend.mk
+CTS_SCRIPTS := $(addprefix $(BANK_FLOW)/,cts_pre.tcl cts_post.tcl sram_clock.tcl scan_reorder.tcl)
+$(STAMPS)/cts.md5: $(STAMPS)/place.md5 FORCE
+	$(call stamp,$(STAMPS)/place.md5 $(BANK_BACKEND) $(CTS_SCRIPTS),$(THREADS))
 
-$(BANK_VIEWS)/rdr_bank.lef: $(STAMPS)/views.md5 $(BANK_RESULTS)/3_place.odb
-	rm -rf $(BANK_VIEWS)
-	mkdir -p $(BANK_VIEWS)
+$(BANK_RESULTS)/4_cts.odb: $(STAMPS)/cts.md5 $(BANK_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts > $(BANK_REPORTS)/cts.log 2>&1 || { tail -30 $(BANK_REPORTS)/cts.log; exit 1; }
+	$(call report_stage,4_cts,cts)
+	@grep -E "^(sram clock|after the tree)|CTS-0018|FLW-093" $(BANK_REPORTS)/cts.log
+	@grep -A1 "^== summary" $(BANK_REPORTS)/cts.rpt | tail -1
+
+.PHONY: cts-bank
+cts-bank: $(BANK_RESULTS)/4_cts.odb
+
+# global route, judged before the detailed route: no overflow of the tracks,
+# and setup at the slow corner within GRT_SETUP_FLOOR ps. The router keeps a
+# quarter of each layer in reserve for the detailed route and counts the
+# edges that eat into it as well. Both counts are the last that it prints,
+# after its incremental updates.
+GRT_SETUP_FLOOR ?= -20
+grt_overflow = awk '/^Total /{reserve = $$NF; tracks = 0} /end_incremental/{reserve = 0; tracks = 0} \
+	/GRT-9010/{for (i = 1; i < NF; i++) if ($$i == "by") reserve = $$(i + 1); tracks = /all have free tracks/ ? 0 : reserve} \
+	END{print tracks + 0, reserve + 0}' $(BANK_REPORTS)/grt.log
+
+$(STAMPS)/grt.md5: $(STAMPS)/cts.md5 FORCE
+	$(call stamp,$(STAMPS)/cts.md5 $(BANK_FLOW)/grt_post.tcl,$(THREADS))
+
+$(BANK_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5 $(BANK_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt > $(BANK_REPORTS)/grt.log 2>&1 || { tail -30 $(BANK_REPORTS)/grt.log; exit 1; }
+	$(call report_stage,5_1_grt,grt)
+	@grep -E "^after global route|GRT-0018" $(BANK_REPORTS)/grt.log
+	@$(grt_overflow) | awk '{print "global route overflow: " $$1 " tracks, " $$2 " into the reserve"}'
+	@grep -A1 "^== summary" $(BANK_REPORTS)/grt.rpt | tail -1
+
+.PHONY: grt-bank
+grt-bank: $(BANK_RESULTS)/5_1_grt.odb
+
+# detailed route, with fill placed ahead of it
+$(STAMPS)/route.md5: $(STAMPS)/grt.md5 FORCE
+	$(call stamp,$(STAMPS)/grt.md5 $(BANK_FLOW)/fill.tcl,$(THREADS))
+
+$(BANK_RESULTS)/5_route.odb: $(STAMPS)/route.md5 $(BANK_RESULTS)/5_1_grt.odb
+	@test $$($(grt_overflow) | cut -d" " -f1) -eq 0 || { echo "global route overflows"; exit 1; }
+	@awk '/^after global route, slow:/{if ($$6 < $(GRT_SETUP_FLOOR)) {print "global route: setup " $$6 " ps"; exit 1}}' $(BANK_REPORTS)/grt.log
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BANK_REPORTS)/route.log 2>&1 \
+		|| { tail -30 $(BANK_REPORTS)/route.log; exit 1; }
+	@grep -E "Number of violations" $(BANK_REPORTS)/route.log | tail -1
+	@grep -E "^Total wire length =" $(BANK_REPORTS)/route.log | tail -1
+
+.PHONY: route-bank
+route-bank: $(BANK_RESULTS)/5_route.odb
+
+# extraction, the final database and DEF, and the GDS
+BANK_FINAL := $(BANK)/final
+$(STAMPS)/final.md5: $(STAMPS)/route.md5 FORCE
+	$(call stamp,$(STAMPS)/route.md5 $(BANK_FLOW)/final_pre.tcl,)
+
+$(BANK_FINAL)/rdr_bank.gds: $(STAMPS)/final.md5 $(BANK_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(BANK_REPORTS)/final.log 2>&1 \
+		|| { tail -30 $(BANK_REPORTS)/final.log; exit 1; }
+	$(ORFS) do-gds > $(BANK_REPORTS)/gds.log 2>&1 || { tail -30 $(BANK_REPORTS)/gds.log; exit 1; }
+	$(call report_stage,6_final,final)
+	mkdir -p $(BANK_FINAL)
+	cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL)/rdr_bank.def
+	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL)/rdr_bank.v
+	cp $(BANK_RESULTS)/6_final.gds $@
+	@grep -A1 "^== summary" $(BANK_REPORTS)/final.rpt | tail -1
+
+.PHONY: gds-bank final-bank
+gds-bank final-bank: $(BANK_FINAL)/rdr_bank.gds
+
+# timing and abstract views of the routed bank for the top, one session a
+# corner, from the constraints without their driving cell. They are written
+# beside the old ones and moved in at the end, as the top may be reading them.
+BANK_VIEWS := $(BANK)/views
+VIEW_CORNERS := slow typical fast
+$(STAMPS)/views.md5: $(STAMPS)/route.md5 FORCE
+	$(call stamp,$(STAMPS)/route.md5 $(BANK_SDC) $(BANK_FLOW)/write_views.tcl,$(VIEW_CORNERS))
+
+$(BANK_VIEWS)/rdr_bank.lef: $(STAMPS)/views.md5 $(BANK_FINAL)/rdr_bank.gds
+	rm -rf $(BANK_VIEWS).new
+	mkdir -p $(BANK_VIEWS).new
 	grep -v set_driving_cell $(BANK_SDC) > $(BANK_RESULTS)/views.sdc
-	$(call orfs_run,$(BANK_FLOW)/write_views.tcl,views_slow,CORNERS=slow VIEWS_DIR=$(abspath $(BANK_VIEWS)))
-	$(call orfs_run,$(BANK_FLOW)/write_views.tcl,views_fast,CORNERS=fast VIEWS_DIR=$(abspath $(BANK_VIEWS)))
-	test -s $(BANK_VIEWS)/rdr_bank_slow.lib && test -s $(BANK_VIEWS)/rdr_bank_fast.lib && test -s $@
+	$(foreach corner,$(VIEW_CORNERS),$(call orfs_run,$(BANK_FLOW)/write_views.tcl,views_$(corner),\
+		CORNERS=$(corner) VIEWS_DIR=$(abspath $(BANK_VIEWS).new)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),test -s $(BANK_VIEWS).new/rdr_bank_$(corner).lib &&) test -s $(BANK_VIEWS).new/rdr_bank.lef
+	rm -rf $(BANK_VIEWS)
+	mv $(BANK_VIEWS).new $(BANK_VIEWS)
 	ls -l $(BANK_VIEWS)
 
 .PHONY: views-bank
 views-bank: $(BANK_VIEWS)/rdr_bank.lef
+
+# checks of our own on the routed bank, each corner in a session of its own:
+# clock arrival at the port registers and the SRAMs, clock slew at every pin
+# of the tree, and the cell count, utilization and SLVT share
+BANK_CHECKS := $(BANK)/checks
+SRAM_CLOCK_OFFSET := 25 55
+SIZE_LIMITS := 20000 53 2 28
+check_run = $(ORFS) run RUN_SCRIPT=$(abspath $(BANK_FLOW)/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(2) \
+	CHECK_STAGE=$(3) CORNERS=$(2) SRAM_CLOCK_OFFSET="$(SRAM_CLOCK_OFFSET)" SIZE_LIMITS="$(SIZE_LIMITS)" \
+	> $(BANK_CHECKS)/$(1)_$(2).log 2>&1
+CHECK_STAGE ?= 6_final
+
+.PHONY: check-bank
+check-bank:
+	rm -rf $(BANK_CHECKS)
+	mkdir -p $(BANK_CHECKS)
+	$(foreach corner,slow typical fast,$(call check_run,clock_skew,$(corner),$(CHECK_STAGE)) ;\
+		$(call check_run,clock_slew,$(corner),$(CHECK_STAGE)) ;) \
+	$(call check_run,size_check,slow,$(CHECK_STAGE))
+	@grep -h -E "^(clock|size) " $(BANK_CHECKS)/*.log
+	@! grep -h -E "^(clock|size) fail|^Error" $(BANK_CHECKS)/*.log
+	@test $$(grep -h -E "^(clock skew|clock slew|size): 0 failures" $(BANK_CHECKS)/*.log | wc -l) -eq 7
+
+# each check must fail on a bad input: the placed bank, which has no tree,
+# and the routed bank with every cell turned SLVT
+.PHONY: test-check-bank
+test-check-bank:
+	rm -rf $(BANK_CHECKS)/bad
+	if $(MAKE) --no-print-directory check-bank CHECK_STAGE=3_place BANK_CHECKS=$(BANK_CHECKS)/bad/placed > /dev/null 2>&1; \
+		then echo "the checks passed a bank without a tree"; exit 1; fi
+	grep -h "fail:" $(BANK_CHECKS)/bad/placed/*.log | sort | uniq | head -8
+	$(call orfs_run,$(BANK_FLOW)/size_bad.tcl,size_bad,CHECK_STAGE=6_final BAD_STAGE=6_bad)
+	if $(MAKE) --no-print-directory check-bank CHECK_STAGE=6_bad BANK_CHECKS=$(BANK_CHECKS)/bad/slvt > /dev/null 2>&1; \
+		then echo "the checks passed an all-SLVT bank"; exit 1; fi
+	grep -h "size fail:" $(BANK_CHECKS)/bad/slvt/size_check_slow.log
+	rm -f $(BANK_RESULTS)/6_bad.odb
+
+# sign-off of the routed bank, then the checks of our own
+.PHONY: signoff-bank
+signoff-bank: $(BANK_FINAL)/rdr_bank.gds
+	signoff run signoff/rdr_bank.toml -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory check-bank || status=1; exit $$status
 
 # CI: synthesis, floorplan and global placement, then the checks on the
 # placed bank, which leave its DEF for the early sign-off run
@@ -186,12 +307,12 @@ equivalence-bank: $(BANK_RESULTS)/$(EQ_STAGE).odb
 	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(THREADS) \
 		$(EQUIV_CMD) rdr_bank $(BANK_SYNTH)/files.f $(BANK_EQ)/netlist/rdr_bank.v $(BANK_SYNTH)/stages $(BANK_EQ)
 
-# picture of the placed bank
+# picture of the routed bank
 .PHONY: image-bank
-image-bank: $(BANK_RESULTS)/3_place.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BANK)/place.def IMAGE_FILE=$(BANK)/place.png \
+image-bank: $(BANK_FINAL)/rdr_bank.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BANK_FINAL)/rdr_bank.def IMAGE_FILE=$(BANK_FINAL)/rdr_bank.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(BANK_FLOW)/save_image.tcl > /dev/null 2>&1
-	ls -l $(BANK)/place.png
+	ls -l $(BANK_FINAL)/rdr_bank.png
 
 .PHONY: clean
 clean:

@@ -18,6 +18,10 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# Sign-off holds the clock pins of registers to 60 ps at the typical corner.
+# The limit is set on every clock path, so that the tree is built to it at the
+# slow corner and keeps its internal nets as sharp as its leaves.
+set_max_transition 60 -clock_path [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95

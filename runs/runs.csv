@@ -11,3 +11,20 @@ place,66.0,0.0,12.6,,,4401.5,17461,"bank, 63 segments, port band, repair aimed 2
 place,106.5,0.0,9.0,,,4483.4,17535,"bank, 62 segments, count and outline (cell_counts.rst, bank_floorplan.rst)"
 place,125.4,0.0,13.7,,,4529.7,18246,"bank, 64 segments, count (cell_counts.rst)"
 place,83.0,0.0,10.9,,,4417.2,17472,"bank, 62 segments, outline 159.300 x 159.300, views written"
+place,-565.3,-26623.0,-7.6,,,2306.1,13858,"top, stand-in bank views, regions kept through legalization (top_place.rst)"
+place,80.3,0.0,-8.6,,,1912.3,11872,"top, stand-in bank views, regions for global placement only (top_place.rst)"
+place,69.1,0.0,-7.1,,,2189.2,13510,"top, bank views 159.732, spine targets repaired after legalization, spine hop 64% (top_place.rst)"
+place,-115.9,-231.7,-8.5,,,2082.4,12874,"top, spine targets in three rounds, rst_n over its bound (top_place.rst)"
+place,125.2,0.0,-8.5,,,2360.9,13138,"top, bank views 159.300, stations under their pins, spine hops up to 53% (top_place.rst, spine_placed.rst)"
+cts,30.2,0.0,-19.1,,,,,"bank, trial tree with the regions kept: 1021 tree buffers, 61 ps skew, hold repair stopped at 4425 buffers (bank_clock_tree.rst)"
+cts,38.1,0.0,9.8,,,,,"bank, trial tree with the regions released: 570 tree buffers, 15 ps skew, 2654 hold buffers on chains stitched by location (bank_clock_tree.rst)"
+cts,66.1,0.0,10.0,,,,,"bank, trial tree, chains stitched again by leaf net and arrival: 363 hold buffers (bank_clock_tree.rst)"
+route,27.5,0.0,11.7,0,4,,18086,"bank, SRAM pairs abutted: 4 M4 spacing markers at the column joints (bank_route.rst)"
+route,57.7,0.0,12.7,0,4,,17938,"bank, SRAM pairs one M4 pitch apart: 4 markers between the blockages (bank_route.rst)"
+grt,75.8,0.0,10.1,48,,4649.5,18847,"bank, SRAM pairs two pitches apart, regions kept through placement repair: 48 tracks into the router's reserve (bank_route.rst)"
+place,105.3,0.0,11.8,,,4443.5,17666,"bank, 62 segments, clock slew limit, SRAM pairs two pitches apart, regions released after global placement"
+cts,35.6,0.0,10.0,,,4462.3,17974,"bank, SRAMs 40 to 45 ps ahead by the placement's wires, chains stitched again by clock, 571 tree buffers"
+grt,90.6,0.0,10.8,0,,4508.0,18456,"bank, no overflow of the tracks or the reserve"
+final,124.1,0.0,11.1,0,0,4508.0,18456,"bank, routed, filled and extracted, GDS streamed (bank_route.rst)"
+signoff,134.0,0.0,10.9,0,0,4402.3,18456,"bank, whole sign-off run: FAIL on perm_rsp_reason[4] naming and the apb_reset bench test (bank_signoff_first.rst)"
+signoff,,,,,,,,"bank, structure, equiv and rtl again after the net naming fix: all pass (bank_signoff_first.rst)"

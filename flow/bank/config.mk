@@ -39,5 +39,9 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(BANK_FLOW)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and views
+include $(BANK_FLOW)/backend.mk

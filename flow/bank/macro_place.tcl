@@ -43,7 +43,11 @@ set columns [list \
     [list [snap [expr {$core_right - 2 * $sram_width - $channel}] $site $core_left down] MY] \
     [list [snap [expr {$core_right - $sram_width}] $site $core_left down] R0]]
 set record_y [snap [expr {$core_top - $record_height}] $m4_pitch 0 down]
-set permission_y [format %.3f [expr {$record_y - $permission_height}]]
+
+# The 256x64 stands two M4 pitches below the 256x128. The macros' M4
+# blockages count as wide metal, which needs 0.072 um to the lowest pin of the
+# upper macro and to the other blockage.
+set permission_y [format %.3f [expr {$record_y - 2 * $m4_pitch - $permission_height}]]
 
 foreach column $columns record $records permission $permissions {
     lassign $column x orientation

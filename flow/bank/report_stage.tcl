@@ -1,7 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
-load_design $stage.odb 2_floorplan.sdc
-estimate_parasitics -placement
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb $stage.sdc
+
+# wires: extracted once routed, global routes, or the placement
+if {![string match 3_* $stage]} {
+    set_propagated_clock [all_clocks]
+}
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string match 5_1_* $stage]} {
+    read_guides $::env(RESULTS_DIR)/route.guide
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # paths
 foreach corner $::env(CORNERS) {
@@ -60,6 +72,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} {
         incr taps

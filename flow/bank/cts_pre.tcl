@@ -1,0 +1,31 @@
+set block [ord::get_db_block]
+
+# clock wires
+set_wire_rc -clock -layer M5
+
+# SRAM clocks
+# Each SRAM clock pin gets placeholder buffers ahead of it. The tree balances
+# the SRAM pins with the registers through them, and so brings an early branch
+# to each SRAM, ending in a driver of its own. The hook after the tree takes
+# the placeholders out and tunes that driver.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [[$inst findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+    # the pins face the channel: east of a mirrored column, west of the others,
+    # and the buffers stand clear of the 1.08 um halo
+    set step [expr {[string match *MY* [$inst getOrient]] ? 2.16 : -2.16}]
+    set load [get_pins [$inst getName]/clk]
+    set stages {}
+    foreach cell $::env(SRAM_CLOCK_PLACEHOLDERS) {
+        set stage [insert_buffer -buffer_cell $cell -load_pins $load \
+            -location [list [expr {$x + $step * ([llength $stages] + 1)}] $y] \
+            -buffer_name sram_clock_placeholder -net_name sram_clock]
+        set load [get_pins [get_full_name $stage]/A]
+        lappend stages $stage
+    }
+    set_dont_touch $stages
+}
