@@ -1,0 +1,51 @@
+#!/bin/bash
+# the project's test command: function at both levels, the bank flow through
+# global placement with its checks, equivalence, early sign-off and the
+# floorplan check
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# reference model
+step model python3 -m pytest -q model
+
+# function at both levels
+step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,mutants -j 12 --out build/signoff/rdr_bank.ci
+step function-top signoff run signoff/rdr.toml --only lock,design,bench,mutants -j 12 --out build/signoff/rdr.ci
+
+# bank flow through global placement, equivalence, early sign-off
+step flow-bank make ci-bank
+step equivalence-bank make equivalence-bank
+step early-bank signoff run signoff/rdr_bank.toml --early build/bank/ci/placed.def
+step views-bank make views-bank
+step synth-top make synth-top
+step early-top signoff run signoff/rdr.toml --early build/top/synth/rdr.v
+
+# the floorplan and scan check runs inside ci-bank; here it must fail on a
+# bank with a column turned the wrong way
+step floorplan-check-fails make test-check-floorplan
+
+echo "${failures[*]:+failed steps: ${failures[*]}}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
