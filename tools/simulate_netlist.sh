@@ -1,0 +1,8 @@
+#!/bin/bash
+# gate-level runs of the project's simulator: simulate_netlist.sh LIST TOP [PLUSARG ...]
+# LIST names the cell models, netlists and bench; timing checks and paths are off
+set -euo pipefail
+list=$1
+top=$2
+shift 2
+exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps -nospecify --threads "${SIM_THREADS:-3}" "$@"
