@@ -319,3 +319,4 @@ clean:
 	rm -rf $(BANK) $(BUILD)/top
 
 -include flow/top/top.mk
+-include flow/checks.mk
