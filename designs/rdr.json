@@ -67,7 +67,9 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=resets",
-   "+test=apb"
+   "+test=apb",
+   "+test=phase",
+   "+test=ways"
   ]
  },
  "spec": "doc/interface.rst",

@@ -142,15 +142,16 @@ module rdr_tb;
     end
   end
 
+  // the period is read again in every cycle, since a run may change it
   initial begin
     int high_ps;
     int low_ps;
     wait (configured);
-    high_ps = $rtoi(pclk_ns * 1000.0 + 0.5) / 2;
-    low_ps = $rtoi(pclk_ns * 1000.0 + 0.5) - high_ps;
     // start off the core clock's grid
     #0.337;
     forever begin
+      high_ps = $rtoi(pclk_ns * 1000.0 + 0.5) / 2;
+      low_ps = $rtoi(pclk_ns * 1000.0 + 0.5) - high_ps;
       pclk = 1'b1;
       #(high_ps / 1000.0);
       pclk = 1'b0;
@@ -1877,6 +1878,315 @@ module rdr_tb;
     wait_settled();
   endtask
 
+  // keys placed by elimination, checked against the bench's own hashes
+  function automatic logic [63:0] symbol_placed(int bank, int way, logic [7:0] address, logic [7:0] offset = '0,
+                                                bit offset_fixed = 1'b0);
+    logic [63:0] symbol;
+    bit solved;
+    symbol = solve_symbol(random_symbol(), bank, way, address, offset, offset_fixed, solved);
+    if (!solved || instrument_bank(symbol) != bank || instrument_address(way, symbol) != address)
+      fail($sformatf("bench: no symbol at bank %0d way %0d address %02h", bank, way, address));
+    return symbol;
+  endfunction
+
+  function automatic logic [15:0] firm_placed(logic [6:0] segment, int bank, int way, logic [7:0] address);
+    logic [15:0] firm;
+    bit solved;
+    firm = solve_firm(16'(random_word()), segment, bank, way, address, solved);
+    if (!solved || permission_bank(segment, firm) != bank || permission_address(way, segment, firm) != address)
+      fail($sformatf("bench: no firm of segment %0d at bank %0d way %0d address %02h", segment, bank, way,
+                     address));
+    return firm;
+  endfunction
+
+  // phase: every entry of both versions written twice and read back through every bank
+
+  // lot class of the two instruments of a segment, complemented 16 segments
+  // higher so that two records in one way of one bank differ in every bit
+  function automatic logic [3:0] phase_lot_class(int segment, int set);
+    logic [3:0] lot_class;
+    lot_class = 4'(segment) ^ ((segment / 16) % 2 == 1 ? 4'hF : 4'h0);
+    return set == 1 ? lot_class ^ 4'h9 : lot_class;
+  endfunction
+
+  function automatic int phase_order_type_bit(int segment, bit entry_version);
+    return (7 * (2 * segment + int'(entry_version)) + 3) % 16;
+  endfunction
+
+  function automatic int phase_side_bit(int segment, bit entry_version);
+    int entry_index;
+    entry_index = 2 * segment + int'(entry_version);
+    return (entry_index + entry_index / 4) % 4;
+  endfunction
+
+  // maxima differ between all entries of both passes
+  function automatic logic [23:0] phase_maximum(int segment, bit entry_version, bit pass);
+    logic [23:0] maximum;
+    maximum = ((24'(2 * segment + int'(entry_version)) * 24'h00_9E37) ^ 24'h35_A5C3) & 24'h7F_FFFF;
+    return pass ? ~maximum : maximum;
+  endfunction
+
+  // The second pass writes the complement of the first, so every bit that a
+  // probe reads holds 0 in one pass and 1 in the other. Only the lot classes of
+  // the segment's two instruments are fixed, with the pass's own instrument
+  // allowed and the other one refused.
+  function automatic logic [63:0] phase_pattern(int segment, bit entry_version, bit pass);
+    int entry_index;
+    logic [15:0] order_types;
+    logic [3:0] sides;
+    logic [15:0] lot_classes;
+    entry_index = 2 * segment + int'(entry_version);
+    order_types = 16'h1 << phase_order_type_bit(segment, entry_version);
+    sides = 4'h1 << phase_side_bit(segment, entry_version);
+    lot_classes = (16'(entry_index) * 16'h03B1) ^ 16'hA5C6;
+    if (pass) begin
+      lot_classes = ~lot_classes;
+    end else begin
+      order_types = ~order_types;
+      sides = ~sides;
+    end
+    lot_classes[phase_lot_class(segment, int'(pass))] = 1'b1;
+    lot_classes[phase_lot_class(segment, int'(!pass))] = 1'b0;
+    return phase_entry(4'h1 << ((entry_index + 2 * int'(pass)) % 4), order_types, sides, lot_classes,
+                       phase_maximum(segment, entry_version, pass));
+  endfunction
+
+  // one entry read through one bank; bank 0 gets every order type and side
+  task automatic probe_entry(logic [63:0] symbol, logic [63:0] symbol_refused, logic [15:0] firm,
+                             int segment, bit entry_version, bit pass, int bank);
+    logic [63:0] entry;
+    logic [3:0] order_type;
+    logic [1:0] side;
+    logic [31:0] maximum;
+    int order_type_bit;
+    int side_bit;
+
+    entry = phase_pattern(segment, entry_version, pass);
+    order_type_bit = phase_order_type_bit(segment, entry_version);
+    side_bit = phase_side_bit(segment, entry_version);
+    order_type = 4'(pass ? order_type_bit : order_type_bit + 1 + bank);
+    side = 2'(pass ? side_bit : side_bit + 1 + bank % 3);
+    maximum = {8'd0, entry[63:40]};
+
+    if (bank == 0) begin
+      for (int t = 0; t < 16; t++)
+        probe(symbol, firm, entry[4 + t] ? REASON_PERMISSION_MISS : REASON_PHASE_ORDER_TYPE, '0, 1'b0,
+              4'(t), side, maximum);
+      for (int s = 0; s < 4; s++) begin
+        if (2'(s) == side) continue;
+        probe(symbol, firm, entry[20 + s] ? REASON_PERMISSION_MISS : REASON_PHASE_SIDE, '0, 1'b0,
+              order_type, 2'(s), maximum);
+      end
+    end else begin
+      probe(symbol, firm, REASON_PERMISSION_MISS, '0, 1'b0, order_type, side, maximum);
+    end
+    probe(symbol, firm, REASON_PHASE_QUANTITY, '0, 1'b0, order_type, side, maximum + 1);
+    probe(symbol_refused, firm, REASON_PHASE_LOT_CLASS, '0, 1'b0, order_type, side, maximum);
+  endtask
+
+  task automatic test_phase();
+    logic [63:0] symbols[NUM_SEGMENTS][2];
+    logic [15:0] firms[NUM_SEGMENTS][8];
+    logic [47:0] fields[8][4];
+    logic [47:0] pattern;
+    int bank;
+    int way;
+    bit entry_version;
+    real load_pclk_ns;
+
+    // The probes need no APB transfer, and pclk runs slowly while they are
+    // sent, because every clock edge costs simulation time.
+    load_pclk_ns = pclk_ns;
+
+    // first pass, segments upwards and version 0 first
+    for (int s = 0; s < NUM_SEGMENTS; s++) begin
+      write_phase(s, 1'b0, phase_pattern(s, 1'b0, 1'b0));
+      write_phase(s, 1'b1, phase_pattern(s, 1'b1, 1'b0));
+    end
+
+    // Two instruments a segment, written after the entries. Each stands at an
+    // address whose bits 6:0 and way bit 0 name one phase entry, so that an
+    // entry which loads from the idle update bus is overwritten. Segments 16
+    // apart share a way and differ in one address bit.
+    foreach (fields[b, w]) fields[b][w] = {random_word(), 16'(random_word())};
+    for (int s = 0; s < NUM_SEGMENTS; s++) begin
+      for (int set = 0; set < 2; set++) begin
+        bank = s % 8;
+        way = set + 2 * ((s / 8) % 2);
+        pattern = ((s / 16) % 2 == 1) ? ~fields[bank][way] : fields[bank][way];
+        symbols[s][set] = symbol_placed(bank, way, {1'b0, 7'(s)});
+        write_instrument(instrument_record(symbols[s][set], pattern[15:0], 7'(s), phase_lot_class(s, set),
+                                           pattern[31:16], pattern[47:32], 2'b11), way);
+      end
+      for (int b = 0; b < 8; b++) firms[s][b] = firm_in_bank(7'(s), b);
+    end
+
+    // read back in the current version, flip, and read the other
+    for (int i = 0; i < 2; i++) begin
+      entry_version = 1'(i);
+      if (i == 1) flip_epoch();
+      pclk_ns = 10.0;
+      for (int s = 0; s < NUM_SEGMENTS; s++)
+        for (int b = 0; b < 8; b++)
+          probe_entry(symbols[s][0], symbols[s][1], firms[s][b], s, entry_version, 1'b0, b);
+      wait_settled();
+      pclk_ns = load_pclk_ns;
+    end
+
+    // second pass, complemented, segments downwards and version 1 first
+    for (int s = NUM_SEGMENTS - 1; s >= 0; s--) begin
+      write_phase(s, 1'b1, phase_pattern(s, 1'b1, 1'b1));
+      write_phase(s, 1'b0, phase_pattern(s, 1'b0, 1'b1));
+    end
+    for (int i = 0; i < 2; i++) begin
+      entry_version = 1'(1 - i);
+      if (i == 1) flip_epoch();
+      pclk_ns = 10.0;
+      for (int s = 0; s < NUM_SEGMENTS; s++)
+        for (int b = 0; b < 8; b++)
+          probe_entry(symbols[s][1], symbols[s][0], firms[s][b], s, entry_version, 1'b1, b);
+      wait_settled();
+      pclk_ns = load_pclk_ns;
+    end
+  endtask
+
+  // ways: records in every way of every bank in both tables, in both versions
+
+  // every order type and side against one permission record, and its quantity limit
+  task automatic probe_permission(logic [63:0] symbol, logic [15:0] firm, logic [15:0] index,
+                                  logic [63:0] record);
+    int order_type;
+    int side;
+    logic [31:0] maximum;
+
+    order_type = 0;
+    while (!record[23 + order_type]) order_type++;
+    side = 0;
+    while (!record[39 + side]) side++;
+    maximum = {13'd0, record[61:43]};
+
+    for (int t = 0; t < 16; t++)
+      probe(symbol, firm, record[23 + t] ? REASON_ACCEPT : REASON_PERMISSION_ORDER_TYPE, index, 1'b1, 4'(t),
+            2'(side), maximum);
+    for (int s = 0; s < 4; s++) begin
+      if (s == side) continue;
+      probe(symbol, firm, record[39 + s] ? REASON_ACCEPT : REASON_PERMISSION_SIDE, index, 1'b1,
+            4'(order_type), 2'(s), maximum);
+    end
+    probe(symbol, firm, REASON_PERMISSION_QUANTITY, index, 1'b1, 4'(order_type), 2'(side), maximum + 1);
+  endtask
+
+  // Two records of every way lie at complementary addresses, and seven more on
+  // a path between them that flips one address bit at a time. A stuck address
+  // bit of the SRAM joins two neighbours into one word and loses a record.
+  function automatic logic [7:0] path_address(logic [7:0] start, int step);
+    return start ^ 8'((2 << step) - 1);
+  endfunction
+
+  task automatic test_ways();
+    logic [6:0] segments[2];
+    logic [63:0] symbols[8][4][2];
+    logic [15:0] firms[8][4][2];
+    logic [15:0] indexes[8][4][2];
+    logic [63:0] permissions[8][4][2];
+    logic [63:0] path_symbols[8][4][7];
+    logic [15:0] path_indexes[8][4][7];
+    logic [15:0] path_firms[8][4][7];
+    logic [63:0] carriers[2];
+    logic [47:0] fields;
+    logic [3:0] lot_class;
+    logic [7:0] address;
+    logic [7:0] offset;
+    logic [15:0] order_types;
+    logic [3:0] sides;
+    logic [18:0] maximum;
+    int mask;
+    real load_pclk_ns;
+
+    load_pclk_ns = pclk_ns;
+
+    // two open segments that differ in every bit the table's size uses
+    mask = (1 << $clog2(NUM_SEGMENTS)) - 1;
+    segments[0] = 7'(mask - (NUM_SEGMENTS - 1));
+    segments[1] = 7'(NUM_SEGMENTS - 1);
+    foreach (segments[i]) begin
+      write_phase(segments[i], 1'b0, open_phase());
+      write_phase(segments[i], 1'b1, open_phase());
+    end
+
+    // Instruments first and permissions after, because a permission write
+    // launches later in the reserved slot, and an instrument write right after
+    // it would miss the next slot.
+    for (int b = 0; b < 8; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        symbols[b][w][0] = symbol_in_bank(b);
+        address = instrument_address(w, symbols[b][w][0]);
+        offset = address ^ instrument_address(0, symbols[b][w][0]);
+        symbols[b][w][1] = symbol_placed(b, w, ~address, ~offset, 1'b1);
+        fields = {random_word(), 16'(random_word())};
+        lot_class = 4'(random_word());
+        indexes[b][w][0] = fields[15:0];
+        indexes[b][w][1] = ~fields[15:0];
+        write_instrument(instrument_record(symbols[b][w][0], fields[15:0], segments[0], lot_class, fields[31:16],
+                                           fields[47:32], 2'b01), w);
+        write_instrument(instrument_record(symbols[b][w][1], ~fields[15:0], segments[1], ~lot_class,
+                                           ~fields[31:16], ~fields[47:32], 2'b10), w);
+        for (int k = 0; k < 7; k++) begin
+          path_symbols[b][w][k] = symbol_placed(b, w, path_address(address, k));
+          path_indexes[b][w][k] = 16'(random_word());
+          write_instrument(instrument_of(path_symbols[b][w][k], path_indexes[b][w][k], segments[0], 2'b11), w);
+        end
+      end
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        address = 8'(random_word());
+        firms[b][w][0] = firm_placed(segments[0], b, w, address);
+        firms[b][w][1] = firm_placed(segments[1], b, w, ~address);
+        order_types = 16'h1 << random_range(15, 0);
+        sides = 4'h1 << random_range(3, 0);
+        maximum = 19'(random_range(19'h3_FFFE, 1));
+        permissions[b][w][0] = permission_record(firms[b][w][0], segments[0], ~order_types, ~sides, maximum,
+                                                 2'b01);
+        permissions[b][w][1] = permission_record(firms[b][w][1], segments[1], order_types, sides, ~maximum,
+                                                 2'b10);
+        write_permission(permissions[b][w][0], w);
+        write_permission(permissions[b][w][1], w);
+        for (int k = 0; k < 7; k++) begin
+          path_firms[b][w][k] = firm_placed(segments[0], b, w, path_address(address, k));
+          write_permission(open_permission(path_firms[b][w][k], segments[0], 2'b11), w);
+        end
+      end
+    end
+
+    // instruments live in both versions, to look up each permission where it is not live
+    foreach (carriers[i]) begin
+      carriers[i] = symbol_in_bank(int'(random_range(7, 0)));
+      write_instrument(instrument_of(carriers[i], 16'(16'hCA00 + i), segments[i], 2'b11),
+                       model.free_way(TABLE_INSTRUMENT, carriers[i], '0, '0));
+    end
+
+    // version 0 reads the first record of every pair and the paths, version 1 the second record
+    for (int i = 0; i < 2; i++) begin
+      if (i == 1) flip_epoch();
+      pclk_ns = 10.0;
+      for (int b = 0; b < 8; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          probe_permission(symbols[b][w][i], firms[b][w][i], indexes[b][w][i], permissions[b][w][i]);
+          probe(symbols[b][w][1 - i], firms[b][w][1 - i], REASON_INSTRUMENT_MISS);
+          probe(carriers[1 - i], firms[b][w][1 - i], REASON_PERMISSION_MISS);
+          if (i == 0) begin
+            for (int k = 0; k < 7; k++)
+              probe(path_symbols[b][w][k], path_firms[b][w][k], REASON_ACCEPT, path_indexes[b][w][k], 1'b1);
+          end
+        end
+      end
+      wait_settled();
+      pclk_ns = load_pclk_ns;
+    end
+  endtask
+
   // each run in a process of its own, which keeps the simulator's generated functions small
   bit test_started = 1'b0;
   bit test_done = 1'b0;
@@ -1953,6 +2263,22 @@ module rdr_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "phase") begin
+      test_phase();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ways") begin
+      test_ways();
+      test_done = 1'b1;
+    end
+  end
+
   // run control
   initial begin
     int seed;
@@ -1960,10 +2286,12 @@ module rdr_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($value$plusargs("seed=%d", seed)) random_state = (32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9)) | 32'd1;
     if (test_name == "workload" || test_name == "resets") pclk_ns = 10.0;
+    else if (test_name == "phase" || test_name == "ways") pclk_ns = period_ns;
     else pclk_ns = 2.9 * period_ns;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "resets": watchdog_ns = 80000.0;
+      "phase", "ways": watchdog_ns = 60000.0;
       default: watchdog_ns = 30000.0;
     endcase
     foreach (staged_word_known[i]) staged_word_known[i] = 1'b0;
@@ -1981,7 +2309,7 @@ module rdr_tb;
 
     startup();
     case (test_name)
-      "workload", "positions", "reasons", "writes", "flip", "core_reset", "apb_reset", "resets", "apb":
+      "workload", "positions", "reasons", "writes", "flip", "core_reset", "apb_reset", "resets", "apb", "phase", "ways":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -105,6 +105,104 @@ package rdr_tb_pkg;
     return hash[7:0] ^ offset;
   endfunction
 
+  // The hashes are linear over GF(2), so a key that meets chosen hash bits is
+  // found by elimination rather than by search. The result's parity with row i
+  // equals bit i of targets, and it differs from the seed only in pivot bits.
+  // solved is 0 when the rows contradict each other.
+  function automatic logic [63:0] solve_key(logic [63:0] seed, logic [63:0] rows[24], logic [23:0] targets,
+                                            int count, output bit solved);
+    /* verilator no_inline_task */
+    logic [63:0] basis[24];
+    logic [23:0] values;
+    int pivot[24];
+    int rank;
+    logic [63:0] row;
+    logic value;
+    logic [63:0] change;
+
+    rank = 0;
+    values = '0;
+    solved = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      row = rows[i];
+      value = targets[i] ^ (^(rows[i] & seed));
+      for (int k = 0; k < rank; k++) begin
+        if (row[pivot[k]]) begin
+          row ^= basis[k];
+          value ^= values[k];
+        end
+      end
+      if (row == '0) begin
+        if (value) solved = 1'b0;
+        continue;
+      end
+      pivot[rank] = 0;
+      while (!row[pivot[rank]]) pivot[rank]++;
+      for (int k = 0; k < rank; k++) begin
+        if (basis[k][pivot[rank]]) begin
+          basis[k] ^= row;
+          values[k] ^= value;
+        end
+      end
+      basis[rank] = row;
+      values[rank] = value;
+      rank++;
+    end
+
+    change = '0;
+    for (int k = 0; k < rank; k++) change[pivot[k]] = values[k];
+    return seed ^ change;
+  endfunction
+
+  // a symbol of the given bank whose slot in one way is at address, with the
+  // way's offset fixed too where offset_fixed is set (ways 1 to 3)
+  function automatic logic [63:0] solve_symbol(logic [63:0] seed, int bank, int way, logic [7:0] address,
+                                               logic [7:0] offset, bit offset_fixed, output bit solved);
+    /* verilator no_inline_task */
+    logic [63:0] rows[24];
+    logic [23:0] targets;
+    int count;
+    targets = '0;
+    for (int i = 0; i < 3; i++) begin
+      rows[i] = SYMBOL_ROWS[8 + i];
+      targets[i] = 1'(bank >> i);
+    end
+    count = 3;
+    for (int j = 0; j < 8; j++) begin
+      rows[count] = (way == 0) ? SYMBOL_ROWS[j] : SYMBOL_ROWS[j] ^ INST_WAY_ROWS[way-1][j];
+      targets[count] = address[j];
+      count++;
+    end
+    if (way > 0 && offset_fixed) begin
+      for (int j = 0; j < 8; j++) begin
+        rows[count] = INST_WAY_ROWS[way-1][j];
+        targets[count] = offset[j];
+        count++;
+      end
+    end
+    return solve_key(seed, rows, targets, count, solved);
+  endfunction
+
+  // a firm whose permission key with segment lands in the given bank, way and address
+  function automatic logic [15:0] solve_firm(logic [15:0] seed, logic [6:0] segment, int bank, int way,
+                                             logic [7:0] address, output bit solved);
+    /* verilator no_inline_task */
+    logic [63:0] rows[24];
+    logic [23:0] targets;
+    logic [22:0] row;
+    int count;
+    targets = '0;
+    count = 0;
+    for (int i = 0; i < 11; i++) begin
+      row = PERM_ROWS[i];
+      if (i < 8 && way > 0) row ^= PERM_WAY_ROWS[way-1][i];
+      rows[count] = {48'd0, row[15:0]};
+      targets[count] = ((i < 8) ? address[i] : 1'(bank >> (i - 8))) ^ (^(row[22:16] & segment));
+      count++;
+    end
+    return 16'(solve_key({48'd0, seed}, rows, targets, count, solved));
+  endfunction
+
   // record, entry and header layouts
   function automatic logic [127:0] instrument_record(logic [63:0] symbol, logic [15:0] index,
                                                      logic [6:0] segment, logic [3:0] lot_class,

@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${RDR_BENCH_BUILD:-$root/build/bench}
 simulator=verilator
 period=0.941
-tests=(workload positions reasons writes flip core_reset apb_reset resets apb)
+tests=(workload positions reasons writes flip core_reset apb_reset resets apb phase ways)
 
 while [ $# -gt 0 ]; do
   case "$1" in
