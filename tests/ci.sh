@@ -30,9 +30,9 @@ step() {
 # reference model
 step model python3 -m pytest -q model
 
-# function at both levels
-step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,mutants -j 12 --out build/signoff/rdr_bank.ci
-step function-top signoff run signoff/rdr.toml --only lock,design,bench,mutants -j 12 --out build/signoff/rdr.ci
+# function at both levels, with coverage from the RTL freeze on
+step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank.ci
+step function-top signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr.ci
 
 # bank flow through global placement, equivalence, early sign-off
 step flow-bank make ci-bank
