@@ -320,3 +320,22 @@ clean:
 
 -include flow/top/top.mk
 -include flow/checks.mk
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: views-bank final-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rdr_bank $(HANDOFF)/rdr
+	cp $(BANK_FINAL)/rdr_bank.gds $(BANK_FINAL)/rdr_bank.v $(BANK_SDC) $(BANK_VIEWS)/rdr_bank*.lef $(BANK_VIEWS)/rdr_bank*.lib $(HANDOFF)/rdr_bank/
+	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/rdr_bank/rdr_bank.spef
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rdr/rdr.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rdr/rdr.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rdr/rdr.spef
+	cp constraints/rdr_func.sdc constraints/rdr_shift.sdc $(HANDOFF)/rdr/
+	ls -l $(HANDOFF)/rdr_bank $(HANDOFF)/rdr
+
+# every level from the sources to GDS, its whole sign-off run, and the
+# project's own checks
+.PHONY: signoff
+signoff: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing
