@@ -5,6 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Sign-off holds register clock pins to 60 ps at the typical corner. The
+# limit is set on every clock path, so that the trees are built to it at the
+# slow corner and their inner nets stay as sharp as their leaves.
+set_max_transition 60 -clock_path [all_clocks]
 
 # mode
 # scan_en is high through the whole shift, which also holds every clock

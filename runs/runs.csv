@@ -28,3 +28,15 @@ grt,90.6,0.0,10.8,0,,4508.0,18456,"bank, no overflow of the tracks or the reserv
 final,124.1,0.0,11.1,0,0,4508.0,18456,"bank, routed, filled and extracted, GDS streamed (bank_route.rst)"
 signoff,134.0,0.0,10.9,0,0,4402.3,18456,"bank, whole sign-off run: FAIL on perm_rsp_reason[4] naming and the apb_reset bench test (bank_signoff_first.rst)"
 signoff,,,,,,,,"bank, structure, equiv and rtl again after the net naming fix: all pass (bank_signoff_first.rst)"
+cts,10.5,0.0,-39.4,,,2296.5,14883,"top, placed bank views, tree unbounded: bank pins at 748 ps of slew (top_clock_tree.rst)"
+cts,10.5,0.0,-36.3,,,2123.1,13573,"top, stand-in bank views, tree unbounded: banks 28 to 55 ps behind their stations (top_clock_tree.rst)"
+cts,10.3,0.0,-19.6,,,2129.4,13699,"top, stand-in views, skew bound 30 ps: ingress hold window closed (top_clock_tree.rst)"
+cts,13.1,0.0,10.0,,,2113.9,13553,"top, stand-in views, LVT buffers and inverters, ingress registers 35 ps ahead (top_clock_tree.rst)"
+global_route,9.4,0.0,1.4,16,,2547.4,17822,"top, stand-in views, 2456 crosstalk buffers (top_route.rst)"
+final,25.7,0.0,8.7,0,0,2418.7,15506,"top, stand-in views, no crosstalk cures; request hop to position 3 at 69% (top_route.rst)"
+final,-3.1,-3.1,10.2,0,0,2758.1,16858,"top, routed bank views, spine targets after the tree and global route (top_route.rst)"
+final,11.8,0.0,6.5,0,0,2727.0,16873,"top, ingress 45 ps ahead, shift hold at the chain heads (top_clock_tree.rst)"
+final,-24.8,-33.2,1.7,0,0,3117.5,20698,"top, ports buffered before the repairs: dropped (top_route.rst)"
+cts,-2.1,-29.1,4.7,,,2525.4,14647,"top, port buffers back after the tree"
+global_route,-2.0,-2.3,0.6,0,,2858.8,17759,"top, port buffers back after the tree"
+final,14.9,0.0,5.8,0,0,2858.8,17759,"top, port buffers back after the tree, GDS with the bank's merged (top_route.rst)"

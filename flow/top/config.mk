@@ -62,9 +62,9 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/release_regions.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 # the router's own settings for the spine repair
 export TOP_REPAIR_SETTINGS = $(PROJECT_ROOT)/tools/top_repair.tcl
+export TOP_PORT_SETTINGS = $(PROJECT_ROOT)/tools/top_ports.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
-# clock tree and later stages
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# clock tree, routing and the final layout
+include $(TOP_FLOW)/backend.mk

@@ -1,35 +1,11 @@
-proc registers {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm CLK] ne "NULL" && [regexp $pattern [$inst getName]]} {
-            lappend found [sta::find_instance [$inst getName]]
-        }
-    }
-    return $found
-}
-
 # setup repair on the global placement
 # repair runs ahead of legalization, because on the legalized placement it
-# took the spine targets below to be out of reach at once. Hold waits for the
+# took the spine targets to be out of reach at once. Hold waits for the
 # clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 
-# spine hop targets
-# the spine hops have a whole period by the constraints, so repair alone
-# leaves them far slower than the bus plan's figures, on which the choice of
-# a mid-spine station rests. For this repair only, request and update hops
-# aim at 52% of the period and response hops at 55%.
-set period [get_property [get_clocks clk] period]
-set hub_launch [registers {^u_(hash\.(inst|perm)|update\.upd)_}]
-set request_stations [registers {^u_tap[0-3]/(north_|south_)?(inst_req|perm_req|upd)_}]
-set response_stations [registers {^u_tap[0-3]/(inst_(valid|hit|index|segment|lot_class|collar_low|collar_high)|perm_(valid|accept|reason))\y}]
-set hub_return [registers {^u_return\.}]
-set_max_delay [expr {0.52 * $period}] -from $hub_launch -to $request_stations
-set_max_delay [expr {0.55 * $period}] -from $response_stations -to $hub_return
-if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
-    source $::env(TOP_REPAIR_SETTINGS)
-}
-repair_timing -setup -repair_tns 100 -verbose
+# spine hops
+source [file join [file dirname [info script]] spine_repair.tcl]
 report_worst_slack -max
 report_tns

@@ -85,7 +85,13 @@ for {set position 0} {$position < 4} {incr position} {
 # port buffers
 # ports get their buffers here rather than at global placement, so that the
 # buffers, and the inverters that keep a register's polarity, can follow
-# their registers into the ingress and verdict regions.
+# their registers into the ingress and verdict regions. The router's own
+# setting keeps them through the repairs, but not through timing-driven
+# global placement, which takes out every buffer first: the inputs that it
+# leaves bare get theirs back after the clock tree.
+if {[info exists ::env(TOP_PORT_SETTINGS)]} {
+    source $::env(TOP_PORT_SETTINGS)
+}
 buffer_ports
 
 # collects the cells on a port's net and on the nets behind its buffers and

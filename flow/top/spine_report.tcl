@@ -1,5 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(SPINE_STAGE)
+load_design $stage.odb $stage.sdc
+set routed [file exists $::env(RESULTS_DIR)/$stage.spef]
+if {![string match 3_* $stage]} {
+    set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 set period [expr {[get_property [get_clocks clk] period]}]
@@ -61,7 +66,8 @@ proc wire_length {points} {
 }
 
 # the worst path of a hop, as {delay slack wire}: delay runs from the clock
-# edge, or from the bank pin with -after, to the hop's end.
+# pin of the launching register, or from the bank pin with -after, to the
+# hop's end.
 proc hop {args} {
     set after {}
     if {[lindex $args 0] eq "-after"} {
@@ -72,8 +78,9 @@ proc hop {args} {
     set worst {}
     foreach end $ends {
         set points [get_property $end points]
-        set delay [get_property [lindex $points end] arrival]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
         if {$after ne ""} {
+            set delay [get_property [lindex $points end] arrival]
             foreach point $points {
                 if {[string match $after [get_full_name [get_property $point pin]]]} {
                     set delay [expr {$delay - [get_property $point arrival]}]
@@ -127,21 +134,42 @@ proc legs {} {
 }
 
 set hub_return [registers_matching {^u_return\.}]
-estimate_parasitics -placement
-set placed [legs]
+if {$routed} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+    }
+    set timed [legs]
+    set on_m6 {}
+} else {
+    estimate_parasitics -placement
+    set timed [legs]
 
-# the same legs with every signal wire priced as M6, the bus plan's layer
-set_wire_rc -signal -layer M6
-estimate_parasitics -placement
-set on_m6 [legs]
+    # the same legs with every signal wire priced as M6, the bus plan's layer
+    set_wire_rc -signal -layer M6
+    estimate_parasitics -placement
+    set on_m6 [legs]
+}
 
+# a spine hop over 65% of the period calls for a mid-spine station, and a
+# bank hop over 40% breaks the bank's port budget
+set failures 0
 set out [open $::env(SPINE_REPORT) w]
 puts $out [format "%-9s %-6s %-8s %-10s %6s %5s %6s %6s %6s %6s %5s" \
     leg hop position end delay pct slack wire m6_ps m6_pct plan]
-foreach placed_row $placed m6_row $on_m6 {
-    lassign $placed_row leg hop position bank delay pct slack wire planned
-    lassign $m6_row - - - - m6_delay m6_pct
+foreach row $timed {
+    lassign $row leg hop position bank delay pct slack wire planned
+    set m6_delay -
+    set m6_pct -
+    if {[llength $on_m6]} {
+        lassign [lindex $on_m6 [lsearch -exact $timed $row]] - - - - m6_delay m6_pct
+    }
     puts $out [format "%-9s %-6s %-8s %-10s %6s %5s %6s %6s %6s %6s %5s" \
         $leg $hop $position $bank $delay $pct $slack $wire $m6_delay $m6_pct $planned]
+    set most [expr {$hop eq "spine" ? 65 : 40}]
+    if {$pct eq "-" || $pct > $most} {
+        puts $out "spine fail: $leg $hop at position $position ($bank) takes $pct% of the period, at most $most%"
+        incr failures
+    }
 }
+puts $out "spine: $failures failures"
 close $out

@@ -1,19 +1,24 @@
 TOP := $(BUILD)/top
 TOP_STAMPS := $(TOP)/stamps
 TOP_FLOW := flow/top
-TOP_THREADS ?= $(THREADS)
+TOP_THREADS ?= 4
 
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/rdr_func.sdc
 TOP_KEEP := rdr_spine_tap rdr_apb
-# SLVT is held to what synthesis chose, under the level's share of 28%
-TOP_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+# SLVT is held to what synthesis chose, under the level's share of 28%.
+# Buffers and inverters are LVT: the clock tree is then about 130 ps shorter
+# at the slow corner, which the derates scale, and hold buffers slow down
+# less from the fast corner to the slow one.
+TOP_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL *BUF*_ASAP7_75t_R *INV*_ASAP7_75t_R
 
 # the bank's placed views, one Liberty file for each corner
 TOP_BANK_VIEWS ?= $(BANK)/views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/rdr_bank.lef
 TOP_BANK_SLOW := $(TOP_BANK_VIEWS)/rdr_bank_slow.lib
 TOP_BANK_FAST := $(TOP_BANK_VIEWS)/rdr_bank_fast.lib
+TOP_BANK_TYPICAL := $(TOP_BANK_VIEWS)/rdr_bank_typical.lib
+TOP_BANK_GDS ?= $(BANK)/final/rdr_bank.gds
 
 # synthesis, with the banks as macros from their slow view
 TOP_SYNTH := $(TOP)/synth
@@ -44,11 +49,12 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(TOP_WORK) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
 	BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW)) BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST)) \
+	BANK_TYPICAL_LIB=$(abspath $(TOP_BANK_TYPICAL)) BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # run a script of our own in the flow's setting: $(call top_run,SCRIPT,LOG,SETTINGS)
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,pins.tcl scan_swap.tcl place_banks.tcl regions.tcl pdn.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,pins.tcl scan_swap.tcl place_banks.tcl regions.tcl pdn.tcl) tools/top_ports.tcl
 $(TOP_STAMPS)/floorplan.md5: $(TOP_NETLIST) FORCE
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE))
 
@@ -72,7 +78,7 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global_place.md5 $(TOP_RESULTS)/2
 	@grep -E "FLW-0935" $(TOP_REPORTS)/global_place.log
 
 $(TOP_STAMPS)/place.md5: $(TOP_STAMPS)/global_place.md5 FORCE
-	$(call stamp,$(TOP_STAMPS)/global_place.md5 $(TOP_FLOW)/release_regions.tcl $(TOP_FLOW)/place_repair.tcl tools/top_repair.tcl $(TOP_FLOW)/report_place.tcl,$(TOP_THREADS))
+	$(call stamp,$(TOP_STAMPS)/global_place.md5 $(TOP_FLOW)/release_regions.tcl $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/spine_repair.tcl tools/top_repair.tcl $(TOP_FLOW)/report_place.tcl,$(TOP_THREADS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.md5 $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
@@ -87,7 +93,7 @@ place-top: $(TOP_RESULTS)/3_place.odb
 # each bus leg at each bank position against its planned share of the period
 .PHONY: spine-report
 spine-report: $(TOP_RESULTS)/3_place.odb
-	$(call top_run,$(TOP_FLOW)/spine_report.tcl,spine_report,SPINE_REPORT=$(abspath $(TOP_REPORTS)/spine.txt))
+	$(call top_run,$(TOP_FLOW)/spine_report.tcl,spine_report,SPINE_STAGE=3_place SPINE_REPORT=$(abspath $(TOP_REPORTS)/spine.txt))
 	cat $(TOP_REPORTS)/spine.txt
 
 # picture of the placed top
@@ -98,3 +104,120 @@ image-top: $(TOP_RESULTS)/3_place.odb
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP)/place.def PICTURE_FILE=$(abspath $(TOP)/place.png) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_REPORTS)/picture.log 2>&1
 	ls -l $(TOP)/place*.png
+
+# report of a stage after placement: $(call top_report,STAGE,NAME)
+define top_report
+	$(call top_run,$(TOP_FLOW)/report_stage.tcl,report_$(2),REPORT_STAGE=$(1))
+	cp $(TOP_LOGS)/report_$(2).log $(TOP_REPORTS)/$(2).rpt
+	@grep -A1 "^== summary" $(TOP_REPORTS)/$(2).rpt | tail -1
+endef
+
+# clock tree
+$(TOP_STAMPS)/cts.md5: $(TOP_STAMPS)/place.md5 FORCE
+	$(call stamp,$(TOP_STAMPS)/place.md5 $(TOP_FLOW)/backend.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/spine_repair.tcl tools/top_cts.tcl $(TOP_BANK_SLOW) $(TOP_BANK_FAST),$(TOP_THREADS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.md5 $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-4_1_cts do-4_cts > $(TOP_REPORTS)/cts.log 2>&1 || { tail -30 $(TOP_REPORTS)/cts.log; exit 1; }
+	@grep -E "CTS-0901|^(tree built|after the tree)" $(TOP_REPORTS)/cts.log
+	$(call top_report,4_cts,cts)
+
+.PHONY: cts-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# global route, judged before the detailed route
+$(TOP_STAMPS)/grt.md5: $(TOP_STAMPS)/cts.md5 FORCE
+	$(call stamp,$(TOP_STAMPS)/cts.md5 $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl tools/top_route.tcl,)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.md5 $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt > $(TOP_REPORTS)/global_route.log 2>&1 || { tail -30 $(TOP_REPORTS)/global_route.log; exit 1; }
+	@grep -E "^(Total|after global route)|GRT-0(096|018)" $(TOP_REPORTS)/global_route.log | tail -8
+	$(call top_report,5_1_grt,global_route)
+
+.PHONY: grt-top
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+# detailed route, fill first
+$(TOP_STAMPS)/route.md5: $(TOP_STAMPS)/grt.md5 FORCE
+	$(call stamp,$(TOP_STAMPS)/grt.md5 $(TOP_FLOW)/fill.tcl,)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.md5 $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		> $(TOP_REPORTS)/detail_route.log 2>&1 || { tail -30 $(TOP_REPORTS)/detail_route.log; exit 1; }
+	@grep -E "DRT-0199|violations" $(TOP_REPORTS)/detail_route.log | tail -3
+
+.PHONY: route-top
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# final layout, its SPEF and the GDS with the bank's merged in
+$(TOP_STAMPS)/final.md5: $(TOP_STAMPS)/route.md5 FORCE
+	$(call stamp,$(TOP_STAMPS)/route.md5 $(TOP_FLOW)/final_pre.tcl $(TOP_BANK_GDS),)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.md5 $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+		> $(TOP_REPORTS)/final.log 2>&1 || { tail -30 $(TOP_REPORTS)/final.log; exit 1; }
+	$(TOP_ORFS) do-gds > $(TOP_REPORTS)/gds.log 2>&1 || { tail -30 $(TOP_REPORTS)/gds.log; exit 1; }
+	$(call top_report,6_final,final)
+	ls -l $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+
+.PHONY: final-top
+final-top: $(TOP_RESULTS)/6_final.gds
+
+# own checks on a stage, each corner and mode loaded alone
+CHECK_STAGE ?= 6_final
+TOP_CHECKS := $(TOP)/checks
+TOP_MODES := func shift
+TOP_CHECK_CORNERS := slow fast typical
+# $(call top_check,SCRIPT,NAME,CORNER,MODE)
+define top_check
+	$(call top_run,$(TOP_FLOW)/$(1).tcl,$(2)_$(3)_$(4),CORNERS=$(3) CHECK_MODE=$(4) CHECK_STAGE=$(CHECK_STAGE) \
+		CHECK_SDC=$(abspath constraints/rdr_$(4).sdc))
+	cp $(TOP_LOGS)/$(2)_$(3)_$(4).log $(TOP_CHECKS)/$(2)_$(3)_$(4).log
+
+endef
+
+.PHONY: clock-check-top
+clock-check-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
+	mkdir -p $(TOP_CHECKS)
+	$(foreach corner,$(TOP_CHECK_CORNERS),$(foreach mode,$(TOP_MODES),\
+		$(call top_check,clock_skew,skew,$(corner),$(mode))$(call top_check,clock_slew,slew,$(corner),$(mode))))
+	@grep -h -E "^clock (insertion|position|slew [a-z]+ [a-z]+:)" $(TOP_CHECKS)/skew_*.log $(TOP_CHECKS)/slew_*.log
+	@! grep -h "^clock fail" $(TOP_CHECKS)/skew_*.log $(TOP_CHECKS)/slew_*.log
+
+# each bus leg at each position on the routed top, with extracted wires
+.PHONY: spine-check-top
+spine-check-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
+	mkdir -p $(TOP_CHECKS)
+	$(call top_run,$(TOP_FLOW)/spine_report.tcl,spine_$(CHECK_STAGE),SPINE_STAGE=$(CHECK_STAGE) \
+		SPINE_REPORT=$(abspath $(TOP_CHECKS)/spine_$(CHECK_STAGE).txt))
+	@cat $(TOP_CHECKS)/spine_$(CHECK_STAGE).txt
+	@! grep -q "^spine fail" $(TOP_CHECKS)/spine_$(CHECK_STAGE).txt
+
+# cells of each level against the plan, SLVT share and channels
+TOP_BANK_DEF ?= $(BANK)/final/rdr_bank.def
+.PHONY: size-check-top
+size-check-top: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_CHECKS)
+	SIZE_TOP_DEF=$(TOP_RESULTS)/6_final.def SIZE_BANK_DEF=$(TOP_BANK_DEF) SIZE_PLAN="20000 12000 172000" \
+		SIZE_TOLERANCE=10 SIZE_SLVT=28 tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
+	CHANNEL_DEF=$(TOP_RESULTS)/6_final.def CHANNEL_LEF=$(TOP_BANK_LEF) CHANNEL_WIDEST=12 \
+		tclsh $(TOP_FLOW)/channels.tcl > $(TOP_CHECKS)/channels.log 2>&1 || true
+	@cat $(TOP_CHECKS)/size.log $(TOP_CHECKS)/channels.log
+	@grep -q "^size: 0 failures" $(TOP_CHECKS)/size.log && grep -q "^channel: 0 failures" $(TOP_CHECKS)/channels.log
+
+# picture of the routed top
+.PHONY: image-route-top
+image-route-top: $(TOP_RESULTS)/6_final.gds
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(abspath $(TOP)/route.png) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_REPORTS)/picture_route.log 2>&1
+	ls -l $(TOP)/route*.png
+
+# the whole sign-off run, then the checks of our own; one whole run at a time
+# (TOP_SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
+TOP_SIGNOFF_ARGS ?=
+.PHONY: signoff-top
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_CHECKS)
+	signoff run signoff/rdr.toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS) > $(TOP)/signoff.log 2>&1; echo $$? > $(TOP)/signoff.status
+	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(TOP)/signoff.log | tail -40
+	$(MAKE) --no-print-directory -k clock-check-top spine-check-top size-check-top CHECK_STAGE=6_final
+	@test "$$(cat $(TOP)/signoff.status)" = 0

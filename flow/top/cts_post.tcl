@@ -1,0 +1,53 @@
+# constraints again, with the port budgets taken from the tree's arrivals
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# chain heads in shift
+# The scan inputs carry nothing in function and have no hold check there,
+# but in shift they arrive at the mean clock arrival, so the first flop of
+# each chain needs hold buffers. The flow times function alone, so the
+# shift mode's hold check at these inputs is added for the repairs.
+set scan_inputs [get_ports scan_in*]
+unset_path_exceptions -hold -from $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in* -filter "name != scan_in\[32\]"]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports scan_in[32]]
+
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    puts [format "tree built, %s: setup %.1f hold %.1f tns %.1f" $corner \
+        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] [total_negative_slack -max -scene $corner]]
+}
+
+# bare ports
+# Timing-driven global placement took out the port buffers. Each port whose
+# net meets logic, an input that drives any cell but a buffer or an output
+# that a cell other than a buffer drives, gets a buffer again ahead of the
+# repairs.
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND} || [$term getName] in {clk pclk}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set logic [expr {![string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+        if {$logic && ([$term getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name port_buffer -net_name port_net
+    }
+}
+
+# setup and hold at both corners, then the spine hops and hold once more
+repair_timing_helper
+source [file join [file dirname [info script]] spine_repair.tcl]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    puts [format "after the tree, %s: setup %.1f hold %.1f tns %.1f" $corner \
+        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] [total_negative_slack -max -scene $corner]]
+}

@@ -1,0 +1,95 @@
+Checks of the top beside sign-off
+=================================
+
+Five scripts under ``flow/top`` measure what the sign-off command does not:
+the bank clock pins against their stations, the slew at every pin of the
+clock trees, the cells of each level with the SLVT share at the top, the
+channels between the banks, and the bus legs of the spine. ``make
+signoff-top`` runs them after the sign-off run, on the final layout with
+its extracted parasitics, and fails if one fails. The clock scripts load one
+corner and one mode in each session. Each script was run once on an input
+that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bound
+     - bad input
+     - what it printed
+   * - ``clock_skew.tcl``
+     - bank registers (pin arrival plus the view's clock tree path) within
+       47.1 ps of the mean arrival at their station
+     - the routed top read with the placed bank views
+     - ``clock fail: slow: rdr_bank_slow.lib gives no clock tree path for
+       clk``, and ``u_bank_n0`` 1,028.9 ps from station 0
+   * - ``clock_slew.tcl``
+     - 60 ps at every corner (the constraints' clock-path limit)
+     - the placed top, before the tree
+     - 3,814 pins over 60 ps, the worst 36,268 ps at ``u_bank_s3/clk``
+   * - ``size_check.tcl``
+     - each level within 10% over its planned cells, SLVT at most 28% of
+       the top's cells
+     - the bank's DEF given as the top's
+     - ``size fail: the top holds 0 banks, not 8``
+   * - ``channels.tcl``
+     - channels between banks at most 12 um
+     - the final DEF with ``u_bank_n2`` moved 6 um east
+     - ``channel fail: u_bank_n1 to u_bank_n2 is 15.996 um``
+   * - ``spine_report.tcl``
+     - spine hops at most 65% of the period, bank hops at most 40%
+     - the routed top before the spine targets were repeated after the tree
+     - ``spine fail: inst_req spine at position 3 (hub) takes 69% of the
+       period``
+
+Results on the final layout
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+     - typical
+   * - bank registers against their station (ps)
+     - +0.3 to +8.0
+     - -11.5 to -7.6
+     - -7.9 to -2.8
+   * - top register arrival (ps)
+     - 601 to 659
+     - 385 to 420
+     - 464 to 507
+   * - worst clock-tree slew (ps)
+     - 54.2
+     - 40.6
+     - 44.8
+
+Both modes give the same clock figures, since the trees do not depend on
+``scan_en``. The channels are 9.996 um and the spine 30.24 um. The spine
+legs are listed in the spine record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - plan
+     - against the plan
+   * - bank
+     - 18,464
+     - 20,000
+     - -7.7%
+   * - top
+     - 17,759
+     - 12,000
+     - +48.0%
+   * - all levels
+     - 165,471
+     - 172,000
+     - -3.8%
+
+The top fails its count. Of its cells, about 3,600 are hold buffers, half of
+them behind the bank responses, the ingress registers and the context lines
+that follow them, and 3,300 are repair buffers. The plan's figure has no
+line for either. The top has no SLVT cell.
