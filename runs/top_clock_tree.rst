@@ -54,9 +54,10 @@ from the fast corner to the slow one. The ingress registers are built ahead
 of the other registers (``set_clock_latency`` before the tree, which the tree
 builder turns into skew), which gains more hold at the fast corner than it
 costs setup at the slow one. Built 35 ps ahead, they met both sides on the
-stand-in. On the routed views the window came to 6.4 ps at sign-off (setup
--0.3 ps, hold +6.7 ps), and at 45 ps ahead, which the tree meets to within
-about 40 ps of the mean, to 14 ps.
+stand-in. On the routed views sign-off found the ingress 0.3 ps short of
+setup with 6.7 ps of hold, so they are now built 45 ps ahead, which the
+tree meets to within about 43 ps of the mean at the slow corner. Sign-off
+then gave the top 8.2 ps of setup and 3.0 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,12 @@ about 40 ps of the mean, to 14 ps.
      - -3.1
      - 10.2
      - 16,858
+   * - final top, ingress 45 ps ahead
+     - 601 to 659
+     - +0 to +8 / -12 to -8
+     - 1.5
+     - 9.3
+     - 16,999
 
 Shift mode
 ----------
@@ -117,9 +124,9 @@ it at the next sign-off timing run.
 Failed or not checked
 ---------------------
 
-* The tree is some 640 ps deep at the slow corner, and its derates are what
+* The tree is some 645 ps deep at the slow corner, and its derates are what
   remains of the ingress window. The bank's insertion delay and the 600 um
   from the clock pin to the east banks set that depth.
-* The bank pins lead their stations by up to 18 ps at the fast corner and
-  lag by up to 20 ps at the slow one, because the bank's own tree, in RVT,
-  slows more from corner to corner than the top's LVT tree.
+* The bank registers run up to 12 ps ahead of their stations at the fast
+  corner and up to 8 ps behind at the slow one, because the bank's own
+  tree, in RVT, slows more from corner to corner than the top's LVT tree.
