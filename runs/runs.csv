@@ -40,3 +40,7 @@ final,-24.8,-33.2,1.7,0,0,3117.5,20698,"top, ports buffered before the repairs: 
 cts,-2.1,-29.1,4.7,,,2525.4,14647,"top, port buffers back after the tree"
 global_route,-2.0,-2.3,0.6,0,,2858.8,17759,"top, port buffers back after the tree"
 final,14.9,0.0,5.8,0,0,2858.8,17759,"top, port buffers back after the tree, GDS with the bank's merged (top_route.rst)"
+cts,4.1,0.0,10.0,,,2479.6,14685,"top, denser grid: M5 and M6 at 5.4 um, M8 and M9 at 10.8 um, M7 over banks at 5.4 um"
+global_route,-20.8,-37.6,0.7,0,,2795.3,16999,"top, denser grid"
+final,1.5,0.0,9.3,0,0,2795.3,16999,"top, denser grid, GDS with the bank's merged (top_route.rst)"
+signoff,8.2,0.0,3.0,0,0,2795.3,16999,"top, whole sign-off run with --record: SIGNOFF PASS, IR 1.42% with the banks' 328 mW (top_route.rst)"

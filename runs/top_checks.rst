@@ -53,17 +53,17 @@ Results on the final layout
      - fast
      - typical
    * - bank registers against their station (ps)
-     - +0.3 to +8.0
-     - -11.5 to -7.6
-     - -7.9 to -2.8
+     - +11.4 to +15.8
+     - -9.9 to +1.9
+     - -3.1 to +5.8
    * - top register arrival (ps)
-     - 601 to 659
-     - 385 to 420
-     - 464 to 507
+     - 586 to 639
+     - 385 to 412
+     - 459 to 494
    * - worst clock-tree slew (ps)
-     - 54.2
-     - 40.6
-     - 44.8
+     - 59.0
+     - 46.8
+     - 47.6
 
 Both modes give the same clock figures, since the trees do not depend on
 ``scan_en``. The channels are 9.996 um and the spine 30.24 um. The spine
@@ -81,15 +81,16 @@ legs are listed in the spine record.
      - 20,000
      - -7.7%
    * - top
-     - 17,759
+     - 16,999
      - 12,000
-     - +48.0%
+     - +41.7%
    * - all levels
-     - 165,471
+     - 164,711
      - 172,000
-     - -3.8%
+     - -4.2%
 
-The top fails its count. Of its cells, about 3,600 are hold buffers, half of
-them behind the bank responses, the ingress registers and the context lines
-that follow them, and 3,300 are repair buffers. The plan's figure has no
-line for either. The top has no SLVT cell.
+The top fails its count. Of its 16,999 cells, 3,367 are hold buffers and
+3,437 repair buffers, for which the plan's figure has no line. The hold
+buffers stand mostly before the context lines and the ingress registers,
+which the early ingress clock makes hard to hold, and before the station
+registers of the response legs. The top has no SLVT cell.

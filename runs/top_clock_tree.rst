@@ -56,7 +56,7 @@ builder turns into skew), which gains more hold at the fast corner than it
 costs setup at the slow one. Built 35 ps ahead, they met both sides on the
 stand-in. On the routed views sign-off found the ingress 0.3 ps short of
 setup with 6.7 ps of hold, so they are now built 45 ps ahead, which the
-tree meets to within about 43 ps of the mean at the slow corner. Sign-off
+tree meets to within about 42 ps of the mean at the slow corner. Sign-off
 then gave the top 8.2 ps of setup and 3.0 ps of hold.
 
 .. list-table::
@@ -105,8 +105,8 @@ then gave the top 8.2 ps of setup and 3.0 ps of hold.
      - 10.2
      - 16,858
    * - final top, ingress 45 ps ahead
-     - 601 to 659
-     - +0 to +8 / -12 to -8
+     - 586 to 639
+     - +11 to +16 / -10 to +2
      - 1.5
      - 9.3
      - 16,999
@@ -124,9 +124,9 @@ it at the next sign-off timing run.
 Failed or not checked
 ---------------------
 
-* The tree is some 645 ps deep at the slow corner, and its derates are what
+* The tree is some 630 ps deep at the slow corner, and its derates are what
   remains of the ingress window. The bank's insertion delay and the 600 um
   from the clock pin to the east banks set that depth.
-* The bank registers run up to 12 ps ahead of their stations at the fast
-  corner and up to 8 ps behind at the slow one, because the bank's own
+* The bank registers run up to 10 ps ahead of their stations at the fast
+  corner and up to 16 ps behind at the slow one, because the bank's own
   tree, in RVT, slows more from corner to corner than the top's LVT tree.
