@@ -62,3 +62,8 @@ min = 1020
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline from the bank outline, channels, hub column and spine, at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 247071

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at 53% utilization, from the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 25377
