@@ -3,6 +3,14 @@ set block [ord::get_db_block]
 # clock wires
 set_wire_rc -clock -layer M5
 
+# clock gates in the tree's flavour
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # SRAM clocks
 # Each SRAM clock pin gets placeholder buffers ahead of it. The tree balances
 # the SRAM pins with the registers through them, and so brings an early branch
