@@ -10,6 +10,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CTS_SETTINGS = $(PROJECT_ROOT)/tools/top_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+export INGRESS_HOLD_EXTRA = 6
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl

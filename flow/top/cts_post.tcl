@@ -13,6 +13,13 @@ unset_path_exceptions -hold -from $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in* -filter "name != scan_in\[32\]"]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports scan_in[32]]
 
+# ingress hold target
+# The ingress window is set by the derates on the whole tree, and sign-off
+# reads it closer than the flow does. The repairs aim the ingress registers'
+# hold a few picoseconds above the rest.
+set ingress_clocks [get_pins -of_objects [get_cells u_ingress.*] -filter "name == CLK"]
+set_clock_uncertainty -hold [expr {8 + $::env(INGRESS_HOLD_EXTRA)}] $ingress_clocks
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     puts [format "tree built, %s: setup %.1f hold %.1f tns %.1f" $corner \

@@ -7,13 +7,13 @@ if {[info exists ::env(TOP_CTS_SETTINGS)]} {
 }
 
 # ingress registers ahead of the tree
-# The tree is about 650 ps deep at the slow corner, since the banks' clk pins
-# run ahead by their own insertion delay, and the 5% derates on it leave the
-# 612 ps ingress budget a hold window of a few picoseconds. The ingress
-# registers are therefore built 45 ps ahead of the others, which the tree
-# meets to within about 40 ps of the mean arrival, inside the 47 ps that
-# port registers may lie from it. That gains the hold buffers more at the
-# fast corner than it takes from setup at the slow one.
+# The tree is about 570 ps deep at the slow corner, since the banks' clk pins
+# run ahead by their own insertion delay, and the 5% derates on it narrow
+# the 612 ps ingress budget's hold window. The ingress registers are
+# therefore built 45 ps ahead of the others, which the tree meets to within
+# about 43 ps of the mean arrival, inside the 47 ps that port registers may
+# lie from it. That gains the hold buffers more at the fast corner than it
+# takes from setup at the slow one.
 set ingress {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match u_ingress.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {

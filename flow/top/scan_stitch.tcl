@@ -57,13 +57,15 @@ proc serpentine {flops axis} {
     return $walk
 }
 
-# a chain that ends on a synchronizer's first stage would carry its unknown
-# capture to the output, so the last two flops swap places
-proc end_away_from_synchronizer {walk} {
-    if {[string match *stage1* [[lindex $walk end] getName]]} {
-        set walk [linsert [lrange $walk 0 end-2] end [lindex $walk end] [lindex $walk end-1]]
+# the pclk chain ends on the command request, which the apb reset clears, so
+# that scan_out[32] is known once the reset has run. The staging registers
+# beside it have no reset.
+proc end_on_register {walk pattern} {
+    set index [lsearch -glob [lmap inst $walk { $inst getName }] $pattern]
+    if {$index < 0} {
+        utl::error FLW 936 "no scan flop matches $pattern"
     }
-    return $walk
+    return [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
 }
 
 proc stitch {walk chain} {
@@ -121,7 +123,7 @@ for {set segment 0} {$segment < 32} {incr segment} {
 }
 
 # pclk chain, from scan_in[32] to scan_out[32]
-set walk [end_away_from_synchronizer [serpentine [dict get $flops pclk] 2]]
+set walk [end_on_register [serpentine [dict get $flops pclk] 2] {u_apb/command_request*}]
 set scan_in [$block findBTerm "scan_in\[32\]"]
 set net [$scan_in getNet]
 if {$net eq "NULL"} {
