@@ -2,13 +2,13 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: tb/run.sh [--simulator verilator|default] [--period NS] TEST|all [PLUSARG ...]" >&2
+  echo "usage: tb/run.sh [--simulator default|verilator] [--period NS] TEST|all [PLUSARG ...]" >&2
   exit 2
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${RDR_BENCH_BUILD:-$root/build/bench}
-simulator=verilator
+simulator=default
 period=0.941
 tests=(workload positions reasons writes flip core_reset apb_reset resets apb phase ways)
 
@@ -34,7 +34,6 @@ for file in rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv; do
   esac
 done
 files+=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/rdr_tb_pkg.sv tb/rdr_tb.sv)
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 mkdir -p "$build"
 list=$build/files.f
@@ -46,40 +45,43 @@ else
   runs=("$test")
 fi
 
+# a run passes only on its own BENCH PASS line and a clean exit of the simulator
 report() {
-  local name=$1 start=$2 log=$3
-  local seconds
+  local name=$1 start=$2 log=$3 status=$4
+  local seconds result
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
-  printf '%-12s %6s s  %s\n' "$name" "$seconds" "$(grep -E '^BENCH' "$log" | tail -1)"
+  result=$(grep -E '^BENCH' "$log" | tail -1 || true)
+  if [ -z "$result" ]; then
+    result="BENCH FAIL $name: no result line, simulator exit $status"
+  elif [ "$status" -ne 0 ] && [ "$result" = "BENCH PASS" ]; then
+    result="BENCH FAIL $name: simulator exit $status"
+  fi
+  [ "$result" = "BENCH PASS" ] || failed=$((failed + 1))
+  printf '%-12s %6s s  %s\n' "$name" "$seconds" "$result"
 }
 
 case "$simulator" in
-  verilator)
-    binary=$build/verilator/rdr_tb
-    stamp=$build/verilator/sources.txt
-    sources=$(cat "$list"; md5sum "${files[@]}")
-    if [ ! -x "$binary" ] || [ "$sources" != "$(cat "$stamp" 2>/dev/null)" ]; then
-      verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module rdr_tb --build-jobs 4 -Mdir "$build/verilator" -o rdr_tb \
-        -f "$list" -v "$cells" > "$build/verilator.log" 2>&1 \
-        || { tail -40 "$build/verilator.log"; exit 1; }
-      echo "$sources" > "$stamp"
-    fi
-    for name in "${runs[@]}"; do
-      start=$(date +%s.%N)
-      "$binary" +test="$name" "$@" +period_ns="$period" > "$build/$name.log" 2>&1 || true
-      report "$name" "$start" "$build/$name.log"
-    done
-    ;;
   default)
-    for name in "${runs[@]}"; do
-      start=$(date +%s.%N)
-      "$root/tools/simulate.sh" "$list" rdr_tb +test="$name" "$@" +period_ns="$period" \
-        > "$build/$name.default.log" 2>&1 || true
-      report "$name" "$start" "$build/$name.default.log"
-    done
+    simulate=$root/tools/simulate.sh
+    suffix=
+    ;;
+  verilator)
+    export SIM_BUILD=$build/verilator
+    simulate=$root/tools/simulate_verilator.sh
+    suffix=.verilator
+    "$simulate" --build-only "$list" rdr_tb
     ;;
   *)
     usage
     ;;
 esac
+
+failed=0
+for name in "${runs[@]}"; do
+  log=$build/$name$suffix.log
+  start=$(date +%s.%N)
+  status=0
+  "$simulate" "$list" rdr_tb +test="$name" "$@" +period_ns="$period" > "$log" 2>&1 || status=$?
+  report "$name" "$start" "$log" "$status"
+done
+[ "$failed" -eq 0 ]

@@ -1,2 +1,22 @@
 #!/bin/sh
-cd "$(dirname "$0")/../.." && verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps --assert --top-module bank_smoke_tb -f tests/bank_smoke/files.f "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" --Mdir build/bank_smoke && build/bank_smoke/Vbank_smoke_tb
+set -eu
+cd "$(dirname "$0")/../.."
+
+simulator=default
+if [ "${1:-}" = --simulator ] && [ $# -ge 2 ]; then
+  simulator=$2
+  shift 2
+fi
+
+case "$simulator" in
+  default)
+    exec tools/simulate.sh tests/bank_smoke/files.f bank_smoke_tb "$@"
+    ;;
+  verilator)
+    SIM_BUILD=${SIM_BUILD:-build/bank_smoke} exec tools/simulate_verilator.sh tests/bank_smoke/files.f bank_smoke_tb "$@"
+    ;;
+  *)
+    echo "usage: tests/bank_smoke/run.sh [--simulator default|verilator] [PLUSARG ...]" >&2
+    exit 2
+    ;;
+esac
