@@ -506,7 +506,7 @@ class RdrModel(Resolver):
     def apb_write(self, address, data, slot=None):
         data &= 0xFFFFFFFF
         if address in (APB_ID, APB_STATUS):
-            return False
+            return True
         if address == APB_COMMAND:
             return self.apb_command(data, slot)
         if address == APB_TARGET or address in APB_DATA:

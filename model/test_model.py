@@ -489,6 +489,33 @@ def test_apb_register_map():
     assert model.apb_read(rdr.APB_STATUS) == (0b100, False)
 
 
+def register_reads(model):
+    addresses = (rdr.APB_ID, rdr.APB_STATUS, rdr.APB_COMMAND, rdr.APB_TARGET) + tuple(rdr.APB_DATA)
+    return [model.apb_read(address) for address in addresses]
+
+
+def test_read_only_writes_refused():
+    model = ready_model()
+    assert not model.apb_write(rdr.APB_TARGET, 0x00120304)
+    for word in range(4):
+        assert not model.apb_write(rdr.APB_DATA[word], 0x01010101 * (word + 1))
+
+    for busy in (False, True):
+        if busy:
+            commit_phase(model, segment=SEGMENT)
+        before = register_reads(model)
+        for address, data in ((rdr.APB_ID, 0), (rdr.APB_ID, ~rdr.ID_VALUE), (rdr.APB_STATUS, 0x7),
+                              (rdr.APB_STATUS, 0), (rdr.APB_STATUS, 0xFFFFFFFF)):
+            assert model.apb_write(address, data)
+        assert register_reads(model) == before
+        assert model.apb_busy == busy
+        assert model.version == 0
+
+    run(model, 64)
+    assert model.apb_read(rdr.APB_STATUS) == (0b100, False)
+    assert model.tables.phase[0][SEGMENT] == open_phase().pack()
+
+
 def test_apb_commit_and_flip():
     model = ready_model()
     record = instrument("ACME", index=77)

@@ -1760,11 +1760,15 @@ module rdr_tb;
       staged_word_known[i] = 1'b1;
     end
 
-    // read-only registers keep their values
-    apb_write(ADDRESS_ID, 32'h0, -1);
-    apb_write(ADDRESS_STATUS, 32'h7, -1);
+    // read-only registers refuse writes and keep their values
+    apb_write(ADDRESS_ID, 32'h0, 1'b1);
+    apb_write(ADDRESS_ID, ~ID_VALUE, 1'b1);
+    apb_write(ADDRESS_STATUS, 32'h7, 1'b1);
+    apb_write(ADDRESS_STATUS, 32'h0, 1'b1);
     expect_register(ADDRESS_STATUS, 32'h4);
     expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_TARGET, staged_target, TARGET_FIELDS);
+    for (int i = 0; i < 4; i++) expect_register(ADDRESS_DATA0 + 12'(4 * i), staged_words[i]);
 
     // tables for the effects below
     write_phase(segment, 1'b0, open_phase());
