@@ -44,3 +44,5 @@ cts,4.1,0.0,10.0,,,2479.6,14685,"top, denser grid: M5 and M6 at 5.4 um, M8 and M
 global_route,-20.8,-37.6,0.7,0,,2795.3,16999,"top, denser grid"
 final,1.5,0.0,9.3,0,0,2795.3,16999,"top, denser grid, GDS with the bank's merged (top_route.rst)"
 signoff,8.2,0.0,3.0,0,0,2795.3,16999,"top, whole sign-off run with --record: SIGNOFF PASS, IR 1.42% with the banks' 328 mW (top_route.rst)"
+ir,,,,,,,,"top, routed top of commit e0da988, static drop only, fed every 21.6 um along the M9 straps (768 and 720 points): VDD 1.21%, VSS 1.42% (supply_feed.rst)"
+ir,,,,,,,,"top, routed top of commit e0da988, static drop only, fed every 43.2 um along the M9 straps (384 and 336 points): VDD 1.41%, VSS 1.68%, over the top's 1.5% (supply_feed.rst)"

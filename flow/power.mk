@@ -1,0 +1,55 @@
+# supply sources of the sign-off configurations, made from the grid settings
+# and the feed that the supply model assumes
+POWER_SOURCES := python3 flow/power_sources.py
+SUPPLY := $(BUILD)/supply
+
+.PHONY: power-sources
+power-sources:
+	$(POWER_SOURCES) write top signoff/rdr.toml
+	$(POWER_SOURCES) write bank signoff/rdr_bank.toml
+
+.PHONY: check-power-sources
+check-power-sources:
+	@status=0; \
+	$(POWER_SOURCES) check top signoff/rdr.toml || status=1; \
+	$(POWER_SOURCES) check bank signoff/rdr_bank.toml || status=1; \
+	exit $$status
+
+# the check must fail on a copy with one point moved, and on lists written
+# with another feed pitch
+POWER_TEST := $(SUPPLY)/test
+
+.PHONY: test-power-sources
+test-power-sources:
+	rm -rf $(POWER_TEST)
+	mkdir -p $(POWER_TEST)
+	sed '0,/\["M9", 9.680, 4.800\]/s//["M9", 9.680, 4.900]/' signoff/rdr.toml > $(POWER_TEST)/moved.toml
+	grep -q '\["M9", 9.680, 4.900\]' $(POWER_TEST)/moved.toml
+	if $(POWER_SOURCES) check top $(POWER_TEST)/moved.toml > $(POWER_TEST)/moved.log; then \
+		echo "the check passed a moved point"; exit 1; fi
+	cat $(POWER_TEST)/moved.log
+	grep -q "VDD has 768 points, 1 not generated, 1 missing" $(POWER_TEST)/moved.log
+	cp signoff/rdr_bank.toml $(POWER_TEST)/pitch.toml
+	$(POWER_SOURCES) write bank $(POWER_TEST)/pitch.toml --feed-pitch 21.6 > /dev/null
+	if $(POWER_SOURCES) check bank $(POWER_TEST)/pitch.toml > $(POWER_TEST)/pitch.log; then \
+		echo "the check passed lists of another feed pitch"; exit 1; fi
+	cat $(POWER_TEST)/pitch.log
+	grep -q "generated with other arguments" $(POWER_TEST)/pitch.log
+
+# static drop of the routed top at the committed feed and at a sparser one,
+# whose lists go into a copy of the configuration
+SPARSE_FEED_PITCH ?= 43.2
+IR_FEED ?= $(SUPPLY)
+
+.PHONY: ir-feed-top
+ir-feed-top:
+	rm -rf $(IR_FEED)/ir_dense $(IR_FEED)/ir_sparse
+	mkdir -p $(IR_FEED)
+	cp signoff/rdr.toml $(IR_FEED)/rdr_sparse.toml
+	$(POWER_SOURCES) write top $(IR_FEED)/rdr_sparse.toml --feed-pitch $(SPARSE_FEED_PITCH)
+	signoff run signoff/rdr.toml --only ir --out $(IR_FEED)/ir_dense -j $(TOP_THREADS) \
+		> $(IR_FEED)/ir_dense.log 2>&1 || true
+	signoff run $(IR_FEED)/rdr_sparse.toml --only ir --out $(IR_FEED)/ir_sparse -j $(TOP_THREADS) \
+		> $(IR_FEED)/ir_sparse.log 2>&1 || true
+	@grep -h "^SIGNOFF" $(IR_FEED)/ir_dense.log $(IR_FEED)/ir_sparse.log || true
+	$(POWER_SOURCES) drop $(IR_FEED)/ir_dense/report.json $(IR_FEED)/ir_sparse/report.json
