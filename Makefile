@@ -320,22 +320,57 @@ clean:
 
 -include flow/top/top.mk
 -include flow/checks.mk
+-include flow/power.mk
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
+# hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
+# extraction's SPEF and the SDC by mode, with a note on reading them and a
+# manifest of each file's checksum and source. The top's GDS is the flow's
+# final one, with the bank's merged in (ADDITIONAL_GDS). The SPEF comes from
+# the last whole sign-off run of each level, which must be newer than the
+# level's GDS. A missing source fails.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_EXTRACTIONS := SS TT FF
+BANK_PARASITICS := $(BUILD)/signoff/rdr_bank/parasitics
+TOP_PARASITICS := $(BUILD)/signoff/rdr/parasitics
+# $(call handoff_newer,FILE,LAYOUT): an extraction must be newer than its layout
+handoff_newer = test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2)"; exit 1; }
+# $(call handoff_view,VIEW,SOURCES), the sources joined in order
+define handoff_view
+	@for source in $(2); do test -s $$source || { echo "handoff: $(1) has no source $$source"; exit 1; }; done
+	cat $(2) > $(HANDOFF).new/$(1)
+	@echo "$$(md5sum < $(HANDOFF).new/$(1) | cut -c1-32)  $(1)  $(strip $(2))" >> $(HANDOFF).new/manifest.txt
+
+endef
+
 .PHONY: handoff
-handoff: views-bank final-top
+handoff: views-bank views-top final-top
+	@$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_newer,$(BANK_PARASITICS)/$(corner).spef,$(BANK_FINAL)/rdr_bank.gds) &&) true
+	@$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_newer,$(TOP_PARASITICS)/$(corner).spef,$(TOP_RESULTS)/6_final.gds) &&) true
+	rm -rf $(HANDOFF).new
+	mkdir -p $(HANDOFF).new/rdr_bank $(HANDOFF).new/rdr
+	@echo "md5  view  source" > $(HANDOFF).new/manifest.txt
+	$(call handoff_view,rdr_bank/rdr_bank.gds,$(BANK_FINAL)/rdr_bank.gds)
+	$(call handoff_view,rdr_bank/rdr_bank.lef,$(BANK_VIEWS)/rdr_bank.lef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,rdr_bank/rdr_bank_$(corner).lib,$(BANK_VIEWS)/rdr_bank_$(corner).lib))
+	$(call handoff_view,rdr_bank/rdr_bank.v,$(BANK_FINAL)/rdr_bank.v)
+	$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_view,rdr_bank/rdr_bank_$(corner).spef,$(BANK_PARASITICS)/$(corner).spef))
+	$(call handoff_view,rdr_bank/rdr_bank.sdc,$(BANK_SDC))
+	$(call handoff_view,rdr/rdr.gds,$(TOP_RESULTS)/6_final.gds)
+	$(call handoff_view,rdr/rdr.lef,$(TOP_VIEWS)/rdr.lef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,rdr/rdr_$(corner).lib,$(TOP_VIEWS)/rdr_$(corner).lib))
+	$(call handoff_view,rdr/rdr.v,$(TOP_RESULTS)/6_final.v)
+	$(call handoff_view,rdr/rdr_flat.v,$(BANK_FINAL)/rdr_bank.v $(TOP_RESULTS)/6_final.v)
+	$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_view,rdr/rdr_$(corner).spef,$(TOP_PARASITICS)/$(corner).spef))
+	$(foreach mode,func shift,$(call handoff_view,rdr/rdr_$(mode).sdc,constraints/rdr_$(mode).sdc))
+	flow/handoff_note.sh $(TOP_RESULTS)/6_final.v > $(HANDOFF).new/README.txt
+	@echo "$$(md5sum < $(HANDOFF).new/README.txt | cut -c1-32)  README.txt  flow/handoff_note.sh $(TOP_RESULTS)/6_final.v" >> $(HANDOFF).new/manifest.txt
+	@test $$(grep -c "^module " $(HANDOFF).new/rdr/rdr_flat.v) -eq 2 || { echo "handoff: rdr_flat.v must hold two modules"; exit 1; }
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rdr_bank $(HANDOFF)/rdr
-	cp $(BANK_FINAL)/rdr_bank.gds $(BANK_FINAL)/rdr_bank.v $(BANK_SDC) $(BANK_VIEWS)/rdr_bank*.lef $(BANK_VIEWS)/rdr_bank*.lib $(HANDOFF)/rdr_bank/
-	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/rdr_bank/rdr_bank.spef
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rdr/rdr.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rdr/rdr.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rdr/rdr.spef
-	cp constraints/rdr_func.sdc constraints/rdr_shift.sdc $(HANDOFF)/rdr/
-	ls -l $(HANDOFF)/rdr_bank $(HANDOFF)/rdr
+	mv $(HANDOFF).new $(HANDOFF)
+	@cat $(HANDOFF)/manifest.txt
 
 # every level from the sources to GDS, its whole sign-off run, and the
 # project's own checks
 .PHONY: signoff
-signoff: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing
+signoff: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff

@@ -91,21 +91,34 @@ test-reset-x-check: $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
 	@grep -q "hdr_ready is x" $(RESET_X)/skip_reset.log
 
 # flat timing of both levels, one session for each mode and corner
-FLAT := $(CHECKS)/flat
+FLAT = $(CHECKS)/flat/$(FLAT_EXTRACTION)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-# The parasitics are those that the flow extracts from each final database,
-# so they always match the final netlists.
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_BANK_SPEF ?= $(BANK_RESULTS)/6_final.spef
+# FLAT_EXTRACTION=flow reads the parasitics that the flow extracts from each
+# final database. FLAT_EXTRACTION=signoff reads those that each level's last
+# sign-off run extracted from the same layouts, with via resistance, one file
+# a corner; make signoff times the flat design on those.
+FLAT_EXTRACTION ?= flow
+FLAT_SPEF_CORNER_slow := SS
+FLAT_SPEF_CORNER_fast := FF
+signoff_top_spef = $(BUILD)/signoff/rdr/parasitics/$(FLAT_SPEF_CORNER_$(1)).spef
+signoff_bank_spef = $(BUILD)/signoff/rdr_bank/parasitics/$(FLAT_SPEF_CORNER_$(1)).spef
+ifeq ($(FLAT_EXTRACTION),signoff)
+flat_top_spef = $(call signoff_top_spef,$(1))
+flat_bank_spef = $(call signoff_bank_spef,$(1))
+else
+flat_top_spef = $(TOP_RESULTS)/6_final.spef
+flat_bank_spef = $(BANK_RESULTS)/6_final.spef
+endif
 FLAT_LIBS_slow := $(SLOW_CELL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(SRAM_LIBS)
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 # $(call flat_run,MODE,CORNER,SDC,LOG)
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SDC=$(abspath $(3)) \
 	FLAT_TOP=rdr FLAT_BANK=rdr_bank FLAT_TOP_NETLIST=$(abspath $(CHECK_TOP_NETLIST)) \
-	FLAT_BANK_NETLIST=$(abspath $(CHECK_BANK_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-	FLAT_BANK_SPEF=$(abspath $(FLAT_BANK_SPEF)) tools/flat_timing_run.sh flow/flat_timing.tcl > $(4) 2>&1 || true
+	FLAT_BANK_NETLIST=$(abspath $(CHECK_BANK_NETLIST)) FLAT_TOP_SPEF=$(abspath $(call flat_top_spef,$(2))) \
+	FLAT_BANK_SPEF=$(abspath $(call flat_bank_spef,$(2))) FLAT_EXTRACTION=$(FLAT_EXTRACTION) \
+	tools/flat_timing_run.sh flow/flat_timing.tcl > $(4) 2>&1 || true
 
 $(FLAT)/%.log: FORCE
 	mkdir -p $(FLAT)
@@ -113,9 +126,34 @@ $(FLAT)/%.log: FORCE
 
 .PHONY: flat-timing
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).log)
-	@grep -h -E "^flat (parasitics|timing|fail):" $^
+	@grep -h -E "^flat (parasitics|timing|position|fail):" $^
 	@! grep -q -h "^flat fail" $^
 	@test $$(grep -h "^flat timing:" $^ | wc -l) -eq $(words $(FLAT_RUNS))
+
+# worst setup and hold of the top's port groups, on the top's sign-off
+# extraction, one session a corner
+PORT_WINDOW := $(CHECKS)/port_window
+PORT_WINDOW_BANK_LIB_slow := $(TOP_BANK_SLOW)
+PORT_WINDOW_BANK_LIB_fast := $(TOP_BANK_FAST)
+
+.PHONY: port-window
+port-window:
+	@$(foreach corner,$(FLAT_CORNERS),$(call handoff_newer,$(call signoff_top_spef,$(corner)),$(TOP_RESULTS)/6_final.odb) &&) true
+	mkdir -p $(PORT_WINDOW)
+	$(foreach corner,$(FLAT_CORNERS),WINDOW_CORNER=$(corner) \
+		WINDOW_LIBS="$(FLAT_LIBS_$(corner)) $(abspath $(PORT_WINDOW_BANK_LIB_$(corner)))" \
+		WINDOW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) WINDOW_SDC=$(abspath $(TOP_SDC)) \
+		WINDOW_SPEF=$(abspath $(call signoff_top_spef,$(corner))) \
+		tools/flat_timing_run.sh flow/port_window.tcl > $(PORT_WINDOW)/$(corner).log 2>&1 || true;)
+	@grep -h "^port window:" $(PORT_WINDOW)/*.log
+	@test $$(grep -h "^port window:" $(PORT_WINDOW)/*.log | wc -l) -eq 10
+
+# on the sign-off extraction of both levels
+.PHONY: flat-timing-signoff
+flat-timing-signoff:
+	@$(foreach corner,$(FLAT_CORNERS),$(call handoff_newer,$(call signoff_top_spef,$(corner)),$(TOP_RESULTS)/6_final.odb) &&) true
+	@$(foreach corner,$(FLAT_CORNERS),$(call handoff_newer,$(call signoff_bank_spef,$(corner)),$(BANK_RESULTS)/6_final.odb) &&) true
+	$(MAKE) --no-print-directory flat-timing FLAT_EXTRACTION=signoff
 
 # and it must fail on constraints with the core clock at 500 ps
 .PHONY: test-flat-timing

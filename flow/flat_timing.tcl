@@ -37,7 +37,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
     }
 }
 regexp {Found (\d+) unannotated} $annotation -> unannotated
-puts "flat parasitics: $unannotated drivers without parasitics, $bare of them with a load"
+puts "flat parasitics: $::env(FLAT_EXTRACTION) extraction, $unannotated drivers without parasitics, $bare of them with a load"
 if {$bare > 0} {
     puts "flat fail: $bare loaded drivers without parasitics"
 }
@@ -49,6 +49,11 @@ if {$bare > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# the banks' SRAMs have a typical view only, so they take twice the derate,
+# as in the bank's own constraints
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 # reports
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
@@ -66,4 +71,31 @@ if {$setup_wns < 0} {
 }
 if {$hold_wns < 0} {
     puts "flat fail: $mode $corner hold, WNS $hold_wns ps"
+}
+
+# worst slack on the port paths of each bank position, clock pin aside
+foreach bank [lsort [lmap cell $banks { get_full_name $cell }]] {
+    set ports {}
+    foreach pin [get_pins $bank/*] {
+        if {[get_full_name $pin] ne "$bank/clk"} {
+            lappend ports $pin
+        }
+    }
+    set worst {}
+    foreach side {max min} {
+        set slack {}
+        foreach end [find_timing_paths -through $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set end_slack [get_property $end slack]
+            if {$slack eq "" || $end_slack < $slack} {
+                set slack $end_slack
+            }
+        }
+        lappend worst $slack
+    }
+    lassign $worst setup hold
+    if {$setup eq "" || $hold eq ""} {
+        puts "flat fail: $mode $corner no timed path through the ports of $bank"
+        continue
+    }
+    puts [format "flat position: %s %s %s setup %.1f hold %.1f (ps)" $mode $corner $bank $setup $hold]
 }

@@ -162,6 +162,83 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.md5 $(TOP_RESULTS)/5_route.odb
 .PHONY: final-top
 final-top: $(TOP_RESULTS)/6_final.gds
 
+# timing and abstract views of the routed top, one session a corner, with
+# the bank's view of the same corner, from the constraints without their
+# driving cell. The parasitics are the flow's final extraction, which always
+# matches the final database. The views are written beside the old ones and
+# moved in at the end.
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_CORNERS := slow typical fast
+TOP_VIEW_SPEF ?= $(TOP_RESULTS)/6_final.spef
+$(TOP_STAMPS)/views.md5: $(TOP_STAMPS)/final.md5 FORCE
+	$(call stamp,$(TOP_STAMPS)/final.md5 $(TOP_VIEW_SPEF) $(TOP_SDC) $(TOP_BANK_SLOW) $(TOP_BANK_TYPICAL) $(TOP_BANK_FAST) $(TOP_FLOW)/write_views.tcl,$(TOP_VIEW_CORNERS))
+
+$(TOP_VIEWS)/rdr.lef: $(TOP_STAMPS)/views.md5 $(TOP_RESULTS)/6_final.gds
+	rm -rf $(TOP_VIEWS).new
+	mkdir -p $(TOP_VIEWS).new
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS).new/views.sdc
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_run,$(TOP_FLOW)/write_views.tcl,views_$(corner),\
+		CORNERS=$(corner) VIEWS_SDC=$(abspath $(TOP_VIEWS).new/views.sdc) VIEWS_SPEF=$(abspath $(TOP_VIEW_SPEF)) \
+		VIEWS_DIR=$(abspath $(TOP_VIEWS).new)) &&) true
+	@! grep -H -E "^(Error|\[ERROR)" $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_LOGS)/views_$(corner).log)
+	$(foreach corner,$(TOP_VIEW_CORNERS),test -s $(TOP_VIEWS).new/rdr_$(corner).lib &&) test -s $(TOP_VIEWS).new/rdr.lef
+	rm -rf $(TOP_VIEWS)
+	mv $(TOP_VIEWS).new $(TOP_VIEWS)
+	ls -l $(TOP_VIEWS)
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/rdr.lef
+
+# read-back of the views at the slow and the fast corner: each is timed in a
+# wrapper and held to the port slack of the routed top, both sessions with
+# the constraints that the views were written from. The wrapper also drops
+# the case analysis on the banks' pins, which it lacks and which the view
+# has taken in. The tolerance is argued in the run record of the top views.
+TOP_VIEW_INPUT ?= $(TOP_VIEWS)
+TOP_VIEW_CHECK ?= $(TOP)/views_check
+TOP_VIEW_PREREQUISITE ?= $(TOP_VIEWS)/rdr.lef
+TOP_VIEW_CHECK_CORNERS := slow fast
+TOP_VIEW_TOLERANCE := 2
+# $(call top_view_check,CORNER)
+define top_view_check
+	$(call top_run,$(TOP_FLOW)/check_views.tcl,view_layout_$(1),CORNERS=$(1) VIEW_SIDE=layout \
+		VIEW_SDC=$(abspath $(TOP_VIEW_CHECK)/layout.sdc) VIEW_SPEF=$(abspath $(TOP_VIEW_SPEF)) \
+		VIEW_REFERENCE=$(abspath $(TOP_VIEW_CHECK)/layout_$(1).tcl))
+	cp $(TOP_LOGS)/view_layout_$(1).log $(TOP_VIEW_CHECK)/layout_$(1).log
+	CORNERS=$(1) VIEW_SIDE=view VIEW_LIB=$(TOP_VIEW_INPUT)/rdr_$(1).lib VIEW_SDC=$(TOP_VIEW_CHECK)/view.sdc \
+		VIEW_REFERENCE=$(TOP_VIEW_CHECK)/layout_$(1).tcl VIEW_WRAPPER=$(TOP_VIEW_CHECK)/wrapper_$(1).v \
+		VIEW_TOLERANCE=$(TOP_VIEW_TOLERANCE) $(OPENROAD_EXE) -exit -no_init -threads 1 $(TOP_FLOW)/check_views.tcl \
+		> $(TOP_VIEW_CHECK)/view_$(1).log 2>&1 || echo "view fail: $(1): the view session stopped" >> $(TOP_VIEW_CHECK)/view_$(1).log
+
+endef
+
+.PHONY: check-views-top
+check-views-top: $(TOP_VIEW_PREREQUISITE)
+	rm -rf $(TOP_VIEW_CHECK)
+	mkdir -p $(TOP_VIEW_CHECK)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEW_CHECK)/layout.sdc
+	grep -v "get_pins u_bank_" $(TOP_VIEW_CHECK)/layout.sdc > $(TOP_VIEW_CHECK)/view.sdc
+	$(foreach corner,$(TOP_VIEW_CHECK_CORNERS),$(call top_view_check,$(corner)))
+	@grep -h -E "^(reference|view) " $(TOP_VIEW_CHECK)/layout_*.log $(TOP_VIEW_CHECK)/view_*.log
+	@grep -h -A11 " ports  *layout" $(TOP_VIEW_CHECK)/view_*.log | grep -v "^view check"
+	@! grep -h -E "^(view fail|Error|\[ERROR)" $(TOP_VIEW_CHECK)/layout_*.log $(TOP_VIEW_CHECK)/view_*.log
+	@test $$(grep -h -E "^view check [a-z]+: 0 failures" $(TOP_VIEW_CHECK)/view_*.log | wc -l) -eq $(words $(TOP_VIEW_CHECK_CORNERS))
+
+# the read-back must fail on a slow view with one arc 1% slower: the
+# clock-to-output arc of verdict_data[9], early and late
+.PHONY: test-check-views-top
+test-check-views-top: $(TOP_VIEWS)/rdr.lef
+	rm -rf $(TOP)/views_bad
+	mkdir -p $(TOP)/views_bad
+	cp $(TOP_VIEWS)/rdr_fast.lib $(TOP)/views_bad/
+	python3 $(TOP_FLOW)/scale_arc.py --pin "verdict_data[9]" --related clk --type rising_edge --factor 1.01 \
+		$(TOP_VIEWS)/rdr_slow.lib $(TOP)/views_bad/rdr_slow.lib
+	if $(MAKE) --no-print-directory check-views-top TOP_VIEW_INPUT=$(TOP)/views_bad \
+		TOP_VIEW_CHECK=$(TOP)/views_bad/check TOP_VIEW_PREREQUISITE= > $(TOP)/views_bad/check.log 2>&1; \
+		then echo "the read-back passed a view with a scaled arc"; exit 1; fi
+	grep -h "^view fail" $(TOP)/views_bad/check/view_*.log
+	@grep -q "^view fail: slow verdict output setup" $(TOP)/views_bad/check/view_slow.log
+
 # own checks on a stage, each corner and mode loaded alone
 CHECK_STAGE ?= 6_final
 TOP_CHECKS := $(TOP)/checks
