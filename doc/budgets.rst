@@ -12,160 +12,114 @@ sections Pipeline and Bus plan).
 The set
 -------
 
-Budgets count from the mean clock arrival at the registers. The top drives each
-bank's ``clk`` pin early by the bank's insertion delay, so the taps and the
-bank's port registers see one arrival, and the two sides of a port path share
-one period of 941 ps. The first set gives the top 40% of the period on every
-port in ``func``, 376 ps as input arrival and 376 ps as output delay. The bank
-keeps the rest less the setup uncertainty of 28 ps, which is 537 ps.
-
-On the hold side the top is given no credit. Inputs arrive at 0 ps at the
-earliest and outputs have a minimum output delay of 0 ps, so hold inside the
-bank closes at any position without help from a tap's clock-to-output.
+Budgets count from the mean clock arrival at the bank's registers. The top
+drives each bank's ``clk`` pin early by the bank's insertion delay, so the taps
+and the bank's port registers see one arrival, and the two sides of a port
+path share one period. The set gives the top 40% of the period on every port,
+as input delay and as output delay, and only the scan ports in ``shift`` get
+more. In ``func`` that is 376.4 ps, and the bank keeps the rest of the 941 ps
+period less the setup uncertainty of 28 ps, which is 536.6 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - ports
-     - input arrival
+     - input delay
      - output delay
    * - ``func``
-     - every port but ``clk`` and ``scan_en``
-     - 0 ps to 376 ps
-     - 0 ps to 376 ps
+     - requests, update, ``rst_n``, ``scan_in``
+     - 20 ps to 376.4 ps
+     -
    * - ``func``
-     - ``scan_en``
-     - held at 0 by case analysis
+     - responses, ``scan_out``
+     -
+     - 0 ps to 376.4 ps
+   * - ``shift``
+     - requests, update, ``rst_n``
+     - 20 ps to 4,000 ps
      -
    * - ``shift``
-     - every port but ``clk``
-     - 0 ns to 5 ns
-     - 0 ns to 5 ns
+     - responses
+     -
+     - 0 ps to 4,000 ps
+   * - ``shift``
+     - ``scan_in``
+     - 20 ps to 5,000 ps
+     -
+   * - ``shift``
+     - ``scan_out``
+     -
+     - 0 ps to 5,000 ps
 
-In ``shift`` the clock runs at 10 ns and every port gets half of it, like the
-top's scan ports. The bank's own run drives every input from a
-``BUFx4_ASAP7_75t_R`` and loads every output with 5 fF.
+The set is written once, in ``constraints/rdr_bank.sdc``, and the bank's
+sign-off configuration (``signoff/rdr_bank.toml``) states the same figures as
+its port limits. The earliest input, 20 ps after the mean arrival, is the
+fast clock-to-output of a spine station, so hold inside the bank closes
+without help from the wire. Every input is driven by a ``BUFx4_ASAP7_75t_R``
+and every output is loaded with 5 fF. In ``shift`` the clock runs at 10 ns,
+and the scan ports get half of it, like the top's scan ports.
 
-Instrument request
-------------------
+The set is the same for all eight positions. The constraint file names no
+instance or position, the bank has one LEF view and one Liberty view for each
+corner, and the top's constraints add nothing for a single bank (their only
+line on the bank pins, the case analysis on ``perm_rsp_reason[4]``, names all
+eight instances alike). An MX copy keeps every pin at the same x, so both rows
+present the same pin plan to their stations.
 
-Ports ``inst_req_valid``, ``inst_req_bucket[7:0]``, ``inst_req_key[63:0]`` and
-``inst_req_version``, into the bank input register at E3.
+Ports by leg
+------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - path
-     - time
-     - use (estimate)
-   * - top
-     - tap station register (E2), clock-to-output, up to 110 um of wire on M5
-       to the pins of two banks
-     - 376 ps
-     - about 150 ps
-   * - bank
-     - pin to the input register in the port band, with its setup
-     - 537 ps
-     - about 80 ps
-
-Permission request
-------------------
-
-Ports ``perm_req_valid``, ``perm_req_bucket[7:0]``, ``perm_req_firm[15:0]``,
-``perm_req_segment[6:0]``, ``perm_req_version``, ``perm_req_order_type[3:0]``,
-``perm_req_side[1:0]``, ``perm_req_quantity[31:0]`` and
-``perm_req_lot_class[3:0]``, into the bank input register at E11.
+The top's use is the bank hop of the spine report on the final layout at the
+slow corner, the worst of the eight banks (Viseite-RDR bus plan, section
+Measured delays). It runs from the station's clock pin to the bank pin, or
+from the bank pin to the station's data pin, and must stay within 40%.
 
 .. list-table::
    :header-rows: 1
 
-   * - side
-     - path
-     - time
-     - use (estimate)
-   * - top
-     - tap station register (E10), clock-to-output, up to 110 um of wire on M5
-       to the pins of two banks
-     - 376 ps
-     - about 150 ps
-   * - bank
-     - pin to the input register in the port band, with its setup
-     - 537 ps
-     - about 80 ps
+   * - leg
+     - ports
+     - bank register
+     - top's use, worst bank
+   * - instrument request
+     - ``inst_req_valid``, ``inst_req_bucket[7:0]``, ``inst_req_key[63:0]``,
+       ``inst_req_version``
+     - ``u_inst`` input register, E3
+     - 151 ps (16%), ``u_bank_s3``
+   * - permission request
+     - ``perm_req_valid``, ``perm_req_bucket[7:0]``, ``perm_req_firm[15:0]``,
+       ``perm_req_segment[6:0]``, ``perm_req_version``,
+       ``perm_req_order_type[3:0]``, ``perm_req_side[1:0]``,
+       ``perm_req_quantity[31:0]``, ``perm_req_lot_class[3:0]``
+     - ``u_perm`` and ``u_entitle`` input registers, E11
+     - 141 ps (15%), ``u_bank_s3``
+   * - update
+     - ``upd_valid``, ``upd_table[1:0]``, ``upd_way[1:0]``,
+       ``upd_address[7:0]``, ``upd_data[127:0]``
+     - ``u_update`` input register, E3 or E11
+     - 156 ps (17%), ``u_bank_s0`` and ``u_bank_s3``
+   * - instrument response
+     - ``inst_rsp_valid``, ``inst_rsp_hit``, ``inst_rsp_index[15:0]``,
+       ``inst_rsp_segment[6:0]``, ``inst_rsp_lot_class[3:0]``,
+       ``inst_rsp_collar_low[15:0]``, ``inst_rsp_collar_high[15:0]``
+     - ``u_inst`` output register, E6
+     - 266 ps (28%), ``u_bank_s1``
+   * - permission response
+     - ``perm_rsp_valid``, ``perm_rsp_accept``, ``perm_rsp_reason[4:0]``
+     - ``u_entitle`` output register, E14
+     - 305 ps (32%), ``u_bank_n0``
 
-Update
-------
+The responses use more of the top's share than the requests, because the
+hold buffers before the return stations sit on that side. The banks' port
+registers run up to 10 ps ahead of their stations at the fast corner, which
+the hold repair makes up with delay that the slow corner also sees.
 
-Ports ``upd_valid``, ``upd_table[1:0]``, ``upd_way[1:0]``,
-``upd_address[7:0]`` and ``upd_data[127:0]``, into the update receiver's input
-register at E3 or E11.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - path
-     - time
-     - use (estimate)
-   * - top
-     - tap update station, clock-to-output, up to 110 um of wire on M5 to the
-       pins of two banks
-     - 376 ps
-     - about 150 ps
-   * - bank
-     - pin to the update receiver's input register, with its setup
-     - 537 ps
-     - about 80 ps
-
-Instrument response
--------------------
-
-Ports ``inst_rsp_valid``, ``inst_rsp_hit``, ``inst_rsp_index[15:0]``,
-``inst_rsp_segment[6:0]``, ``inst_rsp_lot_class[3:0]``,
-``inst_rsp_collar_low[15:0]`` and ``inst_rsp_collar_high[15:0]``, from the
-bank output register at E6.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - path
-     - time
-     - use (estimate)
-   * - bank
-     - output register, clock-to-output, wire and buffer to the pin
-     - 537 ps
-     - about 120 ps
-   * - top
-     - up to 110 um of wire on M5, the tap's OR of its north and south banks,
-       setup of the return station (E7)
-     - 376 ps
-     - about 100 ps
-
-Permission response
--------------------
-
-Ports ``perm_rsp_valid``, ``perm_rsp_accept`` and ``perm_rsp_reason[4:0]``,
-from the bank output register at E14.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - path
-     - time
-     - use (estimate)
-   * - bank
-     - output register, clock-to-output, wire and buffer to the pin
-     - 537 ps
-     - about 120 ps
-   * - top
-     - up to 110 um of wire on M5, the tap's OR of its north and south banks,
-       setup of the return station (E15)
-     - 376 ps
-     - about 100 ps
+Inside the bank, the bank's sign-off run gives the outputs a worst setup slack
+of 248.6 ps against the set (``inst_rsp_index[14]``) and a worst hold slack of
+61.6 ps (``perm_rsp_reason[0]``), in ``signoff/reports/rdr_bank/summary.txt``.
+Its worst setup and hold paths overall lie inside the bank (134.0 ps and
+10.9 ps), so every input path has at least that slack against the set.
 
 Clock, reset and scan
 ---------------------
@@ -178,46 +132,140 @@ Clock, reset and scan
      - path inside the bank
    * - ``clk``
      - none, driven early by the bank's insertion delay
-     - the bank's tree, with the SRAM clock pins about 40 ps ahead of the
+     - the bank's tree, with the SRAM clock pins scheduled ahead of the
        registers
    * - ``rst_n``
-     - 376 ps in ``func``
+     - as a request
      - a buffer tree to every register that the bank resets (valids, counters,
-       the clear sequence), 537 ps with setup, about 150 ps used (estimate)
+       the clear sequence)
    * - ``scan_en``
-     - held at 0 in ``func``, 5 ns in ``shift``
+     - as a request in the flow, with ten cycles for setup, and held at 0
+       in ``func`` and at 1 in ``shift`` at sign-off
      - a buffer tree to every scan flop and clock gate
    * - ``scan_in[3:0]``
-     - 376 ps in ``func``, 5 ns in ``shift``
+     - as in the table of the set
      - pin to the first flop of each chain
    * - ``scan_out[3:0]``
-     - 376 ps in ``func``, 5 ns in ``shift``
+     - as in the table of the set
      - last flop of each chain to the pin
 
-``rst_n`` comes from a register in the bank's tap and is timed as data. It is
-the only port path that fans out inside the bank, and its buffer tree must
-reach the far SRAM columns, so it uses more of its share than the data ports.
+``rst_n`` comes from the reset station of the bank's tap and is timed as data.
+It is the only input that fans out inside the bank, and its buffer tree must
+reach the far SRAM columns. ``perm_rsp_reason[4]`` is tied low, since reason
+codes end at 11, and both levels' constraints hold it at 0.
 
-Margins of the first set
-------------------------
+Flat timing at each position
+----------------------------
 
-With the estimates above, the first set leaves about 200 ps or more unused on
-each side of every data port. The margin is wide on purpose, because neither
-level has been placed. A station's wire and OR input load a bank output with
-up to about 25 fF (estimate), against the 5 fF of the bank's own run, so a
-response pin can be slower in place than in the bank's run. The top's run
-covers that difference through the bank's timing view.
+The flat timing script (``flow/flat_timing.tcl``, ``make flat-timing``) links
+the top's final netlist with the bank's final netlist at all eight
+instances, reads the top's SPEF and the bank's SPEF once under each instance
+(``read_spef -path``), and times the whole design with the top's constraints
+of each mode, with propagated clocks. For each bank instance it prints the
+worst setup and hold slack over every path through the instance's ports, the
+clock pin aside, as a line ``flat position: MODE CORNER INSTANCE setup S hold
+H (ps)``, and it fails where an instance has no timed path. The figures below
+are those lines from ``make flat-timing`` on the final layouts of both
+levels, with the flow's own extraction of each (``6_final.spef``). Slacks are
+in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - ``func`` slow setup / hold
+     - ``func`` fast setup / hold
+     - ``shift`` slow setup / hold
+     - ``shift`` fast setup / hold
+   * - ``u_bank_n0``
+     - 272.6 / 129.9
+     - 575.9 / 72.8
+     - 4,231.7 / 129.9
+     - 4,558.8 / 72.8
+   * - ``u_bank_n1``
+     - 221.9 / 136.3
+     - 506.6 / 74.7
+     - 4,062.2 / 136.3
+     - 4,483.8 / 74.7
+   * - ``u_bank_n2``
+     - 238.4 / 132.0
+     - 510.7 / 63.7
+     - 3,820.6 / 132.0
+     - 4,293.6 / 63.7
+   * - ``u_bank_n3``
+     - 251.6 / 136.5
+     - 525.2 / 68.2
+     - 3,684.4 / 136.5
+     - 4,255.3 / 68.2
+   * - ``u_bank_s0``
+     - 272.8 / 150.1
+     - 576.2 / 79.7
+     - 4,213.5 / 150.1
+     - 4,559.8 / 79.7
+   * - ``u_bank_s1``
+     - 308.3 / 150.3
+     - 588.5 / 82.9
+     - 4,071.2 / 150.3
+     - 4,488.7 / 82.9
+   * - ``u_bank_s2``
+     - 240.7 / 147.1
+     - 511.4 / 73.2
+     - 3,747.9 / 147.1
+     - 4,282.5 / 73.2
+   * - ``u_bank_s3``
+     - 270.6 / 138.9
+     - 583.4 / 74.6
+     - 3,524.9 / 138.9
+     - 4,184.4 / 74.6
+
+Every position closes in both modes at both corners. The worst setup on the
+port paths is 221.9 ps (``u_bank_n1``, ``func`` at the slow corner) and the
+worst hold 63.7 ps (``u_bank_n2``, fast corner), so the one set holds at all
+eight positions. No port path passes an SRAM, so these figures do not rest on
+the SRAM's typical-only view.
+
+The same runs give the whole design's worst slack as below. Both hold
+failures lie at the top's own input ports (``hdr_data`` in ``func``,
+``scan_in`` in ``shift``), not at a bank, and stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - ``func``
+     - slow
+     - 7.3
+     - 22.2
+     - 0
+   * - ``func``
+     - fast
+     - 159.0
+     - -15.1
+     - -1,914.2
+   * - ``shift``
+     - slow
+     - 3,524.9
+     - 22.2
+     - 0
+   * - ``shift``
+     - fast
+     - 4,184.4
+     - -12.0
+     - -13.8
 
 How the set is checked
 ----------------------
 
-The bank's sign-off configuration states the set as its port limits. The
-bank's own sign-off run times the bank in both modes at the slow and the fast
-corner against those limits, from the mean clock arrival, and holds the spread
+The bank's own sign-off run times the bank in both modes at the slow and the
+fast corner against the set, from the mean clock arrival, and holds the spread
 of clock arrival at the port registers to the sign-off limit.
 
 The bank's timing views are written for each corner in a session that has that
-corner alone loaded, from a constraint file without a driving cell on ``clk``.
+corner alone loaded, from the bank's constraints without their driving cell.
 A driving cell on the clock port would be counted into every arc of the view.
 
 The top's sign-off run times the top with those views at all eight instances.
@@ -225,24 +273,20 @@ It checks each position's real outside path against the bank's real inside
 arcs, but it neither checks that the two levels' budgets match nor sees paths
 inside a bank.
 
-Flat timing across both levels holds the set. The project's own script reads
-the final netlist and the extracted parasitics of each level, those of the bank
-once for each instance, and times the whole design in both modes at both
-corners. A path that passes both levels' runs and fails flat is a budget fault.
-
-After the first placement of both levels, the inside use of each interface is
-taken from the bank's run and the outside use at each position from the spine
-report. The set then moves margin to the side that needs it, with the worst of
-the eight positions deciding the top's share, and it stays one set for all
-eight. Each change is kept in the run records with its figures before and
-after.
+Flat timing across both levels then times every port path at every position
+as one register-to-register path, as in the section above. A path that passes
+both levels' runs and fails flat is a budget fault. The set may move margin
+between the two sides, with the worst of the eight positions deciding the
+top's share, and it stays one set for all eight. Each such change is kept in
+the run records with its figures before and after.
 
 IR drop
 -------
 
 The static drop on each rail is limited to 3% of the supply. The drops of the
-two levels add, so the limit is split between them, and each level's limits
-file states its own share.
+two levels add, because a bank's cells see the top's drop at the bank's supply
+pins plus the bank's own drop from those pins. The limit is therefore split,
+and each level's limits file (``ir_drop_pct``) states its own share.
 
 .. list-table::
    :header-rows: 1
@@ -251,18 +295,39 @@ file states its own share.
      - share
      - measured from
      - measured to
-     - at 0.7 V
    * - bank
-     - 1.5%
-     - the bank's M6 supply pins
+     - 1.5% (10.5 mV)
+     - the feed points on its M6 supply straps
      - its cells and SRAMs
-     - 10.5 mV
    * - top
-     - 1.5%
-     - the top's supply sources
-     - the bank's M6 pins and the top's own cells
-     - 10.5 mV
+     - 1.5% (10.5 mV)
+     - the feed points on its M9 straps
+     - its own cells and each bank, drawing the bank's power at its pins
 
-The bank's drop is computed with 2.0 mW for each 256x128 and 1.2 mW for each
-256x64, 12.8 mW for the SRAMs of one bank. A bank draws about 22 mA in all
-(estimate), and at the top each bank counts with the power of its own run.
+Each level's run holds the supply ideal at the points where the level above
+feeds it, and Viseite-RDR integration, section Power, gives those points and
+the power that each level draws.
+
+.. list-table:: Static drop (estimates)
+   :header-rows: 1
+
+   * - rail
+     - bank
+     - top
+     - sum
+   * - VDD
+     - 0.48% (3.35 mV)
+     - 1.21% (8.5 mV, at ``u_bank_s0``)
+     - 1.69% (11.9 mV)
+   * - VSS
+     - 0.46% (3.2 mV)
+     - 1.42% (9.92 mV, at ``u_bank_n3``)
+     - 1.87% (13.1 mV)
+
+The bank's figures are those of its sign-off run
+(``signoff/reports/rdr_bank/summary.txt``) and the top's those of the top's
+sign-off run (``signoff/reports/rdr/summary.txt``), both at 0.7 V. The sum
+adds the two worst drops, which need not lie at one point, so it bounds the
+drop at any bank cell. Every figure is an estimate, because the power of the
+SRAMs, and so of the banks, rests on their typical-only view and on the
+figures that the plan gives for them.

@@ -3,8 +3,8 @@ Viseite-RDR integration
 
 Viseite-RDR is placed in the chip as one hard block, the top ``rdr`` with its
 eight banks ``rdr_bank`` inside. It stands between the session parser and the
-order sequencer, which both lie to its west, and the ingress and verdict ports are on
-its west edge. It takes one clock for its pipeline, one for its APB
+order sequencer, which both lie to its west, and the ingress and verdict ports
+are on its west edge. It takes one clock for its pipeline, one for its APB
 registers and a single supply pair fed from above on M9.
 
 Outline and orientation
@@ -36,11 +36,13 @@ outline follows from the bank's routed outline of 159.30 um by 159.30 um
      - 699.60
      - 353.16
 
-The final layout has the die area 699.60 um by 353.16 um
-(``build/top/orfs/results/asap7/rdr/base/6_final.def``). The banks stand on
-the M5 track grid, so the channels come to 9.996 um and the hub column to
-the 30.216 um that is left at the west end. The block is to be placed in
-R0, with the west edge facing the parser and the sequencer.
+The final DEF of the top (``6_final.def``) gives the die as 699.60 um by
+353.16 um. The banks stand on the M5 track grid, so the channels come to
+9.996 um and the hub column to the 30.216 um that is left at the west end.
+The block is to be placed in R0, with its west edge facing the parser and
+the sequencer. The block uses every metal layer up to M9, and its supply pins
+are the M9 straps over the whole die, so the chip should route no signal over
+it.
 
 .. list-table:: Banks in the final layout
    :header-rows: 1
@@ -66,6 +68,9 @@ the reasons for this arrangement.
 Pins and neighbours
 -------------------
 
+The pins are placed by ``flow/top/pins.tcl``. The positions below are those
+of the final DEF.
+
 .. list-table::
    :header-rows: 1
 
@@ -83,20 +88,23 @@ Pins and neighbours
      - ``hdr_valid``, ``hdr_ready``, ``hdr_data[159:0]``
      - 162
      - M4
-     - 0.48 um apart, ``hdr_ready`` nearest the spine, then ``hdr_valid``
-       and ``hdr_data`` from bit 0 upward
+     - 0.48 um apart from y = 180.924 um to 258.204 um, ``hdr_ready``
+       nearest the spine, then ``hdr_valid`` and ``hdr_data`` from bit 0
+       upward
    * - west, below the spine
      - ``verdict_valid``, ``verdict_data[95:0]``
      - 97
      - M4
-     - 0.48 um apart, ``verdict_valid`` nearest the spine, then
-       ``verdict_data`` from bit 95 down to bit 0
+     - 0.48 um apart from y = 172.764 um down to 126.684 um,
+       ``verdict_valid`` nearest the spine, then ``verdict_data`` from
+       bit 95 down to bit 0
    * - north, over the hub column
      - ``pclk``, ``presetn``, APB, ``scan_en``, ``scan_in[32:0]``,
        ``scan_out[32:0]``
      - 150
      - M5
-     - from x = 0.5 um eastward, 0.195 um apart
+     - from x = 0.492 um to 29.532 um in that order, 0.192 um or 0.240 um
+       apart on the M5 tracks
 
 The north banks block M1 to M6 east of the hub, which is why the APB and
 scan pins stay over the hub column. Every input is timed as driven by a
@@ -137,46 +145,99 @@ block's registers.
      - 0 ns to 5 ns
      - 0 ns to 5 ns
 
-The constraint files take the mean arrival from a helper that the installed
-sign-off command provides, so they load only where that command is
-installed.
-
 Clocks and scan
 ---------------
 
 ``clk`` enters on the west edge at the spine's height. Its tree runs east
 along the spine to the registers of the hub and the taps and to the ``clk``
 pins of the eight banks. Each bank pin is driven early by the bank's own
-insertion delay, which the bank's routed view gives as 323 ps at the slow
-corner and 183 ps at the fast one, so that a station and the port registers
-of its banks see the same edge. The ingress registers are clocked 45 ps ahead
-of the others to open the hold window of ``hdr_data``. These figures come
-from the run record Clock tree of the top.
-
+insertion delay, so that a station and the port registers of its banks see
+the same edge. The ingress registers are built 45 ps ahead of the others to
+open the hold window of ``hdr_data`` (run record Clock tree of the top).
 ``pclk`` enters on the north edge over the hub and drives a small tree for
 the APB registers at the north end of the hub column. The two clocks are
 asynchronous, and they meet only in the crossings of Viseite-RDR plan,
 section Clocks, resets and modes.
 
-.. list-table:: Clock trees of the final layout (run record Checks of the top beside sign-off)
+.. list-table:: Insertion delays (ps)
    :header-rows: 1
 
    * - figure
      - slow
-     - fast
      - typical
-   * - top register arrival (ps)
-     - 601 to 659
-     - 385 to 420
-     - 464 to 507
-   * - bank registers against their station (ps)
-     - +0.3 to +8.0
-     - -11.5 to -7.6
-     - -7.9 to -2.8
-   * - worst clock-tree slew (ps), limit 60 ps
-     - 54.2
-     - 40.6
-     - 44.8
+     - fast
+   * - bank view, longest clock tree path from ``clk``
+     - 323.1
+     - 233.1
+     - 182.6
+   * - bank view, shortest clock tree path from ``clk``
+     - 241.5
+     - 175.8
+     - 138.4
+   * - top, ``clk`` to the top's 3,606 registers
+     - 586.4 to 638.9
+     - 458.8 to 494.1
+     - 385.0 to 412.4
+   * - top, mean of those registers
+     - 628.4
+     - 485.7
+     - 403.5
+   * - top, ``clk`` to the eight bank ``clk`` pins
+     - 315.1 to 321.1
+     - 247.6 to 251.4
+     - 208.4 to 211.2
+   * - bank registers against their station
+     - +11.4 to +15.8
+     - -3.1 to +5.8
+     - -9.9 to +1.9
+   * - worst slew at the pins of the clock trees, limit 60
+     - 59.0
+     - 47.6
+     - 46.8
+   * - top, mean ``pclk`` arrival at the APB port registers
+     - 139.5
+     - 100.0
+     - 78.6
+
+The bank figures are the rising-edge clock tree paths of the bank's Liberty
+views at 0 ps of input slew. The top's figures for ``clk`` come from the
+clock checks on the final layout (``flow/top/clock_skew.tcl`` and
+``flow/top/clock_slew.tcl``, ``make clock-check-top``), which print them in
+``build/top/checks/skew_CORNER_func.log`` and ``slew_CORNER_func.log``, as the
+run record Checks of the top beside sign-off lists. Both modes give the same
+figures. The ``pclk`` arrivals are those of the top's sign-off run
+(``signoff/reports/rdr/summary.txt``). The top's own timing views give the
+block's clock tree paths at ``clk`` and ``pclk`` for each corner (run record
+Top views and hand-off).
+
+The chip's clocks must meet what the constraints assume at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - period
+     - uncertainty, setup / hold
+     - slew at the pin
+     - reference of the port budgets
+   * - ``clk``
+     - 941 ps in ``func``, 10 ns in ``shift``
+     - 28 ps / 8 ps
+     - at most 60 ps, timed as driven by ``BUFx4_ASAP7_75t_R``
+     - mean arrival at the top's ``clk`` registers
+   * - ``pclk``
+     - 10 ns
+     - 28 ps / 8 ps
+     - at most 60 ps, timed as driven by ``BUFx4_ASAP7_75t_R``
+     - mean arrival at the ``pclk`` registers
+
+The block was closed with that uncertainty, and the jitter of the chip's
+clocks must fit within it. Because the port budgets count from the mean
+register arrival, the chip's tree must clock the parser's and the
+sequencer's port registers later than the block's ``clk`` pin by that mean
+arrival, at every corner, as the top does for its banks. Any skew between those
+registers and the mean comes out of the neighbours' budgets. The same holds
+for the APB requester on ``pclk``, where the budgets leave more room.
 
 In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` high, which
 also opens every clock gate. The block exposes 33 chains. Chain ``4b + c``
@@ -190,39 +251,42 @@ fix it at 0.
 Resets
 ------
 
-``rst_n`` (core) and ``presetn`` (APB) are active low. Each is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain. ``rst_n`` feeds the hub's synchronizer and one in each tap, which
-also resets the two banks of its position. ``presetn`` feeds the APB
-synchronizer.
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - minimum length
+     - clock
+     - synchronizers
      - while asserted
    * - ``rst_n``
-     - 4 cycles of ``clk``, with the clock running
-     - ``hdr_ready`` is low from the fall of ``rst_n``
+     - ``clk``
+     - ``u_core_reset`` in the hub, and ``u_tapP.u_reset_station`` in each
+       tap, which also resets the two banks of its position
+     - ``hdr_ready`` is low from the fall of ``rst_n``, and stays low until
+       the banks have cleared their tables
    * - ``presetn``
-     - 3 cycles of ``pclk``, with the clock running
-     - ``apb_pready`` is low from the fall of ``presetn``
+     - ``pclk``
+     - ``u_apb.u_reset_sync``
+     - ``apb_pready`` is low
 
-The lengths are those of the interface specification, section Clocks and
-resets. After ``rst_n`` rises, ``hdr_ready`` first rises after the 273rd
-edge that follows the release edge, while every bank clears its tables
-(the interface specification, section Order header). Either reset may be
-asserted at any time, alone or with the other, and the interface
+Each reset must be held for its minimum length with its clock running, as the
+interface specification gives in section Clocks and resets. Either reset may
+be asserted at any time, alone or with the other, and the interface
 specification, section Resets alone and together, states what each does to
-the other domain.
+the other domain. The constraints bound the wire from ``rst_n`` to its
+synchronizers to one period of ``clk``, so that every station leaves reset
+within one edge of the hub, and the wire from ``presetn`` to one period of
+``pclk``.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at the nominal 0.7 V. Its pins
 are the M9 straps of the top's grid, which cover the whole die. The chip's
-bumps or straps are to join them from above.
+own grid above M9 must join them from above.
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -260,13 +324,56 @@ Inside each bank, M1 and M2 carry the cell rails, M5 and M6 the straps at a
 pitch of 5.4 um, and M5 straps at 2.4 um pick up the SRAMs' M4 rails. The
 bank's supply pins are on M6.
 
-The drop of the top is computed with the supply brought in at modelled
-bumps on the M9 straps. Each rail's bumps stand 43.2 um apart across the
-straps and 21.6 um along them, with VDD and VSS staggered by 18.4 um and half
-a row. A 16 um pad feeds its strap along its width, so each bump is three
-points on the strap, 6 um apart. That gives 256 bumps on VDD and 240 on VSS.
-A bump plan of the chip that is sparser than this must have the drop of the
-top computed again.
+The static drop of each level is computed with the supply held ideal at
+the points where the grid of the level above joins the level's top supply
+straps. These points are the supply sources of the two sign-off
+configurations. Their spacing is an assumption of the supply model, not a
+property of the layout, and integration must join the straps at least as
+densely. A sparser feed must have the drop of the top computed again.
+
+.. list-table:: Feed of the supply model
+   :header-rows: 1
+
+   * - item
+     - top
+     - bank
+   * - straps fed
+     - every fourth M9 strap of each rail, 43.2 um apart, VSS 18.4 um east
+       of VDD
+     - every M6 supply strap
+   * - joined by
+     - the chip's grid above M9
+     - the top's M7 straps over the bank
+   * - pitch along each strap
+     - 21.6 um, VSS half a pitch from VDD
+     - 10.8 um
+   * - points of one join
+     - three, 6 um apart along the strap
+     - one
+   * - joins on VDD and VSS
+     - 256 and 240
+     - 435 and 450
+   * - points on VDD and VSS
+     - 768 and 720
+     - 435 and 450
+
+At the top, the first VDD join is centred at x = 9.68 um, y = 10.8 um, and
+the first VSS join at x = 28.08 um, y = 21.6 um. A join there stands for a
+via array about 12 um long on the strap. Only joins that lie wholly inside
+the core are kept.
+
+The drop rises as the feed thins, because the current then spreads farther
+along the M9 and M8 straps from each join before it reaches the cells and
+the bank pins. With joins every 43.2 um along the straps (384 points on VDD
+and 336 on VSS), the drop of the routed top rises by 16% on VDD and 19% on
+VSS, and VSS then exceeds the top's share.
+
+Both lists are generated from the grid settings of the two levels and the
+feed pitch by ``flow/power_sources.py`` (``make power-sources``), and
+``make check-power-sources`` fails where a committed list differs from what
+the script generates. ``make ir-feed-top`` computes the drop of the routed
+top at the committed feed and at a sparser one (``SPARSE_FEED_PITCH``,
+43.2 um by default).
 
 The static drop is limited to 3% of the supply on each rail. Because the
 drops of the two levels add, 1.5% (10.5 mV) is given to the bank, from its
@@ -277,100 +384,161 @@ bank pins and its own cells (Viseite-RDR bank budgets, section IR drop).
    :header-rows: 1
 
    * - level
-     - grid and sources
+     - grid and feed
      - VDD
      - VSS
      - run record
    * - bank
-     - fed at its M6 pins under M7 straps 10.8 um apart
+     - fed at its M6 straps every 10.8 um
      - 0.48%
      - 0.46%
      - First sign-off run of the bank
    * - top
-     - first grid, bumps 43.2 um apart along the straps
+     - first grid, fed every 43.2 um along the straps
      - 1.92%
      - 2.17%
      - Routing of the top
    * - top
-     - denser grid, bumps 43.2 um apart along the straps
-     - within 1.5%
-     - 1.66%
-     - Routing of the top
+     - final grid, fed every 43.2 um along the straps
+     - 1.41% (9.89 mV)
+     - 1.68% (11.8 mV)
+     - Supply feed of the top
    * - top
-     - denser grid, bumps every 21.6 um along the straps
-     - 9.9 mV (1.42%), worst of both rails
-     -
-     - Routing of the top
+     - final grid, fed every 21.6 um along the straps
+     - 1.21% (8.5 mV)
+     - 1.42% (9.92 mV)
+     - Supply feed of the top
 
 Each bank counts with the 41.0 mW of its own sign-off run on the workload,
 36.8 mW of it in the SRAMs. The SRAMs have a typical view only, and the top's
 drop sees each bank only through that figure, so every drop above is an
 estimate. The bank was fed under M7 straps 10.8 um apart, and the top's grid
-now places them 5.4 um apart over each bank, so the bank's figure errs on
-the safe side.
+places them 5.4 um apart over each bank, so the bank's figure errs on the
+safe side.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels and copies them into
-``build/handoff``. It depends on ``views-bank`` and ``final-top``, which in
-turn run every stage of each level from synthesis on.
+``make handoff`` gathers the views of both levels into ``build/handoff``, the
+top's in ``rdr/`` and the bank's in ``rdr_bank/``, with a note on reading them
+(``README.txt``, written by ``flow/handoff_note.sh``) and the checksum and
+source of every file (``manifest.txt``). It builds ``views-bank``,
+``views-top`` and ``final-top`` first, and it stops at the first source that
+is missing or empty.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - files
-     - built by
-   * - GDS
-     - ``build/handoff/rdr/rdr.gds``, with the bank's GDS merged in, and
-       ``build/handoff/rdr_bank/rdr_bank.gds``
-     - ``final-top`` and ``final-bank`` (also ``gds-bank``)
-   * - LEF of the bank
-     - ``build/handoff/rdr_bank/rdr_bank.lef``
-     - ``views-bank``
-   * - Liberty of the bank, per corner
-     - ``rdr_bank_slow.lib``, ``rdr_bank_typical.lib``,
-       ``rdr_bank_fast.lib`` in ``build/handoff/rdr_bank``
-     - ``views-bank``, one session per corner
-   * - netlists
-     - ``build/handoff/rdr/rdr.v`` with the banks as instances, and
-       ``build/handoff/rdr_bank/rdr_bank.v``
-     - ``final-top`` and ``final-bank``
-   * - SPEF
-     - ``build/handoff/rdr/rdr.spef`` and
-       ``build/handoff/rdr_bank/rdr_bank.spef``
-     - the flow's extraction in ``final-top`` and ``final-bank``
-   * - SDC
-     - ``rdr_func.sdc`` and ``rdr_shift.sdc`` in ``build/handoff/rdr``,
-       ``rdr_bank.sdc`` in ``build/handoff/rdr_bank``
-     - copied from the constraints
+   * - file
+     - contents
+   * - ``rdr/rdr.gds``
+     - the whole block, with the bank's GDS merged in at the eight instances
+   * - ``rdr/rdr.lef``
+     - abstract of the block, with the die's outline and its 413 pins, and
+       every layer in use blocked over the block
+   * - ``rdr/rdr_slow.lib``, ``rdr_typical.lib``, ``rdr_fast.lib``
+     - timing views of the block, each written in a session with that corner
+       alone and the bank's view of the same corner
+   * - ``rdr/rdr.v``
+     - the top's final netlist, with the banks as instances of ``rdr_bank``
+   * - ``rdr/rdr_flat.v``
+     - the flat netlist, the bank's final netlist followed by the top's, so
+       that every bank instance resolves to it
+   * - ``rdr/rdr_SS.spef``, ``rdr_TT.spef``, ``rdr_FF.spef``
+     - the sign-off extraction of the top, one file a corner
+   * - ``rdr/rdr_func.sdc``, ``rdr_shift.sdc``
+     - the top's constraints, one file a mode
+   * - ``rdr_bank/rdr_bank.gds``
+     - the bank alone
+   * - ``rdr_bank/rdr_bank.lef``
+     - abstract of 159.30 um by 159.30 um, signal pins on M5 along one edge,
+       supply pins on M6, M1 to M6 blocked over the whole outline
+   * - ``rdr_bank/rdr_bank_slow.lib``, ``rdr_bank_typical.lib``,
+       ``rdr_bank_fast.lib``
+     - timing views of the bank, each written in a session with that corner
+       alone
+   * - ``rdr_bank/rdr_bank.v``
+     - the bank's final netlist
+   * - ``rdr_bank/rdr_bank_SS.spef``, ``rdr_bank_TT.spef``,
+       ``rdr_bank_FF.spef``
+     - the sign-off extraction of the bank, one file a corner
+   * - ``rdr_bank/rdr_bank.sdc``
+     - the bank's constraints, both modes in one file
 
-The stages can also be run one at a time. The bank's are ``synth-bank``,
-``floorplan-bank``, ``place-bank``, ``cts-bank``, ``grt-bank``,
-``route-bank``, ``final-bank`` and ``views-bank``, and the top's are
-``synth-top``, ``floorplan-top``, ``place-top``, ``cts-top``, ``grt-top``,
-``route-top`` and ``final-top``.
+Both levels' timing views are written from their constraints without the
+driving cell (Viseite-RDR bank budgets, section How the set is checked).
+Their clock-to-output arcs and clock tree paths carry no on-chip
+variation, while their setup and hold arcs carry it, so timing with the
+views must apply the constraints' ``set_timing_derate`` (run record Top
+views and hand-off).
 
-The bank's Liberty views are written from constraints without a driving cell
-on ``clk``, as Viseite-RDR bank budgets, section How the set is checked,
-requires. Their arcs through the SRAMs rest on the SRAMs' typical view, so
-those arcs are estimates at the slow and fast corners. No target builds a
-LEF or Liberty view of the top ``rdr``. The flat netlist is the top's
-netlist linked with the bank's netlist at each of the eight instances, as
-``make flat-timing`` links them. The SPEF files are the flow's own
-extraction, which takes no via resistance from the technology LEF, unlike
-the sign-off extraction (run record Scan, reset and flat timing checks).
+Each SPEF holds its own level's nets. Timing across both levels reads the
+top's file of a corner and then the bank's file of the same corner once under
+each instance, with the flat netlist, as ``flow/flat_timing.tcl`` does::
 
-``make signoff`` rebuilds both levels, runs the sign-off of each
-(``signoff-bank``, ``signoff-top``) with the project's own checks of the
-layout (``check-bank``, ``clock-check-top``, ``spine-check-top``,
-``size-check-top``), and then ``scan-check-bank``, ``scan-check-top``,
-``reset-x-check`` and ``flat-timing``.
+   read_spef rdr/rdr_SS.spef
+   read_spef -path u_bank_n0 rdr_bank/rdr_bank_SS.spef
+   read_spef -path u_bank_n1 rdr_bank/rdr_bank_SS.spef
+
+and so on for ``u_bank_n2`` to ``u_bank_s3``. The top's SDC of the mode is
+then read alone, since the bank's ports are internal nets there. The sign-off
+extraction sets a resistance for each via layer. The flow's own extraction
+(``6_final.spef``) takes none, and the figures of the bus plan and the flat
+timing figures of Viseite-RDR bank budgets were measured with it, as the
+top's views were written with it.
+
+Every constraint file sources the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets the port
+delays against the registers' mean clock arrival. On a layout with its clock
+tree, the Tcl variable ``clock_tree_built`` must be 1 before an SDC is read,
+or the delays count from the ideal clock edge. ``rdr_bank.sdc`` selects its
+mode from the Tcl variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Without
+that variable it gives the layout flow's ``func`` constraints, in which
+``scan_en`` is left free and timed over ten cycles.
+
+Known limits
+------------
+
+The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have a typical Liberty
+view only, and every corner reads it. The bank's constraints derate the SRAMs'
+cell delays by 10% early and late, twice the 5% of the other cells, to cover
+the missing corners. What rests on that view is therefore an estimate: every
+path from an SRAM read, which sets the bank's worst setup path at sign-off,
+the hold at the SRAM inputs, and the power of the SRAMs, which sets each
+bank's power and so the static drop of both levels. The flat timing reads the
+top's constraints, which derate every cell by 5%, the SRAMs included, so it
+times paths through the SRAMs with half the bank's derate, and the bank's own
+sign-off run is the check for those paths. No port path of either level
+passes an SRAM, so the timing views do not rest on it.
+
+The static drop figures assume that the chip supplies the block as section
+Power models it, and a chip supply that differs from that model needs the
+top's drop computed again.
+
+Because every constraint file sources those procedures, the files load
+only where the sign-off command is installed, and another tool needs
+``at_mean_arrival`` or the arrival that it returns at each corner.
+
+A chip timed with the top's views sees the output hold of ``hdr_ready`` and
+``verdict_*`` below zero at the fast corner, because a view cannot carry the
+credit for the clock path that the output register shares with the
+reference register (run record Top views and hand-off). The top's own
+sign-off, which takes that credit, passes.
+
+Flat timing fails hold at the fast corner in both modes at the top's own
+input ports, as Viseite-RDR bank budgets, section Flat timing at each
+position, lists. In the flat design the banks' registers count towards the
+mean clock arrival, which moves the reference of the input budgets earlier
+than in the top's own runs. ``scan_out[32]`` is unknown after reset, because
+chain 32 ends on a bit of ``DATA2``, which no reset clears (run record Scan,
+reset and flat timing checks). The top holds more cells than its plan (run
+record Checks of the top beside sign-off). These three stand in
+``signoff/pending`` with their figures.
 
 Sign-off status
 ---------------
 
-The bank ``rdr_bank`` is signed off. The top ``rdr`` is not signed off, and
-its views are built from its routed layout. Its open items stand
-in ``signoff/pending`` with their figures.
+Both levels give SIGNOFF PASS in their whole sign-off runs
+(``signoff/reports/rdr_bank/summary.txt`` and
+``signoff/reports/rdr/summary.txt``). The design is not signed off, because
+the project's own checks listed in ``signoff/pending`` stand open.

@@ -7,28 +7,163 @@ of the bank ``rdr_bank``, and at every APB register, fully enough to verify
 the design from it. Bit ranges are ``[high:low]``, and bit 0 is the least
 significant. Cycle numbers count rising edges of ``clk``.
 
-Clocks and resets
------------------
+Ports
+-----
+
+The reset column gives what an output drives once the reset of its own
+domain has acted. Inputs have no reset value.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 8 7 14 22 33
 
    * - port
+     - direction
+     - width
+     - clock
+     - reset value
      - meaning
    * - ``clk``
+     - input
+     - 1
+     -
+     -
      - core clock, 1.0625 GHz (941 ps) in function, 100 MHz in shift
    * - ``rst_n``
-     - core reset, active low, asserted asynchronously, released through a
-       two-stage synchronizer on ``clk``
+     - input
+     - 1
+     - asynchronous, released on ``clk``
+     -
+     - core reset, active low
+   * - ``hdr_valid``
+     - input
+     - 1
+     - ``clk``
+     -
+     - a header is offered in ``hdr_data``
+   * - ``hdr_ready``
+     - output
+     - 1
+     - ``clk``
+     - 0 from the fall of ``rst_n``
+     - a header offered in this cycle is taken at the coming edge
+   * - ``hdr_data``
+     - input
+     - 160
+     - ``clk``
+     -
+     - order header, read only at an edge that takes a header
+   * - ``verdict_valid``
+     - output
+     - 1
+     - ``clk``
+     - 0 from the first edge with ``rst_n`` low
+     - a verdict is in ``verdict_data``, for one cycle
+   * - ``verdict_data``
+     - output
+     - 96
+     - ``clk``
+     - 0 from the first edge with ``rst_n`` low
+     - verdict, 0 while ``verdict_valid`` is low
    * - ``pclk``
+     - input
+     - 1
+     -
+     -
      - APB clock, 100 MHz, asynchronous to ``clk``
    * - ``presetn``
-     - APB reset, active low, asserted asynchronously, released through a
-       two-stage synchronizer on ``pclk``
+     - input
+     - 1
+     - asynchronous, released on ``pclk``
+     -
+     - APB reset, active low
+   * - ``apb_psel``
+     - input
+     - 1
+     - ``pclk``
+     -
+     - APB select
+   * - ``apb_penable``
+     - input
+     - 1
+     - ``pclk``
+     -
+     - APB enable, high in the access phase
+   * - ``apb_pwrite``
+     - input
+     - 1
+     - ``pclk``
+     -
+     - 1 for a write, 0 for a read
+   * - ``apb_paddr``
+     - input
+     - 12
+     - ``pclk``
+     -
+     - byte address
+   * - ``apb_pwdata``
+     - input
+     - 32
+     - ``pclk``
+     -
+     - write data
+   * - ``apb_prdata``
+     - output
+     - 32
+     - ``pclk``
+     - not reset, 0 from the first edge with ``apb_psel`` low
+     - read data in the access phase
+   * - ``apb_pready``
+     - output
+     - 1
+     - ``pclk``
+     - 0 from the fall of ``presetn``
+     - transfer ends in this cycle, high whenever the APB side is out of
+       reset
+   * - ``apb_pslverr``
+     - output
+     - 1
+     - ``pclk``
+     - not reset, 0 from the first edge with ``apb_psel`` low
+     - the transfer is refused
+   * - ``scan_en``
+     - input
+     - 1
+     - static
+     -
+     - scan shift enable, which also opens every clock gate, held low in
+       function
+   * - ``scan_in``
+     - input
+     - 33
+     - ``clk`` for bits 0 to 31, ``pclk`` for bit 32
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - output
+     - 33
+     - ``clk`` for bits 0 to 31, ``pclk`` for bit 32
+     - not reset
+     - scan chain outputs, 0 in the RTL
+
+In shift mode both clocks run at 100 MHz with ``scan_en`` high, and bit ``n``
+of ``scan_in`` shifts through chain ``n`` to bit ``n`` of ``scan_out``. The
+chains are stitched after placement, and Viseite-RDR integration, section
+Clocks and scan, gives their contents.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous to each other. ``rst_n`` and
+``presetn`` are asserted asynchronously and released through a two-stage
+synchronizer on their own clock. The logic behind a reset leaves it at the
+second or third rising edge of its clock after the reset input rises (the
+release edge of that domain).
 
 ``rst_n`` must stay low for at least 4 cycles of ``clk``, and ``presetn`` for
 at least 3 cycles of ``pclk``, with the clock running. Either reset may be
-asserted at any time, alone or together with the other.
+asserted at any time, alone or together with the other. ``apb_pready`` is low
+from the fall of ``presetn`` and rises after the APB release edge.
 
 Order header
 ------------
@@ -59,17 +194,22 @@ A header is transferred at a rising edge of ``clk`` at which ``hdr_valid`` and
 ``hdr_ready`` is registered, and it does not depend on ``hdr_valid``. Once the
 design is ready after a core reset, it is low in exactly one cycle of every 32
 and high in the other 31, whatever the traffic. The low cycle is the reserved
-slot, which carries table writes and epoch flips. While ``rst_n`` is low,
+slot, which carries table writes and epoch flips, and the edge that ends it is
+the slot edge, at which no header is taken. While ``rst_n`` is low,
 ``hdr_ready`` is low from the moment ``rst_n`` falls, so no header is taken
 while the core reset is asserted.
 
-After ``rst_n`` rises, the synchronizer releases the core at the second or
-third rising edge (the release edge). ``hdr_ready`` is still low after the
-272nd edge that follows the release edge, while every bank clears its tables,
-and is first high after the 273rd. The slot
-counter starts with that edge, so ``hdr_ready`` is high for 31 cycles, low for
-one, and so on. The throughput is 31 messages in 32 cycles, 1.029 G messages/s
-at 941 ps.
+``hdr_valid`` may rise and fall in any cycle. A header offered while
+``hdr_ready`` is low is not taken and leaves no trace, so the sender may hold
+it, change it or withdraw it. ``hdr_data`` is read only at edges that take a
+header.
+
+After ``rst_n`` rises, the core leaves reset at its release edge.
+``hdr_ready`` is still low after the 272nd edge that follows the release edge,
+while every bank clears its tables, and is first high after the 273rd. The
+slot counter starts with that edge, so ``hdr_ready`` is high for 31 cycles,
+low for one, and so on. The throughput is 31 messages in 32 cycles, 1.029 G
+messages/s at 941 ps.
 
 Verdict
 -------
@@ -160,7 +300,8 @@ There are eight banks. Bank ``b`` (0 to 7) is instance ``u_bank_n<b>`` for
 (0 at the west) and its row ``b[2]`` (0 north). Each bank holds an instrument
 table and a permission table of four ways, each way a 256-word SRAM, and a
 phase table of ``NUM_SEGMENTS`` segments in two versions. ``NUM_SEGMENTS`` is
-a parameter of ``rdr_bank``, and its value is stated in the plan.
+a parameter of ``rdr_bank`` with its default in ``rdr_pkg``, and it is 62 in
+this design (Viseite-RDR plan, section Value of NUM_SEGMENTS).
 
 The design resolves each message under one version, 0 or 1, which it takes
 from the version register when the header is accepted. A record is live in
@@ -253,27 +394,60 @@ Table writes and epochs
 -----------------------
 
 Software writes one record at a time: it fills the APB staging registers and
-then commits. A commit is carried across to ``clk`` and put in the next
-reserved slot that leaves the hub at least one slot after the commit arrives.
+then commits it with a write of ``COMMAND``. The commit is accepted at the
+``pclk`` edge that ends that access, and the request crosses to ``clk``
+through a two-stage synchronizer. The command takes the first reserved slot
+that begins at or after the third rising edge of ``clk`` after the accepting
+``pclk`` edge, or at or after the fourth when the synchronizer takes one more
+edge to resolve. A slot that begins at exactly the third edge may therefore be
+taken or passed over for the one 32 cycles later, and which of the two happens
+is free. A flip crosses and takes its slot in the same way.
+
 One reserved slot carries at most one write or one flip. A write reaches the
 addressed table at the same place in the pipeline as a message in the reserved
-slot would, so writes and messages are ordered by slot: every message accepted
-before the slot reads the table as it was before the write, and every message
-accepted after the slot reads it as written. This holds for all three tables
-and for either version, and a lookup and a write never meet on one SRAM or
-phase entry.
+slot would, at edge 4 of the slot for an instrument write and at edge 12 for a
+permission or phase write, counted from the slot edge. Writes and messages are
+therefore ordered by slot:
+every message accepted before the slot edge reads the table as it was before
+the write, and every message accepted after it reads the table as written.
+This holds for all three tables, in every bank and for either version, and a
+lookup and a write never meet on one SRAM or phase entry.
 
-An epoch flip changes the current version in a reserved slot that carries no
-write. Every message accepted before that slot resolves under the old version
-and every message accepted after it under the new one, including messages in
-flight at the flip. The version register is the only epoch state. A write
-that follows a flip uses a later slot, 32 cycles on, and by then every message
-of the old epoch has left the tables.
+An epoch flip changes the current version at its slot edge. Every message
+accepted before that edge resolves both lookups and its phase entry under the
+old version, and every message accepted after it under the new one, including
+messages in flight at the flip. The version register is the only epoch state.
+A write that follows a flip uses a later slot, 32 cycles on, and by then every
+message of the old epoch has left the tables.
 
-Phase writes go to all eight banks, and name the segment in ``address[6:0]``
-and the version in ``way[0]``. ``address[7]`` and ``way[1]`` are ignored. A bank ignores a phase
-write to a segment at or above ``NUM_SEGMENTS``. Instrument and permission
-writes go to one bank, and name the way and the slot address in that way.
+The write takes its bank, table, way and address from ``TARGET`` and its
+record from ``DATA0`` to ``DATA3`` as they stood at the accepted ``COMMAND``
+access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - banks written
+     - way and address
+     - record
+   * - 0, instrument
+     - the bank in ``TARGET``
+     - the way and its slot address
+     - ``DATA0`` to ``DATA3``
+   * - 1, permission
+     - the bank in ``TARGET``
+     - the way and its slot address
+     - ``DATA0`` and ``DATA1``
+   * - 2, phase
+     - all eight, the bank field is ignored
+     - the version in ``way[0]`` and the segment in ``address[6:0]``, with
+       ``way[1]`` and ``address[7]`` ignored
+     - ``DATA0`` and ``DATA1``
+
+A bank ignores a phase write to a segment at or above ``NUM_SEGMENTS``. The
+staging registers keep their values after a commit, so one record can be
+committed again, or to another slot after a write of ``TARGET`` alone.
 
 Software rules
 --------------
@@ -360,19 +534,34 @@ valid for one cycle. Every response port is 0 while its valid is low.
 
 After its reset is released, a bank writes zeros to every word of its eight
 SRAMs and to every phase entry, at the first edge at which it samples
-``rst_n`` high and the 255 edges that follow. A lookup or write may arrive
-from the 256th edge after the first one on. The response ports are 0 from the
-third edge of a reset on, and may hold any value before it.
-A bank asserts that a lookup and a write never arrive in the same cycle on one
-table.
+``rst_n`` high and the 255 edges that follow. A lookup or write may be taken
+at the last of these edges or at any later one. The response ports are 0 from
+the third edge of a reset on, and may hold any value before it.
+
+A bank takes one instrument lookup and one permission lookup in every cycle,
+and the two do not interact. A lookup taken at a later edge than a write to its
+table reads the record as written, and one taken at an earlier edge reads it
+as it was. A lookup and a write to the same table must not be taken at the
+same edge, where the phase table counts with the permission table, and the
+bank asserts this. An instrument write may be taken together with a
+permission lookup, and a permission or phase write together with an
+instrument lookup.
 
 APB registers
 -------------
 
-Every transfer takes one access cycle: ``apb_pready`` is high whenever the APB
-side is out of reset. ``apb_pslverr`` is high with ``apb_pready`` in the access
-cycle of a refused transfer, and a refused transfer changes nothing. Reads of
-write-only bits return 0.
+Every transfer has one setup and one access cycle, because ``apb_pready`` is
+high whenever the APB side is out of reset. The response is decided in the
+setup cycle, from the registers and the status as they stand in that cycle,
+and is held through the access cycle. ``apb_pslverr`` is high in the access
+cycle of a refused transfer, and a refused transfer changes nothing.
+``apb_prdata`` is 0 in a write, in a refused read and in the write-only bits
+of a read. A write takes effect at
+the ``pclk`` edge that ends its access cycle, so the next transfer already
+sees it.
+
+A register is selected by ``apb_paddr[4:2]``. An address with any of bits 11:5
+or 1:0 set is not mapped.
 
 .. list-table::
    :header-rows: 1
@@ -380,46 +569,190 @@ write-only bits return 0.
    * - address
      - name
      - access
+     - reset value
      - contents
    * - ``0x000``
      - ``ID``
      - read
      - ``0x52445201``
+     - identity, constant
    * - ``0x004``
      - ``STATUS``
      - read
-     - bit 0 ``BUSY``, bit 1 ``VERSION``, bit 2 ``CORE_READY``
+     - see below
+     - state of the command crossing and of the core
    * - ``0x008``
      - ``COMMAND``
-     - write
-     - bit 0 ``WRITE``, bit 1 ``FLIP``
+     - write, reads 0
+     -
+     - commit or flip
    * - ``0x00C``
      - ``TARGET``
      - read and write
-     - bank in bits 2:0, table in bits 5:4, way in bits 9:8, address in
-       bits 23:16
+     - not reset
+     - where the staged record is written
    * - ``0x010`` to ``0x01C``
      - ``DATA0`` to ``DATA3``
      - read and write
-     - record bits 31:0, 63:32, 95:64 and 127:96
+     - not reset
+     - staged record bits 31:0, 63:32, 95:64 and 127:96
 
-A transfer to any other address is refused, and so is a write of ``ID`` or
-``STATUS``. A refused read returns 0. Bits of ``TARGET`` outside its fields
-are not stored and read as 0. ``TARGET`` and ``DATA`` are not reset, so they
-read as unknown until written.
+``TARGET`` and ``DATA0`` to ``DATA3`` read as unknown until written, and
+neither reset changes them.
 
-``VERSION`` is the current version and ``CORE_READY`` is 1 from the edge at
-which ``hdr_ready`` first rises after a core reset, both read through
-synchronizers. ``BUSY`` is 1 from an accepted command until its crossing has
-finished. Once ``BUSY`` reads 0, the command's reserved slot has passed.
+.. list-table:: ``STATUS``
+   :header-rows: 1
 
-A write of ``COMMAND`` with ``WRITE`` set commits the staged record to the table
-and slot that ``TARGET`` names. One with ``FLIP`` set flips the epoch. A
-command is refused when ``BUSY`` is 1, when ``CORE_READY`` is 0, when both bits
-are set, or when ``WRITE`` names table 3. Otherwise a write of ``COMMAND``
-with neither bit set is accepted, does nothing and leaves ``BUSY`` at 0. Writes of
-``TARGET`` and ``DATA`` are refused while ``BUSY`` is 1, because the crossing
-holds them.
+   * - bits
+     - field
+     - reset value
+     - meaning
+   * - 0
+     - ``BUSY``
+     - 0
+     - a command is in its crossing
+   * - 1
+     - ``VERSION``
+     - 0 after a core reset
+     - the current version
+   * - 2
+     - ``CORE_READY``
+     - 0 during a core reset and the clear that follows it
+     - the core takes headers and commands
+   * - 31:3
+     -
+     - 0
+     - read as 0
+
+``VERSION`` and ``CORE_READY`` are read through synchronizers, and ``BUSY``
+falls through an acknowledge that returns through them, so ``STATUS`` shows a
+change in the core after the second or third rising edge of ``pclk`` that
+follows it. ``CORE_READY`` rises in the core at the edge at which
+``hdr_ready`` first rises after a core reset. ``BUSY`` reads 1 in every
+transfer whose setup cycle follows the edge that accepted a command, until
+the crossing has finished. By then the command's slot edge has passed and its
+write has reached its table, and after a flip ``VERSION`` reads the new
+version.
+
+.. list-table:: ``COMMAND``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``WRITE``
+     - commit the staged record to the table and slot that ``TARGET`` names
+   * - 1
+     - ``FLIP``
+     - flip the epoch
+   * - 31:2
+     -
+     - ignored
+
+A write of ``COMMAND`` with neither bit set that is not refused does nothing
+and leaves ``BUSY`` at 0.
+
+.. list-table:: ``TARGET``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - bank
+     - bank number, ignored by a phase write
+   * - 5:4
+     - table
+     - 0 instrument, 1 permission, 2 phase, 3 not used
+   * - 9:8
+     - way
+     - the way, or the version in bit 8 for a phase write
+   * - 23:16
+     - address
+     - the slot address in the way, or the segment in bits 22:16 for a phase
+       write
+   * - all other bits
+     -
+     - not stored, read as 0
+
+The design refuses the transfers below, judged on ``STATUS`` as it reads in
+the setup cycle and on ``TARGET`` as it stands then. ``TARGET`` and ``DATA``
+are held while ``BUSY`` is 1 because the crossing reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - refused when
+   * - any transfer to an address that is not mapped
+     - always, and a read returns 0
+   * - write of ``ID`` or ``STATUS``
+     - always
+   * - write of ``COMMAND``
+     - ``BUSY`` is 1, ``CORE_READY`` is 0, ``WRITE`` and ``FLIP`` are both
+       set, or ``WRITE`` is set and ``TARGET`` names table 3
+   * - write of ``TARGET`` or ``DATA0`` to ``DATA3``
+     - ``BUSY`` is 1
+   * - read of ``ID``, ``STATUS``, ``COMMAND``, ``TARGET`` or ``DATA0`` to
+       ``DATA3``
+     - never
+
+Requests that meet
+------------------
+
+Where two requests can meet on one table, slot, register or command, the
+outcome is the following. Resets are treated in the next section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - a lookup and a write of one table, slot or phase entry, at any distance
+       in the pipeline
+     - They never meet. Every message accepted before the write's slot edge
+       reads the old contents and every message accepted after it reads the
+       new, the messages at the edges just before and just after the slot
+       included (section Table writes and epochs).
+   * - lookups of several messages on one bucket or slot, in consecutive
+       cycles
+     - Each reads the tables as they stand at its own accept edge. No lookup
+       waits for another.
+   * - the instrument lookup of one message and the permission lookup of
+       another, in one bank and one cycle
+     - They use different SRAMs and do not interact.
+   * - an epoch flip and messages in flight
+     - A message accepted before the slot edge of the flip resolves under the
+       old version in both lookups and the phase entry, and one accepted after
+       it under the new version.
+   * - a write and a flip, or two writes to one slot
+     - Each is a command of its own with a slot of its own, and they take
+       effect in the order in which their ``COMMAND`` writes were accepted. A
+       message accepted between the two slot edges sees the first and not the
+       second.
+   * - two commands back to back, or a command while the previous one is in
+       its crossing
+     - The second ``COMMAND`` write is refused while ``BUSY`` is 1, and so
+       are writes of ``TARGET`` and ``DATA``. The command in its crossing is
+       not changed. At most one command is in its crossing, so every command
+       takes a later slot than the one accepted before it.
+   * - reads during a command
+     - Reads are not refused. ``TARGET`` and ``DATA`` return the record
+       being written, and ``STATUS`` reads ``BUSY`` 1. While ``BUSY`` reads 1
+       after a flip, ``VERSION`` may read the old or the new version.
+   * - a ``COMMAND`` write and a reserved slot close together
+     - The command takes the slot that section Table writes and epochs
+       states. Where the candidate slot begins at the third ``clk`` edge after
+       the accepting ``pclk`` edge, that slot or the next one is taken, and
+       which is free.
+   * - a transfer and a change of ``BUSY`` or ``CORE_READY`` in its setup or
+       access cycle
+     - The transfer is judged on ``STATUS`` as it reads in the setup cycle.
+   * - a phase write and permission lookups in several banks
+     - Every bank writes the entry for the same slot, so the slot edge orders
+       the write against every message in every bank.
 
 Resets alone and together
 -------------------------
@@ -427,23 +760,59 @@ Resets alone and together
 A core reset (``rst_n``) discards every message in flight: from the first
 rising edge at which ``rst_n`` has been low, ``verdict_valid`` stays low until
 a header accepted after the reset reaches edge 17. Every verdict whose edge 17
-came before that edge is given as usual. The reset sets the version to 0,
-clears every live mask and phase entry, and ends any command that was busy
-while the core was in reset or clearing without effect; ``BUSY`` then falls
-once the core is ready. The APB registers keep their values, and ``STATUS``
-reads ``CORE_READY`` 0 and then ``VERSION`` 0.
+came before that edge is given as usual. The reset sets the version to 0 and
+clears every live mask and phase entry. No header is taken from the fall of
+``rst_n`` until ``hdr_ready`` rises after the clear (section Order header).
 
-An APB reset (``presetn``) ends the transfer in progress and clears ``BUSY``.
-``apb_pready`` is low from the moment ``presetn`` falls until the synchronizer
-releases. The core's tables, version and messages are not touched. A command
-that is in its crossing when the APB reset asserts is carried out in full or
-not at all: the core carries it out only if its reserved slot comes before
-the core has seen the request fall, and which of the two happens is free.
-After the release, ``BUSY`` may read 1 until the core has finished that
-crossing, and once ``BUSY`` reads 0 the command has been carried out or never
-will be.
+An APB reset (``presetn``) holds ``apb_pready`` low, so no transfer ends
+while it lasts, and a write takes no effect. The core's tables, version and
+messages are not touched, and ``hdr_ready`` keeps its pattern. The
+synchronizers behind ``STATUS`` are not reset and refill while the reset
+lasts, so ``STATUS`` is correct in the first transfer after the release.
 
-Both resets together act as both alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a header offered while ``rst_n`` is low or the banks clear
+     - It is not taken, since ``hdr_ready`` is low, and it gets no verdict.
+       A header offered when ``hdr_ready`` first rises is taken.
+   * - a core reset while a command is in its crossing, at any point of it
+     - The command leaves no trace, also where its write had reached its table
+       or its flip had changed the version. ``BUSY`` stays 1 until ``STATUS``
+       reads ``CORE_READY`` 1, and then falls.
+   * - a ``COMMAND`` write after ``rst_n`` falls, before ``STATUS`` reads
+       ``CORE_READY`` 0
+     - It can be accepted, and it is then ended without effect as above.
+   * - a ``COMMAND`` write during a core reset or the clear
+     - It is refused, because ``CORE_READY`` reads 0. Writes of ``TARGET``
+       and ``DATA`` are accepted and kept.
+   * - the APB registers after a core reset
+     - ``TARGET`` and ``DATA`` keep their values. ``STATUS`` reads
+       ``VERSION`` 0, and ``CORE_READY`` 0 until the core is ready.
+   * - an APB reset while a command is in its crossing
+     - The command is carried out in full, in the slot that it had taken, or
+       not at all, and which of the two happens is free. It is carried out
+       only if the core still sees the request high at the slot edge for a
+       flip, at edge 1 of the slot for an instrument write, or at edge 9 for a
+       permission or phase write. It is not carried out in any later slot. ``BUSY`` may read 1 after the release until the core
+       has finished, and once ``BUSY`` reads 0 the command has been carried
+       out or never will be. With both clocks at their stated frequencies this
+       is settled before a reset of minimum length ends, and ``BUSY`` reads 0
+       in the first transfer after the release.
+   * - an APB reset during a transfer
+     - The transfer does not end while ``presetn`` is low. A requester that
+       the same reset clears drops it, and it then has no effect. A transfer
+       that is held through the release ends in the first cycle with
+       ``apb_pready`` high, with the response decided in its last setup
+       cycle, and a write then takes effect.
+   * - a transfer whose setup cycle is the first with ``apb_pready`` high
+     - It is carried out as usual.
+   * - both resets together
+     - Each acts as it does alone, and a command in its crossing leaves no
+       trace.
 
 Hash masks
 ----------
