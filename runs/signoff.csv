@@ -20,15 +20,15 @@ rdr_bank,bench_latency_cycles,17
 rdr_bank,bench_verdicts_per_us,1029.5
 rdr_bank,bench_window_end_ns,9747.35
 rdr_bank,bench_window_start_ns,6856.6
-rdr_bank,cell_area_um2,4402.29
+rdr_bank,cell_area_um2,4348.06
 rdr_bank,core_area_um2,24693
 rdr_bank,die_area_um2,25376.5
 rdr_bank,excepted_endpoints,0
 rdr_bank,exceptions,2
-rdr_bank,hold_slack_ns,0.010946
+rdr_bank,hold_slack_ns,0.009892
 rdr_bank,period_ns,0.941
-rdr_bank,power_mw,41.0003
-rdr_bank,setup_slack_ns,0.134039
+rdr_bank,power_mw,40.9555
+rdr_bank,setup_slack_ns,0.118982
 rdr_bank,synth_cells,14508
 rdr_bank,timed_endpoints,37138
-rdr_bank,wire_length_um,307419
+rdr_bank,wire_length_um,303607
