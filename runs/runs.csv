@@ -46,3 +46,11 @@ final,1.5,0.0,9.3,0,0,2795.3,16999,"top, denser grid, GDS with the bank's merged
 signoff,8.2,0.0,3.0,0,0,2795.3,16999,"top, whole sign-off run with --record: SIGNOFF PASS, IR 1.42% with the banks' 328 mW (top_route.rst)"
 ir,,,,,,,,"top, routed top of commit e0da988, static drop only, fed every 21.6 um along the M9 straps (768 and 720 points): VDD 1.21%, VSS 1.42% (supply_feed.rst)"
 ir,,,,,,,,"top, routed top of commit e0da988, static drop only, fed every 43.2 um along the M9 straps (384 and 336 points): VDD 1.41%, VSS 1.68%, over the top's 1.5% (supply_feed.rst)"
+final,105.0,0.0,10.4,0,0,4453.8,18305,"bank, tree buffers, SRAM drivers and clock gates in LVT (tree_depth.rst)"
+signoff,119.0,0.0,9.9,0,0,4348.1,18305,"bank, whole sign-off run with --record: SIGNOFF PASS, IR 0.57% (tree_depth.rst)"
+final,31.7,0.0,10.8,0,0,2605.0,16874,"top, on the LVT bank's views (tree_depth.rst, run 1)"
+signoff,29.6,0.0,10.5,,,,16874,"top, sign-off slack, clocks and electrical only: flat hold +10.4 ps (tree_depth.rst, run 1)"
+final,4.9,0.0,10.9,0,0,2821.6,17677,"top, delay cells free for hold: 3935 hold cells, dropped (tree_depth.rst, run 2)"
+final,-23.1,-50.9,-9.3,0,0,2931.0,20438,"top, ingress 42 ps ahead with a hold aim: dropped (tree_depth.rst, run 3)"
+final,17.2,0.0,11.2,0,0,2628.3,17132,"top, ingress 45 ps ahead, its hold aimed 6 ps above the rest (tree_depth.rst, run 4)"
+signoff,17.1,0.0,10.9,,,,17132,"top, sign-off slack, clocks and electrical only: ingress +17.4 ps setup and +17.7 ps hold (tree_depth.rst, run 4)"
