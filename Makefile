@@ -373,4 +373,5 @@ handoff: views-bank views-top final-top
 # every level from the sources to GDS, its whole sign-off run, and the
 # project's own checks
 .PHONY: signoff
-signoff: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff
+signoff: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff \
+	port-window check-views-top

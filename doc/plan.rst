@@ -639,23 +639,37 @@ hops.
 Size
 ----
 
+The first estimate gave the top 12,000 cells and had no line for the repair
+buffers on the spine wires or for hold cells. The routed top holds 17,132,
+of which 4,735 are repair buffers, most of them repeaters on the hops
+between stations, and 2,368 hold cells, of which 887 pad the ingress ports
+and 798 the context lines. The top's plan is now 17,200 cells, from those
+counts. The bank's estimate of 20,000 stands. The hold estimate of row
+DR-6 (Viseite-RDR design review) was 1,000 to 2,500 cells a bank, and the
+routed bank needs 535. Counts of the final layouts are from the top run 4
+and the bank's sign-off layout in the run record of the trees' depth.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - estimate (cells)
-     - main contents
+     - plan (cells)
+     - measured (cells)
+     - main contents, measured
    * - bank
      - 20,000
-     - phase table about 270 cells a segment, lookups, checks, update and clear
-       about 2,400, hold repair at the SRAM inputs and on shift paths 1,000 to
-       2,500 (Viseite-RDR design review, row DR-6)
+     - 18,305
+     - 8,887 registers and clock gates, 6,763 logic cells, 1,100 repair
+       buffers, 661 clock tree buffers, 535 hold cells, 359 port buffers
    * - top
-     - 12,000
-     - context delay lines about 1,500 flops, spine stations about 1,500 flops,
-       hub, APB and update logic
+     - 17,200
+     - 17,132
+     - 3,799 registers and clock gates (context lines about 1,500 flops,
+       spine stations about 1,500), 5,685 logic cells, 4,735 repair buffers,
+       2,368 hold cells, 383 clock tree buffers, 162 port buffers
    * - total
-     - 172,000
+     - 177,200
+     - 163,572
      - eight banks and the top, with 64 SRAMs
 
 Counts are of logic cells, without tap, end-cap, fill and decap cells.
@@ -664,8 +678,10 @@ Counts are of logic cells, without tap, end-cap, fill and decap cells.
 ``rdr_pkg``. Any value from 32 to 80 is accepted. It changes the size of the
 phase table only, and neither capacity nor throughput. After the first
 placement with scan, ``NUM_SEGMENTS`` is set within that range so that the
-placed bank, with scan and hold repair, comes nearest 20,000 cells. The lines
-above give 56 to 61 segments, depending on the hold repair (estimate). The
+placed bank, with scan and hold repair, comes nearest 20,000 cells. The first
+estimate (about 270 cells a segment in the phase table, about 2,400 for the
+lookups, checks, update and clear, and 1,000 to 2,500 hold cells) gave 56 to
+61 segments, depending on the hold repair. The
 cell-count run record gives the counts behind the choice.
 
 Value of NUM_SEGMENTS
