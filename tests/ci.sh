@@ -30,6 +30,10 @@ step() {
 # reference model
 step model python3 -m pytest -q model
 
+# supply sources against the grid settings, and the check failing on bad lists
+step power-sources make check-power-sources
+step power-sources-fails make test-power-sources
+
 # function at both levels, with coverage from the RTL freeze on
 step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank.ci
 step function-top signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr.ci
