@@ -10,7 +10,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CTS_SETTINGS = $(PROJECT_ROOT)/tools/top_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-export INGRESS_HOLD_EXTRA = 6
+export INGRESS_HOLD_EXTRA = 3
+# chains are stitched again after the tree, leaf by leaf in steps of 4 ps of
+# arrival, and the pclk chain keeps the command request last
+export SCAN_ARRIVAL_STEP = 4
+export SCAN_CHAIN_END = u_apb/command_request*
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl

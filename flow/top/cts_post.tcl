@@ -26,6 +26,10 @@ foreach corner $::env(CORNERS) {
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] [total_negative_slack -max -scene $corner]]
 }
 
+# scan chains again, by the tree's leaves
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # bare ports
 # Timing-driven global placement took out the port buffers. Each port whose
 # net meets logic, an input that drives any cell but a buffer or an output
