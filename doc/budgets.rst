@@ -86,40 +86,43 @@ from the bank pin to the station's data pin, and must stay within 40%.
      - ``inst_req_valid``, ``inst_req_bucket[7:0]``, ``inst_req_key[63:0]``,
        ``inst_req_version``
      - ``u_inst`` input register, E3
-     - 151 ps (16%), ``u_bank_s3``
+     - 154 ps (16%), ``u_bank_s3``
    * - permission request
      - ``perm_req_valid``, ``perm_req_bucket[7:0]``, ``perm_req_firm[15:0]``,
        ``perm_req_segment[6:0]``, ``perm_req_version``,
        ``perm_req_order_type[3:0]``, ``perm_req_side[1:0]``,
        ``perm_req_quantity[31:0]``, ``perm_req_lot_class[3:0]``
      - ``u_perm`` and ``u_entitle`` input registers, E11
-     - 141 ps (15%), ``u_bank_s3``
+     - 158 ps (17%), ``u_bank_s1``
    * - update
      - ``upd_valid``, ``upd_table[1:0]``, ``upd_way[1:0]``,
        ``upd_address[7:0]``, ``upd_data[127:0]``
      - ``u_update`` input register, E3 or E11
-     - 156 ps (17%), ``u_bank_s0`` and ``u_bank_s3``
+     - 158 ps (17%), ``u_bank_s1``
    * - instrument response
      - ``inst_rsp_valid``, ``inst_rsp_hit``, ``inst_rsp_index[15:0]``,
        ``inst_rsp_segment[6:0]``, ``inst_rsp_lot_class[3:0]``,
        ``inst_rsp_collar_low[15:0]``, ``inst_rsp_collar_high[15:0]``
      - ``u_inst`` output register, E6
-     - 266 ps (28%), ``u_bank_s1``
+     - 63 ps (7%), ``u_bank_s2``
    * - permission response
      - ``perm_rsp_valid``, ``perm_rsp_accept``, ``perm_rsp_reason[4:0]``
      - ``u_entitle`` output register, E14
-     - 305 ps (32%), ``u_bank_n0``
+     - 122 ps (13%), ``u_bank_n2``
 
-The responses use more of the top's share than the requests, because the
-hold buffers before the return stations sit on that side. The banks' port
-registers run up to 10 ps ahead of their stations at the fast corner, which
-the hold repair makes up with delay that the slow corner also sees.
+The requests and the update use more of the top's share than the
+responses, most of all into the south banks (108 ps to 158 ps, against 65 ps
+to 151 ps into the north banks). The banks' port registers run 6.4 ps to
+19.0 ps behind their stations at every corner (Viseite-RDR integration,
+section Clocks and scan).
 
-Inside the bank, the bank's sign-off run gives the outputs a worst setup slack
-of 248.6 ps against the set (``inst_rsp_index[14]``) and a worst hold slack of
-61.6 ps (``perm_rsp_reason[0]``), in ``signoff/reports/rdr_bank/summary.txt``.
-Its worst setup and hold paths overall lie inside the bank (134.0 ps and
-10.9 ps), so every input path has at least that slack against the set.
+Inside the bank, the bank's sign-off run on its final layout gives the
+outputs a worst setup slack of 254.6 ps against the set (``scan_out[0]``) and
+a worst hold slack of 61.2 ps (``perm_rsp_reason[0]``, fast corner), in
+``signoff/reports/rdr_bank/timing_layout.txt``. Its worst setup and hold
+paths overall lie inside the bank (119.0 ps into an SRAM address pin and
+9.9 ps on a scan path at the fast corner), so every input path has at least
+that slack against the set.
 
 Clock, reset and scan
 ---------------------
@@ -178,55 +181,58 @@ in ps.
      - ``shift`` slow setup / hold
      - ``shift`` fast setup / hold
    * - ``u_bank_n0``
-     - 272.6 / 129.9
-     - 575.9 / 72.8
-     - 4,231.7 / 129.9
-     - 4,558.8 / 72.8
+     - 224.8 / 132.1
+     - 581.2 / 46.1
+     - 4,300.2 / 132.1
+     - 4,584.3 / 46.1
    * - ``u_bank_n1``
-     - 221.9 / 136.3
-     - 506.6 / 74.7
-     - 4,062.2 / 136.3
-     - 4,483.8 / 74.7
+     - 183.8 / 130.1
+     - 518.4 / 43.6
+     - 4,080.7 / 130.1
+     - 4,488.1 / 43.6
    * - ``u_bank_n2``
-     - 238.4 / 132.0
-     - 510.7 / 63.7
-     - 3,820.6 / 132.0
-     - 4,293.6 / 63.7
+     - 252.0 / 118.0
+     - 585.6 / 34.4
+     - 3,807.5 / 118.0
+     - 4,296.9 / 34.4
    * - ``u_bank_n3``
-     - 251.6 / 136.5
-     - 525.2 / 68.2
-     - 3,684.4 / 136.5
-     - 4,255.3 / 68.2
+     - 174.8 / 144.4
+     - 491.1 / 54.9
+     - 3,516.1 / 144.4
+     - 4,169.1 / 54.9
    * - ``u_bank_s0``
-     - 272.8 / 150.1
-     - 576.2 / 79.7
-     - 4,213.5 / 150.1
-     - 4,559.8 / 79.7
+     - 221.6 / 127.7
+     - 578.1 / 51.6
+     - 4,212.7 / 127.7
+     - 4,545.3 / 51.6
    * - ``u_bank_s1``
-     - 308.3 / 150.3
-     - 588.5 / 82.9
-     - 4,071.2 / 150.3
-     - 4,488.7 / 82.9
+     - 304.9 / 126.0
+     - 603.5 / 47.5
+     - 4,076.7 / 126.0
+     - 4,464.9 / 47.5
    * - ``u_bank_s2``
-     - 240.7 / 147.1
-     - 511.4 / 73.2
-     - 3,747.9 / 147.1
-     - 4,282.5 / 73.2
+     - 233.6 / 125.1
+     - 552.1 / 37.1
+     - 3,716.9 / 125.1
+     - 4,270.5 / 37.1
    * - ``u_bank_s3``
-     - 270.6 / 138.9
-     - 583.4 / 74.6
-     - 3,524.9 / 138.9
-     - 4,184.4 / 74.6
+     - 258.0 / 153.4
+     - 591.4 / 62.0
+     - 3,305.3 / 153.4
+     - 4,067.7 / 62.0
 
 Every position closes in both modes at both corners. The worst setup on the
-port paths is 221.9 ps (``u_bank_n1``, ``func`` at the slow corner) and the
-worst hold 63.7 ps (``u_bank_n2``, fast corner), so the one set holds at all
+port paths is 174.8 ps (``u_bank_n3``, ``func`` at the slow corner) and the
+worst hold 34.4 ps (``u_bank_n2``, fast corner), so the one set holds at all
 eight positions. No port path passes an SRAM, so these figures do not rest on
 the SRAM's typical-only view.
 
-The same runs give the whole design's worst slack as below. Both hold
-failures lie at the top's own input ports (``hdr_data`` in ``func``,
-``scan_in`` in ``shift``), not at a bank, and stand in ``signoff/pending``.
+The same runs give the whole design's worst slack as below, and every mode
+and corner passes. In ``func`` the worst setup lies at the top's ingress
+(``hdr_data`` into ``u_ingress``), and in ``shift`` on the scan path from
+``u_bank_s3`` to ``scan_out[28]``. The worst hold of both modes lies on scan
+paths, at the slow corner in the top's ``u_hash`` and at the fast corner in
+the phase table of ``u_bank_n3``.
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +244,24 @@ failures lie at the top's own input ports (``hdr_data`` in ``func``,
      - hold TNS (ps)
    * - ``func``
      - slow
-     - 7.3
-     - 22.2
+     - 19.4
+     - 30.6
      - 0
    * - ``func``
      - fast
-     - 159.0
-     - -15.1
-     - -1,914.2
+     - 141.7
+     - 10.4
+     - 0
    * - ``shift``
      - slow
-     - 3,524.9
-     - 22.2
+     - 3,305.3
+     - 30.6
      - 0
    * - ``shift``
      - fast
-     - 4,184.4
-     - -12.0
-     - -13.8
+     - 4,067.7
+     - 10.4
+     - 0
 
 How the set is checked
 ----------------------
@@ -316,17 +322,19 @@ the power that each level draws.
      - top
      - sum
    * - VDD
-     - 0.48% (3.35 mV)
+     - 0.57% (3.99 mV)
      - 1.21% (8.5 mV, at ``u_bank_s0``)
-     - 1.69% (11.9 mV)
+     - 1.78% (12.5 mV)
    * - VSS
-     - 0.46% (3.2 mV)
+     - 0.51% (3.6 mV)
      - 1.42% (9.92 mV, at ``u_bank_n3``)
-     - 1.87% (13.1 mV)
+     - 1.93% (13.5 mV)
 
-The bank's figures are those of its sign-off run
-(``signoff/reports/rdr_bank/summary.txt``) and the top's those of the top's
-sign-off run (``signoff/reports/rdr/summary.txt``), both at 0.7 V. The sum
+The bank's figures are those of its whole sign-off run on its final layout
+(``signoff/reports/rdr_bank/timing_layout.txt``). The top's are those of the
+top's whole sign-off run in ``signoff/reports/rdr/summary.txt``, which was
+made on the top's earlier layout over the bank's RVT tree. Both are at
+0.7 V. The sum
 adds the two worst drops, which need not lie at one point, so it bounds the
 drop at any bank cell. Every figure is an estimate, because the power of the
 SRAMs, and so of the banks, rests on their typical-only view and on the

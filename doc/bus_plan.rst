@@ -213,19 +213,27 @@ Layers and feedthroughs
 
    * - leg
      - spine hop, planned
+     - spine hop, routed
      - station to bank, planned
+     - station to bank, routed
      - bank pins
    * - instrument and permission request
      - M6
+     - M4 39%, M2 29%, M6 23%
      - M5
+     - M3 54%, M5 28%
      - M5
    * - instrument and permission response
      - M6
+     - M6 49%, M4 45%
      - M5
+     - M5 72%, M2 16%
      - M5
    * - update
      - M4
+     - M4 36%, M6 27%, M2 26%
      - M5
+     - M3 51%, M5 24%, M2 10%, M4 10%
      - M5
 
 The planned layers are those of Viseite-RDR plan, section Bus plan. The top
@@ -233,6 +241,59 @@ is routed on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in
 ``flow/top/config.mk``) and the bus nets have no layer range of their own,
 so the router chooses the layer of every segment. The delays below are
 measured on the routed wires, whatever their layers.
+
+The routed shares come from the spine report on the final layout of the top
+(``make spine-check-top``, the lines ``spine layers:`` of
+``build/top/checks/spine_6_final.txt``). For each hop the report takes the
+worst path to every endpoint, collects the nets along those paths and adds
+up the routed length of their wire segments on each layer, with vias and
+patches left out. A net that serves several positions, such as a trunk
+from the hub, counts at each of them with all of its branches. The table
+above sums all four positions by length. The table below gives each leg at
+each position in percent of the hop's routed length, with both banks of a
+position taken together. M1, M8 and M9 carry less than 0.5% of every hop.
+
+===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
+leg                  position  spine M2  spine M3  spine M4  spine M5  spine M6  spine M7  bank M2  bank M3  bank M4  bank M5  bank M6  bank M7
+===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
+instrument request   0         29        7         34        5         25        1         4        71       2        21       0        1
+instrument request   1         32        5         34        4         24        1         7        64       2        23       0        2
+instrument request   2         34        5         35        3         23        1         4        67       3        26       0        0
+instrument request   3         34        4         34        3         23        1         10       32       18       34       4        1
+instrument response  0         15        4         63        0         18        0         3        7        1        89       0        0
+instrument response  1         8         1         48        0         43        0         3        7        0        88       0        1
+instrument response  2         4         0         46        0         49        0         6        11       0        81       0        1
+instrument response  3         4         0         45        0         50        0         36       3        13       48       0        0
+permission request   0         25        5         41        5         22        2         3        65       2        26       0        3
+permission request   1         24        4         43        5         23        1         3        61       4        32       0        0
+permission request   2         25        4         44        4         22        1         5        72       2        18       0        2
+permission request   3         26        3         44        4         22        1         13       20       21       37       4        3
+permission response  0         6         5         39        1         50        0         5        8        0        87       0        0
+permission response  1         7         2         30        0         61        0         4        18       0        78       0        0
+permission response  2         5         1         26        0         68        0         10       9        0        80       0        0
+permission response  3         6         0         30        0         63        0         24       3        3        71       0        0
+update               0         25        6         35        7         26        2         4        67       2        23       0        3
+update               1         28        5         35        5         25        2         5        66       3        24       0        1
+update               2         26        5         35        5         27        1         4        67       3        24       1        0
+update               3         25        4         37        4         28        1         17       26       22       24       8        1
+===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
+
+The routing departs from the plan in these places:
+
+- Request spine hops are planned on M6, which carries only 22% to 25% at
+  every position. Most of their length is on M4 (34% to 44%) and M2 (24% to
+  34%).
+- Update spine hops are planned on M4. M4 carries the largest share, but
+  only 35% to 37%, and M6 and M2 carry about a quarter each.
+- Request and update bank hops are planned on M5, and at positions 0 to 2
+  they run 61% to 72% on M3 and 18% to 32% on M5. At position 3 their
+  length is split between M3, M4 and M5, with 24% to 37% on M5.
+- The instrument response spine hop at position 0 runs 63% on M4 and 18% on
+  M6.
+
+The response legs come closest to the plan. Their spine hops run 43% to 68%
+on M6 at positions 1 to 3, and their bank hops 71% to 89% on M5, except the
+instrument response at position 3 with 48% on M5 and 36% on M2.
 
 No leg has a feedthrough. The bank has no feedthrough port, because no path
 runs from one of its inputs to one of its outputs without a register, and
@@ -284,52 +345,53 @@ The table gives every leg at every position on the final layout of the top,
 over the bank's routed views, with the parasitics extracted from the layout
 and propagated clocks, at the slow corner. It is written by
 ``flow/top/spine_report.tcl`` (``make spine-check-top``) into
-``build/top/checks/spine_6_final.txt``, and the run record Spine legs after
-routing keeps it. A spine hop runs from the clock pin of the launching
-register to the data pin of the station, or on a response leg from the
-station's clock pin through the OR chain to the data pin of the hub return
-register. A bank hop runs from the station's clock pin to the bank pin, or on
-a response leg from the bank pin to the station's data pin, so the bank's own
-clock-to-output is not part of it. The wire column is the sum of the straight
-distances between the pins along the worst path, not the routed length.
-The north and south columns are the bank hops of ``u_bank_nP`` and
-``u_bank_sP``.
+``build/top/checks/spine_6_final.txt``. The run record Spine legs after
+routing gives the same table for the first routed top. A spine hop runs from
+the clock pin of the launching register to the data pin of the station, or
+on a response leg from the station's clock pin through the OR chain to the
+data pin of the hub return register. A bank hop runs from the station's
+clock pin to the bank pin, or on a response leg from the bank pin to the
+station's data pin, so the bank's own clock-to-output is not part of it. The
+wire column is the sum of the straight distances between the pins along the
+worst path, not the routed length. The north and south columns are the bank
+hops of ``u_bank_nP`` and ``u_bank_sP``.
 
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 leg                  position  spine (ps)  spine (%)  wire (um)  north (ps)  north (%)  south (ps)  south (%)
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
-instrument request   0         176         19         62         84          9          125         13
-instrument request   1         236         25         216        81          9          117         12
-instrument request   2         365         39         364        75          8          127         13
-instrument request   3         457         49         521        95          10         151         16
-instrument response  0         124         13         90         201         21         191         20
-instrument response  1         268         28         321        175         19         266         28
-instrument response  2         308         33         404        208         22         170         18
-instrument response  3         459         49         537        131         14         126         13
-permission request   0         188         20         102        85          9          139         15
-permission request   1         255         27         253        70          7          124         13
-permission request   2         367         39         432        80          9          129         14
-permission request   3         449         48         573        136         14         141         15
-permission response  0         140         15         137        305         32         291         31
-permission response  1         182         19         303        303         32         293         31
-permission response  2         266         28         441        233         25         237         25
-permission response  3         318         34         603        218         23         217         23
-update               0         266         28         215        89          9          156         17
-update               1         332         35         346        80          9          149         16
-update               2         448         48         485        80          9          151         16
-update               3         473         50         594        153         16         156         17
+instrument request   0         165         18         55         70          7          122         13
+instrument request   1         236         25         223        69          7          114         12
+instrument request   2         359         38         366        65          7          108         11
+instrument request   3         534         57         524        97          10         154         16
+instrument response  0         125         13         101        52          6          42          4
+instrument response  1         239         25         218        52          6          41          4
+instrument response  2         337         36         387        52          6          63          7
+instrument response  3         411         44         544        57          6          52          5
+permission request   0         233         25         105        78          8          156         17
+permission request   1         259         28         272        65          7          158         17
+permission request   2         379         40         442        75          8          155         17
+permission request   3         462         49         565        105         11         139         15
+permission response  0         105         11         141        97          10         81          9
+permission response  1         191         20         266        80          8          73          8
+permission response  2         305         32         434        122         13         108         11
+permission response  3         360         38         596        96          10         93          10
+update               0         478         51         508        92          10         148         16
+update               1         397         42         337        91          10         158         17
+update               2         442         47         481        80          9          150         16
+update               3         519         55         596        151         16         157         17
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 
-The longest spine hops are the update and instrument request legs to
-position 3, at 50% and 49% of the period, and the instrument response from
-position 3 at 49%. No hop reaches 65%, so no mid-spine station is needed
-and the latency stays at 17 cycles for every bank. Every bank hop stays
-within the 40% of the bank port budgets. The longest are the permission
-responses of positions 0 and 1, at 32% over 36 um, most of which is hold
-buffers before the station registers, because the banks' registers run up to
-10 ps ahead of their stations at the fast corner.
+The longest spine hops are the instrument request and update legs to
+position 3, at 57% and 55% of the period, which is above the repair target
+of 52% and leaves 180 ps and 239 ps of setup slack. The update leg to
+position 0 takes 51%, over 508 um of pin-to-pin distance against 337 um
+to position 1. No hop reaches 65%, so no mid-spine station is needed and the
+latency stays at 17 cycles for every bank. Every bank hop stays within the
+40% of the bank port budgets. The longest are the request and update hops
+into the south banks, at up to 158 ps (17%), and the response hops take at
+most 122 ps (13%).
 
-The report fails a spine hop above 65% and a bank hop above 40% of the
-period. It does not time the hops at the fast corner, and it does not
-measure the layers that the router chose for each leg, so the routed layers
-are not checked against the planned ones.
+The report fails a spine hop above 65%, a bank hop above 40% of the period
+and a hop without routed wire. It does not time the hops at the fast
+corner, and it measures the routed layers without holding them to the
+planned ones.

@@ -167,46 +167,56 @@ section Clocks, resets and modes.
      - typical
      - fast
    * - bank view, longest clock tree path from ``clk``
-     - 323.1
-     - 233.1
-     - 182.6
+     - 254.5
+     - 191.1
+     - 155.7
    * - bank view, shortest clock tree path from ``clk``
-     - 241.5
-     - 175.8
-     - 138.4
+     - 188.9
+     - 145.1
+     - 119.4
+   * - bank, ``clk`` pin to the bank's 8,763 registers
+     - 236.5 to 255.8
+     - 177.9 to 191.6
+     - 144.0 to 156.2
    * - top, ``clk`` to the top's 3,606 registers
-     - 586.4 to 638.9
-     - 458.8 to 494.1
-     - 385.0 to 412.4
+     - 515.1 to 573.1
+     - 395.7 to 431.0
+     - 326.6 to 354.6
    * - top, mean of those registers
-     - 628.4
-     - 485.7
-     - 403.5
+     - 558.3
+     - 424.6
+     - 347.3
    * - top, ``clk`` to the eight bank ``clk`` pins
-     - 315.1 to 321.1
-     - 247.6 to 251.4
-     - 208.4 to 211.2
+     - 304.3 to 317.7
+     - 240.9 to 247.0
+     - 202.9 to 205.7
    * - bank registers against their station
-     - +11.4 to +15.8
-     - -3.1 to +5.8
-     - -9.9 to +1.9
-   * - worst slew at the pins of the clock trees, limit 60
-     - 59.0
-     - 47.6
-     - 46.8
+     - +6.4 to +13.1
+     - +9.8 to +16.5
+     - +12.7 to +19.0
+   * - worst slew at the pins of the top's clock trees, limit 60
+     - 57.1
+     - 46.1
+     - 45.4
+   * - worst slew at the pins of the bank's clock tree, limit 60
+     - 52.6
+     - 47.1
+     - 45.9
    * - top, mean ``pclk`` arrival at the APB port registers
-     - 139.5
-     - 100.0
-     - 78.6
+     - 158.3
+     - 114.2
+     - 90.2
 
-The bank figures are the rising-edge clock tree paths of the bank's Liberty
-views at 0 ps of input slew. The top's figures for ``clk`` come from the
-clock checks on the final layout (``flow/top/clock_skew.tcl`` and
+The bank view figures are the rising-edge clock tree paths of the bank's
+Liberty views at 0 ps of input slew. The bank's register arrivals and tree
+slew come from the bank's clock checks on its final layout
+(``make check-bank``). The top's figures for ``clk`` come from the clock
+checks on the final layout of the top (``flow/top/clock_skew.tcl`` and
 ``flow/top/clock_slew.tcl``, ``make clock-check-top``), which print them in
 ``build/top/checks/skew_CORNER_func.log`` and ``slew_CORNER_func.log``, as the
 run record Checks of the top beside sign-off lists. Both modes give the same
-figures. The ``pclk`` arrivals are those of the top's sign-off run
-(``signoff/reports/rdr/summary.txt``). The top's own timing views give the
+figures. The ``pclk`` arrivals are the ``clock_arrival_pclk`` figures of the
+sign-off clock check on the same layout. The top's own timing views give the
 block's clock tree paths at ``clk`` and ``pclk`` for each corner (run record
 Top views and hand-off).
 
@@ -519,26 +529,28 @@ Because every constraint file sources those procedures, the files load
 only where the sign-off command is installed, and another tool needs
 ``at_mean_arrival`` or the arrival that it returns at each corner.
 
-A chip timed with the top's views sees the output hold of ``hdr_ready`` and
-``verdict_*`` below zero at the fast corner, because a view cannot carry the
-credit for the clock path that the output register shares with the
-reference register (run record Top views and hand-off). The top's own
-sign-off, which takes that credit, passes.
-
-Flat timing fails hold at the fast corner in both modes at the top's own
-input ports, as Viseite-RDR bank budgets, section Flat timing at each
-position, lists. In the flat design the banks' registers count towards the
-mean clock arrival, which moves the reference of the input budgets earlier
-than in the top's own runs. ``scan_out[32]`` is unknown after reset, because
-chain 32 ends on a bit of ``DATA2``, which no reset clears (run record Scan,
-reset and flat timing checks). The top holds more cells than its plan (run
-record Checks of the top beside sign-off). These three stand in
-``signoff/pending`` with their figures.
+A Liberty view cannot carry the clock reconvergence credit for the clock
+path that an output register shares with the reference register of the port
+budgets, because that reference lies inside the block. A chip timed with the
+top's views therefore sees less output hold at the fast corner than the
+block's own timing, which takes the credit. The views give 4.1 ps at
+``hdr_ready`` and 6.5 ps at ``verdict_*``, and the layout 42.3 ps and
+35.6 ps (run record Top views and hand-off). Both still meet hold in the
+views, and the top's own sign-off passes.
 
 Sign-off status
 ---------------
 
-Both levels give SIGNOFF PASS in their whole sign-off runs
-(``signoff/reports/rdr_bank/summary.txt`` and
-``signoff/reports/rdr/summary.txt``). The design is not signed off, because
-the project's own checks listed in ``signoff/pending`` stand open.
+The bank's whole sign-off run on its final layout gives SIGNOFF PASS
+(``signoff/reports/rdr_bank/summary.txt``), with 119.0 ps of setup slack,
+9.9 ps of hold slack and a static drop of 0.57% on VDD. The whole run in
+``signoff/reports/rdr/summary.txt`` gives SIGNOFF PASS on the top's earlier
+layout, over the bank's RVT tree. On the top's final layout, the sign-off
+run limited to its slack, clock and electrical checks passes, with 17.1 ps
+of setup slack at the slow corner and 10.9 ps of hold slack at the fast
+corner, and the whole run on that layout is not yet recorded. Flat timing
+of both final layouts passes in both modes at both corners (Viseite-RDR bank
+budgets, section Flat timing at each position). The design is not signed
+off while ``signoff/pending`` holds an item. It holds one, the 11 compare
+points of the symbol hash that the rtl check covers by random cycles only
+(run record Top equivalence with the RTL).

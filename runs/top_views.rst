@@ -9,8 +9,9 @@ flow's final extraction (``6_final.spef``), which always matches the final
 database. The constraints are ``rdr_func.sdc`` without its
 ``set_driving_cell`` line. The abstract is written in the slow session, with
 every layer in use blocked over the block, as for the bank. The figures
-below come from the routed layouts of the top's whole sign-off run that
-passed (the last row of the table of runs). Each session took about 5 s.
+below come from ``make views-top`` and ``make check-views-top`` on the final
+layout of the top, run 4 of the run record Depth of the clock trees, flat
+hold and the ingress window. Each session took about 5 s.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +22,12 @@ passed (the last row of the table of runs). Each session took about 5 s.
      - 699.6 x 353.16 um, as the DEF's die, and 413 pins (411 signal pins,
        ``VDD`` and ``VSS``), as the DEF's
    * - ``rdr_slow.lib``
-     - clock tree path 547.2 to 645.3 ps at ``clk``, 110.6 to 123.6 ps at
+     - clock tree path 482.5 to 572.6 ps at ``clk``, 126.9 to 140.1 ps at
        ``pclk``
    * - ``rdr_typical.lib``
-     - 416.8 to 495.8 ps at ``clk``, 81.5 to 92.5 ps at ``pclk``
+     - 378.6 to 438.9 ps at ``clk``, 93.9 to 105.4 ps at ``pclk``
    * - ``rdr_fast.lib``
-     - 342.0 to 414.4 ps at ``clk``, 65.4 to 75.4 ps at ``pclk``
+     - 316.6 to 362.3 ps at ``clk``, 75.5 to 85.4 ps at ``pclk``
 
 The clock tree paths are given at zero input slew. Every ``apb_*`` arc is
 related to ``pclk`` and every ``hdr_*`` and ``verdict_*`` arc to ``clk``.
@@ -69,46 +70,48 @@ pin.
      - late (ps)
    * - slow
      - ``clk``
-     - ``u_context.order_line[324]$_DFF_P_``
-     - 579.4
-     - 664.6
+     - ``u_tap1/inst_req_key[43]$_DFF_P_``
+     - 525.0
+     - 599.4
    * - slow
      - ``pclk``
-     - ``u_apb/gen_data[3].value[0]$_DFF_P_``
-     - 108.5
-     - 128.2
+     - ``u_apb/target_address[0]$_DFF_P_``
+     - 120.8
+     - 144.3
    * - fast
      - ``clk``
-     - ``u_context.header_line[467]$_DFF_P_``
-     - 377.3
-     - 430.9
+     - ``u_context.header_line[593]$_DFF_P_``
+     - 321.2
+     - 367.4
    * - fast
      - ``pclk``
-     - ``u_apb/target_address[0]$_DFF_P_``
-     - 64.6
-     - 75.5
+     - ``u_apb/gen_data[2].value[18]$_DFF_P_``
+     - 75.2
+     - 87.2
 
 In the layout, the timer credits the reconvergence of the output register's
-clock path with the reference register's (58.6 ps at ``verdict_*``, slow).
+clock path with the reference register's (40.9 ps at ``verdict_*``, slow).
 A view cannot carry that credit, because its reference lies inside the
 block, so the layout's slack is also taken with the credit turned off, and
 that figure is the one that the view must give.
 
 The view's clock-to-output arcs and clock tree paths carry no on-chip
 variation, while its setup and hold arcs carry the block's 5%. The wrapper
-therefore keeps the constraints' ``set_timing_derate``. Without it, the
-inputs did not change and the outputs came out 5% fast (``verdict_*``
-setup 245.4 ps against 207.4 ps, slow).
+therefore keeps the constraints' ``set_timing_derate``. On the earlier
+layout of the top, a wrapper without it left the inputs unchanged and gave
+the outputs 5% fast (``verdict_*`` setup 245.4 ps against 207.4 ps, slow).
+That session was not repeated on the final layout.
 
 Tolerance
 ---------
 
 The view must give every figure within 2 ps of the layout's. The largest
-difference seen is 1.21 ps. Every difference over 0.01 ps lies at the
-outputs, where the view gives delay as a table of the load, and on the
-pessimistic side. The
-smallest port slacks are 8.1 ps (``hdr_*`` input hold, fast) and 9.9 ps
-(``hdr_*`` input setup, slow). A tolerance of 1% of the period (9.4 ps)
+difference is 1.27 ps, at the setup of the ``apb_*`` inputs at the slow
+corner. Every difference lies on the pessimistic side, and every one over
+0.01 ps lies at the outputs, where the view gives delay as a table of the
+load, or at that ``apb_*`` input setup. The smallest port slacks that the
+view must give are 4.1 ps (``hdr_ready`` output hold, fast) and 6.5 ps
+(``verdict_*`` output hold, fast). A tolerance of 1% of the period (9.4 ps)
 would pass a view that turns either into a violation.
 
 Results
@@ -130,96 +133,125 @@ the credited column is the layout's own timing.
      - fast view
    * - ``hdr_*`` in
      - setup
-     - 9.89
-     - 9.89
-     - 9.89
-     - 140.29
-     - 140.29
-     - 140.29
+     - 13.81
+     - 13.81
+     - 13.81
+     - 149.42
+     - 149.42
+     - 149.42
    * - ``hdr_*`` in
      - hold
-     - 43.52
-     - 43.52
-     - 43.52
-     - 8.13
-     - 8.13
-     - 8.13
+     - 73.96
+     - 73.96
+     - 73.96
+     - 17.39
+     - 17.39
+     - 17.39
    * - ``hdr_ready``
      - setup
-     - 55.09
-     - 117.78
-     - 53.88
-     - 163.27
-     - 209.16
-     - 162.74
+     - 67.01
+     - 107.94
+     - 66.40
+     - 166.63
+     - 195.67
+     - 166.11
    * - ``hdr_ready``
      - hold
-     - 31.71
-     - 94.39
-     - 31.13
-     - -5.18
-     - 39.12
-     - -5.54
+     - 27.68
+     - 68.61
+     - 27.61
+     - 4.14
+     - 42.28
+     - 4.10
    * - ``verdict_*``
      - setup
-     - 207.37
-     - 266.02
-     - 206.56
-     - 316.97
-     - 358.48
-     - 316.65
+     - 212.54
+     - 253.47
+     - 212.33
+     - 315.71
+     - 351.31
+     - 315.38
    * - ``verdict_*``
      - hold
-     - 16.28
-     - 74.01
-     - 16.18
-     - -8.45
-     - 30.62
-     - -8.65
+     - 23.56
+     - 64.49
+     - 23.48
+     - 6.58
+     - 35.61
+     - 6.53
    * - ``apb_*`` in
      - setup
-     - 4829.13
-     - 4829.13
-     - 4829.13
-     - 5163.41
-     - 5163.41
-     - 5163.41
+     - 4849.85
+     - 4849.85
+     - 4848.58
+     - 5171.41
+     - 5171.41
+     - 5170.72
    * - ``apb_*`` in
      - hold
-     - 29.92
-     - 29.92
-     - 29.92
-     - 13.41
-     - 13.41
-     - 13.41
+     - 32.53
+     - 32.53
+     - 32.53
+     - 16.46
+     - 16.46
+     - 16.46
    * - ``apb_*`` out
      - setup
-     - 5239.42
-     - 5239.42
-     - 5238.89
-     - 5359.40
-     - 5362.12
-     - 5359.33
+     - 5241.04
+     - 5244.96
+     - 5240.49
+     - 5361.98
+     - 5364.63
+     - 5361.96
    * - ``apb_*`` out
      - hold
-     - 91.52
-     - 91.52
-     - 90.75
-     - 42.58
-     - 47.45
-     - 42.11
+     - 94.49
+     - 98.41
+     - 93.80
+     - 41.13
+     - 43.78
+     - 40.72
 
 Both corners pass (``view check slow: 0 failures``, ``view check fast: 0
-failures``). Note that without the credit the output hold at the fast
-corner is negative, -5.5 ps at ``hdr_ready`` and -8.7 ps at ``verdict_*`` in
-the view. A chip timed with the views sees these figures against a register
-clocked at the block's mean arrival with the full 5% on its latency. The
-block's own sign-off, which credits the shared clock path, gives 39.1 ps and
-30.6 ps.
+failures``). Without the credit the output hold at the fast corner is
+4.1 ps at ``hdr_ready`` and 6.5 ps at ``verdict_*`` in the view. A chip
+timed with the views sees these figures against a register clocked at the
+block's mean arrival with the full 5% on its latency. The layout's own
+timing, which credits the shared clock path, gives 42.3 ps and 35.6 ps.
+The earlier layout of the top, over the bank's RVT tree, gave the view
+negative output hold at the fast corner:
 
-``make test-check-views-top`` scales the clock-to-output arc of
-``verdict_data[9]`` in the slow view by 1.01 (``flow/top/scale_arc.py``, four
-delay tables). The read-back then fails:
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - earlier layout
+     - final layout
+   * - ``hdr_ready`` output hold, fast, view
+     - -5.54
+     - 4.10
+   * - ``verdict_*`` output hold, fast, view
+     - -8.65
+     - 6.53
+   * - ``hdr_ready`` output hold, fast, credited
+     - 39.12
+     - 42.28
+   * - ``verdict_*`` output hold, fast, credited
+     - 30.62
+     - 35.61
+   * - ``hdr_*`` input setup, slow
+     - 9.89
+     - 13.81
+   * - ``hdr_*`` input hold, fast
+     - 8.13
+     - 17.39
+   * - largest difference between view and layout
+     - 1.21
+     - 1.27
+
+On the earlier layout, ``make test-check-views-top`` scaled the
+clock-to-output arc of ``verdict_data[9]`` in the slow view by 1.01
+(``flow/top/scale_arc.py``, four delay tables), and the read-back failed:
 
 .. code-block:: text
 
@@ -231,11 +263,12 @@ A slow view with its clock tree paths renamed also failed, with ``view fail:
 slow: rdr_slow.lib gives no clock tree path at clk`` and the same at
 ``pclk``.
 
-A layout session with the sign-off extraction (``SS.spef``) in place of the
-flow's moved the port slack by at most 3.2 ps, most at the input hold of ``hdr_*``
-(43.5 to 40.3 ps slow, 8.1 to 5.8 ps fast). The views are written from the
-flow's extraction, so they can be that much optimistic against sign-off's.
-``TOP_VIEW_SPEF`` selects another SPEF for both targets.
+On the same earlier layout, a layout session with the sign-off extraction
+(``SS.spef``) in place of the flow's moved the port slack by at most 3.2 ps,
+most at the input hold of ``hdr_*`` (43.5 to 40.3 ps slow, 8.1 to 5.8 ps
+fast). The views are written from the flow's extraction, so they can be
+that much optimistic against sign-off's. ``TOP_VIEW_SPEF`` selects another
+SPEF for both targets.
 
 Hand-off folder
 ---------------
@@ -290,4 +323,6 @@ Not checked
 The typical view was written but not read back. The view was timed at the
 constraints' 5 fF output load alone. The abstract was compared with the DEF
 in size and pin count only, and no top was placed with it. No make target
-reads the hand-off folder back as a whole.
+reads the hand-off folder back as a whole. On the final layout, neither
+``make test-check-views-top`` nor the session on the sign-off extraction was
+repeated, and ``make handoff`` was not run.

@@ -96,6 +96,78 @@ proc hop {args} {
     return $worst
 }
 
+# nets on the worst path to every endpoint of a hop, and their routed
+# length in um on each layer. A net that serves several positions counts at
+# each of them, with all of its branches.
+proc hop_layers {args} {
+    set block [ord::get_db_block]
+    set ends [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1]
+    set nets {}
+    foreach end $ends {
+        foreach point [lrange [get_property $end points] 1 end] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set inst_name [get_full_name [$pin instance]]
+            set iterm [[$block findInst $inst_name] findITerm [string range $name [string length $inst_name]+1 end]]
+            set net [$iterm getNet]
+            dict set nets [$net getName] $net
+        }
+    }
+    set lengths {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia] && ![$shapes isPatch]} {
+                dict incr lengths [[$shape getTechLayer] getName] [$shape getLength]
+            }
+        }
+    }
+    set micron [$block getDbUnitsPerMicron]
+    dict for {layer length} $lengths {
+        dict set lengths $layer [expr {double($length) / $micron}]
+    }
+    return [list [dict size $nets] $lengths]
+}
+
+proc layer_row {leg hop position bank result} {
+    upvar layer_rows layer_rows
+    lappend layer_rows [list $leg $hop $position $bank {*}$result]
+}
+
+proc layer_legs {} {
+    upvar stations stations launches launches bank_pins bank_pins hub_return hub_return
+    set layer_rows {}
+    for {set position 0} {$position < 4} {incr position} {
+        dict for {leg pattern} $stations {
+            set station [registers_matching "^u_tap$position/[string range $pattern 1 end]"]
+            if {[string match *_rsp $leg]} {
+                foreach bank [list u_bank_n$position u_bank_s$position] {
+                    set through [get_pins $bank/[dict get $bank_pins $leg]]
+                    layer_row $leg bank $position $bank [hop_layers -through $through -to [pins_of $station D]]
+                }
+                layer_row $leg spine $position hub [hop_layers -from [pins_of $station CLK] -to [pins_of $hub_return D]]
+            } else {
+                set hub [registers_matching [dict get $launches $leg]]
+                layer_row $leg spine $position hub [hop_layers -from [pins_of $hub CLK] -to [pins_of $station D]]
+                foreach bank [list u_bank_n$position u_bank_s$position] {
+                    layer_row $leg bank $position $bank \
+                        [hop_layers -from [pins_of $station CLK] -to [get_pins $bank/[dict get $bank_pins $leg]]]
+                }
+            }
+        }
+    }
+    return $layer_rows
+}
+
 proc row {leg hop position bank result planned} {
     upvar period period rows rows
     if {![llength $result]} {
@@ -140,6 +212,7 @@ if {$routed} {
     }
     set timed [legs]
     set on_m6 {}
+    set layered [layer_legs]
 } else {
     estimate_parasitics -placement
     set timed [legs]
@@ -148,6 +221,7 @@ if {$routed} {
     set_wire_rc -signal -layer M6
     estimate_parasitics -placement
     set on_m6 [legs]
+    set layered {}
 }
 
 # a spine hop over 65% of the period calls for a mid-spine station, and a
@@ -170,6 +244,34 @@ foreach row $timed {
         puts $out "spine fail: $leg $hop at position $position ($bank) takes $pct% of the period, at most $most%"
         incr failures
     }
+}
+
+# share of each hop's routed wire on each routing layer
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+    }
+}
+foreach row $layered {
+    lassign $row leg hop position bank nets lengths
+    set total 0.0
+    dict for {layer length} $lengths {
+        set total [expr {$total + $length}]
+    }
+    if {$total == 0} {
+        puts $out "spine layers: $leg $hop $position $bank no routed wire"
+        puts $out "spine fail: $leg $hop at position $position ($bank) has no routed wire"
+        incr failures
+        continue
+    }
+    set shares {}
+    foreach layer $routing_layers {
+        set length [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
+        lappend shares $layer [format %.0f%% [expr {100.0 * $length / $total}]]
+    }
+    puts $out [format "spine layers: %-9s %-6s %-8s %-10s %s wire %.0f um nets %d" \
+        $leg $hop $position $bank $shares $total $nets]
 }
 puts $out "spine: $failures failures"
 close $out
