@@ -54,3 +54,7 @@ final,4.9,0.0,10.9,0,0,2821.6,17677,"top, delay cells free for hold: 3935 hold c
 final,-23.1,-50.9,-9.3,0,0,2931.0,20438,"top, ingress 42 ps ahead with a hold aim: dropped (tree_depth.rst, run 3)"
 final,17.2,0.0,11.2,0,0,2628.3,17132,"top, ingress 45 ps ahead, its hold aimed 6 ps above the rest (tree_depth.rst, run 4)"
 signoff,17.1,0.0,10.9,,,,17132,"top, sign-off slack, clocks and electrical only: ingress +17.4 ps setup and +17.7 ps hold (tree_depth.rst, run 4)"
+final,12.9,0.0,11.1,0,0,2600.8,16825,"top, chains stitched again by leaf after the tree: 74 hold cells on scan inputs (top_hold_cells.rst, run 5)"
+signoff,10.3,0.0,9.7,,,,16825,"top, sign-off slack, clocks and electrical only: ingress +10.3 ps setup, +18.4 ps hold (top_hold_cells.rst, run 5)"
+final,23.6,0.0,6.6,0,0,2458.5,15213,"top, chains by leaf, ingress hold aimed 3 ps above the rest (top_hold_cells.rst, run 6)"
+signoff,25.7,0.0,5.2,,,,15213,"top, sign-off slack, clocks and electrical only: ingress +23.9 ps setup, +15.4 ps hold; flat hold +10.4 ps func, +8.8 ps shift (top_hold_cells.rst, run 6)"
