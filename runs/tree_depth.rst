@@ -54,8 +54,10 @@ ingress registers 42 ps ahead instead of 45 and aimed their hold 6 ps above
 the rest. The tree came out with the ingress registers only 5 ps ahead at
 the fast corner, and the repairs ended at -23.1 ps of setup and -9.3 ps of
 hold with 20,438 cells, so it was dropped too. The fourth keeps the 45 ps
-and the 6 ps hold aim at the ingress (``INGRESS_HOLD_EXTRA``), and is the
-layout that was signed off.
+and the 6 ps hold aim at the ingress (``INGRESS_HOLD_EXTRA``). Runs 5 and 6,
+in the run record of the top's hold cells, then stitched the scan chains
+again after the tree and eased the ingress aim to 3 ps, and run 6 is the
+layout that goes to sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +180,7 @@ differ by at most 0.3 ps):
      - +13.1
      - +19.0
    * - 3 (``u_bank_n3``, ``u_bank_s3``)
-     - +6.7
+     - +6.7 (north), +6.4 (south)
      - +13.0
 
 Still open
