@@ -2,6 +2,8 @@ TOP := $(BUILD)/top
 TOP_STAMPS := $(TOP)/stamps
 TOP_FLOW := flow/top
 TOP_THREADS ?= 4
+# the sign-off run's own parallel jobs, which leave the layout as it is
+TOP_SIGNOFF_THREADS ?= 8
 
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/rdr_func.sdc
@@ -294,7 +296,7 @@ TOP_SIGNOFF_ARGS ?=
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_CHECKS)
-	signoff run signoff/rdr.toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS) > $(TOP)/signoff.log 2>&1; echo $$? > $(TOP)/signoff.status
+	signoff run signoff/rdr.toml -j $(TOP_SIGNOFF_THREADS) $(TOP_SIGNOFF_ARGS) > $(TOP)/signoff.log 2>&1; echo $$? > $(TOP)/signoff.status
 	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(TOP)/signoff.log | tail -40
 	$(MAKE) --no-print-directory -k clock-check-top spine-check-top size-check-top CHECK_STAGE=6_final
 	@test "$$(cat $(TOP)/signoff.status)" = 0
