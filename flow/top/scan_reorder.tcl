@@ -66,12 +66,9 @@ for {set k 0} {$k < $chains} {incr k} {
         set net [[$flop findITerm QN] getNet]
     }
     set tail_net $net
+    # The chain's end is moved at its own pin. A buffer ahead of it can also
+    # drive function, since the end flop's output often feeds a bank port.
     set tail [lindex [chain_stops $tail_net] 0]
-    foreach iterm [$tail_net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            if {[chain_stops [[[$iterm getInst] findITerm Y] getNet]] eq $tail} { set tail $iterm }
-        }
-    }
 
     # order by leaf net and arrival step
     set groups {}
