@@ -10,11 +10,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CTS_SETTINGS = $(PROJECT_ROOT)/tools/top_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-export INGRESS_HOLD_EXTRA = 3
+export INGRESS_HOLD_EXTRA = 5
 # chains are stitched again after the tree, leaf by leaf in steps of 4 ps of
 # arrival, and the pclk chain keeps the command request last
 export SCAN_ARRIVAL_STEP = 4
 export SCAN_CHAIN_END = u_apb/command_request*
+# routing added up to 6 ps to the placement's clock slew, so the tree's
+# drivers aim 10 ps under the 60 ps clock-path limit
+export CLOCK_SLEW_AIM = 50
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl

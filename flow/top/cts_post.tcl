@@ -30,6 +30,32 @@ foreach corner $::env(CORNERS) {
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
+# clock drivers with room for routing
+# The tree meets the clock-path slew limit on the placement's wires, and
+# routing took one long leaf-driver net 0.9 ps over it at the slow corner.
+# A tree buffer whose loads see more than CLOCK_SLEW_AIM at any corner is
+# taken one size up, until none does.
+set clock_sizes [lmap size {2 3 4 5 6f 8 10 12f 16f 24} { expr {"BUFx${size}_ASAP7_75t_L"} }]
+for {set round 0} {$round < 4} {incr round} {
+    set resized 0
+    foreach inst [get_cells clkbuf_*] {
+        set worst 0.0
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+        set size [lsearch $clock_sizes [get_property $inst ref_name]]
+        if {$worst > $::env(CLOCK_SLEW_AIM) && $size >= 0 && $size < [llength $clock_sizes] - 1} {
+            replace_cell $inst [lindex $clock_sizes [expr {$size + 1}]]
+            incr resized
+        }
+    }
+    puts "clock drivers: round $round, $resized taken one size up"
+    if {!$resized} break
+}
+detailed_placement
+estimate_parasitics -placement
+
 # bare ports
 # Timing-driven global placement took out the port buffers. Each port whose
 # net meets logic, an input that drives any cell but a buffer or an output
