@@ -58,3 +58,9 @@ final,12.9,0.0,11.1,0,0,2600.8,16825,"top, chains stitched again by leaf after t
 signoff,10.3,0.0,9.7,,,,16825,"top, sign-off slack, clocks and electrical only: ingress +10.3 ps setup, +18.4 ps hold (top_hold_cells.rst, run 5)"
 final,23.6,0.0,6.6,0,0,2458.5,15213,"top, chains by leaf, ingress hold aimed 3 ps above the rest (top_hold_cells.rst, run 6)"
 signoff,25.7,0.0,5.2,,,,15213,"top, sign-off slack, clocks and electrical only: ingress +23.9 ps setup, +15.4 ps hold; flat hold +10.4 ps func, +8.8 ps shift (top_hold_cells.rst, run 6)"
+signoff,,,,,,,15213,"release run 1 at commit 10db973: SIGNOFF FAIL at the top on equiv, rtl, gatesim, power and ir, the chain reorder had rewired 20 endpoints; top clock slew 64.4 ps at the slow corner (top_hold_cells.rst)"
+final,16.6,0.0,11.9,0,0,2585.4,15396,"top, chain ends moved at their pins (top_hold_cells.rst, run 7)"
+final,29.3,0.0,11.7,0,0,2584.0,16599,"top, ingress hold aim 2.5 ps above the rest (top_hold_cells.rst, run 8)"
+final,17.0,0.0,10.4,0,0,2558.6,16704,"top, tree drivers sized for 54 ps: 59.6 ps after routing (top_hold_cells.rst, run 9)"
+final,15.8,0.0,10.9,0,0,2576.4,16873,"top, tree drivers sized for 50 ps: 51.1 ps after routing (top_hold_cells.rst, run 10)"
+final,14.1,0.0,12.1,0,0,2567.3,16427,"top, ingress hold aimed at 15 ps: ingress +13.8/+15.9 ps on the sign-off extraction (top_hold_cells.rst, run 11)"

@@ -113,3 +113,76 @@ routing than run 4, so the cell count moves from layout to layout by more
 than the hold cells alone. Flat timing of run 6 passes at both corners in
 both modes (func setup +26.0 ps at the slow corner and hold +10.4 ps at the
 fast one, shift hold +8.8 ps), on the flow's extraction.
+
+Chain ends and the release candidate
+------------------------------------
+
+The first release run, from a clean checkout of commit 10db973 with run 6's
+settings, failed the equivalence, rtl, gate-level, power and ir checks::
+
+   FAIL  equiv        3 of 6 items passed, 79 s
+           fail registers: 18 of 3793 registers' next states differ from the synthesised netlist: u_context.header_line[157], ...
+           fail macros: 2 of 2376 macro inputs differ from the synthesised netlist: u_bank_s0/perm_req_side[1], u_bank_n0/perm_req_side[1]
+
+The reorder had moved each chain's end by the input of the buffer ahead of
+the bank's scan input, and that buffer can also drive function, since the
+last flop of a segment is often a station register that feeds a bank port.
+Moving its input rewired the function of 20 endpoints. The runs 5 and 6
+above were judged by slack, clocks and electrical alone, which cannot see
+it. The reorder now moves the chain's end at its own pin (commit acfc769).
+The bank's reorder keeps the older form, because its chain ends are
+``scan_out`` ports whose buffers drive nothing else, which its equivalence
+check confirms.
+
+That release run also showed the top's clock slew at 64.4 ps on the inputs
+of seven leaf buffers at the slow corner, over the 60 ps clock-path limit
+(``make clock-check-top``). One BUFx4 drove them over 64 um. The hook after
+the tree now takes a tree buffer one size up while its loads see over
+``CLOCK_SLEW_AIM`` (50 ps) on the placement's wires, since routing added up
+to 6 ps on that net.
+
+Each change of the repairs moves the ingress hold padding, and the window
+split moved by up to 13 ps between layouts of the same settings. With the
+sum of the two sides near 30 ps, the runs below did not reach 15 ps on both
+sides at once. Run 11, which aims the ingress hold at 15 ps, goes to the
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - cells
+     - ingress setup, slow (ps)
+     - ingress hold, fast (ps)
+     - worst clock slew, slow (ps)
+   * - 7
+     - chain ends at their pins, ingress aim +3 ps
+     - 15,396
+     - +14.7
+     - +15.8
+     - 60.9
+   * - 8
+     - as 7, ingress aim +2.5 ps
+     - 16,599
+     - +28.1
+     - +14.5
+     - not read
+   * - 10
+     - as 7, drivers sized for 50 ps
+     - 16,873
+     - +21.2
+     - +13.0
+     - 51.1
+   * - 11
+     - as 10, ingress aim +5 ps
+     - 16,427
+     - +13.8
+     - +15.9
+     - 52.8
+
+Run 9 sized the drivers for 54 ps and left 59.6 ps after routing. Runs 7 to
+11 pass the equivalence, rtl and gate-level checks of sign-off. Run 11 has
+1,796 hold cells, 66 of them on scan inputs and 843 at the ingress, and its
+flat timing passes with func setup +13.3 ps at the slow corner and hold
++10.4 ps at the fast one in both modes.
