@@ -640,17 +640,15 @@ Size
 ----
 
 The first estimate gave the top 12,000 cells and had no line for the repair
-buffers on the spine wires or for hold cells. The routed top holds 15,213,
-of which 3,207 are repair buffers, most of them repeaters on the hops
-between stations, and 1,907 hold cells, of which 820 pad the ingress ports
-and 435 the context lines. The repairs vary from layout to layout: an
-earlier layout of the same netlist, with its scan chains stitched by
-location alone, held 17,132 cells with 4,735 repair buffers and 2,368 hold
-cells. The top's plan is now 16,000 cells. The bank's estimate of 20,000
-stands. The hold estimate of row DR-6 (Viseite-RDR design review) was 1,000
-to 2,500 cells a bank, and the routed bank needs 535. The counts are those
-of the layouts in the run record of the trees' depth (top run 6, and the
-bank's signed-off layout).
+buffers on the spine wires or for hold cells. The released top holds 16,427,
+of which 4,648 are repair buffers, most of them repeaters on the hops
+between stations, and 1,796 hold cells, of which 843 pad the ingress ports
+and 425 the context lines. The repairs vary from layout to layout: other
+layouts of the same netlist held 15,213 to 17,132 cells, with 2,853 to
+4,555 repair buffers. The top's plan is now 16,000 cells. The bank's
+estimate of 20,000 stands. The hold estimate of row DR-6 (Viseite-RDR
+design review) was 1,000 to 2,500 cells a bank, and the routed bank needs
+535. The counts are those of the release run (run record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -666,13 +664,13 @@ bank's signed-off layout).
        buffers, 661 clock tree buffers, 535 hold cells, 359 port buffers
    * - top
      - 16,000
-     - 15,213
+     - 16,427
      - 3,799 registers and clock gates (context lines about 1,500 flops,
-       spine stations about 1,500), 5,755 logic cells, 3,207 repair buffers,
-       1,907 hold cells, 383 clock tree buffers, 162 port buffers
+       spine stations about 1,500), 5,639 logic cells, 4,648 repair buffers,
+       1,796 hold cells, 383 clock tree buffers, 162 port buffers
    * - total
      - 176,000
-     - 161,653
+     - 162,867
      - eight banks and the top, with 64 SRAMs
 
 Counts are of logic cells, without tap, end-cap, fill and decap cells.
