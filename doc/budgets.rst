@@ -70,10 +70,11 @@ present the same pin plan to their stations.
 Ports by leg
 ------------
 
-The top's use is the bank hop of the spine report on the final layout at the
-slow corner, the worst of the eight banks (Viseite-RDR bus plan, section
-Measured delays). It runs from the station's clock pin to the bank pin, or
-from the bank pin to the station's data pin, and must stay within 40%.
+The top's use is the bank hop of the spine report on the final layout of the
+release run at the slow corner, the worst of the eight banks (Viseite-RDR bus
+plan, section Measured delays). It runs from the station's clock pin to the
+bank pin, or from the bank pin to the station's data pin, and must stay
+within 40%.
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +87,19 @@ from the bank pin to the station's data pin, and must stay within 40%.
      - ``inst_req_valid``, ``inst_req_bucket[7:0]``, ``inst_req_key[63:0]``,
        ``inst_req_version``
      - ``u_inst`` input register, E3
-     - 154 ps (16%), ``u_bank_s3``
+     - 122 ps (13%), ``u_bank_s0``
    * - permission request
      - ``perm_req_valid``, ``perm_req_bucket[7:0]``, ``perm_req_firm[15:0]``,
        ``perm_req_segment[6:0]``, ``perm_req_version``,
        ``perm_req_order_type[3:0]``, ``perm_req_side[1:0]``,
        ``perm_req_quantity[31:0]``, ``perm_req_lot_class[3:0]``
      - ``u_perm`` and ``u_entitle`` input registers, E11
-     - 158 ps (17%), ``u_bank_s1``
+     - 155 ps (16%), ``u_bank_s2``
    * - update
      - ``upd_valid``, ``upd_table[1:0]``, ``upd_way[1:0]``,
        ``upd_address[7:0]``, ``upd_data[127:0]``
      - ``u_update`` input register, E3 or E11
-     - 158 ps (17%), ``u_bank_s1``
+     - 151 ps (16%), ``u_bank_s0`` and ``u_bank_s1``
    * - instrument response
      - ``inst_rsp_valid``, ``inst_rsp_hit``, ``inst_rsp_index[15:0]``,
        ``inst_rsp_segment[6:0]``, ``inst_rsp_lot_class[3:0]``,
@@ -108,21 +109,22 @@ from the bank pin to the station's data pin, and must stay within 40%.
    * - permission response
      - ``perm_rsp_valid``, ``perm_rsp_accept``, ``perm_rsp_reason[4:0]``
      - ``u_entitle`` output register, E14
-     - 122 ps (13%), ``u_bank_n2``
+     - 121 ps (13%), ``u_bank_n2``
 
 The requests and the update use more of the top's share than the
-responses, most of all into the south banks (108 ps to 158 ps, against 65 ps
-to 151 ps into the north banks). The banks' port registers run 6.4 ps to
-19.0 ps behind their stations at every corner (Viseite-RDR integration,
+responses. The longest are the permission request and update hops into the
+south banks, at 120 ps to 155 ps, while every request and update hop into a
+north bank takes 68 ps to 140 ps. The banks' port registers run 4.9 ps to
+27.4 ps behind their stations at every corner (Viseite-RDR integration,
 section Clocks and scan).
 
-Inside the bank, the bank's sign-off run on its final layout gives the
-outputs a worst setup slack of 254.6 ps against the set (``scan_out[0]``) and
-a worst hold slack of 61.2 ps (``perm_rsp_reason[0]``, fast corner), in
-``signoff/reports/rdr_bank/timing_layout.txt``. Its worst setup and hold
-paths overall lie inside the bank (119.0 ps into an SRAM address pin and
-9.9 ps on a scan path at the fast corner), so every input path has at least
-that slack against the set.
+Inside the bank, the bank's sign-off run on its final layout in the release
+run gives the outputs a worst setup slack of 254.6 ps against the set
+(``scan_out[0]``) and a worst hold slack of 61.2 ps (``perm_rsp_reason[0]``,
+fast corner), in ``signoff/reports/rdr_bank/timing_layout.txt``. Its worst
+setup and hold paths overall lie inside the bank (119.0 ps into an SRAM
+address pin and 9.9 ps on a scan path at the fast corner), so every input
+path has at least that slack against the set.
 
 Clock, reset and scan
 ---------------------
@@ -168,9 +170,10 @@ of each mode, with propagated clocks. For each bank instance it prints the
 worst setup and hold slack over every path through the instance's ports, the
 clock pin aside, as a line ``flat position: MODE CORNER INSTANCE setup S hold
 H (ps)``, and it fails where an instance has no timed path. The figures below
-are those lines from ``make flat-timing`` on the final layouts of both
-levels, with the flow's own extraction of each (``6_final.spef``). Slacks are
-in ps.
+are those lines from the release run, on the sign-off extraction of both
+levels (``make flat-timing-signoff``, which reads each level's sign-off SPEF
+of the corner). In each run every driver with a load was annotated, and the
+1,308 drivers without parasitics have no load. Slacks are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -181,58 +184,60 @@ in ps.
      - ``shift`` slow setup / hold
      - ``shift`` fast setup / hold
    * - ``u_bank_n0``
-     - 224.8 / 132.1
-     - 581.2 / 46.1
-     - 4,300.2 / 132.1
-     - 4,584.3 / 46.1
+     - 220.9 / 107.8
+     - 581.0 / 33.1
+     - 4,310.4 / 107.8
+     - 4,595.8 / 33.1
    * - ``u_bank_n1``
-     - 183.8 / 130.1
-     - 518.4 / 43.6
-     - 4,080.7 / 130.1
-     - 4,488.1 / 43.6
+     - 254.5 / 115.7
+     - 544.0 / 33.2
+     - 4,047.6 / 115.7
+     - 4,458.6 / 33.2
    * - ``u_bank_n2``
-     - 252.0 / 118.0
-     - 585.6 / 34.4
-     - 3,807.5 / 118.0
-     - 4,296.9 / 34.4
+     - 229.8 / 115.2
+     - 520.9 / 28.5
+     - 3,829.2 / 115.2
+     - 4,315.5 / 28.5
    * - ``u_bank_n3``
-     - 174.8 / 144.4
-     - 491.1 / 54.9
-     - 3,516.1 / 144.4
-     - 4,169.1 / 54.9
+     - 220.2 / 140.5
+     - 524.6 / 57.2
+     - 3,529.0 / 140.5
+     - 4,163.1 / 57.2
    * - ``u_bank_s0``
-     - 221.6 / 127.7
-     - 578.1 / 51.6
-     - 4,212.7 / 127.7
-     - 4,545.3 / 51.6
+     - 214.2 / 120.9
+     - 574.6 / 38.9
+     - 4,257.0 / 120.9
+     - 4,563.8 / 38.9
    * - ``u_bank_s1``
-     - 304.9 / 126.0
-     - 603.5 / 47.5
-     - 4,076.7 / 126.0
-     - 4,464.9 / 47.5
+     - 309.5 / 120.4
+     - 586.1 / 36.8
+     - 4,083.6 / 120.4
+     - 4,473.6 / 36.8
    * - ``u_bank_s2``
-     - 233.6 / 125.1
-     - 552.1 / 37.1
-     - 3,716.9 / 125.1
-     - 4,270.5 / 37.1
+     - 253.0 / 124.1
+     - 535.2 / 32.3
+     - 3,740.7 / 124.1
+     - 4,288.3 / 32.3
    * - ``u_bank_s3``
-     - 258.0 / 153.4
-     - 591.4 / 62.0
-     - 3,305.3 / 153.4
-     - 4,067.7 / 62.0
+     - 268.0 / 138.2
+     - 592.9 / 61.8
+     - 3,356.4 / 138.2
+     - 4,084.9 / 61.8
 
 Every position closes in both modes at both corners. The worst setup on the
-port paths is 174.8 ps (``u_bank_n3``, ``func`` at the slow corner) and the
-worst hold 34.4 ps (``u_bank_n2``, fast corner), so the one set holds at all
+port paths is 214.2 ps (``u_bank_s0``, ``func`` at the slow corner) and the
+worst hold 28.5 ps (``u_bank_n2``, fast corner), so the one set holds at all
 eight positions. No port path passes an SRAM, so these figures do not rest on
 the SRAM's typical-only view.
 
 The same runs give the whole design's worst slack as below, and every mode
 and corner passes. In ``func`` the worst setup lies at the top's ingress
-(``hdr_data`` into ``u_ingress``), and in ``shift`` on the scan path from
-``u_bank_s3`` to ``scan_out[28]``. The worst hold of both modes lies on scan
-paths, at the slow corner in the top's ``u_hash`` and at the fast corner in
-the phase table of ``u_bank_n3``.
+(``hdr_data[9]`` into ``u_ingress``), and in ``shift`` on the scan path from
+``u_bank_s3`` to ``scan_out[28]``. At the fast corner the worst hold of both
+modes lies on a scan path in the phase table of ``u_bank_n3``. At the slow
+corner it lies on a scan path in the top's ``u_hash`` (32.5 ps), except in
+``func``, where an APB input (``apb_pwdata[21]`` into ``u_apb``) comes
+1.7 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -244,23 +249,23 @@ the phase table of ``u_bank_n3``.
      - hold TNS (ps)
    * - ``func``
      - slow
-     - 19.4
-     - 30.6
+     - 9.2
+     - 30.8
      - 0
    * - ``func``
      - fast
-     - 141.7
-     - 10.4
+     - 135.8
+     - 10.0
      - 0
    * - ``shift``
      - slow
-     - 3,305.3
-     - 30.6
+     - 3,356.4
+     - 32.5
      - 0
    * - ``shift``
      - fast
-     - 4,067.7
-     - 10.4
+     - 4,084.9
+     - 10.0
      - 0
 
 How the set is checked
@@ -330,11 +335,9 @@ the power that each level draws.
      - 1.42% (9.92 mV, at ``u_bank_n3``)
      - 1.93% (13.5 mV)
 
-The bank's figures are those of its whole sign-off run on its final layout
-(``signoff/reports/rdr_bank/timing_layout.txt``). The top's are those of the
-top's whole sign-off run in ``signoff/reports/rdr/summary.txt``, which was
-made on the top's earlier layout over the bank's RVT tree. Both are at
-0.7 V. The sum
+The figures are those of the two levels' whole sign-off runs on their final
+layouts in the release run (``signoff/reports/rdr_bank/timing_layout.txt``
+and ``signoff/reports/rdr/timing_layout.txt``). Both are at 0.7 V. The sum
 adds the two worst drops, which need not lie at one point, so it bounds the
 drop at any bank cell. Every figure is an estimate, because the power of the
 SRAMs, and so of the banks, rests on their typical-only view and on the

@@ -177,7 +177,7 @@ bank number, so the field registers of a station drive the pins of two banks.
 
 Each leg takes two cycles at every position, so the four legs of a message
 take 8 of its 17 cycles whatever its banks. The testbench measures 17 cycles
-(``bench_latency_cycles`` in the top's sign-off run,
+(``bench_latency_cycles`` of the top's sign-off run in the release run,
 ``signoff/reports/rdr/summary.txt``).
 
 A request station raises ``north_*_req_valid`` when the hub's bank number is
@@ -219,21 +219,21 @@ Layers and feedthroughs
      - bank pins
    * - instrument and permission request
      - M6
-     - M4 39%, M2 29%, M6 23%
+     - M4 38%, M2 32%, M6 21%
      - M5
-     - M3 54%, M5 28%
+     - M3 54%, M5 26%
      - M5
    * - instrument and permission response
      - M6
-     - M6 49%, M4 45%
+     - M6 48%, M4 44%
      - M5
-     - M5 72%, M2 16%
+     - M5 72%, M2 17%
      - M5
    * - update
      - M4
-     - M4 36%, M6 27%, M2 26%
+     - M4 35%, M6 30%, M2 23%
      - M5
-     - M3 51%, M5 24%, M2 10%, M4 10%
+     - M3 49%, M5 25%, M2 11%, M4 11%
      - M5
 
 The planned layers are those of Viseite-RDR plan, section Bus plan. The top
@@ -243,8 +243,9 @@ so the router chooses the layer of every segment. The delays below are
 measured on the routed wires, whatever their layers.
 
 The routed shares come from the spine report on the final layout of the top
-(``make spine-check-top``, the lines ``spine layers:`` of
-``build/top/checks/spine_6_final.txt``). For each hop the report takes the
+in the release run (run record Release 1.0). The run made
+``make spine-check-top``, which printed them in the lines ``spine layers:``
+of ``build/top/checks/spine_6_final.txt``. For each hop the report takes the
 worst path to every endpoint, collects the nets along those paths and adds
 up the routed length of their wire segments on each layer, with vias and
 patches left out. A net that serves several positions, such as a trunk
@@ -256,44 +257,44 @@ position taken together. M1, M8 and M9 carry less than 0.5% of every hop.
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
 leg                  position  spine M2  spine M3  spine M4  spine M5  spine M6  spine M7  bank M2  bank M3  bank M4  bank M5  bank M6  bank M7
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
-instrument request   0         29        7         34        5         25        1         4        71       2        21       0        1
-instrument request   1         32        5         34        4         24        1         7        64       2        23       0        2
-instrument request   2         34        5         35        3         23        1         4        67       3        26       0        0
-instrument request   3         34        4         34        3         23        1         10       32       18       34       4        1
-instrument response  0         15        4         63        0         18        0         3        7        1        89       0        0
-instrument response  1         8         1         48        0         43        0         3        7        0        88       0        1
-instrument response  2         4         0         46        0         49        0         6        11       0        81       0        1
-instrument response  3         4         0         45        0         50        0         36       3        13       48       0        0
-permission request   0         25        5         41        5         22        2         3        65       2        26       0        3
-permission request   1         24        4         43        5         23        1         3        61       4        32       0        0
-permission request   2         25        4         44        4         22        1         5        72       2        18       0        2
-permission request   3         26        3         44        4         22        1         13       20       21       37       4        3
-permission response  0         6         5         39        1         50        0         5        8        0        87       0        0
-permission response  1         7         2         30        0         61        0         4        18       0        78       0        0
-permission response  2         5         1         26        0         68        0         10       9        0        80       0        0
-permission response  3         6         0         30        0         63        0         24       3        3        71       0        0
-update               0         25        6         35        7         26        2         4        67       2        23       0        3
-update               1         28        5         35        5         25        2         5        66       3        24       0        1
-update               2         26        5         35        5         27        1         4        67       3        24       1        0
-update               3         25        4         37        4         28        1         17       26       22       24       8        1
+instrument request   0         30        7         37        5         20        1         6        68       2        21       0        2
+instrument request   1         34        6         33        4         22        1         4        66       7        19       0        4
+instrument request   2         35        5         35        4         21        1         5        69       2        24       0        1
+instrument request   3         36        5         35        3         21        1         14       34       16       31       3        0
+instrument response  0         23        3         54        1         19        0         3        5        1        91       0        1
+instrument response  1         10        1         48        0         40        0         3        9        0        87       0        1
+instrument response  2         6         1         44        0         49        0         7        11       1        81       0        1
+instrument response  3         6         0         43        0         51        0         38       3        11       48       0        0
+permission request   0         31        6         37        5         20        2         5        65       3        23       1        2
+permission request   1         29        4         40        4         21        1         6        64       4        23       0        1
+permission request   2         29        4         41        4         22        1         5        65       3        22       1        2
+permission request   3         29        3         41        3         22        1         17       20       20       38       3        1
+permission response  0         20        2         33        1         44        0         5        8        0        87       0        0
+permission response  1         9         2         29        1         59        0         5        19       0        75       0        0
+permission response  2         7         1         34        0         58        0         10       12       0        69       0        9
+permission response  3         7         0         35        0         57        0         24       3        3        71       0        0
+update               0         22        6         32        6         31        2         6        66       5        22       0        1
+update               1         24        5         34        5         29        2         5        62       5        25       0        2
+update               2         24        5         35        5         29        2         6        61       4        28       1        0
+update               3         23        4         37        4         30        1         19       27       21       24       8        1
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
 
 The routing departs from the plan in these places:
 
-- Request spine hops are planned on M6, which carries only 22% to 25% at
-  every position. Most of their length is on M4 (34% to 44%) and M2 (24% to
-  34%).
+- Request spine hops are planned on M6, which carries only 20% to 22% at
+  every position. Most of their length is on M4 (33% to 41%) and M2 (29% to
+  36%).
 - Update spine hops are planned on M4. M4 carries the largest share, but
-  only 35% to 37%, and M6 and M2 carry about a quarter each.
+  only 32% to 37%, and M6 carries 29% to 31% and M2 22% to 24%.
 - Request and update bank hops are planned on M5, and at positions 0 to 2
-  they run 61% to 72% on M3 and 18% to 32% on M5. At position 3 their
-  length is split between M3, M4 and M5, with 24% to 37% on M5.
-- The instrument response spine hop at position 0 runs 63% on M4 and 18% on
+  they run 61% to 69% on M3 and 19% to 28% on M5. At position 3 their
+  length is split between M2, M3, M4 and M5, with 24% to 38% on M5.
+- The instrument response spine hop at position 0 runs 54% on M4 and 19% on
   M6.
 
-The response legs come closest to the plan. Their spine hops run 43% to 68%
-on M6 at positions 1 to 3, and their bank hops 71% to 89% on M5, except the
-instrument response at position 3 with 48% on M5 and 36% on M2.
+The response legs come closest to the plan. Their spine hops run 40% to 59%
+on M6 at positions 1 to 3, and their bank hops 69% to 91% on M5, except the
+instrument response at position 3 with 48% on M5 and 38% on M2.
 
 No leg has a feedthrough. The bank has no feedthrough port, because no path
 runs from one of its inputs to one of its outputs without a register, and
@@ -341,11 +342,11 @@ step with its reserved slot.
 Measured delays
 ---------------
 
-The table gives every leg at every position on the final layout of the top,
-over the bank's routed views, with the parasitics extracted from the layout
-and propagated clocks, at the slow corner. It is written by
-``flow/top/spine_report.tcl`` (``make spine-check-top``) into
-``build/top/checks/spine_6_final.txt``. The run record Spine legs after
+The table gives every leg at every position on the final layout of the top
+in the release run, over the bank's routed views, with the flow's extraction
+of the layout (``6_final.spef``) and propagated clocks, at the slow corner.
+It is written by ``flow/top/spine_report.tcl`` (``make spine-check-top``)
+into ``build/top/checks/spine_6_final.txt``. The run record Spine legs after
 routing gives the same table for the first routed top. A spine hop runs from
 the clock pin of the launching register to the data pin of the station, or
 on a response leg from the station's clock pin through the OR chain to the
@@ -359,37 +360,38 @@ hops of ``u_bank_nP`` and ``u_bank_sP``.
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 leg                  position  spine (ps)  spine (%)  wire (um)  north (ps)  north (%)  south (ps)  south (%)
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
-instrument request   0         165         18         55         70          7          122         13
-instrument request   1         236         25         223        69          7          114         12
-instrument request   2         359         38         366        65          7          108         11
-instrument request   3         534         57         524        97          10         154         16
-instrument response  0         125         13         101        52          6          42          4
-instrument response  1         239         25         218        52          6          41          4
-instrument response  2         337         36         387        52          6          63          7
-instrument response  3         411         44         544        57          6          52          5
-permission request   0         233         25         105        78          8          156         17
-permission request   1         259         28         272        65          7          158         17
-permission request   2         379         40         442        75          8          155         17
-permission request   3         462         49         565        105         11         139         15
-permission response  0         105         11         141        97          10         81          9
-permission response  1         191         20         266        80          8          73          8
-permission response  2         305         32         434        122         13         108         11
-permission response  3         360         38         596        96          10         93          10
-update               0         478         51         508        92          10         148         16
-update               1         397         42         337        91          10         158         17
-update               2         442         47         481        80          9          150         16
-update               3         519         55         596        151         16         157         17
+instrument request   0         197         21         58         84          9          122         13
+instrument request   1         272         29         212        79          8          75          8
+instrument request   2         358         38         365        75          8          61          7
+instrument request   3         529         56         522        102         11         105         11
+instrument response  0         88          9          59         52          6          42          4
+instrument response  1         254         27         278        52          5          41          4
+instrument response  2         339         36         398        53          6          63          7
+instrument response  3         422         45         540        55          6          50          5
+permission request   0         224         24         101        85          9          134         14
+permission request   1         311         33         262        68          7          120         13
+permission request   2         419         45         419        100         11         155         16
+permission request   3         485         52         572        105         11         143         15
+permission response  0         156         17         150        84          9          83          9
+permission response  1         203         22         267        87          9          82          9
+permission response  2         357         38         440        121         13         108         12
+permission response  3         405         43         600        96          10         94          10
+update               0         371         39         486        97          10         151         16
+update               1         396         42         313        89          9          151         16
+update               2         457         49         481        107         11         149         16
+update               3         512         54         596        140         15         142         15
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 
 The longest spine hops are the instrument request and update legs to
-position 3, at 57% and 55% of the period, which is above the repair target
-of 52% and leaves 180 ps and 239 ps of setup slack. The update leg to
-position 0 takes 51%, over 508 um of pin-to-pin distance against 337 um
-to position 1. No hop reaches 65%, so no mid-spine station is needed and the
-latency stays at 17 cycles for every bank. Every bank hop stays within the
-40% of the bank port budgets. The longest are the request and update hops
-into the south banks, at up to 158 ps (17%), and the response hops take at
-most 122 ps (13%).
+position 3, at 56% and 54% of the period, which is above the repair target
+of 52% and leaves 203 ps and 251 ps of setup slack. The permission request
+to position 3 takes 52%, the repair target. The update leg to position 0
+runs over 486 um of pin-to-pin distance against 313 um to position 1, and
+takes 39% of the period against 42%. No hop reaches 65%, so no mid-spine
+station is needed and the latency stays at 17 cycles for every bank. Every
+bank hop stays within the 40% of the bank port budgets. The longest are the
+permission request and update hops into the south banks, at up to 155 ps
+(16%), and the response hops take at most 121 ps (13%).
 
 The report fails a spine hop above 65%, a bank hop above 40% of the period
 and a hop without routed wire. It does not time the hops at the fast

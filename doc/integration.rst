@@ -179,46 +179,48 @@ section Clocks, resets and modes.
      - 177.9 to 191.6
      - 144.0 to 156.2
    * - top, ``clk`` to the top's 3,606 registers
-     - 515.1 to 573.1
-     - 395.7 to 431.0
-     - 326.6 to 354.6
+     - 520.9 to 576.6
+     - 400.6 to 439.1
+     - 330.8 to 360.7
    * - top, mean of those registers
-     - 558.3
-     - 424.6
-     - 347.3
+     - 560.2
+     - 427.0
+     - 349.7
    * - top, ``clk`` to the eight bank ``clk`` pins
-     - 304.3 to 317.7
-     - 240.9 to 247.0
-     - 202.9 to 205.7
+     - 311.7 to 324.2
+     - 247.3 to 251.4
+     - 207.8 to 209.8
    * - bank registers against their station
-     - +6.4 to +13.1
-     - +9.8 to +16.5
-     - +12.7 to +19.0
+     - +4.9 to +27.4
+     - +8.4 to +26.0
+     - +11.4 to +25.6
    * - worst slew at the pins of the top's clock trees, limit 60
-     - 57.1
-     - 46.1
-     - 45.4
+     - 52.8
+     - 37.9
+     - 37.2
    * - worst slew at the pins of the bank's clock tree, limit 60
      - 52.6
      - 47.1
      - 45.9
    * - top, mean ``pclk`` arrival at the APB port registers
-     - 158.3
-     - 114.2
-     - 90.2
+     - 158.6
+     - 114.4
+     - 90.3
 
-The bank view figures are the rising-edge clock tree paths of the bank's
-Liberty views at 0 ps of input slew. The bank's register arrivals and tree
-slew come from the bank's clock checks on its final layout
+Every figure of the table comes from the release run (run record Release
+1.0). The bank view figures are the rising-edge clock tree paths of the
+bank's Liberty views at 0 ps of input slew. The bank's register arrivals and
+tree slew come from the bank's clock checks on its final layout
 (``make check-bank``). The top's figures for ``clk`` come from the clock
 checks on the final layout of the top (``flow/top/clock_skew.tcl`` and
-``flow/top/clock_slew.tcl``, ``make clock-check-top``), which print them in
+``flow/top/clock_slew.tcl``, ``make clock-check-top``), which time that
+layout with the flow's extraction and print the figures in
 ``build/top/checks/skew_CORNER_func.log`` and ``slew_CORNER_func.log``, as the
 run record Checks of the top beside sign-off lists. Both modes give the same
 figures. The ``pclk`` arrivals are the ``clock_arrival_pclk`` figures of the
-sign-off clock check on the same layout. The top's own timing views give the
-block's clock tree paths at ``clk`` and ``pclk`` for each corner (run record
-Top views and hand-off).
+top's sign-off clock check on the same layout. The top's own timing views
+give the block's clock tree paths at ``clk`` and ``pclk`` for each corner
+(run record Top views and hand-off).
 
 The chip's clocks must meet what the constraints assume at the pins.
 
@@ -400,9 +402,9 @@ bank pins and its own cells (Viseite-RDR bank budgets, section IR drop).
      - run record
    * - bank
      - fed at its M6 straps every 10.8 um
-     - 0.48%
-     - 0.46%
-     - First sign-off run of the bank
+     - 0.57% (3.99 mV)
+     - 0.51% (3.6 mV)
+     - Release 1.0
    * - top
      - first grid, fed every 43.2 um along the straps
      - 1.92%
@@ -417,14 +419,22 @@ bank pins and its own cells (Viseite-RDR bank budgets, section IR drop).
      - final grid, fed every 21.6 um along the straps
      - 1.21% (8.5 mV)
      - 1.42% (9.92 mV)
-     - Supply feed of the top
+     - Release 1.0
+
+The release run computed the drop at the committed feed of 21.6 um only,
+and the rows at 43.2 um come from earlier routed tops. The layout of the run
+record Supply feed of the top gave the same drop at the committed feed as
+the release run.
 
 Each bank counts with the 41.0 mW of its own sign-off run on the workload,
-36.8 mW of it in the SRAMs. The SRAMs have a typical view only, and the top's
-drop sees each bank only through that figure, so every drop above is an
-estimate. The bank was fed under M7 straps 10.8 um apart, and the top's grid
-places them 5.4 um apart over each bank, so the bank's figure errs on the
-safe side.
+36.8 mW of it in the SRAMs. On the same workload the top's sign-off run
+gives 341.9 mW for the whole block, of which the eight banks draw 328 mW and
+the top's own cells 13.9 mW. Both figures come from the release run, at the
+typical corner. The SRAMs have a typical view only, and the top's drop sees
+each bank only through that figure, so every drop above is an estimate.
+The bank was fed under M7 straps 10.8 um apart, and the top's grid places
+them 5.4 um apart over each bank, so the bank's figure errs on the safe
+side.
 
 Hand-off views
 --------------
@@ -434,7 +444,8 @@ top's in ``rdr/`` and the bank's in ``rdr_bank/``, with a note on reading them
 (``README.txt``, written by ``flow/handoff_note.sh``) and the checksum and
 source of every file (``manifest.txt``). It builds ``views-bank``,
 ``views-top`` and ``final-top`` first, and it stops at the first source that
-is missing or empty.
+is missing or empty. In the release run it exited 0 and wrote every file of
+the table below.
 
 .. list-table::
    :header-rows: 1
@@ -492,10 +503,13 @@ each instance, with the flat netlist, as ``flow/flat_timing.tcl`` does::
 
 and so on for ``u_bank_n2`` to ``u_bank_s3``. The top's SDC of the mode is
 then read alone, since the bank's ports are internal nets there. The sign-off
-extraction sets a resistance for each via layer. The flow's own extraction
-(``6_final.spef``) takes none, and the figures of the bus plan and the flat
-timing figures of Viseite-RDR bank budgets were measured with it, as the
-top's views were written with it.
+extraction sets a resistance for each via layer. In the release run its SS,
+TT and FF files of each level are identical, because one set of RC rules
+serves every corner. The flow's own extraction (``6_final.spef``) takes no
+via resistance. The figures of the bus plan and the top's clock figures of
+section Clocks and scan were measured with it, as the top's views were
+written with it. The flat timing figures of Viseite-RDR bank budgets are on
+the sign-off extraction of both levels (``make flat-timing-signoff``).
 
 Every constraint file sources the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets the port
@@ -533,24 +547,28 @@ A Liberty view cannot carry the clock reconvergence credit for the clock
 path that an output register shares with the reference register of the port
 budgets, because that reference lies inside the block. A chip timed with the
 top's views therefore sees less output hold at the fast corner than the
-block's own timing, which takes the credit. The views give 4.1 ps at
-``hdr_ready`` and 6.5 ps at ``verdict_*``, and the layout 42.3 ps and
-35.6 ps (run record Top views and hand-off). Both still meet hold in the
-views, and the top's own sign-off passes.
+block's own timing, which takes the credit. In the release run the views
+give 7.2 ps at ``hdr_ready`` and 6.1 ps at ``verdict_*``, and the layout
+36.4 ps and 40.1 ps, both on the flow's extraction (run record Top views and
+hand-off). Both still meet hold in the views, and the top's own sign-off
+passes with 48.4 ps of output hold at ``verdict_data[87]``, fast corner.
 
 Sign-off status
 ---------------
 
-The bank's whole sign-off run on its final layout gives SIGNOFF PASS
-(``signoff/reports/rdr_bank/summary.txt``), with 119.0 ps of setup slack,
-9.9 ps of hold slack and a static drop of 0.57% on VDD. The whole run in
-``signoff/reports/rdr/summary.txt`` gives SIGNOFF PASS on the top's earlier
-layout, over the bank's RVT tree. On the top's final layout, the sign-off
-run limited to its slack, clock and electrical checks passes, with 17.1 ps
-of setup slack at the slow corner and 10.9 ps of hold slack at the fast
-corner, and the whole run on that layout is not yet recorded. Flat timing
-of both final layouts passes in both modes at both corners (Viseite-RDR bank
-budgets, section Flat timing at each position). The design is not signed
-off while ``signoff/pending`` holds an item. It holds one, the 11 compare
-points of the symbol hash that the rtl check covers by random cycles only
-(run record Top equivalence with the RTL).
+The release run (run record Release 1.0) made the whole sign-off run of
+each level on its final layout, and both give SIGNOFF PASS. The bank's run
+(``signoff/reports/rdr_bank/summary.txt``) gives 119.0 ps of setup slack,
+9.9 ps of hold slack and a static drop of 0.57% on VDD. The top's run
+(``signoff/reports/rdr/summary.txt``) gives 13.8 ps of setup slack at the
+slow corner (``hdr_data[9]`` into ``u_ingress``), 11.8 ps of hold slack at
+the fast corner and a static drop of 1.42% on VSS. Flat timing of both final
+layouts on the sign-off extraction passes in both modes at both corners
+(Viseite-RDR bank budgets, section Flat timing at each position), and so do
+the project's other checks, so the design is signed off on that run.
+``signoff/pending`` keeps three open items, none of which fails a check of
+the run: the setup side of the ingress window at 13.8 ps against its aim of
+15 ps (run record Hold cells of the top), the difference between the top's
+views and the top's own sign-off figures (run record Release 1.0), and the
+11 compare points of the symbol hash that the rtl check covers by random
+cycles only (run record Top equivalence with the RTL).

@@ -81,7 +81,7 @@ From ``signoff/reports/own_checks.txt``.
      - pass, registers 236.5 to 255.8 ps (slow), worst slew 52.6 ps
    * - clock trees of the top
      - pass, registers 520.9 to 576.6 ps (slow), worst slew 52.8 ps, bank
-       registers +5.2 to +27.4 ps behind their stations
+       registers +4.9 to +27.4 ps behind their stations
    * - spine
      - pass, worst spine hop 56% of the period, worst bank hop 16%
    * - sizes and channels

@@ -10,8 +10,8 @@ database. The constraints are ``rdr_func.sdc`` without its
 ``set_driving_cell`` line. The abstract is written in the slow session, with
 every layer in use blocked over the block, as for the bank. The figures
 below come from ``make views-top`` and ``make check-views-top`` on the final
-layout of the top, run 4 of the run record Depth of the clock trees, flat
-hold and the ingress window. Each session took about 5 s.
+layout of the top in the release run (run record Release 1.0), where
+``make signoff`` ran both targets. Each session took 5 s to 7 s.
 
 .. list-table::
    :header-rows: 1
@@ -22,12 +22,12 @@ hold and the ingress window. Each session took about 5 s.
      - 699.6 x 353.16 um, as the DEF's die, and 413 pins (411 signal pins,
        ``VDD`` and ``VSS``), as the DEF's
    * - ``rdr_slow.lib``
-     - clock tree path 482.5 to 572.6 ps at ``clk``, 126.9 to 140.1 ps at
+     - clock tree path 490.1 to 577.3 ps at ``clk``, 126.7 to 139.5 ps at
        ``pclk``
    * - ``rdr_typical.lib``
-     - 378.6 to 438.9 ps at ``clk``, 93.9 to 105.4 ps at ``pclk``
+     - 385.1 to 443.3 ps at ``clk``, 93.7 to 104.9 ps at ``pclk``
    * - ``rdr_fast.lib``
-     - 316.6 to 362.3 ps at ``clk``, 75.5 to 85.4 ps at ``pclk``
+     - 320.9 to 366.3 ps at ``clk``, 75.3 to 84.9 ps at ``pclk``
 
 The clock tree paths are given at zero input slew. Every ``apb_*`` arc is
 related to ``pclk`` and every ``hdr_*`` and ``verdict_*`` arc to ``clk``.
@@ -70,27 +70,28 @@ pin.
      - late (ps)
    * - slow
      - ``clk``
-     - ``u_tap1/inst_req_key[43]$_DFF_P_``
-     - 525.0
-     - 599.4
+     - ``u_context.order_line[429]$_DFF_P_``
+     - 509.5
+     - 583.6
    * - slow
      - ``pclk``
      - ``u_apb/target_address[0]$_DFF_P_``
-     - 120.8
-     - 144.3
+     - 120.5
+     - 143.8
    * - fast
      - ``clk``
-     - ``u_context.header_line[593]$_DFF_P_``
-     - 321.2
-     - 367.4
+     - ``u_tap0/inst_req_bucket[3]$_DFF_P_``
+     - 321.9
+     - 367.5
    * - fast
      - ``pclk``
      - ``u_apb/gen_data[2].value[18]$_DFF_P_``
-     - 75.2
-     - 87.2
+     - 75.0
+     - 87.0
 
 In the layout, the timer credits the reconvergence of the output register's
-clock path with the reference register's (40.9 ps at ``verdict_*``, slow).
+clock path with the reference register's (44.4 ps at the setup and 51.9 ps
+at the hold of ``verdict_*``, slow).
 A view cannot carry that credit, because its reference lies inside the
 block, so the layout's slack is also taken with the credit turned off, and
 that figure is the one that the view must give.
@@ -100,25 +101,25 @@ variation, while its setup and hold arcs carry the block's 5%. The wrapper
 therefore keeps the constraints' ``set_timing_derate``. On the earlier
 layout of the top, a wrapper without it left the inputs unchanged and gave
 the outputs 5% fast (``verdict_*`` setup 245.4 ps against 207.4 ps, slow).
-That session was not repeated on the final layout.
+That session was not repeated in the release run.
 
 Tolerance
 ---------
 
 The view must give every figure within 2 ps of the layout's. The largest
-difference is 1.27 ps, at the setup of the ``apb_*`` inputs at the slow
-corner. Every difference lies on the pessimistic side, and every one over
-0.01 ps lies at the outputs, where the view gives delay as a table of the
-load, or at that ``apb_*`` input setup. The smallest port slacks that the
-view must give are 4.1 ps (``hdr_ready`` output hold, fast) and 6.5 ps
-(``verdict_*`` output hold, fast). A tolerance of 1% of the period (9.4 ps)
+difference is 1.12 ps, at the setup of the ``apb_*`` inputs at the slow
+corner. No difference is optimistic by as much as 0.005 ps, and every one
+over 0.01 ps lies at the outputs, where the view gives delay as a table of
+the load, or at the ``apb_*`` input setup. The smallest port slacks that
+the view must give are 6.1 ps (``verdict_*`` output hold, fast) and 7.2 ps
+(``hdr_ready`` output hold, fast). A tolerance of 1% of the period (9.4 ps)
 would pass a view that turns either into a violation.
 
 Results
 -------
 
-``make check-views-top``, slack in ps. The layout column has no credit, and
-the credited column is the layout's own timing.
+``make check-views-top`` in the release run, slack in ps. The layout column
+has no credit, and the credited column is the layout's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -133,91 +134,91 @@ the credited column is the layout's own timing.
      - fast view
    * - ``hdr_*`` in
      - setup
-     - 13.81
-     - 13.81
-     - 13.81
-     - 149.42
-     - 149.42
-     - 149.42
+     - 28.75
+     - 28.75
+     - 28.75
+     - 151.80
+     - 151.80
+     - 151.79
    * - ``hdr_*`` in
      - hold
-     - 73.96
-     - 73.96
-     - 73.96
-     - 17.39
-     - 17.39
-     - 17.39
+     - 50.82
+     - 50.82
+     - 50.81
+     - 13.06
+     - 13.06
+     - 13.07
    * - ``hdr_ready``
      - setup
-     - 67.01
-     - 107.94
-     - 66.40
-     - 166.63
-     - 195.67
-     - 166.11
+     - 48.04
+     - 98.61
+     - 47.51
+     - 164.31
+     - 197.25
+     - 164.01
    * - ``hdr_ready``
      - hold
+     - 47.15
+     - 91.60
+     - 46.56
+     - 7.23
+     - 36.41
+     - 7.19
+   * - ``verdict_*``
+     - setup
+     - 150.18
+     - 194.62
+     - 150.06
+     - 296.03
+     - 325.21
+     - 295.93
+   * - ``verdict_*``
+     - hold
+     - 38.84
+     - 90.76
+     - 38.73
+     - 6.25
+     - 40.09
+     - 6.08
+   * - ``apb_*`` in
+     - setup
+     - 4854.76
+     - 4854.76
+     - 4853.64
+     - 5173.15
+     - 5173.15
+     - 5172.60
+   * - ``apb_*`` in
+     - hold
+     - 27.69
+     - 27.69
      - 27.68
-     - 68.61
-     - 27.61
-     - 4.14
-     - 42.28
-     - 4.10
-   * - ``verdict_*``
-     - setup
-     - 212.54
-     - 253.47
-     - 212.33
-     - 315.71
-     - 351.31
-     - 315.38
-   * - ``verdict_*``
-     - hold
-     - 23.56
-     - 64.49
-     - 23.48
-     - 6.58
-     - 35.61
-     - 6.53
-   * - ``apb_*`` in
-     - setup
-     - 4849.85
-     - 4849.85
-     - 4848.58
-     - 5171.41
-     - 5171.41
-     - 5170.72
-   * - ``apb_*`` in
-     - hold
-     - 32.53
-     - 32.53
-     - 32.53
-     - 16.46
-     - 16.46
-     - 16.46
+     - 14.78
+     - 14.78
+     - 14.77
    * - ``apb_*`` out
      - setup
-     - 5241.04
-     - 5244.96
-     - 5240.49
-     - 5361.98
-     - 5364.63
-     - 5361.96
+     - 5234.52
+     - 5242.17
+     - 5233.99
+     - 5360.66
+     - 5363.21
+     - 5360.63
    * - ``apb_*`` out
      - hold
-     - 94.49
-     - 98.41
-     - 93.80
-     - 41.13
-     - 43.78
-     - 40.72
+     - 93.13
+     - 96.96
+     - 92.39
+     - 40.29
+     - 42.84
+     - 39.84
 
 Both corners pass (``view check slow: 0 failures``, ``view check fast: 0
 failures``). Without the credit the output hold at the fast corner is
-4.1 ps at ``hdr_ready`` and 6.5 ps at ``verdict_*`` in the view. A chip
+7.2 ps at ``hdr_ready`` and 6.1 ps at ``verdict_*`` in the view. A chip
 timed with the views sees these figures against a register clocked at the
 block's mean arrival with the full 5% on its latency. The layout's own
-timing, which credits the shared clock path, gives 42.3 ps and 35.6 ps.
+timing, which credits the shared clock path, gives 36.4 ps and 40.1 ps.
 The earlier layout of the top, over the bank's RVT tree, gave the view
 negative output hold at the fast corner:
 
@@ -226,28 +227,28 @@ negative output hold at the fast corner:
 
    * - figure (ps)
      - earlier layout
-     - final layout
+     - release run
    * - ``hdr_ready`` output hold, fast, view
      - -5.54
-     - 4.10
+     - 7.19
    * - ``verdict_*`` output hold, fast, view
      - -8.65
-     - 6.53
+     - 6.08
    * - ``hdr_ready`` output hold, fast, credited
      - 39.12
-     - 42.28
+     - 36.41
    * - ``verdict_*`` output hold, fast, credited
      - 30.62
-     - 35.61
+     - 40.09
    * - ``hdr_*`` input setup, slow
      - 9.89
-     - 13.81
+     - 28.75
    * - ``hdr_*`` input hold, fast
      - 8.13
-     - 17.39
+     - 13.06
    * - largest difference between view and layout
      - 1.21
-     - 1.27
+     - 1.12
 
 On the earlier layout, ``make test-check-views-top`` scaled the
 clock-to-output arc of ``verdict_data[9]`` in the slow view by 1.01
@@ -268,12 +269,22 @@ On the same earlier layout, a layout session with the sign-off extraction
 most at the input hold of ``hdr_*`` (43.5 to 40.3 ps slow, 8.1 to 5.8 ps
 fast). The views are written from the flow's extraction, so they can be
 that much optimistic against sign-off's. ``TOP_VIEW_SPEF`` selects another
-SPEF for both targets.
+SPEF for both targets. In the release run, the port window check
+(``make port-window``), which times the routed top on the sign-off
+extraction with the constraints' driving cell, gave the ``hdr_*`` inputs
+13.8 ps of setup at the slow corner and 15.9 ps of hold at the fast corner,
+against 28.75 ps and 13.06 ps in the layout session above. The top's own
+sign-off run gives the same 13.8 ps of setup at ``hdr_data[9]``. The two
+sessions differ in both the driving cell and the extraction, and the
+difference is listed in ``signoff/pending``.
 
 Hand-off folder
 ---------------
 
 ``make handoff`` gathers into ``build/handoff`` the views of both levels.
+In the release run it exited 0 and wrote every file below, and
+``manifest.txt`` gives the same checksum for the SS, TT and FF files of
+each level's SPEF, since one set of RC rules serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +334,6 @@ Not checked
 The typical view was written but not read back. The view was timed at the
 constraints' 5 fF output load alone. The abstract was compared with the DEF
 in size and pin count only, and no top was placed with it. No make target
-reads the hand-off folder back as a whole. On the final layout, neither
-``make test-check-views-top`` nor the session on the sign-off extraction was
-repeated, and ``make handoff`` was not run.
+reads the hand-off folder back as a whole. In the release run, neither
+``make test-check-views-top`` nor the layout session on the sign-off
+extraction was run, and no view was written from the sign-off extraction.
