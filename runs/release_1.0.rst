@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 was built by one run from a clean checkout of commit 5cfab3b,
 with its own build folder::
 
-   git clone /work/main src && cd src && ln -s ../build build
+   git clone REPOSITORY src && cd src && ln -s ../build build
    make -k signoff TOP_SIGNOFF_ARGS=--record
    make -k handoff
 
