@@ -98,12 +98,12 @@ The equivalence checker proves the base netlist equal to the RTL with scan
 held off: all 2,526 of its compare points, among them the 132 outputs and
 the 2,376 bank inputs, which the hash registers reach through the spine. It
 took 2 s with the synthesis stages as hints and 1 s without them.
-``tools/eqcheck.sh`` refuses this netlist as it stands, because the netlist
-keeps the ``scan_out`` port that the script takes off the reference only.
-The job was therefore written by hand as the script writes it, with
-``scan_out`` made internal in a copy of the netlist and both clocks
-(``clk``, ``pclk``) listed, which leaves glitches on clocks and resets
-unchecked.
+The equivalence script in ``tools/`` refuses this netlist as it stands,
+because the netlist keeps the ``scan_out`` port that the script takes off
+the reference only. The job was therefore written by hand as the script
+writes it, with ``scan_out`` made internal in a copy of the netlist and both
+clocks (``clk``, ``pclk``) listed, which leaves glitches on clocks and
+resets unchecked.
 
 Not run
 -------
