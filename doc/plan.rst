@@ -645,10 +645,19 @@ of which 4,648 are repair buffers, most of them repeaters on the hops
 between stations, and 1,796 hold cells, of which 843 pad the ingress ports
 and 425 the context lines. The repairs vary from layout to layout: other
 layouts of the same netlist held 15,213 to 17,132 cells, with 2,853 to
-4,555 repair buffers. The top's plan is now 16,000 cells. The bank's
-estimate of 20,000 stands. The hold estimate of row DR-6 (Viseite-RDR
-design review) was 1,000 to 2,500 cells a bank, and the routed bank needs
-535. The counts are those of the release run (run record "Release 1.0").
+4,555 repair buffers. The top's plan is now 16,000 cells.
+
+The bank's plan is now 18,300 cells, its measured count, and the total
+162,400. ``NUM_SEGMENTS`` was set with hold repair estimated at 0.276
+buffers a flop, about 2,400 cells a bank, which came from scan chains
+stitched by location (Viseite-RDR plan, section Value of NUM_SEGMENTS). The
+routed bank needs 535 hold cells, because its chains are stitched again
+leaf by leaf after the tree and its SRAMs are clocked about 40 ps ahead of
+the registers (run record on the bank's clock tree). The 1,900 cells that
+the estimate held for hold repair are the difference to 20,000.
+``NUM_SEGMENTS`` stays at 62, since it sets neither capacity nor throughput
+and the RTL is frozen. The counts are those of the release run (run record
+"Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +667,7 @@ design review) was 1,000 to 2,500 cells a bank, and the routed bank needs
      - measured (cells)
      - main contents, measured
    * - bank
-     - 20,000
+     - 18,300
      - 18,305
      - 8,887 registers and clock gates, 6,763 logic cells, 1,100 repair
        buffers, 661 clock tree buffers, 535 hold cells, 359 port buffers
@@ -669,7 +678,7 @@ design review) was 1,000 to 2,500 cells a bank, and the routed bank needs
        spine stations about 1,500), 5,639 logic cells, 4,648 repair buffers,
        1,796 hold cells, 383 clock tree buffers, 162 port buffers
    * - total
-     - 176,000
+     - 162,400
      - 162,867
      - eight banks and the top, with 64 SRAMs
 

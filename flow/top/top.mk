@@ -276,7 +276,7 @@ TOP_BANK_DEF ?= $(BANK)/final/rdr_bank.def
 .PHONY: size-check-top
 size-check-top: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_CHECKS)
-	SIZE_TOP_DEF=$(TOP_RESULTS)/6_final.def SIZE_BANK_DEF=$(TOP_BANK_DEF) SIZE_PLAN="20000 16000 176000" \
+	SIZE_TOP_DEF=$(TOP_RESULTS)/6_final.def SIZE_BANK_DEF=$(TOP_BANK_DEF) SIZE_PLAN="18300 16000 162400" \
 		SIZE_TOLERANCE=10 SIZE_SLVT=28 tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
 	CHANNEL_DEF=$(TOP_RESULTS)/6_final.def CHANNEL_LEF=$(TOP_BANK_LEF) CHANNEL_WIDEST=12 \
 		tclsh $(TOP_FLOW)/channels.tcl > $(TOP_CHECKS)/channels.log 2>&1 || true
