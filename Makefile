@@ -264,7 +264,8 @@ test-check-bank:
 # sign-off of the routed bank, then the checks of our own
 .PHONY: signoff-bank
 signoff-bank: $(BANK_FINAL)/rdr_bank.gds
-	signoff run signoff/rdr_bank.toml -j $(THREADS); status=$$?; \
+	signoff run signoff/rdr_bank.toml -j $(THREADS) > $(BANK)/signoff.log 2>&1; status=$$?; \
+	cat $(BANK)/signoff.log; \
 	$(MAKE) --no-print-directory check-bank || status=1; exit $$status
 
 # CI: synthesis, floorplan and global placement, then the checks on the
@@ -369,6 +370,22 @@ handoff: views-bank views-top final-top
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).new $(HANDOFF)
 	@cat $(HANDOFF)/manifest.txt
+
+# excerpts of a whole sign-off run for the repository: each level's sign-off
+# output and main items, and the own checks from the make output of the run
+# (RELEASE_LOG), under a title line that names the run (RELEASE_TITLE)
+EXCERPTS := python3 flow/excerpts.py
+RELEASE_LOG ?=
+RELEASE_TITLE ?=
+
+.PHONY: excerpts
+excerpts:
+	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	$(EXCERPTS) summary --log $(BANK)/signoff.log --level rdr_bank --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank/summary.txt
+	$(EXCERPTS) summary --log $(TOP)/signoff.log --level rdr --title "$(RELEASE_TITLE)" -o signoff/reports/rdr/summary.txt
+	$(EXCERPTS) items --report $(BUILD)/signoff/rdr_bank/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank/timing_layout.txt
+	$(EXCERPTS) items --report $(BUILD)/signoff/rdr/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr/timing_layout.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks.txt
 
 # every level from the sources to GDS, its whole sign-off run, and the
 # project's own checks
