@@ -219,8 +219,8 @@ layout with the flow's extraction and print the figures in
 run record Checks of the top beside sign-off lists. Both modes give the same
 figures. The ``pclk`` arrivals are the ``clock_arrival_pclk`` figures of the
 top's sign-off clock check on the same layout. The top's own timing views
-give the block's clock tree paths at ``clk`` and ``pclk`` for each corner
-(run record Top views and hand-off).
+give the block's clock tree paths at ``clk`` and ``pclk`` for each corner on
+the sign-off extraction (run record Top views against sign-off).
 
 The chip's clocks must meet what the constraints assume at the pins.
 
@@ -459,7 +459,8 @@ the table below.
        every layer in use blocked over the block
    * - ``rdr/rdr_slow.lib``, ``rdr_typical.lib``, ``rdr_fast.lib``
      - timing views of the block, each written in a session with that corner
-       alone and the bank's view of the same corner
+       alone, the bank's view of the same corner and the top's sign-off
+       extraction of that corner
    * - ``rdr/rdr.v``
      - the top's final netlist, with the banks as instances of ``rdr_bank``
    * - ``rdr/rdr_flat.v``
@@ -493,6 +494,70 @@ variation, while their setup and hold arcs carry it, so timing with the
 views must apply the constraints' ``set_timing_derate`` (run record Top
 views and hand-off).
 
+The top's views are written from the extraction of the top's sign-off run
+on the same layout, ``SS.spef`` for the slow view, ``TT.spef`` for the
+typical and ``FF.spef`` for the fast one. ``make signoff`` runs the
+sign-off first, and ``make handoff`` then takes the views and the SPEF from
+the same build. ``make views-top`` stops when a file of that extraction is
+missing, or when the run's report (``build/signoff/rdr/report.json``) does
+not record the checksum of the current ``6_final.def`` among its inputs. It
+makes that check on every call, also when the views are up to date.
+
+After writing, every setup table of the ``hdr_*`` and ``apb_*`` inputs is
+moved up by a guard of 0.5 ps, for the reason given in section Known limits.
+
+``make check-views-top`` times the slow and the fast view, each in a wrapper
+with the constraints' driving cell and load, and holds the worst setup and
+hold slack of each port group to the top's sign-off figure at the same
+corner. The sign-off figures come from a session that times the routed top
+on the same extraction with the constraints as the sign-off run read them,
+reference registers included, and that session must agree with the
+sign-off run's own timing facts within 0.25 ps. The rule is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - the view's slack is held to
+     - allowed difference
+   * - ``hdr_*`` and ``apb_*`` inputs
+     - sign-off's slack
+     - up to 2 ps below it, never above it
+   * - ``hdr_ready``, ``verdict_*``, ``apb_*`` outputs
+     - sign-off's slack less the credit of the reference register
+     - up to 2 ps either way, and never above sign-off's slack
+
+At an output, sign-off takes the clock arrival of the reference register of
+the port budgets on the side of the launch, late for setup and early for
+hold. It thereby credits the output with the reference register's whole
+spread from early to late arrival, which no view can carry, because that
+register lies inside the block. A chip timed with the views therefore sees
+less slack at every output than the block's sign-off, by that spread. The
+check measures it on the final layout at each corner. The figures below are
+those of the release layout (run record Top views against sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - credit, slow (ps)
+     - credit, fast (ps)
+   * - ``clk``
+     - ``u_context.order_line[219]`` slow, ``u_tap2/inst_req_bucket[2]``
+       fast
+     - 79.5
+     - 45.4
+   * - ``pclk``
+     - ``u_apb/gen_data[2].value[20]`` slow,
+       ``u_apb/gen_data[3].value[11]`` fast
+     - 24.8
+     - 13.3
+
+The credit is pessimistic and stays. On the release layout, the output hold
+at the fast corner through the views is 4.1 ps at ``hdr_ready`` and 3.0 ps
+at ``verdict_*``, against 49.5 ps and 48.4 ps in sign-off.
+
 Each SPEF holds its own level's nets. Timing across both levels reads the
 top's file of a corner and then the bank's file of the same corner once under
 each instance, with the flat netlist, as ``flow/flat_timing.tcl`` does::
@@ -507,8 +572,7 @@ extraction sets a resistance for each via layer. In the release run its SS,
 TT and FF files of each level are identical, because one set of RC rules
 serves every corner. The flow's own extraction (``6_final.spef``) takes no
 via resistance. The figures of the bus plan and the top's clock figures of
-section Clocks and scan were measured with it, as the top's views were
-written with it. The flat timing figures of Viseite-RDR bank budgets are on
+section Clocks and scan were measured with it. The flat timing figures of Viseite-RDR bank budgets are on
 the sign-off extraction of both levels (``make flat-timing-signoff``).
 
 Every constraint file sources the sign-off command's SDC procedures
@@ -543,15 +607,17 @@ Because every constraint file sources those procedures, the files load
 only where the sign-off command is installed, and another tool needs
 ``at_mean_arrival`` or the arrival that it returns at each corner.
 
-A Liberty view cannot carry the clock reconvergence credit for the clock
-path that an output register shares with the reference register of the port
-budgets, because that reference lies inside the block. A chip timed with the
-top's views therefore sees less output hold at the fast corner than the
-block's own timing, which takes the credit. In the release run the views
-give 7.2 ps at ``hdr_ready`` and 6.1 ps at ``verdict_*``, and the layout
-36.4 ps and 40.1 ps, both on the flow's extraction (run record Top views and
-hand-off). Both still meet hold in the views, and the top's own sign-off
-passes with 48.4 ps of output hold at ``verdict_data[87]``, fast corner.
+The top's views give less slack at the outputs than the top's sign-off, by
+the credit of section Hand-off views. A view's clock pin is a lumped load to
+the input driver, while sign-off drives the extracted port net, whose
+resistance (about 120 ohm on ``clk``) shields part of that load. The driver
+then gives the view's clock pin more delay and slew, the view's registers
+are clocked later than in sign-off, and without a guard the view's input
+setup was optimistic by up to 0.17 ps (``hdr_*`` at the slow corner). Every
+input setup table of the top's views is therefore moved up by 0.5 ps
+(``TOP_VIEW_SETUP_GUARD`` in ``flow/top/top.mk``), so that the views read
+input setup 0.3 ps to 0.8 ps below sign-off on the release layout (run
+record Top views against sign-off).
 
 Sign-off status
 ---------------
@@ -566,9 +632,10 @@ the fast corner and a static drop of 1.42% on VSS. Flat timing of both final
 layouts on the sign-off extraction passes in both modes at both corners
 (Viseite-RDR bank budgets, section Flat timing at each position), and so do
 the project's other checks, so the design is signed off on that run.
-``signoff/pending`` keeps three open items, none of which fails a check of
-the run: the setup side of the ingress window at 13.8 ps against its aim of
-15 ps (run record Hold cells of the top), the difference between the top's
-views and the top's own sign-off figures (run record Release 1.0), and the
-11 compare points of the symbol hash that the rtl check covers by random
-cycles only (run record Top equivalence with the RTL).
+``signoff/pending`` keeps two open items: the setup side of the ingress
+window at 13.8 ps against its aim of 15 ps (run record Hold cells of the
+top), and the 11 compare points of the symbol hash that the rtl check covers
+by random cycles only (run record Top equivalence with the RTL). Neither
+fails a check of the release run. The read-back of the views now holds them
+to the top's sign-off figures, which the release run's read-back did not
+(run record Top views against sign-off).

@@ -50,4 +50,19 @@ Timing views
 The Liberty views give the clock-to-output arcs and the clock tree paths
 without on-chip variation, and the setup and hold arcs with it. Timing with
 the views must apply the same set_timing_derate -cell_delay as the SDC.
+
+The top's views are written from the sign-off extraction above, rdr_SS.spef
+for rdr_slow.lib, rdr_TT.spef for rdr_typical.lib and rdr_FF.spef for
+rdr_fast.lib, each corner in a session of its own, from rdr_func.sdc
+without its set_driving_cell line. Their input setup tables carry a guard
+of 0.5 ps, which covers the port net's resistance between the clock port
+and the first tree buffer that the lumped clock pin of a view leaves out.
+The block's read-back of the views applies that SDC's driving cell and load
+at the ports.
+
+The top's own sign-off takes the clock arrival of the reference register of
+the port budgets on the side of the launch, which no view can carry. At the
+outputs the views therefore give less slack than the top's sign-off, by that
+register's spread from early to late arrival. The integration notes give the
+figures.
 TEXT

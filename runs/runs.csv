@@ -64,3 +64,5 @@ final,29.3,0.0,11.7,0,0,2584.0,16599,"top, ingress hold aim 2.5 ps above the res
 final,17.0,0.0,10.4,0,0,2558.6,16704,"top, tree drivers sized for 54 ps: 59.6 ps after routing (top_hold_cells.rst, run 9)"
 final,15.8,0.0,10.9,0,0,2576.4,16873,"top, tree drivers sized for 50 ps: 51.1 ps after routing (top_hold_cells.rst, run 10)"
 final,14.1,0.0,12.1,0,0,2567.3,16427,"top, ingress hold aimed at 15 ps: ingress +13.8/+15.9 ps on the sign-off extraction (top_hold_cells.rst, run 11)"
+views,13.8,0.0,11.8,,,2567.3,16427,"top, release views read back with the driving cell against sign-off: up to 13.75 ps off (hdr_* input hold, slow, optimistic) (top_views_signoff.rst)"
+views,13.8,0.0,11.8,,,2567.3,16427,"top, views from the sign-off extraction with a 0.5 ps input setup guard: all 20 port figures within 2 ps on the safe side, outputs less the reference register's spread (79.5/45.4 ps on clk) (top_views_signoff.rst)"

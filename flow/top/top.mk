@@ -166,24 +166,56 @@ final-top: $(TOP_RESULTS)/6_final.gds
 
 # timing and abstract views of the routed top, one session a corner, with
 # the bank's view of the same corner, from the constraints without their
-# driving cell. The parasitics are the flow's final extraction, which always
-# matches the final database. The views are written beside the old ones and
-# moved in at the end.
+# driving cell and from the extraction of the top's sign-off run on the same
+# layout, which make signoff runs ahead of the views. The views are written
+# beside the old ones and moved in at the end.
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_CORNERS := slow typical fast
-TOP_VIEW_SPEF ?= $(TOP_RESULTS)/6_final.spef
+# The view gives the input driver the clock port's whole pin capacitance as
+# one load, where the routed port net shields part of it behind about
+# 120 ohm, so the view clocks its registers up to 0.04 ps late with 0.4 ps
+# more slew and reads input setup up to 0.17 ps optimistic. Every input setup
+# table of the views is moved up by this guard (ps).
+TOP_VIEW_SETUP_GUARD := 0.5
+TOP_SIGNOFF := $(BUILD)/signoff/rdr
+TOP_SIGNOFF_CORNER_slow := SS
+TOP_SIGNOFF_CORNER_typical := TT
+TOP_SIGNOFF_CORNER_fast := FF
+top_signoff_spef = $(TOP_SIGNOFF)/parasitics/$(TOP_SIGNOFF_CORNER_$(1)).spef
+top_signoff_timing = $(TOP_SIGNOFF)/timing/func/$(TOP_SIGNOFF_CORNER_$(1))/sta.tsv
+top_signoff_constraints = $(TOP_SIGNOFF)/timing/func/$(TOP_SIGNOFF_CORNER_$(1))/effective.sdc
+TOP_SIGNOFF_SPEFS := $(foreach corner,$(TOP_VIEW_CORNERS),$(call top_signoff_spef,$(corner)))
+
+# The sign-off run's report records the checksum of each of its inputs. Its
+# extraction is taken only where the DEF that it records is the final one
+# here, and this is checked on every call, also when the views are current.
+define top_signoff_owned
+	@for spef in $(TOP_SIGNOFF_SPEFS); do \
+		test -s $$spef || { echo "views: no sign-off extraction $$spef; run make signoff-top first"; exit 1; }; \
+	done
+	@test -s $(TOP_SIGNOFF)/report.json || { echo "views: no sign-off report $(TOP_SIGNOFF)/report.json"; exit 1; }
+	@recorded=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' \
+		$(TOP_SIGNOFF)/report.json $(TOP_RESULTS)/6_final.def) \
+		&& test "$$recorded" = "$$(sha256sum < $(TOP_RESULTS)/6_final.def | cut -d' ' -f1)" \
+		|| { echo "views: the sign-off run in $(TOP_SIGNOFF) was not made on the current $(TOP_RESULTS)/6_final.def"; exit 1; }
+endef
+
 $(TOP_STAMPS)/views.md5: $(TOP_STAMPS)/final.md5 FORCE
-	$(call stamp,$(TOP_STAMPS)/final.md5 $(TOP_VIEW_SPEF) $(TOP_SDC) $(TOP_BANK_SLOW) $(TOP_BANK_TYPICAL) $(TOP_BANK_FAST) $(TOP_FLOW)/write_views.tcl,$(TOP_VIEW_CORNERS))
+	$(top_signoff_owned)
+	$(call stamp,$(TOP_STAMPS)/final.md5 $(TOP_SIGNOFF_SPEFS) $(TOP_SDC) $(TOP_BANK_SLOW) $(TOP_BANK_TYPICAL) $(TOP_BANK_FAST) $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/scale_arc.py,$(TOP_VIEW_CORNERS) $(TOP_VIEW_SETUP_GUARD))
 
 $(TOP_VIEWS)/rdr.lef: $(TOP_STAMPS)/views.md5 $(TOP_RESULTS)/6_final.gds
 	rm -rf $(TOP_VIEWS).new
 	mkdir -p $(TOP_VIEWS).new
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS).new/views.sdc
 	$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_run,$(TOP_FLOW)/write_views.tcl,views_$(corner),\
-		CORNERS=$(corner) VIEWS_SDC=$(abspath $(TOP_VIEWS).new/views.sdc) VIEWS_SPEF=$(abspath $(TOP_VIEW_SPEF)) \
+		CORNERS=$(corner) VIEWS_SDC=$(abspath $(TOP_VIEWS).new/views.sdc) VIEWS_SPEF=$(abspath $(call top_signoff_spef,$(corner))) \
 		VIEWS_DIR=$(abspath $(TOP_VIEWS).new)) &&) true
 	@! grep -H -E "^(Error|\[ERROR)" $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_LOGS)/views_$(corner).log)
 	$(foreach corner,$(TOP_VIEW_CORNERS),test -s $(TOP_VIEWS).new/rdr_$(corner).lib &&) test -s $(TOP_VIEWS).new/rdr.lef
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(foreach ports,hdr_*:clk apb_*:pclk,python3 $(TOP_FLOW)/scale_arc.py \
+		--pin "$(word 1,$(subst :, ,$(ports)))" --related $(word 2,$(subst :, ,$(ports))) --type setup_rising \
+		--offset $(TOP_VIEW_SETUP_GUARD) $(TOP_VIEWS).new/rdr_$(corner).lib $(TOP_VIEWS).new/rdr_$(corner).lib &&)) true
 	rm -rf $(TOP_VIEWS)
 	mv $(TOP_VIEWS).new $(TOP_VIEWS)
 	ls -l $(TOP_VIEWS)
@@ -191,55 +223,82 @@ $(TOP_VIEWS)/rdr.lef: $(TOP_STAMPS)/views.md5 $(TOP_RESULTS)/6_final.gds
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/rdr.lef
 
-# read-back of the views at the slow and the fast corner: each is timed in a
-# wrapper and held to the port slack of the routed top, both sessions with
-# the constraints that the views were written from. The wrapper also drops
-# the case analysis on the banks' pins, which it lacks and which the view
-# has taken in. The tolerance is argued in the run record of the top views.
+# read-back of the views at the slow and the fast corner, each held to the
+# top's sign-off figures. The layout side times the routed top on the
+# sign-off extraction with the constraints as the sign-off run read them,
+# and compares its figures with that run's timing facts. The view side
+# times the view in a wrapper with the same driving cell and load, but
+# without the case analysis on the banks' pins, which the wrapper lacks and
+# which the view has taken in. The tolerance and the rule at the outputs
+# are argued in the run record Top views against sign-off.
 TOP_VIEW_INPUT ?= $(TOP_VIEWS)
 TOP_VIEW_CHECK ?= $(TOP)/views_check
 TOP_VIEW_PREREQUISITE ?= $(TOP_VIEWS)/rdr.lef
 TOP_VIEW_CHECK_CORNERS := slow fast
 TOP_VIEW_TOLERANCE := 2
+# the layout session and sign-off's own timing run use the same extraction
+# and constraints, but not the same build of the timer
+TOP_VIEW_REPORT_TOLERANCE := 0.25
+# cell libraries of the ports' driving cell
+TOP_VIEW_CELL_LIBS_slow := $(SLOW_CELL_LIBS)
+TOP_VIEW_CELL_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+TOP_VIEW_CELL_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+TOP_VIEW_FACTS_slow ?= $(call top_signoff_timing,slow)
+TOP_VIEW_FACTS_typical ?= $(call top_signoff_timing,typical)
+TOP_VIEW_FACTS_fast ?= $(call top_signoff_timing,fast)
 # $(call top_view_check,CORNER)
 define top_view_check
 	$(call top_run,$(TOP_FLOW)/check_views.tcl,view_layout_$(1),CORNERS=$(1) VIEW_SIDE=layout \
-		VIEW_SDC=$(abspath $(TOP_VIEW_CHECK)/layout.sdc) VIEW_SPEF=$(abspath $(TOP_VIEW_SPEF)) \
+		VIEW_SDC=$(abspath $(call top_signoff_constraints,$(1))) VIEW_SPEF=$(abspath $(call top_signoff_spef,$(1))) \
+		VIEW_SIGNOFF_TIMING=$(abspath $(TOP_VIEW_FACTS_$(1))) VIEW_REPORT_TOLERANCE=$(TOP_VIEW_REPORT_TOLERANCE) \
 		VIEW_REFERENCE=$(abspath $(TOP_VIEW_CHECK)/layout_$(1).tcl))
 	cp $(TOP_LOGS)/view_layout_$(1).log $(TOP_VIEW_CHECK)/layout_$(1).log
 	CORNERS=$(1) VIEW_SIDE=view VIEW_LIB=$(TOP_VIEW_INPUT)/rdr_$(1).lib VIEW_SDC=$(TOP_VIEW_CHECK)/view.sdc \
-		VIEW_REFERENCE=$(TOP_VIEW_CHECK)/layout_$(1).tcl VIEW_WRAPPER=$(TOP_VIEW_CHECK)/wrapper_$(1).v \
-		VIEW_TOLERANCE=$(TOP_VIEW_TOLERANCE) $(OPENROAD_EXE) -exit -no_init -threads 1 $(TOP_FLOW)/check_views.tcl \
+		VIEW_CELL_LIBS="$(TOP_VIEW_CELL_LIBS_$(1))" VIEW_REFERENCE=$(TOP_VIEW_CHECK)/layout_$(1).tcl \
+		VIEW_WRAPPER=$(TOP_VIEW_CHECK)/wrapper_$(1).v VIEW_TOLERANCE=$(TOP_VIEW_TOLERANCE) \
+		$(OPENROAD_EXE) -exit -no_init -threads 1 $(TOP_FLOW)/check_views.tcl \
 		> $(TOP_VIEW_CHECK)/view_$(1).log 2>&1 || echo "view fail: $(1): the view session stopped" >> $(TOP_VIEW_CHECK)/view_$(1).log
 
 endef
 
 .PHONY: check-views-top
 check-views-top: $(TOP_VIEW_PREREQUISITE)
+	$(top_signoff_owned)
+	@for facts in $(foreach corner,$(TOP_VIEW_CHECK_CORNERS),$(TOP_VIEW_FACTS_$(corner)) $(call top_signoff_constraints,$(corner))); do \
+		test -s $$facts || { echo "views: no sign-off timing $$facts"; exit 1; }; \
+	done
 	rm -rf $(TOP_VIEW_CHECK)
 	mkdir -p $(TOP_VIEW_CHECK)
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEW_CHECK)/layout.sdc
-	grep -v "get_pins u_bank_" $(TOP_VIEW_CHECK)/layout.sdc > $(TOP_VIEW_CHECK)/view.sdc
+	grep -v "get_pins u_bank_" $(TOP_SDC) > $(TOP_VIEW_CHECK)/view.sdc
 	$(foreach corner,$(TOP_VIEW_CHECK_CORNERS),$(call top_view_check,$(corner)))
-	@grep -h -E "^(reference|view) " $(TOP_VIEW_CHECK)/layout_*.log $(TOP_VIEW_CHECK)/view_*.log
-	@grep -h -A11 " ports  *layout" $(TOP_VIEW_CHECK)/view_*.log | grep -v "^view check"
+	@grep -h -E "^(reference|layout|view) " $(TOP_VIEW_CHECK)/layout_*.log $(TOP_VIEW_CHECK)/view_*.log
+	@grep -h -E "^([a-z]+ ports|(hdr|verdict|apb) (in|out)put (setup|hold)) " $(TOP_VIEW_CHECK)/view_*.log
 	@! grep -h -E "^(view fail|Error|\[ERROR)" $(TOP_VIEW_CHECK)/layout_*.log $(TOP_VIEW_CHECK)/view_*.log
 	@test $$(grep -h -E "^view check [a-z]+: 0 failures" $(TOP_VIEW_CHECK)/view_*.log | wc -l) -eq $(words $(TOP_VIEW_CHECK_CORNERS))
 
-# the read-back must fail on a slow view with one arc 1% slower: the
-# clock-to-output arc of verdict_data[9], early and late
+# the read-back must fail on a slow view with the clock-to-output arcs of
+# every verdict_* output 1% slower, which makes it pessimistic, and on a
+# fast view with the hold arcs of every hdr_* input 1% smaller, which makes
+# it optimistic; and the layout side must fail when it is given the fast
+# corner's sign-off timing at the slow corner
 .PHONY: test-check-views-top
 test-check-views-top: $(TOP_VIEWS)/rdr.lef
 	rm -rf $(TOP)/views_bad
 	mkdir -p $(TOP)/views_bad
-	cp $(TOP_VIEWS)/rdr_fast.lib $(TOP)/views_bad/
-	python3 $(TOP_FLOW)/scale_arc.py --pin "verdict_data[9]" --related clk --type rising_edge --factor 1.01 \
+	python3 $(TOP_FLOW)/scale_arc.py --pin "verdict_*" --related clk --type rising_edge --factor 1.01 \
 		$(TOP_VIEWS)/rdr_slow.lib $(TOP)/views_bad/rdr_slow.lib
+	python3 $(TOP_FLOW)/scale_arc.py --pin "hdr_*" --related clk --type hold_rising --factor 0.99 \
+		$(TOP_VIEWS)/rdr_fast.lib $(TOP)/views_bad/rdr_fast.lib
 	if $(MAKE) --no-print-directory check-views-top TOP_VIEW_INPUT=$(TOP)/views_bad \
 		TOP_VIEW_CHECK=$(TOP)/views_bad/check TOP_VIEW_PREREQUISITE= > $(TOP)/views_bad/check.log 2>&1; \
-		then echo "the read-back passed a view with a scaled arc"; exit 1; fi
+		then echo "the read-back passed views with scaled arcs"; exit 1; fi
 	grep -h "^view fail" $(TOP)/views_bad/check/view_*.log
-	@grep -q "^view fail: slow verdict output setup" $(TOP)/views_bad/check/view_slow.log
+	@grep -q "^view fail: slow verdict output setup: .* pessimistic" $(TOP)/views_bad/check/view_slow.log
+	@grep -q "^view fail: fast hdr input hold: .* optimistic" $(TOP)/views_bad/check/view_fast.log
+	if $(MAKE) --no-print-directory check-views-top TOP_VIEW_FACTS_slow=$(call top_signoff_timing,fast) \
+		TOP_VIEW_CHECK=$(TOP)/views_bad/facts TOP_VIEW_PREREQUISITE= > $(TOP)/views_bad/facts.log 2>&1; \
+		then echo "the read-back passed with another corner's sign-off timing"; exit 1; fi
+	grep -h "^view fail: slow .* sign-off's report" $(TOP)/views_bad/facts/layout_slow.log
 
 # own checks on a stage, each corner and mode loaded alone
 CHECK_STAGE ?= 6_final

@@ -4,9 +4,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(VIEWS_SDC)
+
+# sign-off's order, the SPEF before and after the constraints
 read_spef $::env(VIEWS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+read_spef $::env(VIEWS_SPEF)
 
 set corner $::env(CORNERS)
 write_timing_model -library_name rdr_$corner -cell_name rdr $::env(VIEWS_DIR)/rdr_$corner.lib
