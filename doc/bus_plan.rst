@@ -218,83 +218,93 @@ Layers and feedthroughs
      - station to bank, routed
      - bank pins
    * - instrument and permission request
-     - M6
-     - M4 38%, M2 32%, M6 21%
-     - M5
-     - M3 54%, M5 26%
+     - M6, turns on M7
+     - M6 78%, M7 22%
+     - M5, jogs on M4
+     - M5 81%, M4 18%
      - M5
    * - instrument and permission response
-     - M6
-     - M6 48%, M4 44%
-     - M5
-     - M5 72%, M2 17%
+     - M6, turns on M7
+     - M6 96%, M7 4%
+     - M5, jogs on M4
+     - M5 77%, M4 22%
      - M5
    * - update
-     - M4
-     - M4 35%, M6 30%, M2 23%
-     - M5
-     - M3 49%, M5 25%, M2 11%, M4 11%
+     - M4, turns on M5
+     - M4 80%, M5 20%
+     - M5, jogs on M4
+     - M5 75%, M4 25%
      - M5
 
-The planned layers are those of Viseite-RDR plan, section Bus plan. The top
-is routed on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in
-``flow/top/config.mk``) and the bus nets have no layer range of their own,
-so the router chooses the layer of every segment. The delays below are
-measured on the routed wires, whatever their layers.
+The planned layers are those of Viseite-RDR plan, section Bus plan, one for
+the main run of each hop and one for its turns. The top is routed on M2 to M7
+(``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in ``flow/top/config.mk``),
+and before global routing every net of a hop is given the range of the hop's
+two layers. ``flow/top/spine_nets.tcl`` states the planned layers of each
+hop, which the routing step and the spine report both read, and finds the
+nets of each hop. These are the nets on any path from the hop's launching
+registers or bank pins to its capturing registers or bank pins through
+combinational cells, at all four positions. A net that a later repair splits
+keeps the range behind the new buffer. In the run record Spine layers the
+620 hop nets that the repairs of the global routing step added carried
+99.5% of their wire in range, against 99.7% for the nets chosen before
+global routing. The rest lies on M2 to M5 in pieces of at most 2.7 um, 95%
+of them under 0.11 um, where the wires meet vias and pins.
 
-The routed shares come from the spine report on the final layout of the top
-in the release run (run record Release 1.0). The run made
-``make spine-check-top``, which printed them in the lines ``spine layers:``
-of ``build/top/checks/spine_6_final.txt``. For each hop the report takes the
-worst path to every endpoint, collects the nets along those paths and adds
-up the routed length of their wire segments on each layer, with vias and
-patches left out. A net that serves several positions, such as a trunk
-from the hub, counts at each of them with all of its branches. The table
-above sums all four positions by length. The table below gives each leg at
-each position in percent of the hop's routed length, with both banks of a
-position taken together. M1, M8 and M9 carry less than 0.5% of every hop.
+The global router spreads the nets over the spine's rows before it chooses
+their layers, as if every layer could take them. With the ranges alone, the
+update bus filled M4 in the rows along the north banks while M4 in the rest
+of the spine stayed nearly empty, and 316 of the 700 nets of the instrument
+request spine hop had global routes off their range, most of them on M2 in
+those rows and up to 47 um long. The router's M2 capacity between the bank
+rows is therefore cut by 90% (``flow/top/grt_pre.tcl``), which leaves M2 to
+the stations' short connections and spreads the buses over the whole height
+of the spine.
+
+The routed shares come from the spine report on the final layout of the run
+record Spine layers. ``make spine-check-top`` prints them in the lines
+``spine layers:`` of ``build/top/checks/spine_6_final.txt``. For each hop the
+report takes the worst path to every endpoint, collects the nets along those
+paths and adds up the routed length of their wire segments on each layer,
+with vias and patches left out. A net that serves several positions, such as
+a trunk from the hub, counts at each of them with all of its branches. The
+report fails a hop with less than two thirds of its routed wire on its two
+planned layers. The table above sums all four positions by length. The table
+below gives each leg at each position in percent of the hop's routed length,
+with both banks of a position taken together. M1, M8 and M9 carry less than
+0.5% of every hop.
 
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
 leg                  position  spine M2  spine M3  spine M4  spine M5  spine M6  spine M7  bank M2  bank M3  bank M4  bank M5  bank M6  bank M7
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
-instrument request   0         30        7         37        5         20        1         6        68       2        21       0        2
-instrument request   1         34        6         33        4         22        1         4        66       7        19       0        4
-instrument request   2         35        5         35        4         21        1         5        69       2        24       0        1
-instrument request   3         36        5         35        3         21        1         14       34       16       31       3        0
-instrument response  0         23        3         54        1         19        0         3        5        1        91       0        1
-instrument response  1         10        1         48        0         40        0         3        9        0        87       0        1
-instrument response  2         6         1         44        0         49        0         7        11       1        81       0        1
-instrument response  3         6         0         43        0         51        0         38       3        11       48       0        0
-permission request   0         31        6         37        5         20        2         5        65       3        23       1        2
-permission request   1         29        4         40        4         21        1         6        64       4        23       0        1
-permission request   2         29        4         41        4         22        1         5        65       3        22       1        2
-permission request   3         29        3         41        3         22        1         17       20       20       38       3        1
-permission response  0         20        2         33        1         44        0         5        8        0        87       0        0
-permission response  1         9         2         29        1         59        0         5        19       0        75       0        0
-permission response  2         7         1         34        0         58        0         10       12       0        69       0        9
-permission response  3         7         0         35        0         57        0         24       3        3        71       0        0
-update               0         22        6         32        6         31        2         6        66       5        22       0        1
-update               1         24        5         34        5         29        2         5        62       5        25       0        2
-update               2         24        5         35        5         29        2         6        61       4        28       1        0
-update               3         23        4         37        4         30        1         19       27       21       24       8        1
+instrument request   0         0         0         0         0         74        25        0        0        9        91       0        0
+instrument request   1         0         0         0         0         75        24        0        0        11       88       0        0
+instrument request   2         0         0         0         0         76        24        0        0        9        91       0        0
+instrument request   3         0         0         0         0         76        24        0        0        32       68       0        0
+instrument response  0         0         0         0         0         91        8         0        0        4        96       0        0
+instrument response  1         0         0         0         0         95        5         0        0        6        93       0        0
+instrument response  2         0         0         0         0         96        4         0        1        12       87       0        0
+instrument response  3         0         0         0         0         96        3         0        0        49       51       0        0
+permission request   0         0         0         0         0         77        22        0        0        10       90       0        0
+permission request   1         0         0         0         0         79        21        0        0        11       89       0        0
+permission request   2         0         0         0         0         79        21        0        0        11       89       0        0
+permission request   3         0         0         0         0         80        19        0        0        37       62       0        0
+permission response  0         0         0         0         0         92        7         0        0        7        92       0        0
+permission response  1         0         0         0         0         94        5         0        0        9        90       0        0
+permission response  2         0         0         0         0         96        4         0        1        14       85       0        0
+permission response  3         0         0         0         0         97        3         0        0        24       75       0        0
+update               0         0         0         78        22        0         0         0        0        11       88       0        0
+update               1         0         0         80        20        0         0         0        0        11       89       0        0
+update               2         0         0         81        19        0         0         0        0        11       89       0        0
+update               3         0         0         81        19        0         0         0        0        47       53       0        0
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
 
-The routing departs from the plan in these places:
-
-- Request spine hops are planned on M6, which carries only 20% to 22% at
-  every position. Most of their length is on M4 (33% to 41%) and M2 (29% to
-  36%).
-- Update spine hops are planned on M4. M4 carries the largest share, but
-  only 32% to 37%, and M6 carries 29% to 31% and M2 22% to 24%.
-- Request and update bank hops are planned on M5, and at positions 0 to 2
-  they run 61% to 69% on M3 and 19% to 28% on M5. At position 3 their
-  length is split between M2, M3, M4 and M5, with 24% to 38% on M5.
-- The instrument response spine hop at position 0 runs 54% on M4 and 19% on
-  M6.
-
-The response legs come closest to the plan. Their spine hops run 40% to 59%
-on M6 at positions 1 to 3, and their bank hops 69% to 91% on M5, except the
-instrument response at position 3 with 48% on M5 and 38% on M2.
+Every hop keeps at least 98% of its wire on its planned layers, and the
+spine hops keep 74% to 97% on their main layer. The station to bank hops at
+position 3 are the exception on the main layer. They run 51% to 75% on M5
+and the rest on M4, because the station registers of tap 3 stand up to 55 um
+west of their bank pins (the update stations, against at most 3 um at
+position 1). The placement of the taps, not the routing, sets these jogs.
 
 No leg has a feedthrough. The bank has no feedthrough port, because no path
 runs from one of its inputs to one of its outputs without a register, and
@@ -343,57 +353,63 @@ Measured delays
 ---------------
 
 The table gives every leg at every position on the final layout of the top
-in the release run, over the bank's routed views, with the flow's extraction
-of the layout (``6_final.spef``) and propagated clocks, at the slow corner.
-It is written by ``flow/top/spine_report.tcl`` (``make spine-check-top``)
-into ``build/top/checks/spine_6_final.txt``. The run record Spine legs after
-routing gives the same table for the first routed top. A spine hop runs from
-the clock pin of the launching register to the data pin of the station, or
-on a response leg from the station's clock pin through the OR chain to the
-data pin of the hub return register. A bank hop runs from the station's
-clock pin to the bank pin, or on a response leg from the bank pin to the
-station's data pin, so the bank's own clock-to-output is not part of it. The
-wire column is the sum of the straight distances between the pins along the
-worst path, not the routed length. The north and south columns are the bank
-hops of ``u_bank_nP`` and ``u_bank_sP``.
+in the run record Spine layers, over the bank's routed views, with the
+flow's extraction of the layout (``6_final.spef``) and propagated clocks, at
+the slow corner. It is written by ``flow/top/spine_report.tcl``
+(``make spine-check-top``) into ``build/top/checks/spine_6_final.txt``. The
+run record gives the release run's figures beside them. A spine hop runs
+from the clock pin of the launching register to the data pin of the
+station, or on a response leg from the station's clock pin through the OR
+chain to the data pin of the hub return register. A bank hop runs from the
+station's clock pin to the bank pin, or on a response leg from the bank pin
+to the station's data pin, so the bank's own clock-to-output is not part of
+it. The wire column is the sum of the straight distances between the pins
+along the worst path, not the routed length. The north and south columns
+are the bank hops of ``u_bank_nP`` and ``u_bank_sP``.
 
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 leg                  position  spine (ps)  spine (%)  wire (um)  north (ps)  north (%)  south (ps)  south (%)
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
-instrument request   0         197         21         58         84          9          122         13
-instrument request   1         272         29         212        79          8          75          8
-instrument request   2         358         38         365        75          8          61          7
-instrument request   3         529         56         522        102         11         105         11
-instrument response  0         88          9          59         52          6          42          4
-instrument response  1         254         27         278        52          5          41          4
-instrument response  2         339         36         398        53          6          63          7
-instrument response  3         422         45         540        55          6          50          5
-permission request   0         224         24         101        85          9          134         14
-permission request   1         311         33         262        68          7          120         13
-permission request   2         419         45         419        100         11         155         16
-permission request   3         485         52         572        105         11         143         15
-permission response  0         156         17         150        84          9          83          9
-permission response  1         203         22         267        87          9          82          9
-permission response  2         357         38         440        121         13         108         12
-permission response  3         405         43         600        96          10         94          10
-update               0         371         39         486        97          10         151         16
-update               1         396         42         313        89          9          151         16
-update               2         457         49         481        107         11         149         16
-update               3         512         54         596        140         15         142         15
+instrument request   0         235         25         67         205         22         233         25
+instrument request   1         309         33         224        221         23         223         24
+instrument request   2         405         43         387        232         25         234         25
+instrument request   3         487         52         518        265         28         267         28
+instrument response  0         299         32         130        55          6          42          4
+instrument response  1         391         42         251        53          6          41          4
+instrument response  2         468         50         396        100         11         88          9
+instrument response  3         533         57         537        61          7          54          6
+permission request   0         276         29         105        199         21         251         27
+permission request   1         320         34         268        220         23         275         29
+permission request   2         426         45         434        247         26         242         26
+permission request   3         525         56         569        220         23         297         32
+permission response  0         260         28         150        105         11         130         14
+permission response  1         359         38         273        126         13         157         17
+permission response  2         418         44         443        167         18         178         19
+permission response  3         489         52         606        85          9          71          8
+update               0         320         34         173        222         24         274         29
+update               1         420         45         340        233         25         265         28
+update               2         513         54         480        257         27         258         27
+update               3         549         58         592        291         31         294         31
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 
-The longest spine hops are the instrument request and update legs to
-position 3, at 56% and 54% of the period, which is above the repair target
-of 52% and leaves 203 ps and 251 ps of setup slack. The permission request
-to position 3 takes 52%, the repair target. The update leg to position 0
-runs over 486 um of pin-to-pin distance against 313 um to position 1, and
-takes 39% of the period against 42%. No hop reaches 65%, so no mid-spine
-station is needed and the latency stays at 17 cycles for every bank. Every
-bank hop stays within the 40% of the bank port budgets. The longest are the
-permission request and update hops into the south banks, at up to 155 ps
-(16%), and the response hops take at most 121 ps (13%).
+The longest spine hops lead to position 3. The update leg takes 549 ps
+(58% of the period), the instrument response 533 ps (57%) and the
+permission request 525 ps (56%). They are above the repair targets of 52%
+and 55%, which the repair after global routing could not reach, and below
+the 65% at which a mid-spine station would be added, so the latency stays at
+17 cycles for every bank. The instrument request to position 3 takes 487 ps
+(52%), the plan's figure. Every bank hop stays within the 40% of the bank
+port budgets. The longest are the permission request and update hops into
+the banks of position 3, at up to 297 ps (32%). The response hops take at
+most 178 ps (19%), most of it in hold buffers ahead of the station
+registers.
 
-The report fails a spine hop above 65%, a bank hop above 40% of the period
-and a hop without routed wire. It does not time the hops at the fast
-corner, and it measures the routed layers without holding them to the
-planned ones.
+Until the run record Spine layers the report measured a hop from the output
+of its launching register, so the figures of the earlier run records leave
+out that register's clock-to-output, and it compared the rounded share with
+65%. Measured from the clock pin, the instrument request to position 3 took
+613 ps (65.1%) on the release layout.
+
+The report fails a spine hop above 65%, a bank hop above 40% of the period,
+a hop without routed wire and a hop with less than two thirds of its routed
+wire on its planned layers. It does not time the hops at the fast corner.

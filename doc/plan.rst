@@ -202,11 +202,13 @@ bank, and no bank carries a feedthrough.
    * - instrument request
      - hub register (E1), tap station (E2), bank input register (E3)
      - 2
-     - M6 along the spine, M5 down to the bank pins
+     - M6 along the spine with turns on M7, M5 down to the bank pins with
+       jogs on M4
    * - instrument response
      - bank output register (E6), tap return station (E7), hub register (E8)
      - 2
-     - M5 from the bank pins, M6 along the spine
+     - M5 from the bank pins with jogs on M4, M6 along the spine with turns
+       on M7
    * - permission request
      - E9, E10, E11
      - 2
@@ -218,7 +220,8 @@ bank, and no bank carries a feedthrough.
    * - update
      - hub register (E1 or E9), tap station, bank input register
      - 2
-     - M4 along the spine, M5 down to the bank pins
+     - M4 along the spine with turns on M5, M5 down to the bank pins with
+       jogs on M4
 
 A request leg is one bus from the hub register, passing the four taps. Each tap
 registers it and qualifies the valid of each of its two banks by the bank
@@ -262,9 +265,23 @@ below that line. A request hop above it would need the same station on both
 request legs and on the update leg together, because a write must stay in step
 with the reserved slot.
 
-At a spine height of 33 um there are 515 tracks on M6 and 687 on M4. The two
-request buses (about 150 wires) and the two response buses (68 wires together) take
-about 42% of M6, and the update bus (141 wires) about 21% of M4.
+A spine hop runs east-west on M6 or M4 but also turns north-south, from the
+hub register to the spine and from the bus to each station. A station to
+bank hop runs north-south on M5 but also jogs east-west wherever a station
+stands beside its pins. Since each ASAP7 layer has tracks in one direction
+only, every hop is planned on two adjacent layers, the first for its main run
+and the second for its turns, and the router is given that range for every
+net of the hop. At least two thirds of each hop's routed wire must lie on its
+two layers.
+
+Between the bank rows the spine is 30.24 um tall. It has 473 M6 tracks, of
+which 413 are clear of the five pairs of M6 supply straps, and 630 M4
+tracks. The two request buses (151 wires) and the two response buses (68
+wires) take 53% of the clear M6 tracks, and the update bus (142 wires) 23%
+of M4. Because the global router first spreads nets over the spine's rows
+as if any layer could take them, M2 between the bank rows is kept for the
+stations' own wiring, so that a bus net does not fall back to it where its
+own layer is full in one row.
 
 Clocks, resets and modes
 ------------------------

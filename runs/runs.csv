@@ -66,3 +66,6 @@ final,15.8,0.0,10.9,0,0,2576.4,16873,"top, tree drivers sized for 50 ps: 51.1 ps
 final,14.1,0.0,12.1,0,0,2567.3,16427,"top, ingress hold aimed at 15 ps: ingress +13.8/+15.9 ps on the sign-off extraction (top_hold_cells.rst, run 11)"
 views,13.8,0.0,11.8,,,2567.3,16427,"top, release views read back with the driving cell against sign-off: up to 13.75 ps off (hdr_* input hold, slow, optimistic) (top_views_signoff.rst)"
 views,13.8,0.0,11.8,,,2567.3,16427,"top, views from the sign-off extraction with a 0.5 ps input setup guard: all 20 port figures within 2 ps on the safe side, outputs less the reference register's spread (79.5/45.4 ps on clk) (top_views_signoff.rst)"
+global_route,-28.8,-28.8,4.1,145,,2581.3,16684,"top, spine nets held to their hops' layer ranges alone: 316 instrument request spine nets off their range in the global route (spine_layers.rst, run 1)"
+global_route,-1.1,-3.8,1.0,702,,2722.6,15144,"top, spine layer ranges and the router's M2 cut by 90% between the bank rows: 700 gcell edges in the reserve, none short of tracks (spine_layers.rst, run 2)"
+final,17.7,0.0,8.7,0,0,2722.6,15144,"top, spine layer ranges: every hop 98% or more on its planned layers, request hop to position 3 at 52%; sign-off setup +16.8 ps, hold +11.7 ps (spine_layers.rst, run 2)"

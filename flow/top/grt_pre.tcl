@@ -1,4 +1,25 @@
-# repair settings of the router's own
+# spine nets, each held to its hop's planned layers
+source [file join [file dirname [info script]] spine_nets.tcl]
+set spine_routing {}
+dict for {key nets} [spine_nets] {
+    set range [join [lsort [dict get $planned_layers {*}$key]] -]
+    dict lappend spine_routing $range {*}[dict values $nets]
+}
+
+# M2 in the spine
+# Global routing spreads nets over the spine's rows before it picks their
+# layers, so a row that is full on a bus net's own layer sends the net down
+# to M2. The router's M2 between the bank rows is cut to a tenth, which
+# leaves it to the stations' short connections and spreads the buses over
+# the whole height.
+set block [ord::get_db_block]
+set spine_bottom [ord::dbu_to_microns [[[$block findInst u_bank_s0] getBBox] yMax]]
+set spine_top [ord::dbu_to_microns [[[$block findInst u_bank_n0] getBBox] yMin]]
+set spine_left [ord::dbu_to_microns [[[$block findInst u_bank_n0] getBBox] xMin]]
+set spine_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set_global_routing_region_adjustment [list $spine_left $spine_bottom $spine_right $spine_top] -layer M2 -adjustment 0.9
+
+# repair and layer settings of the router's own
 if {[info exists ::env(TOP_ROUTE_SETTINGS)]} {
     source $::env(TOP_ROUTE_SETTINGS)
 }

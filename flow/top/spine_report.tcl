@@ -9,38 +9,8 @@ if {![string match 3_* $stage]} {
 set block [ord::get_db_block]
 set period [expr {[get_property [get_clocks clk] period]}]
 
-# station registers of each leg, by name within u_tap<position>
-set stations {
-    inst_req {^(north_|south_)?inst_req_}
-    perm_req {^(north_|south_)?perm_req_}
-    upd {^(north_|south_)?upd_}
-    inst_rsp {^inst_(valid|hit|index|segment|lot_class|collar_low|collar_high)\y}
-    perm_rsp {^perm_(valid|accept|reason)\y}
-}
-
-# hub registers that launch each request leg
-set launches {
-    inst_req {^u_hash\.inst_}
-    perm_req {^u_hash\.perm_}
-    upd {^u_update\.upd_}
-}
-
-# bank pins of each leg
-set bank_pins {
-    inst_req inst_req_* perm_req perm_req_* upd upd_*
-    inst_rsp inst_rsp_* perm_rsp perm_rsp_*
-}
-
-# registers whose names match
-proc registers_matching {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm CLK] ne "NULL" && [regexp $pattern [$inst getName]]} {
-            lappend found [$inst getName]
-        }
-    }
-    return $found
-}
+# legs, their registers and pins, and the planned layers of each hop
+source [file join [file dirname [info script]] spine_nets.tcl]
 
 proc pins_of {cells pin} {
     lmap cell $cells { sta::find_pin "$cell/$pin" }
@@ -78,9 +48,19 @@ proc hop {args} {
     set worst {}
     foreach end $ends {
         set points [get_property $end points]
-        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        if {$after ne ""} {
-            set delay [get_property [lindex $points end] arrival]
+        set delay [get_property [lindex $points end] arrival]
+        if {$after eq ""} {
+            # a path begins at the register's output, so the clock's late
+            # arrival at its clock pin is taken to count the clock-to-output
+            # in. The pin's own arrival property also holds data arrivals.
+            set start [get_property [lindex $points 0] pin]
+            set clock_pin "[get_full_name [$start instance]]/CLK"
+            with_output_to_variable text { report_arrival -scene slow [sta::find_pin $clock_pin] }
+            if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock_arrival]} {
+                error "spine report: no rising clk arrival at $clock_pin"
+            }
+            set delay [expr {$delay - $clock_arrival}]
+        } else {
             foreach point $points {
                 if {[string match $after [get_full_name [get_property $point pin]]]} {
                     set delay [expr {$delay - [get_property $point arrival]}]
@@ -205,7 +185,7 @@ proc legs {} {
     return $rows
 }
 
-set hub_return [registers_matching {^u_return\.}]
+set hub_return [registers_matching $hub_return_pattern]
 if {$routed} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
@@ -240,13 +220,19 @@ foreach row $timed {
     puts $out [format "%-9s %-6s %-8s %-10s %6s %5s %6s %6s %6s %6s %5s" \
         $leg $hop $position $bank $delay $pct $slack $wire $m6_delay $m6_pct $planned]
     set most [expr {$hop eq "spine" ? 65 : 40}]
-    if {$pct eq "-" || $pct > $most} {
-        puts $out "spine fail: $leg $hop at position $position ($bank) takes $pct% of the period, at most $most%"
+    if {$delay eq "-"} {
+        puts $out "spine fail: $leg $hop at position $position ($bank) has no path"
+        incr failures
+    } elseif {100.0 * $delay / $period > $most} {
+        puts $out [format "spine fail: %s %s at position %s (%s) takes %.1f%% of the period, at most %d%%" \
+            $leg $hop $position $bank [expr {100.0 * $delay / $period}] $most]
         incr failures
     }
 }
 
-# share of each hop's routed wire on each routing layer
+# share of each hop's routed wire on each routing layer and on the hop's
+# planned layers, which must carry two thirds of it at least
+set least_share [expr {2.0 / 3.0}]
 set routing_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -255,6 +241,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 foreach row $layered {
     lassign $row leg hop position bank nets lengths
+    set planned [dict get $planned_layers $leg $hop]
     set total 0.0
     dict for {layer length} $lengths {
         set total [expr {$total + $length}]
@@ -266,12 +253,25 @@ foreach row $layered {
         continue
     }
     set shares {}
+    set on_plan 0.0
     foreach layer $routing_layers {
         set length [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
         lappend shares $layer [format %.0f%% [expr {100.0 * $length / $total}]]
+        if {$layer in $planned} {
+            set on_plan [expr {$on_plan + $length / $total}]
+        }
     }
-    puts $out [format "spine layers: %-9s %-6s %-8s %-10s %s wire %.0f um nets %d" \
-        $leg $hop $position $bank $shares $total $nets]
+    puts $out [format "spine layers: %-9s %-6s %-8s %-10s %s wire %.0f um nets %d planned %s %.0f%%" \
+        $leg $hop $position $bank $shares $total $nets [join $planned +] [expr {100.0 * $on_plan}]]
+    if {$on_plan < $least_share} {
+        puts $out [format "spine fail: %s %s at position %s (%s) has %.0f%% of its wire on %s, at least %.0f%%" \
+            $leg $hop $position $bank [expr {100.0 * $on_plan}] [join $planned " and "] [expr {100.0 * $least_share}]]
+        incr failures
+    }
+}
+if {$routed && ![llength $layered]} {
+    puts $out "spine fail: no hop was measured on the routed layers"
+    incr failures
 }
 puts $out "spine: $failures failures"
 close $out

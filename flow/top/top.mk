@@ -128,7 +128,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # global route, judged before the detailed route
 $(TOP_STAMPS)/grt.md5: $(TOP_STAMPS)/cts.md5 FORCE
-	$(call stamp,$(TOP_STAMPS)/cts.md5 $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl tools/top_route.tcl,)
+	$(call stamp,$(TOP_STAMPS)/cts.md5 $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl $(TOP_FLOW)/spine_nets.tcl tools/top_route.tcl,)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.md5 $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt > $(TOP_REPORTS)/global_route.log 2>&1 || { tail -30 $(TOP_REPORTS)/global_route.log; exit 1; }
@@ -321,7 +321,8 @@ clock-check-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	@grep -h -E "^clock (insertion|position|slew [a-z]+ [a-z]+:)" $(TOP_CHECKS)/skew_*.log $(TOP_CHECKS)/slew_*.log
 	@! grep -h "^clock fail" $(TOP_CHECKS)/skew_*.log $(TOP_CHECKS)/slew_*.log
 
-# each bus leg at each position on the routed top, with extracted wires
+# each bus leg at each position on the routed top, with extracted wires,
+# and the share of its wire on its planned layers
 .PHONY: spine-check-top
 spine-check-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	mkdir -p $(TOP_CHECKS)
