@@ -479,7 +479,11 @@ The channels carry no cells. The top's 12,000 cells take about 2,400 um² of the
      -
 
 Bank positions are snapped to the row and track grid and to the manufacturing
-grid.
+grid. As built, the bank is 159.30 um square, the hub column and the spine
+are 30.24 um wide, the core margins are 1.08 um east and west and 2.16 um
+north and south, and the die is 699.60 um by 353.16 um
+(``flow/top/config.mk``). The 30.24 um spine holds the bus tracks with room
+to spare (Viseite-RDR bus plan).
 
 .. list-table:: Top pins
    :header-rows: 1
