@@ -5,3 +5,7 @@
 # the hook before the tree sets on the ingress registers is built as skew
 # (-latency_as_skew) and then removed.
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -max_skew 30 -latency_as_skew"
+# with the trunk, only the nets that the hook names are built on
+if {[info exists ::clock_tree_nets]} {
+    append ::env(CTS_ARGS) " -clk_nets [list $::clock_tree_nets]"
+}
