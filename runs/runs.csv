@@ -69,3 +69,7 @@ views,13.8,0.0,11.8,,,2567.3,16427,"top, views from the sign-off extraction with
 global_route,-28.8,-28.8,4.1,145,,2581.3,16684,"top, spine nets held to their hops' layer ranges alone: 316 instrument request spine nets off their range in the global route (spine_layers.rst, run 1)"
 global_route,-1.1,-3.8,1.0,702,,2722.6,15144,"top, spine layer ranges and the router's M2 cut by 90% between the bank rows: 700 gcell edges in the reserve, none short of tracks (spine_layers.rst, run 2)"
 final,17.7,0.0,8.7,0,0,2722.6,15144,"top, spine layer ranges: every hop 98% or more on its planned layers, request hop to position 3 at 52%; sign-off setup +16.8 ps, hold +11.7 ps (spine_layers.rst, run 2)"
+final,37.5,0.0,9.0,,,2744.0,18786,"top, hub registers built 95 ps ahead of the stations: ingress +33.7/+19.3 ps, flat setup -55.3 ps, dropped (top_clock_trunk.rst, run 12)"
+final,56.2,0.0,7.2,,,2478.1,15066,"top, clock trunk, hub fed from the port through 20 delay cells: ingress +61.5/+13.6 ps, flat hold -23.4 ps, dropped (top_clock_trunk.rst, run 13)"
+final,28.2,0.0,11.3,0,0,2552.2,15589,"top, clock trunk, hub fed back from 275 um through 6 delay cells: ingress +27.5/+26.5 ps on the sign-off extraction, flat passes (top_clock_trunk.rst, run 14)"
+final,24.0,0.0,11.2,0,0,2587.1,16463,"top, as run 14 with 7 delay cells: ingress +25.9/+17.2 ps (top_clock_trunk.rst, run 15)"

@@ -116,7 +116,7 @@ endef
 
 # clock tree
 $(TOP_STAMPS)/cts.md5: $(TOP_STAMPS)/place.md5 FORCE
-	$(call stamp,$(TOP_STAMPS)/place.md5 $(TOP_FLOW)/backend.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/scan_reorder.tcl $(TOP_FLOW)/spine_repair.tcl tools/top_cts.tcl $(TOP_BANK_SLOW) $(TOP_BANK_FAST),$(TOP_THREADS))
+	$(call stamp,$(TOP_STAMPS)/place.md5 $(TOP_FLOW)/backend.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/scan_reorder.tcl $(TOP_FLOW)/spine_repair.tcl tools/top_cts.tcl $(TOP_BANK_SLOW) $(TOP_BANK_FAST),$(TOP_THREADS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.md5 $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-4_1_cts do-4_cts > $(TOP_REPORTS)/cts.log 2>&1 || { tail -30 $(TOP_REPORTS)/cts.log; exit 1; }
