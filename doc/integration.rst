@@ -305,7 +305,7 @@ own grid above M9 must join them from above.
 
    * - layer
      - width (um)
-     - pitch (um)
+     - pitch of each rail (um)
      - use
    * - M1, M2
      - 0.018
@@ -321,12 +321,12 @@ own grid above M9 must join them from above.
      - straps over the hub and spine rows
    * - M7
      - 0.544
-     - 21.6, and 5.4 over each bank
+     - 21.6, and 2.7 over each bank
      - straps joining the M6 grid and the bank's M6 supply pins to M8
    * - M8
      - 1.6
-     - 10.8
-     - mesh over the whole die
+     - 5.4
+     - mesh over the whole die, VSS straps over the banks' VSS pins
    * - M9
      - 1.6
      - 10.8
@@ -334,14 +334,18 @@ own grid above M9 must join them from above.
 
 Inside each bank, M1 and M2 carry the cell rails, M5 and M6 the straps at a
 pitch of 5.4 um, and M5 straps at 2.4 um pick up the SRAMs' M4 rails. The
-bank's supply pins are on M6.
+bank's supply pins are on M6. Over each bank one pair of M7 straps is
+centred on the bank's middle, 79.65 um from its west edge, with VSS to the
+west.
+
+Feed from the chip
+~~~~~~~~~~~~~~~~~~
 
 The static drop of each level is computed with the supply held ideal at
 the points where the grid of the level above joins the level's top supply
 straps. These points are the supply sources of the two sign-off
-configurations. Their spacing is an assumption of the supply model, not a
-property of the layout, and integration must join the straps at least as
-densely. A sparser feed must have the drop of the top computed again.
+configurations. The chip must join the block's M9 straps at least as
+densely as the top's sources, on both rails.
 
 .. list-table:: Feed of the supply model
    :header-rows: 1
@@ -357,40 +361,46 @@ densely. A sparser feed must have the drop of the top computed again.
      - the chip's grid above M9
      - the top's M7 straps over the bank
    * - pitch along each strap
-     - 21.6 um, VSS half a pitch from VDD
-     - 10.8 um
+     - 43.2 um, VSS half a pitch from VDD
+     - 10.8 um, at every fourth M7 strap of the rail
    * - points of one join
      - three, 6 um apart along the strap
      - one
    * - joins on VDD and VSS
-     - 256 and 240
-     - 435 and 450
+     - 128 and 112
+     - 435 and 420
    * - points on VDD and VSS
-     - 768 and 720
-     - 435 and 450
+     - 384 and 336
+     - 435 and 420
 
-At the top, the first VDD join is centred at x = 9.68 um, y = 10.8 um, and
-the first VSS join at x = 28.08 um, y = 21.6 um. A join there stands for a
-via array about 12 um long on the strap. Only joins that lie wholly inside
-the core are kept.
-
-The drop rises as the feed thins, because the current then spreads farther
-along the M9 and M8 straps from each join before it reaches the cells and
-the bank pins. With joins every 43.2 um along the straps (384 points on VDD
-and 336 on VSS), the drop of the routed top rises by 16% on VDD and 19% on
-VSS, and VSS then exceeds the top's share.
+At the top this is one join a rail in every 43.2 um by 43.2 um, with the
+rails staggered. The first VDD join is centred at x = 9.68 um, y = 21.6 um,
+and the first VSS join at x = 28.08 um, y = 43.2 um. A join stands for a via
+array about 12 um long on the 1.6 um strap. Only joins that lie wholly
+inside the core are kept, so VSS has seven rows of joins and VDD eight.
+A sparser feed, or joins placed otherwise, must have the drop of the top
+computed again.
 
 Both lists are generated from the grid settings of the two levels and the
 feed pitch by ``flow/power_sources.py`` (``make power-sources``), and
 ``make check-power-sources`` fails where a committed list differs from what
 the script generates. ``make ir-feed-top`` computes the drop of the routed
-top at the committed feed and at a sparser one (``SPARSE_FEED_PITCH``,
-43.2 um by default).
+top at the committed feed and at another pitch along the straps
+(``OTHER_FEED_PITCH``, 21.6 um by default), and ``make drop-map-top`` draws
+the drop of each rail from the voltages of a sign-off run.
+
+Static drop
+~~~~~~~~~~~
 
 The static drop is limited to 3% of the supply on each rail. Because the
 drops of the two levels add, 1.5% (10.5 mV) is given to the bank, from its
 M6 supply pins to its cells, and 1.5% to the top, from its sources to the
 bank pins and its own cells (Viseite-RDR bank budgets, section IR drop).
+
+The drop analysis draws each bank's current at the middle of each of its
+M6 supply pins, 1.95 mA a pin on each rail. The top's drop is therefore
+worst at a bank's middle, and it grows with the distance from that middle
+to the nearest fed M9 strap of the rail, which differs from bank to bank.
 
 .. list-table:: Static drop (estimates)
    :header-rows: 1
@@ -402,39 +412,52 @@ bank pins and its own cells (Viseite-RDR bank budgets, section IR drop).
      - run record
    * - bank
      - fed at its M6 straps every 10.8 um
-     - 0.57% (3.99 mV)
-     - 0.51% (3.6 mV)
-     - Release 1.0
+     - 0.57% (3.96 mV)
+     - 0.51% (3.59 mV)
+     - Supply feed of the top
    * - top
      - first grid, fed every 43.2 um along the straps
      - 1.92%
      - 2.17%
      - Routing of the top
    * - top
-     - final grid, fed every 43.2 um along the straps
+     - release 1.0 grid, fed every 21.6 um along the straps
+     - 1.21% (8.5 mV)
+     - 1.42% (9.92 mV)
+     - Release 1.0
+   * - top
+     - release 1.0 grid, fed every 43.2 um along the straps
      - 1.41% (9.89 mV)
      - 1.68% (11.8 mV)
      - Supply feed of the top
    * - top
+     - final grid, fed every 43.2 um along the straps
+     - 0.90% (6.29 mV)
+     - 0.88% (6.18 mV)
+     - Supply feed of the top
+   * - top
      - final grid, fed every 21.6 um along the straps
-     - 1.21% (8.5 mV)
-     - 1.42% (9.92 mV)
-     - Release 1.0
-
-The release run computed the drop at the committed feed of 21.6 um only,
-and the rows at 43.2 um come from earlier routed tops. The layout of the run
-record Supply feed of the top gave the same drop at the committed feed as
-the release run.
+     - 0.81% (5.70 mV)
+     - 0.73% (5.11 mV)
+     - Supply feed of the top
 
 Each bank counts with the 41.0 mW of its own sign-off run on the workload,
-36.8 mW of it in the SRAMs. On the same workload the top's sign-off run
-gives 341.9 mW for the whole block, of which the eight banks draw 328 mW and
-the top's own cells 13.9 mW. Both figures come from the release run, at the
-typical corner. The SRAMs have a typical view only, and the top's drop sees
-each bank only through that figure, so every drop above is an estimate.
-The bank was fed under M7 straps 10.8 um apart, and the top's grid places
-them 5.4 um apart over each bank, so the bank's figure errs on the safe
-side.
+36.8 mW of it in the SRAMs (run record Release 1.0). On the same workload
+the top's own cells draw 15.0 mW in the final layout, and the whole block
+343 mW at the typical corner. The SRAMs have a typical view only, and the
+top's drop sees each bank only through that figure, so every drop above is
+an estimate. The bank's model takes one of every four joins that the top's
+M7 straps give it, so the bank's figure errs on the safe side.
+
+.. figure:: images/top_drop.png
+   :width: 100%
+
+   Static drop of the final grid at the committed feed, VDD above and VSS
+   below, each cell drawn at its supply pin and each bank as a square at the
+   point that the drop analysis reports for it. Drawn by
+   ``flow/drop_map.py`` from the voltages of the top's sign-off ir run on
+   the final layout (run record Supply feed of the top). The scale ends at
+   the top's share of 1.5%.
 
 Hand-off views
 --------------

@@ -19,7 +19,7 @@ END_MARK = "# end of generated sources"
 
 # feed that the supply model assumes at each level
 FEEDS = {
-    "top": {"feed_pitch": "21.6", "strap_step": 4, "ground_strap": 2, "feed_points": 3, "point_spacing": "6"},
+    "top": {"feed_pitch": "43.2", "strap_step": 4, "ground_strap": 2, "feed_points": 3, "point_spacing": "6"},
     "bank": {"feed_pitch": "10.8", "strap_step": 1, "ground_strap": 0, "feed_points": 1, "point_spacing": "0"},
 }
 
@@ -141,12 +141,8 @@ def level_sources(level, feed):
         above = stripe(TOP_PDN, "bank", "M7")
         if pitch % above["pitch"]:
             raise SourceError(f"feed pitch {um(pitch)} is not a multiple of the top's M7 pitch {um(above['pitch'])}")
-        # The feeds keep the places of the first supply model, VDD at the
-        # offset plus half a strap width. The routed top centres its VSS
-        # strap at the offset, so each feed lies within 1.4 um of the top's
-        # strap of its net along the bank strap.
-        starts = {"VDD": above["offset"] + above["width"] // 2}
-        starts["VSS"] = starts["VDD"] + above["width"] + above["spacing"]
+        # feeds at the centres of the top's straps, VSS at the offset as routed
+        starts = {"VSS": above["offset"], "VDD": above["offset"] + above["width"] + above["spacing"]}
         along = {net: feed_centres(starts[net], pitch, core[0], core[2], reach) for net in starts}
 
     sources = {}

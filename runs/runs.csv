@@ -73,3 +73,5 @@ final,37.5,0.0,9.0,,,2744.0,18786,"top, hub registers built 95 ps ahead of the s
 final,56.2,0.0,7.2,,,2478.1,15066,"top, clock trunk, hub fed from the port through 20 delay cells: ingress +61.5/+13.6 ps, flat hold -23.4 ps, dropped (top_clock_trunk.rst, run 13)"
 final,28.2,0.0,11.3,0,0,2552.2,15589,"top, clock trunk, hub fed back from 275 um through 6 delay cells: ingress +27.5/+26.5 ps on the sign-off extraction, flat passes (top_clock_trunk.rst, run 14)"
 final,24.0,0.0,11.2,0,0,2587.1,16463,"top, as run 14 with 7 delay cells: ingress +25.9/+17.2 ps (top_clock_trunk.rst, run 15)"
+final,4.8,0.0,8.8,0,0,2834.1,16387,"top, M8 straps every 5.4 um and bank M7 straps every 2.7 um with a pair on each bank's middle: static drop 0.90% (VDD) and 0.88% (VSS) at a feed every 43.2 um, sign-off setup +27.2 ps and hold +10.5 ps (supply_feed.rst)"
+final,-2.2,-4.2,10.8,,,2681.0,15602,"top, M8 change alone: drop 0.84% (VDD) and 1.10% (VSS) at a feed every 43.2 um, setup -18.0 ps after global route and -2.2 ps final, not kept (supply_feed.rst)"
