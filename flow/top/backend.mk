@@ -9,9 +9,12 @@ export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/rdr_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CTS_SETTINGS = $(PROJECT_ROOT)/tools/top_cts.tcl
 # the hub's tap is fed back from this point of the clock trunk (um), through
-# delay cells that trim it to the banks' mean arrival at both corners
+# delay cells that trim it to the banks' mean arrival at both corners; with
+# the spine's buses on their layers and the trunk's spacing rule, four cells
+# keep flat timing's reference, which the banks' registers set, near the
+# top's own
 export CLOCK_HUB_RETURN = 275
-export CLOCK_HUB_DELAY = 6
+export CLOCK_HUB_DELAY = 4
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export INGRESS_HOLD_EXTRA = 5

@@ -12,15 +12,17 @@ proc registers {pattern} {
 # The spine hops have a whole period by the constraints, so a repair that
 # stops at zero slack, or sizes cells down for area where slack is left,
 # leaves them far slower than the bus plan's figures, on which the choice of
-# a mid-spine station rests. For this repair only, request and update hops
-# aim at 52% of the period and response hops at 55%.
+# a mid-spine station rests. With the clock trunk and the buses on their
+# planned layers, the routed hops came out up to 17% of the period slower
+# than this repair left them, so for this repair only, request and update
+# hops aim at 45% of the period and response hops at 48%.
 set period [get_property [get_clocks clk] period]
 set hub_launch [registers {^u_(hash\.(inst|perm)|update\.upd)_}]
 set request_stations [registers {^u_tap[0-3]/(north_|south_)?(inst_req|perm_req|upd)_}]
 set response_stations [registers {^u_tap[0-3]/(inst_(valid|hit|index|segment|lot_class|collar_low|collar_high)|perm_(valid|accept|reason))\y}]
 set hub_return [registers {^u_return\.}]
-set_max_delay [expr {0.52 * $period}] -from $hub_launch -to $request_stations
-set_max_delay [expr {0.55 * $period}] -from $response_stations -to $hub_return
+set_max_delay [expr {0.45 * $period}] -from $hub_launch -to $request_stations
+set_max_delay [expr {0.48 * $period}] -from $response_stations -to $hub_return
 if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
     source $::env(TOP_REPAIR_SETTINGS)
 }
