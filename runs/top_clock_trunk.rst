@@ -4,8 +4,10 @@ Clock trunk of the top and the ingress window
 The release layout (run 11 of the run record of the top's hold cells) left
 the ``hdr_*`` inputs at +13.8 ps of setup at the slow corner and +15.9 ps of
 hold at the fast one, on the sign-off extraction, against an aim of 15 ps
-on each side. Runs 12 to 15 below changed the top's clock tree. Run 14 is
-the layout that the flow now builds.
+on each side. Runs 12 to 15 below changed the top's clock tree on the
+release's routing and supply grid. Runs 16 to 28 then joined the trunk with
+the spine's layer ranges and the new supply grid, and run 28 is the layout
+that the flow now builds.
 
 Tree of the release
 -------------------
@@ -192,26 +194,147 @@ Both meet the aim. The hold side moved by 9 ps for some 20 ps of the hub's
 place, more than the derates explain, so much of the spread between
 layouts still comes from the repairs' padding.
 
+With the spine layers and the new grid
+--------------------------------------
+
+The spine's buses on their planned layers (run record Spine layers) and the
+denser M8 and bank M7 straps (run record Supply feed) were joined with run
+14's trunk in run 16. The window then closed to +6.6 ps of setup and
++13.1 ps of hold. The tree was the same after it was built, but after
+routing every position's station and bank pins came 16 to 43 ps later at
+the slow corner. The trunk runs on M6 along the spine, where the request
+and response buses now lie, and on the sign-off extraction its nets had
+55% more capacitance than in run 14 (114 fF against 74 fF, the hub's return
+leg 56 against 34 fF). The port budgets' reference, the mean arrival of
+the top's registers, moved later with the stations, so the hold cells put
+in after the tree were more than the routed layout needed.
+
+Each later run changed one thing, judged on the sign-off extraction with
+``signoff run --only clocks,slack,electrical,parasitics``, ``make
+port-window`` and ``make flat-timing FLAT_EXTRACTION=signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ``hdr_*`` setup / hold (ps)
+     - flat hold, func / shift, fast (ps)
+     - result
+   * - 16
+     - run 14's trunk with the spine's layer ranges
+     - +6.6 / +13.1
+     - not run
+     - the trunk's nets slower after routing
+   * - 17
+     - and the new supply grid
+     - +9.1 / +18.0
+     - not run
+     - as run 16
+   * - 18
+     - trunk, taps and return leg at three times the layers' spacing
+     - +11.2 / +30.7
+     - not run
+     - mean arrival at the port registers 547 ps, against 590 ps
+   * - 19
+     - ingress hold aimed 7 ps below the rest
+     - +36.3 / +16.8
+     - not run
+     - not kept
+   * - 20
+     - aimed 2 ps below the rest
+     - +26.0 / +21.2
+     - +2.1 / -1.1
+     - flat shift hold fails at ``scan_in[0]``
+   * - 21
+     - and five delay cells before the hub
+     - +31.7 / +11.9
+     - +2.8 / +7.1
+     - hold side under 15 ps
+   * - 22
+     - four delay cells
+     - +42.7 / +13.6
+     - +10.0 / +7.1
+     - hold side under 15 ps
+   * - 23
+     - four delay cells, hold aim of the release (5 ps above the rest)
+     - +29.6 / +19.4
+     - +9.8 / +8.6
+     - three spine hops over 65% (65.1% to 67.9%)
+   * - 24
+     - hold aimed 9 ps above the rest
+     - +15.6 / +23.3
+     - +10.0 / +7.5
+     - not kept
+   * - 25
+     - run 23 with the spine repair's targets measured without clock
+       latency and the ingress registers 35 ps ahead
+     - +27.4 / +22.2
+     - +10.0 / +10.0
+     - four spine hops over 65% (up to 78.0%)
+   * - 26
+     - run 25 with the ingress registers 45 ps ahead
+     - +10.8 / +24.9
+     - +10.0 / +8.3
+     - not kept
+   * - 27
+     - run 23 with the spine repair aimed at 48% and 50%
+     - +26.3 / +23.7
+     - +10.0 / +7.4
+     - every check passes, port registers 45.3 ps from their mean
+   * - 28
+     - run 23 with the spine repair aimed at 45% and 48%
+     - +30.2 / +21.4
+     - +10.0 / +9.8
+     - every check passes, kept
+   * - 29
+     - the spine's layer ranges and the new grid without the trunk, the
+       spine repair at 52% and 55%
+     - +26.3 / +7.6
+     - +6.7 / +10.0
+     - flat setup at the slow corner -12.0 ps
+
+In flat timing the reference is the mean arrival of every register, the
+banks' included, so the hub must lie near the banks' mean as well as the
+top's. Fewer delay cells before the hub took it earlier against both, which
+the flat hold at the ingress and scan inputs needed (runs 20 to 22). The
+split between setup and hold then follows the hold cells of the ingress
+paths, which the ingress hold aim sets (runs 22 to 24). With the release's
+aim the window is +29.6/+19.4 ps.
+
+The spine repair aims the hops at a share of the period through
+``set_max_delay``, which counts the clock latency at both ends. With the
+trunk the stations at position 3 are clocked about 100 ps after the hub,
+and the routed hops came out up to 17% of the period slower than the repair
+had left them on the global routes, with hold cells at the far stations and
+INVx4 repeaters at 60 to 130 ps of slew. Measured without clock latency
+(runs 25 and 26) the targets were out of the repair's reach and the hops
+got slower still. Aimed at 45% and 48% of the period with the latency
+counted, every hop stays at or under 62% (run 28: request and update hops
+to position 3 at 570 to 585 ps).
+
+Run 28 on the sign-off extraction: setup +30.2 ps at ``hdr_data[78]``, hold
++11.2 ps, port registers at most 43.0 ps from their mean at the slow
+corner (limit 47.05 ps), worst clock slew 54.7 ps at the slow corner, flat
+timing setup +44.0 ps and hold +10.0 ps in ``func`` and +9.8 ps in
+``shift``, every spine hop on its layers and at most 62% of the period,
+16,070 top cells. Without the trunk (run 29) the hold side fell to 7.6 ps
+and flat timing failed at the slow corner, so the trunk stays.
+
 Weaknesses and what was not checked
 -----------------------------------
 
-* The stations now differ by position, 403 to 638 ps at the slow corner.
-  The spine hops take that skew: the response hops from position 3 have
-  +246 ps of setup left, and the worst spine hop is the update leg to
-  position 3 at 58% of the period (56% before, planned 52%).
+* The stations differ by position, about 400 to 640 ps at the slow
+  corner, and the spine hops take that skew. The spine repair's targets of
+  45% and 48% were found by layout (runs 27 and 28), not derived.
 * ``pclk``'s gated branches are built apart from its other registers, so
   the APB port registers stand 61 ps from ``pclk``'s mean arrival at the
   slow corner, against 4 ps before, inside the 500 ps bound.
-* Run 14 was built twice from the clock tree on, with the same DEF, so the
-  flow repeats it. Its neighbour run 15 had 2.2 ps to spare on the hold
-  side and 3.2 ps of flat hold in shift, so a small change elsewhere in
-  the top can still take the hold side under 15 ps.
+* The window moved by up to 17 ps on either side between neighbouring
+  layouts (runs 20 to 24), so a small change elsewhere in the top can still
+  take one side under 15 ps. Run 28 has 6.4 ps to spare on the hold side.
 * The reference register sits on a gated branch, which the trunk's feed of
   the gate placed near the mean. A change to that feed moves the reference.
-* Not run on these layouts: the whole sign-off run and its checks lock,
-  design, bench, coverage, mutants, size, frozen, macros, grid, drc, lvs,
-  rebuilt, levels, goals and faults, the top's views and their read-back,
-  the scan shift and reset checks, and anything in the bank, which did not
-  change. The record check compared only the figures of the checks that
-  ran. The documents that describe the top's tree still describe the
-  release's.
+* Runs 12 to 29 ran only the sign-off groups named above. The whole
+  sign-off run of run 28's layout is the release run (run record Release
+  1.1).
