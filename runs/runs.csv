@@ -75,17 +75,17 @@ final,28.2,0.0,11.3,0,0,2552.2,15589,"top, clock trunk, hub fed back from 275 um
 final,24.0,0.0,11.2,0,0,2587.1,16463,"top, as run 14 with 7 delay cells: ingress +25.9/+17.2 ps (top_clock_trunk.rst, run 15)"
 final,4.8,0.0,8.8,0,0,2834.1,16387,"top, M8 straps every 5.4 um and bank M7 straps every 2.7 um with a pair on each bank's middle: static drop 0.90% (VDD) and 0.88% (VSS) at a feed every 43.2 um, sign-off setup +27.2 ps and hold +10.5 ps (supply_feed.rst)"
 final,-2.2,-4.2,10.8,,,2681.0,15602,"top, M8 change alone: drop 0.84% (VDD) and 1.10% (VSS) at a feed every 43.2 um, setup -18.0 ps after global route and -2.2 ps final, not kept (supply_feed.rst)"
-final,6.9,0.0,11.9,,0,2644.3,17138,"top, clock trunk with the spine layer ranges: ingress +6.6/+13.1 ps on the sign-off extraction, trunk nets +55% capacitance (top_clock_trunk.rst, run 16)"
-final,8.2,0.0,11.0,,0,2624.1,16790,"top, as run 16 with the new supply grid: ingress +9.1/+18.0 ps (top_clock_trunk.rst, run 17)"
-final,10.9,0.0,11.0,,0,2603.5,16619,"top, trunk nets at three times the spacing: ingress +11.2/+30.7 ps (top_clock_trunk.rst, run 18)"
-final,34.6,0.0,11.7,,0,2602.1,16571,"top, ingress hold aimed 7 ps below the rest: ingress +36.3/+16.8 ps, not kept (top_clock_trunk.rst, run 19)"
-final,26.1,0.0,10.6,,0,2590.7,16471,"top, ingress hold aimed 2 ps below the rest: ingress +26.0/+21.2 ps, flat shift hold -1.1 ps (top_clock_trunk.rst, run 20)"
-final,29.4,0.0,11.7,,0,2557.3,16170,"top, five delay cells before the hub: ingress +31.7/+11.9 ps (top_clock_trunk.rst, run 21)"
-final,43.6,0.0,10.9,,0,2466.9,15565,"top, four delay cells before the hub: ingress +42.7/+13.6 ps (top_clock_trunk.rst, run 22)"
-final,31.0,0.0,10.1,,0,2541.2,16046,"top, four delay cells, release hold aim: ingress +29.6/+19.4 ps, three spine hops over 65% (top_clock_trunk.rst, run 23)"
-final,17.4,0.0,11.3,,0,2520.9,15961,"top, ingress hold aimed 9 ps above the rest: ingress +15.6/+23.3 ps, not kept (top_clock_trunk.rst, run 24)"
-final,30.6,0.0,12.0,,0,2616.8,17103,"top, spine repair without clock latency, ingress 35 ps ahead: ingress +27.4/+22.2 ps, four spine hops over 65% (top_clock_trunk.rst, run 25)"
-final,14.6,0.0,10.7,,0,2638.2,16843,"top, spine repair without clock latency: ingress +10.8/+24.9 ps, not kept (top_clock_trunk.rst, run 26)"
-final,27.4,0.0,10.8,,0,2524.6,15936,"top, spine repair aimed at 48%/50%: ingress +26.3/+23.7 ps, every check passes (top_clock_trunk.rst, run 27)"
-final,31.8,0.0,9.2,,0,2555.4,16070,"top, spine repair aimed at 45%/48%: ingress +30.2/+21.4 ps, spine hops at most 62%, flat passes (top_clock_trunk.rst, run 28)"
-final,23.2,0.0,4.6,,0,2913.3,16796,"top, spine layer ranges and new grid without the trunk: ingress +26.3/+7.6 ps, flat setup -12.0 ps (top_clock_trunk.rst, run 29)"
+final,6.9,0.0,11.9,,,2644.3,17138,"top, clock trunk with the spine layer ranges: ingress +6.6/+13.1 ps on the sign-off extraction, trunk nets +55% capacitance (top_clock_trunk.rst, run 16)"
+final,8.2,0.0,11.0,,,2624.1,16790,"top, as run 16 with the new supply grid: ingress +9.1/+18.0 ps (top_clock_trunk.rst, run 17)"
+final,10.9,0.0,11.0,,,2603.5,16619,"top, trunk nets at three times the spacing: ingress +11.2/+30.7 ps (top_clock_trunk.rst, run 18)"
+final,34.6,0.0,11.7,,,2602.1,16571,"top, ingress hold aimed 7 ps below the rest: ingress +36.3/+16.8 ps, not kept (top_clock_trunk.rst, run 19)"
+final,26.1,0.0,10.6,,,2590.7,16471,"top, ingress hold aimed 2 ps below the rest: ingress +26.0/+21.2 ps, flat shift hold -1.1 ps (top_clock_trunk.rst, run 20)"
+final,29.4,0.0,11.7,,,2557.3,16170,"top, five delay cells before the hub: ingress +31.7/+11.9 ps (top_clock_trunk.rst, run 21)"
+final,43.6,0.0,10.9,,,2466.9,15565,"top, four delay cells before the hub: ingress +42.7/+13.6 ps (top_clock_trunk.rst, run 22)"
+final,31.0,0.0,10.1,,,2541.2,16046,"top, four delay cells, release hold aim: ingress +29.6/+19.4 ps, three spine hops over 65% (top_clock_trunk.rst, run 23)"
+final,17.4,0.0,11.3,,,2520.9,15961,"top, ingress hold aimed 9 ps above the rest: ingress +15.6/+23.3 ps, not kept (top_clock_trunk.rst, run 24)"
+final,30.6,0.0,12.0,,,2616.8,17103,"top, spine repair without clock latency, ingress 35 ps ahead: ingress +27.4/+22.2 ps, four spine hops over 65% (top_clock_trunk.rst, run 25)"
+final,14.6,0.0,10.7,,,2638.2,16843,"top, spine repair without clock latency: ingress +10.8/+24.9 ps, not kept (top_clock_trunk.rst, run 26)"
+final,27.4,0.0,10.8,,,2524.6,15936,"top, spine repair aimed at 48%/50%: ingress +26.3/+23.7 ps, every check passes (top_clock_trunk.rst, run 27)"
+final,31.8,0.0,9.2,,,2555.4,16070,"top, spine repair aimed at 45%/48%: ingress +30.2/+21.4 ps, spine hops at most 62%, flat passes (top_clock_trunk.rst, run 28)"
+final,23.2,0.0,4.6,,,2913.3,16796,"top, spine layer ranges and new grid without the trunk: ingress +26.3/+7.6 ps, flat setup -12.0 ps (top_clock_trunk.rst, run 29)"
