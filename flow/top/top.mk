@@ -173,10 +173,11 @@ TOP_VIEWS := $(TOP)/views
 TOP_VIEW_CORNERS := slow typical fast
 # The view gives the input driver the clock port's whole pin capacitance as
 # one load, where the routed port net shields part of it behind about
-# 120 ohm, so the view clocks its registers up to 0.04 ps late with 0.4 ps
-# more slew and reads input setup up to 0.17 ps optimistic. Every input setup
-# table of the views is moved up by this guard (ps).
-TOP_VIEW_SETUP_GUARD := 0.5
+# 120 ohm, so the view clocks its registers late with more slew and reads
+# input setup optimistic, by up to 0.17 ps at hdr_* and 0.54 ps at apb_*,
+# whose pclk pin carries more load. Every input setup table of the views is
+# moved up by this guard (ps).
+TOP_VIEW_SETUP_GUARD := 1.0
 TOP_SIGNOFF := $(BUILD)/signoff/rdr
 TOP_SIGNOFF_CORNER_slow := SS
 TOP_SIGNOFF_CORNER_typical := TT
