@@ -87,35 +87,36 @@ within 40%.
      - ``inst_req_valid``, ``inst_req_bucket[7:0]``, ``inst_req_key[63:0]``,
        ``inst_req_version``
      - ``u_inst`` input register, E3
-     - 122 ps (13%), ``u_bank_s0``
+     - 278 ps (30%), ``u_bank_s3``
    * - permission request
      - ``perm_req_valid``, ``perm_req_bucket[7:0]``, ``perm_req_firm[15:0]``,
        ``perm_req_segment[6:0]``, ``perm_req_version``,
        ``perm_req_order_type[3:0]``, ``perm_req_side[1:0]``,
        ``perm_req_quantity[31:0]``, ``perm_req_lot_class[3:0]``
      - ``u_perm`` and ``u_entitle`` input registers, E11
-     - 155 ps (16%), ``u_bank_s2``
+     - 301 ps (32%), ``u_bank_s3``
    * - update
      - ``upd_valid``, ``upd_table[1:0]``, ``upd_way[1:0]``,
        ``upd_address[7:0]``, ``upd_data[127:0]``
      - ``u_update`` input register, E3 or E11
-     - 151 ps (16%), ``u_bank_s0`` and ``u_bank_s1``
+     - 317 ps (34%), ``u_bank_s3``
    * - instrument response
      - ``inst_rsp_valid``, ``inst_rsp_hit``, ``inst_rsp_index[15:0]``,
        ``inst_rsp_segment[6:0]``, ``inst_rsp_lot_class[3:0]``,
        ``inst_rsp_collar_low[15:0]``, ``inst_rsp_collar_high[15:0]``
      - ``u_inst`` output register, E6
-     - 63 ps (7%), ``u_bank_s2``
+     - 156 ps (17%), ``u_bank_s1``
    * - permission response
      - ``perm_rsp_valid``, ``perm_rsp_accept``, ``perm_rsp_reason[4:0]``
      - ``u_entitle`` output register, E14
-     - 121 ps (13%), ``u_bank_n2``
+     - 185 ps (20%), ``u_bank_n0``
 
 The requests and the update use more of the top's share than the
-responses. The longest are the permission request and update hops into the
-south banks, at 120 ps to 155 ps, while every request and update hop into a
-north bank takes 68 ps to 140 ps. The banks' port registers run 4.9 ps to
-27.4 ps behind their stations at every corner (Viseite-RDR integration,
+responses. The longest are the permission request and update hops into
+``u_bank_s3``, whose station registers stand up to 55 um west of the bank's
+pins, at 301 ps and 317 ps, measured from the station's clock pin so that
+its clock-to-output counts in. The banks' port registers lie -7.3 ps to
++8.8 ps from their stations at every corner (Viseite-RDR integration,
 section Clocks and scan).
 
 Inside the bank, the bank's sign-off run on its final layout in the release
@@ -184,60 +185,59 @@ of the corner). In each run every driver with a load was annotated, and the
      - ``shift`` slow setup / hold
      - ``shift`` fast setup / hold
    * - ``u_bank_n0``
-     - 220.9 / 107.8
-     - 581.0 / 33.1
-     - 4,310.4 / 107.8
-     - 4,595.8 / 33.1
+     - 239.0 / 153.2
+     - 563.4 / 68.7
+     - 4,422.2 / 153.2
+     - 4,665.9 / 68.7
    * - ``u_bank_n1``
-     - 254.5 / 115.7
-     - 544.0 / 33.2
-     - 4,047.6 / 115.7
-     - 4,458.6 / 33.2
+     - 230.9 / 146.7
+     - 551.4 / 61.8
+     - 4,132.1 / 146.7
+     - 4,507.5 / 61.8
    * - ``u_bank_n2``
-     - 229.8 / 115.2
-     - 520.9 / 28.5
-     - 3,829.2 / 115.2
-     - 4,315.5 / 28.5
+     - 225.6 / 148.3
+     - 558.0 / 65.8
+     - 3,721.4 / 148.3
+     - 4,275.3 / 65.8
    * - ``u_bank_n3``
-     - 220.2 / 140.5
-     - 524.6 / 57.2
-     - 3,529.0 / 140.5
-     - 4,163.1 / 57.2
+     - 266.7 / 136.5
+     - 587.8 / 59.8
+     - 3,369.2 / 136.5
+     - 4,077.6 / 59.8
    * - ``u_bank_s0``
-     - 214.2 / 120.9
-     - 574.6 / 38.9
-     - 4,257.0 / 120.9
-     - 4,563.8 / 38.9
+     - 236.6 / 161.6
+     - 564.6 / 71.5
+     - 4,378.0 / 161.6
+     - 4,651.2 / 71.5
    * - ``u_bank_s1``
-     - 309.5 / 120.4
-     - 586.1 / 36.8
-     - 4,083.6 / 120.4
-     - 4,473.6 / 36.8
+     - 286.9 / 159.4
+     - 577.1 / 67.2
+     - 4,140.6 / 159.4
+     - 4,503.0 / 67.2
    * - ``u_bank_s2``
-     - 253.0 / 124.1
-     - 535.2 / 32.3
-     - 3,740.7 / 124.1
-     - 4,288.3 / 32.3
+     - 280.1 / 159.5
+     - 591.2 / 68.6
+     - 3,704.4 / 159.5
+     - 4,260.6 / 68.6
    * - ``u_bank_s3``
-     - 268.0 / 138.2
-     - 592.9 / 61.8
-     - 3,356.4 / 138.2
-     - 4,084.9 / 61.8
+     - 265.2 / 132.0
+     - 586.5 / 57.8
+     - 3,303.9 / 132.0
+     - 4,040.0 / 57.8
 
 Every position closes in both modes at both corners. The worst setup on the
-port paths is 214.2 ps (``u_bank_s0``, ``func`` at the slow corner) and the
-worst hold 28.5 ps (``u_bank_n2``, fast corner), so the one set holds at all
+port paths is 225.6 ps (``u_bank_n2``, ``func`` at the slow corner) and the
+worst hold 57.8 ps (``u_bank_s3``, fast corner), so the one set holds at all
 eight positions. No port path passes an SRAM, so these figures do not rest on
 the SRAM's typical-only view.
 
 The same runs give the whole design's worst slack as below, and every mode
 and corner passes. In ``func`` the worst setup lies at the top's ingress
-(``hdr_data[9]`` into ``u_ingress``), and in ``shift`` on the scan path from
-``u_bank_s3`` to ``scan_out[28]``. At the fast corner the worst hold of both
-modes lies on a scan path in the phase table of ``u_bank_n3``. At the slow
-corner it lies on a scan path in the top's ``u_hash`` (32.5 ps), except in
-``func``, where an APB input (``apb_pwdata[21]`` into ``u_apb``) comes
-1.7 ps lower.
+(``hdr_data[78]`` into ``u_ingress`` at the slow corner), and in ``shift``
+on the scan path from ``u_bank_s3`` to ``scan_out[28]``. In ``func`` the
+worst hold lies on a scan path in the phase table of ``u_bank_n0`` at the
+fast corner and on one in the top's ``u_hash`` at the slow corner, and in
+``shift`` at the chain head behind ``scan_in[9]``.
 
 .. list-table::
    :header-rows: 1
@@ -249,23 +249,23 @@ corner it lies on a scan path in the top's ``u_hash`` (32.5 ps), except in
      - hold TNS (ps)
    * - ``func``
      - slow
-     - 9.2
-     - 30.8
+     - 44.0
+     - 32.3
      - 0
    * - ``func``
      - fast
-     - 135.8
+     - 152.8
      - 10.0
      - 0
    * - ``shift``
      - slow
-     - 3,356.4
-     - 32.5
+     - 3,303.9
+     - 15.2
      - 0
    * - ``shift``
      - fast
-     - 4,084.9
-     - 10.0
+     - 4,040.0
+     - 9.8
      - 0
 
 How the set is checked
@@ -327,13 +327,13 @@ the power that each level draws.
      - top
      - sum
    * - VDD
-     - 0.57% (3.99 mV)
-     - 1.21% (8.5 mV, at ``u_bank_s0``)
-     - 1.78% (12.5 mV)
+     - 0.57% (3.96 mV)
+     - 0.90% (6.29 mV, at ``u_bank_n0``)
+     - 1.47% (10.3 mV)
    * - VSS
-     - 0.51% (3.6 mV)
-     - 1.42% (9.92 mV, at ``u_bank_n3``)
-     - 1.93% (13.5 mV)
+     - 0.51% (3.59 mV)
+     - 0.88% (6.19 mV, at ``u_bank_n3``)
+     - 1.40% (9.8 mV)
 
 The figures are those of the two levels' whole sign-off runs on their final
 layouts in the release run (``signoff/reports/rdr_bank/timing_layout.txt``

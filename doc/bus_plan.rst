@@ -219,21 +219,21 @@ Layers and feedthroughs
      - bank pins
    * - instrument and permission request
      - M6, turns on M7
-     - M6 78%, M7 22%
+     - M6 77%, M7 22%
      - M5, jogs on M4
-     - M5 81%, M4 18%
+     - M5 82%, M4 17%
      - M5
    * - instrument and permission response
      - M6, turns on M7
-     - M6 96%, M7 4%
+     - M6 94%, M7 5%
      - M5, jogs on M4
-     - M5 77%, M4 22%
+     - M5 75%, M4 24%
      - M5
    * - update
      - M4, turns on M5
-     - M4 80%, M5 20%
+     - M4 81%, M5 19%
      - M5, jogs on M4
-     - M5 75%, M4 25%
+     - M5 76%, M4 24%
      - M5
 
 The planned layers are those of Viseite-RDR plan, section Bus plan, one for
@@ -261,8 +261,8 @@ rows is therefore cut by 90% (``flow/top/grt_pre.tcl``), which leaves M2 to
 the stations' short connections and spreads the buses over the whole height
 of the spine.
 
-The routed shares come from the spine report on the final layout of the run
-record Spine layers. ``make spine-check-top`` prints them in the lines
+The routed shares come from the spine report on the final layout of the
+release run (run record Release 1.1). ``make spine-check-top`` prints them in the lines
 ``spine layers:`` of ``build/top/checks/spine_6_final.txt``. For each hop the
 report takes the worst path to every endpoint, collects the nets along those
 paths and adds up the routed length of their wire segments on each layer,
@@ -278,33 +278,33 @@ with both banks of a position taken together. M1, M8 and M9 carry less than
 leg                  position  spine M2  spine M3  spine M4  spine M5  spine M6  spine M7  bank M2  bank M3  bank M4  bank M5  bank M6  bank M7
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
 instrument request   0         0         0         0         0         74        25        0        0        9        91       0        0
-instrument request   1         0         0         0         0         75        24        0        0        11       88       0        0
-instrument request   2         0         0         0         0         76        24        0        0        9        91       0        0
-instrument request   3         0         0         0         0         76        24        0        0        32       68       0        0
-instrument response  0         0         0         0         0         91        8         0        0        4        96       0        0
-instrument response  1         0         0         0         0         95        5         0        0        6        93       0        0
-instrument response  2         0         0         0         0         96        4         0        1        12       87       0        0
-instrument response  3         0         0         0         0         96        3         0        0        49       51       0        0
-permission request   0         0         0         0         0         77        22        0        0        10       90       0        0
-permission request   1         0         0         0         0         79        21        0        0        11       89       0        0
-permission request   2         0         0         0         0         79        21        0        0        11       89       0        0
-permission request   3         0         0         0         0         80        19        0        0        37       62       0        0
-permission response  0         0         0         0         0         92        7         0        0        7        92       0        0
-permission response  1         0         0         0         0         94        5         0        0        9        90       0        0
-permission response  2         0         0         0         0         96        4         0        1        14       85       0        0
-permission response  3         0         0         0         0         97        3         0        0        24       75       0        0
-update               0         0         0         78        22        0         0         0        0        11       88       0        0
-update               1         0         0         80        20        0         0         0        0        11       89       0        0
-update               2         0         0         81        19        0         0         0        0        11       89       0        0
-update               3         0         0         81        19        0         0         0        0        47       53       0        0
+instrument request   1         0         0         0         0         75        25        0        0        9        91       0        0
+instrument request   2         0         0         0         0         75        24        0        0        9        91       0        0
+instrument request   3         0         0         0         0         75        24        0        0        30       69       0        0
+instrument response  0         1         1         1         1         82        13        0        1        13       85       0        0
+instrument response  1         0         0         0         0         93        6         0        1        11       88       0        0
+instrument response  2         0         0         0         0         95        4         0        1        12       87       0        0
+instrument response  3         0         0         0         0         96        4         0        0        49       51       0        0
+permission request   0         0         0         0         0         76        23        0        0        9        91       0        0
+permission request   1         0         0         0         0         78        22        0        0        11       88       0        0
+permission request   2         0         0         0         0         80        20        0        0        10       90       0        0
+permission request   3         0         0         0         0         81        19        0        0        36       64       0        0
+permission response  0         1         1         0         1         85        13        1        1        14       84       0        0
+permission response  1         0         0         0         0         92        7         1        1        13       84       0        0
+permission response  2         0         0         0         0         94        5         1        1        18       81       0        0
+permission response  3         0         0         0         0         95        4         0        0        25       75       0        0
+update               0         0         0         78        22        0         0         0        0        10       90       0        0
+update               1         0         0         80        20        0         0         0        0        9        90       0        0
+update               2         0         0         81        18        0         0         0        0        9        91       0        0
+update               3         0         0         82        18        0         0         0        0        47       53       0        0
 ===================  ========  ========  ========  ========  ========  ========  ========  =======  =======  =======  =======  =======  =======
 
-Every hop keeps at least 98% of its wire on its planned layers, and the
-spine hops keep 74% to 97% on their main layer. The station to bank hops at
+Every hop keeps at least 96% of its wire on its planned layers, and the
+spine hops keep 74% to 96% on their main layer. The station to bank hops at
 position 3 are the exception on the main layer. They run 51% to 75% on M5
 and the rest on M4, because the station registers of tap 3 stand up to 55 um
-west of their bank pins (the update stations, against at most 3 um at
-position 1). The placement of the taps, not the routing, sets these jogs.
+west of their bank pins. The placement of the taps, not the routing, sets
+these jogs.
 
 No leg has a feedthrough. The bank has no feedthrough port, because no path
 runs from one of its inputs to one of its outputs without a register, and
@@ -332,16 +332,22 @@ bank budgets, section The set).
      - station to bank hop
    * - instrument and permission request
      - 489 ps (52%) on M6
-     - 52%
+     - 45%
      - at most 40%
    * - instrument and permission response, with the OR chain
      - 518 ps (55%) on M6
-     - 55%
+     - 48%
      - at most 40%
    * - update
      - about 540 ps (58%) on M4 (estimate)
-     - 52%
+     - 45%
      - at most 40%
+
+The repair targets lie below the plan's figures, because with the clock
+trunk the routed hops came out up to 17% of the period slower than the
+repair had left them on the global routes (run record Clock trunk of the top
+and the ingress window). The repair counts the clock latency at both ends,
+so a hop to a later station gets that much more.
 
 A spine hop above 65% of the period (612 ps) would need a mid-spine station.
 On a response leg it is added to both response legs at every position, and
@@ -353,11 +359,12 @@ Measured delays
 ---------------
 
 The table gives every leg at every position on the final layout of the top
-in the run record Spine layers, over the bank's routed views, with the
-flow's extraction of the layout (``6_final.spef``) and propagated clocks, at
-the slow corner. It is written by ``flow/top/spine_report.tcl``
+in the release run (run record Release 1.1), over the bank's routed views,
+with the flow's extraction of the layout (``6_final.spef``) and propagated
+clocks, at the slow corner. It is written by ``flow/top/spine_report.tcl``
 (``make spine-check-top``) into ``build/top/checks/spine_6_final.txt``. The
-run record gives the release run's figures beside them. A spine hop runs
+run record Spine layers gives the figures of the layout before the clock
+trunk beside those of release 1.0. A spine hop runs
 from the clock pin of the launching register to the data pin of the
 station, or on a response leg from the station's clock pin through the OR
 chain to the data pin of the hub return register. A bank hop runs from the
@@ -370,39 +377,38 @@ are the bank hops of ``u_bank_nP`` and ``u_bank_sP``.
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 leg                  position  spine (ps)  spine (%)  wire (um)  north (ps)  north (%)  south (ps)  south (%)
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
-instrument request   0         235         25         67         205         22         233         25
-instrument request   1         309         33         224        221         23         223         24
-instrument request   2         405         43         387        232         25         234         25
-instrument request   3         487         52         518        265         28         267         28
-instrument response  0         299         32         130        55          6          42          4
-instrument response  1         391         42         251        53          6          41          4
-instrument response  2         468         50         396        100         11         88          9
-instrument response  3         533         57         537        61          7          54          6
-permission request   0         276         29         105        199         21         251         27
-permission request   1         320         34         268        220         23         275         29
-permission request   2         426         45         434        247         26         242         26
-permission request   3         525         56         569        220         23         297         32
-permission response  0         260         28         150        105         11         130         14
-permission response  1         359         38         273        126         13         157         17
-permission response  2         418         44         443        167         18         178         19
-permission response  3         489         52         606        85          9          71          8
-update               0         320         34         173        222         24         274         29
-update               1         420         45         340        233         25         265         28
-update               2         513         54         480        257         27         258         27
-update               3         549         58         592        291         31         294         31
+instrument request   0         233         25         67         168         18         206         22
+instrument request   1         327         35         224        259         28         260         28
+instrument request   2         479         51         390        216         23         272         29
+instrument request   3         570         61         520        225         24         278         30
+instrument response  0         577         61         58         86          9          134         14
+instrument response  1         480         51         331        81          9          156         17
+instrument response  2         564         60         384        127         14         147         16
+instrument response  3         565         60         547        57          6          50          5
+permission request   0         253         27         99         255         27         256         27
+permission request   1         354         38         270        213         23         268         28
+permission request   2         474         50         438        241         26         266         28
+permission request   3         570         61         581        299         32         301         32
+permission response  0         559         59         145        185         20         184         20
+permission response  1         438         47         307        160         17         138         15
+permission response  2         535         57         447        172         18         155         16
+permission response  3         581         62         609        80          8          65          7
+update               0         320         34         175        250         27         251         27
+update               1         424         45         342        239         25         314         33
+update               2         568         60         489        237         25         292         31
+update               3         585         62         597        314         33         317         34
 ===================  ========  ==========  =========  =========  ==========  =========  ==========  =========
 
-The longest spine hops lead to position 3. The update leg takes 549 ps
-(58% of the period), the instrument response 533 ps (57%) and the
-permission request 525 ps (56%). They are above the repair targets of 52%
-and 55%, which the repair after global routing could not reach, and below
-the 65% at which a mid-spine station would be added, so the latency stays at
-17 cycles for every bank. The instrument request to position 3 takes 487 ps
-(52%), the plan's figure. Every bank hop stays within the 40% of the bank
-port budgets. The longest are the permission request and update hops into
-the banks of position 3, at up to 297 ps (32%). The response hops take at
-most 178 ps (19%), most of it in hold buffers ahead of the station
-registers.
+With the clock trunk the stations see the edge later from west to east, and
+the hops take that skew. The longest spine hops lead to position 3: the
+update leg takes 585 ps (62% of the period), the permission response from
+position 3 581 ps (62%) and the request legs 570 ps (61%). The response hops
+from position 0, short on the spine, take 559 ps and 577 ps, most of it in
+hold cells, because their stations are clocked about 100 ps before the hub.
+Every spine hop stays below the 65% at which a mid-spine station would be
+added, so the latency stays at 17 cycles for every bank. Every bank hop
+stays within the 40% of the bank port budgets. The longest are the request
+and update hops into the banks of position 3, at up to 317 ps (34%).
 
 Until the run record Spine layers the report measured a hop from the output
 of its launching register, so the figures of the earlier run records leave

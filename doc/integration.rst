@@ -148,16 +148,23 @@ block's registers.
 Clocks and scan
 ---------------
 
-``clk`` enters on the west edge at the spine's height. Its tree runs east
-along the spine to the registers of the hub and the taps and to the ``clk``
-pins of the eight banks. Each bank pin is driven early by the bank's own
-insertion delay, so that a station and the port registers of its banks see
-the same edge. The ingress registers are built 45 ps ahead of the others to
-open the hold window of ``hdr_data`` (run record Clock tree of the top).
-``pclk`` enters on the north edge over the hub and drives a small tree for
-the APB registers at the north end of the hub column. The two clocks are
-asynchronous, and they meet only in the crossings of Viseite-RDR plan,
-section Clocks, resets and modes.
+``clk`` enters on the west edge at the spine's height and drives a trunk of
+BUFx24 stages, at most 85 um apart, east along the spine
+(``flow/top/clock_trunk.tcl``). The trunk has one tap at each bank position,
+which clocks that position's station and the ``clk`` pins of its two banks,
+so the positions see the edge later from west to east. Each bank pin is
+driven early by the bank's own insertion delay, so that a station and the
+port registers of its banks see the same edge. The hub's registers are fed
+back from the trunk at x = 275 um through four BUFx2 delay cells, which puts
+them near the mean arrival of the banks' registers at every corner. The port
+budgets count from the mean arrival of the top's registers, and flat timing
+from that of every register, so the hub must lie near both. The ingress
+registers are built 45 ps ahead of the others to open the hold window of
+``hdr_data``. The spine hops take the skew between positions (run record
+Clock trunk of the top and the ingress window). ``pclk`` enters on the north
+edge over the hub and drives a small tree for the APB registers at the north
+end of the hub column. The two clocks are asynchronous, and they meet only in
+the crossings of Viseite-RDR plan, section Clocks, resets and modes.
 
 .. list-table:: Insertion delays (ps)
    :header-rows: 1
@@ -179,36 +186,40 @@ section Clocks, resets and modes.
      - 177.9 to 191.6
      - 144.0 to 156.2
    * - top, ``clk`` to the top's 3,606 registers
-     - 520.9 to 576.6
-     - 400.6 to 439.1
-     - 330.8 to 360.7
+     - 416.7 to 631.6
+     - 315.3 to 488.2
+     - 257.6 to 405.8
    * - top, mean of those registers
-     - 560.2
-     - 427.0
-     - 349.7
+     - 519.6
+     - 398.0
+     - 327.9
+   * - top, stations at positions 0 to 3
+     - 418.9, 496.6, 577.1, 630.0
+     - 317.8, 377.7, 445.2, 487.0
+     - 260.1, 309.5, 369.5, 404.7
    * - top, ``clk`` to the eight bank ``clk`` pins
-     - 311.7 to 324.2
-     - 247.3 to 251.4
-     - 207.8 to 209.8
+     - 152.0 to 379.5
+     - 116.3 to 299.5
+     - 96.3 to 253.2
    * - bank registers against their station
-     - +4.9 to +27.4
-     - +8.4 to +26.0
-     - +11.4 to +25.6
+     - -7.3 to +8.8
+     - -6.8 to +7.0
+     - -5.7 to +6.6
    * - worst slew at the pins of the top's clock trees, limit 60
-     - 52.8
-     - 37.9
-     - 37.2
+     - 54.7
+     - 45.6
+     - 42.0
    * - worst slew at the pins of the bank's clock tree, limit 60
      - 52.6
      - 47.1
      - 45.9
    * - top, mean ``pclk`` arrival at the APB port registers
-     - 158.6
-     - 114.4
-     - 90.3
+     - 138.2
+     - 99.0
+     - 77.4
 
 Every figure of the table comes from the release run (run record Release
-1.0). The bank view figures are the rising-edge clock tree paths of the
+1.1). The bank view figures are the rising-edge clock tree paths of the
 bank's Liberty views at 0 ps of input slew. The bank's register arrivals and
 tree slew come from the bank's clock checks on its final layout
 (``make check-bank``). The top's figures for ``clk`` come from the clock
@@ -440,6 +451,11 @@ to the nearest fed M9 strap of the rail, which differs from bank to bank.
      - 0.81% (5.70 mV)
      - 0.73% (5.11 mV)
      - Supply feed of the top
+   * - top
+     - final grid, fed every 43.2 um along the straps, release layout
+     - 0.90% (6.29 mV, at ``u_bank_n0``)
+     - 0.88% (6.19 mV, at ``u_bank_n3``)
+     - Release 1.1
 
 Each bank counts with the 41.0 mW of its own sign-off run on the workload,
 36.8 mW of it in the SRAMs (run record Release 1.0). On the same workload
@@ -455,9 +471,9 @@ M7 straps give it, so the bank's figure errs on the safe side.
    Static drop of the final grid at the committed feed, VDD above and VSS
    below, each cell drawn at its supply pin and each bank as a square at the
    point that the drop analysis reports for it. Drawn by
-   ``flow/drop_map.py`` from the voltages of the top's sign-off ir run on
-   the final layout (run record Supply feed of the top). The scale ends at
-   the top's share of 1.5%.
+   ``flow/drop_map.py`` from the voltages of the top's sign-off ir run in
+   the release run (run record Release 1.1). The scale ends at the top's
+   share of 1.5%.
 
 Hand-off views
 --------------
@@ -527,7 +543,7 @@ not record the checksum of the current ``6_final.def`` among its inputs. It
 makes that check on every call, also when the views are up to date.
 
 After writing, every setup table of the ``hdr_*`` and ``apb_*`` inputs is
-moved up by a guard of 0.5 ps, for the reason given in section Known limits.
+moved up by a guard of 1.0 ps, for the reason given in section Known limits.
 
 ``make check-views-top`` times the slow and the fast view, each in a wrapper
 with the constraints' driving cell and load, and holds the worst setup and
@@ -567,19 +583,22 @@ those of the release layout (run record Top views against sign-off).
      - credit, slow (ps)
      - credit, fast (ps)
    * - ``clk``
-     - ``u_context.order_line[219]`` slow, ``u_tap2/inst_req_bucket[2]``
+     - ``u_context.header_line[64]`` slow, ``u_context.order_line[193]``
        fast
-     - 79.5
-     - 45.4
+     - 76.1
+     - 46.4
    * - ``pclk``
-     - ``u_apb/gen_data[2].value[20]`` slow,
-       ``u_apb/gen_data[3].value[11]`` fast
-     - 24.8
-     - 13.3
+     - ``u_apb/gen_data[0].value[16]``
+     - 24.5
+     - 12.2
 
 The credit is pessimistic and stays. On the release layout, the output hold
-at the fast corner through the views is 4.1 ps at ``hdr_ready`` and 3.0 ps
-at ``verdict_*``, against 49.5 ps and 48.4 ps in sign-off.
+at the fast corner through the views is -10.9 ps at ``hdr_ready`` and
+-0.5 ps at ``verdict_*``, against +35.9 ps and +45.7 ps in sign-off (run
+record Release 1.1). A chip timed with the views therefore sees a hold
+miss at those outputs that the layout does not have, and must either take
+the block's own figures or give the receiving registers that much more
+hold margin.
 
 Each SPEF holds its own level's nets. Timing across both levels reads the
 top's file of a corner and then the bank's file of the same corner once under
@@ -636,29 +655,27 @@ the input driver, while sign-off drives the extracted port net, whose
 resistance (about 120 ohm on ``clk``) shields part of that load. The driver
 then gives the view's clock pin more delay and slew, the view's registers
 are clocked later than in sign-off, and without a guard the view's input
-setup was optimistic by up to 0.17 ps (``hdr_*`` at the slow corner). Every
-input setup table of the top's views is therefore moved up by 0.5 ps
+setup was optimistic by up to 0.54 ps (``apb_*`` at the slow corner, whose
+``pclk`` pin carries more load than ``clk``). Every input setup table of the
+top's views is therefore moved up by 1.0 ps
 (``TOP_VIEW_SETUP_GUARD`` in ``flow/top/top.mk``), so that the views read
-input setup 0.3 ps to 0.8 ps below sign-off on the release layout (run
-record Top views against sign-off).
+input setup 0.5 ps to 1.1 ps below sign-off on the release layout (run
+record Release 1.1).
 
 Sign-off status
 ---------------
 
-The release run (run record Release 1.0) made the whole sign-off run of
+The release run (run record Release 1.1) made the whole sign-off run of
 each level on its final layout, and both give SIGNOFF PASS. The bank's run
 (``signoff/reports/rdr_bank/summary.txt``) gives 119.0 ps of setup slack,
 9.9 ps of hold slack and a static drop of 0.57% on VDD. The top's run
-(``signoff/reports/rdr/summary.txt``) gives 13.8 ps of setup slack at the
-slow corner (``hdr_data[9]`` into ``u_ingress``), 11.8 ps of hold slack at
-the fast corner and a static drop of 1.42% on VSS. Flat timing of both final
-layouts on the sign-off extraction passes in both modes at both corners
-(Viseite-RDR bank budgets, section Flat timing at each position), and so do
-the project's other checks, so the design is signed off on that run.
-``signoff/pending`` keeps two open items: the setup side of the ingress
-window at 13.8 ps against its aim of 15 ps (run record Hold cells of the
-top), and the 11 compare points of the symbol hash that the rtl check covers
-by random cycles only (run record Top equivalence with the RTL). Neither
-fails a check of the release run. The read-back of the views now holds them
-to the top's sign-off figures, which the release run's read-back did not
-(run record Top views against sign-off).
+(``signoff/reports/rdr/summary.txt``) gives 30.2 ps of setup slack at the
+slow corner (``hdr_data[78]`` into ``u_ingress``), 11.2 ps of hold slack at
+the fast corner and a static drop of 0.90% on VDD at a feed every 43.2 um.
+Flat timing of both final layouts on the sign-off extraction passes in both
+modes at both corners (Viseite-RDR bank budgets, section Flat timing at each
+position), the ingress window is +30.2/+21.4 ps, and the project's other
+checks pass, the read-back of the views after its guard was raised to
+1.0 ps in the same build. ``signoff/pending`` keeps one open item: the 11
+compare points of the symbol hash that the rtl check covers by random cycles
+only (run record Top equivalence with the RTL), which fails no check.

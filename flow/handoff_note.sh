@@ -55,7 +55,7 @@ The top's views are written from the sign-off extraction above, rdr_SS.spef
 for rdr_slow.lib, rdr_TT.spef for rdr_typical.lib and rdr_FF.spef for
 rdr_fast.lib, each corner in a session of its own, from rdr_func.sdc
 without its set_driving_cell line. Their input setup tables carry a guard
-of 0.5 ps, which covers the port net's resistance between the clock port
+of 1.0 ps, which covers the port net's resistance between the clock port
 and the first tree buffer that the lumped clock pin of a view leaves out.
 The block's read-back of the views applies that SDC's driving cell and load
 at the ports.

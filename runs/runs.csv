@@ -89,3 +89,4 @@ final,14.6,0.0,10.7,,,2638.2,16843,"top, spine repair without clock latency: ing
 final,27.4,0.0,10.8,,,2524.6,15936,"top, spine repair aimed at 48%/50%: ingress +26.3/+23.7 ps, every check passes (top_clock_trunk.rst, run 27)"
 final,31.8,0.0,9.2,,,2555.4,16070,"top, spine repair aimed at 45%/48%: ingress +30.2/+21.4 ps, spine hops at most 62%, flat passes (top_clock_trunk.rst, run 28)"
 final,23.2,0.0,4.6,,,2913.3,16796,"top, spine layer ranges and new grid without the trunk: ingress +26.3/+7.6 ps, flat setup -12.0 ps (top_clock_trunk.rst, run 29)"
+final,31.8,0.0,9.2,,0,2555.4,16070,"top, release 1.1 run from commit a66de54: SIGNOFF PASS at both levels, sign-off setup +30.2 ps, hold +11.2 ps, ingress +30.2/+21.4 ps, IR 0.90%/0.88% at a 43.2 um feed, views read back after the guard of commit f5bc53c (release_1.1.rst)"

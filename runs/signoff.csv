@@ -3,19 +3,19 @@ rdr,bench_latency_cycles,17
 rdr,bench_verdicts_per_us,1029.5
 rdr,bench_window_end_ns,9747.35
 rdr,bench_window_start_ns,6856.6
-rdr,cell_area_um2,2567.26
+rdr,cell_area_um2,2555.36
 rdr,core_area_um2,243285
 rdr,die_area_um2,247071
 rdr,excepted_endpoints,1724
 rdr,exceptions,28
-rdr,hold_slack_ns,0.011808
+rdr,hold_slack_ns,0.011233
 rdr,max_delays_ns,10.941
 rdr,period_ns,0.941
-rdr,power_mw,341.89
-rdr,setup_slack_ns,0.013759
+rdr,power_mw,343.321
+rdr,setup_slack_ns,0.030163
 rdr,synth_cells,8523
 rdr,timed_endpoints,20214
-rdr,wire_length_um,383202
+rdr,wire_length_um,410380
 rdr_bank,bench_latency_cycles,17
 rdr_bank,bench_verdicts_per_us,1029.5
 rdr_bank,bench_window_end_ns,9747.35

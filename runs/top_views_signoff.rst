@@ -373,3 +373,12 @@ constraints' 5 fF output load alone. The sign-off figures at the inputs are
 the layout session's, since sign-off's timing facts hold only each
 endpoint's worst path. ``make signoff`` was not run, and neither was a
 sign-off run of the top.
+
+Release 1.1
+-----------
+
+On the release 1.1 layout the 0.5 ps guard left the slow view's ``apb_*``
+input setup 0.04 ps over sign-off, 0.54 ps before the guard, because the
+``pclk`` pin carries more load behind its port net than ``clk``. The guard
+is now 1.0 ps, and the read-back passed at both corners in the same build
+(run record Release 1.1).
