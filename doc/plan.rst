@@ -677,8 +677,10 @@ leaf by leaf after the tree and its SRAMs are clocked about 40 ps ahead of
 the registers (run record on the bank's clock tree). The 1,900 cells that
 the estimate held for hold repair are the difference to 20,000.
 ``NUM_SEGMENTS`` stays at 62, since it sets neither capacity nor throughput
-and the RTL is frozen. The counts are those of the release run (run record
-"Release 1.0").
+and the RTL is frozen. The counts of the table are those of the release
+1.0 run (run record "Release 1.0"). In release 1.1, with the clock trunk and
+the spine on its planned layers, the top holds 16,070 cells against the same
+plan (run record "Release 1.1"), and the bank is unchanged.
 
 .. list-table::
    :header-rows: 1
