@@ -322,6 +322,7 @@ clean:
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/power.mk
+-include flow/eco.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a
