@@ -542,8 +542,96 @@ missing, or when the run's report (``build/signoff/rdr/report.json``) does
 not record the checksum of the current ``6_final.def`` among its inputs. It
 makes that check on every call, also when the views are up to date.
 
-After writing, every setup table of the ``hdr_*`` and ``apb_*`` inputs is
-moved up by a guard of 1.0 ps, for the reason given in section Known limits.
+After writing, the setup tables of the ``hdr_*`` inputs (against ``clk``)
+and of the ``apb_*`` inputs (against ``pclk``) are moved up by a guard,
+because a view reads input setup optimistic (section Known limits). The
+guard of a port group at a corner is the Elmore delay of its clock port's
+net on the sign-off extraction of that corner, from the port to the load pin
+that it reaches last. That delay is the sum over the nodes of the net of each
+node's capacitance times the resistance that the node's path from the port
+shares with the path to the load pin. The node capacitances are the SPEF's
+ground and coupling capacitances, and at each load pin the largest input
+capacitance that the corner's Liberty gives for that pin. A net with a loop
+is solved as a network of conductances, which gives the same figure. The
+guard carries no factor, for this reason. A view's clock pin is one lumped
+capacitance, so the input driver charges the whole net at the port, and
+the view then adds the net's own delay in its clock tree paths. In the
+layout the driver sees the port charge ahead of the rest of the net, so it
+charges the net no faster than it would charge the lumped capacitance, and
+the load pin switches no earlier than the view's port. The view's clock is
+therefore late by at most the net's own delay, and the Elmore delay bounds
+the 50% delay of an RC tree. That bound holds for the arrival at the load
+pin. The larger slew that the lumped load passes into the clock tree is not
+bounded by it and rests on the margin below.
+
+``flow/top/port_net_delay.py`` computes the guard and ``make views-top``
+applies it with ``flow/top/scale_arc.py --offset``. The guard is taken from
+the extraction that ``TOP_SIGNOFF`` names, the same files as the views, and
+``make views-top`` writes no view when it can't be computed, for a missing
+net on the clock port, a line of that net that it can't parse, a load that
+no resistance reaches or a load cell that no library holds. The figures of
+each run stand in ``build/top/views/setup_guard.txt``. On the release 1.1
+layout the ``clk`` net has 124.9 ohm and 0.21 fF of wire from the port to
+the first trunk buffer (a ``BUFx24_ASAP7_75t_L``), and the ``pclk`` net
+562.2 ohm and 4.54 fF to the root buffer of its tree (a
+``BUFx12_ASAP7_75t_L``). The SS, TT and FF files of that extraction are
+identical, so the guard differs between corners only through the load pin's
+capacitance. The read-back gives the view's input setup slack less
+sign-off's, and a positive figure is optimistic (run record Views' setup
+guard from the port net).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - inputs
+     - load pin (fF)
+     - guard (ps)
+     - read-back without guard (ps)
+     - read-back with guard (ps)
+   * - slow
+     - ``hdr_*``
+     - 2.265
+     - 0.298
+     - -0.103
+     - -0.401
+   * - slow
+     - ``apb_*``
+     - 1.162
+     - 1.796
+     - +0.544
+     - -1.251
+   * - typical
+     - ``hdr_*``
+     - 2.446
+     - 0.320
+     - -0.023
+     - -0.343
+   * - typical
+     - ``apb_*``
+     - 1.252
+     - 1.847
+     - +0.488
+     - -1.359
+   * - fast
+     - ``hdr_*``
+     - 2.725
+     - 0.355
+     - -0.018
+     - -0.373
+   * - fast
+     - ``apb_*``
+     - 1.392
+     - 1.925
+     - +0.474
+     - -1.451
+
+The guard exceeds the optimism of the ``apb_*`` inputs by 1.25 ps to
+1.45 ps. The ``hdr_*`` inputs read no optimism on this layout, and their
+guard of 0.30 ps to 0.36 ps stays as margin. The read-back allows a view to
+undercut sign-off by 2 ps, so a clock port net whose Elmore delay exceeds
+2 ps plus the view's own optimism would fail it as pessimistic. The ``pclk``
+net leaves 0.55 ps of that room at the fast corner.
 
 ``make check-views-top`` times the slow and the fast view, each in a wrapper
 with the constraints' driving cell and load, and holds the worst setup and
@@ -652,15 +740,12 @@ only where the sign-off command is installed, and another tool needs
 The top's views give less slack at the outputs than the top's sign-off, by
 the credit of section Hand-off views. A view's clock pin is a lumped load to
 the input driver, while sign-off drives the extracted port net, whose
-resistance (about 120 ohm on ``clk``) shields part of that load. The driver
-then gives the view's clock pin more delay and slew, the view's registers
-are clocked later than in sign-off, and without a guard the view's input
-setup was optimistic by up to 0.54 ps (``apb_*`` at the slow corner, whose
-``pclk`` pin carries more load than ``clk``). Every input setup table of the
-top's views is therefore moved up by 1.0 ps
-(``TOP_VIEW_SETUP_GUARD`` in ``flow/top/top.mk``), so that the views read
-input setup 0.5 ps to 1.1 ps below sign-off on the release layout (run
-record Release 1.1).
+resistance shields part of that load. The driver then gives the view's
+clock pin more delay and slew, the view's registers are clocked later than
+in sign-off, and without a guard the view's input setup was optimistic by
+up to 0.54 ps on the release 1.1 layout (``apb_*`` at the slow corner,
+whose ``pclk`` net has 562 ohm). The guard of section Hand-off views takes
+that out, and it grows with the port net's resistance and capacitance.
 
 Sign-off status
 ---------------

@@ -55,8 +55,10 @@ The top's views are written from the sign-off extraction above, rdr_SS.spef
 for rdr_slow.lib, rdr_TT.spef for rdr_typical.lib and rdr_FF.spef for
 rdr_fast.lib, each corner in a session of its own, from rdr_func.sdc
 without its set_driving_cell line. Their input setup tables carry a guard
-of 1.0 ps, which covers the port net's resistance between the clock port
-and the first tree buffer that the lumped clock pin of a view leaves out.
+for the port net's resistance between the clock port and the first tree
+buffer, which the lumped clock pin of a view leaves out. The guard is the
+Elmore delay of the clk net for the hdr_* inputs and of the pclk net for
+the apb_* inputs, on the SPEF of the view's corner.
 The block's read-back of the views applies that SDC's driving cell and load
 at the ports.
 

@@ -382,3 +382,6 @@ input setup 0.04 ps over sign-off, 0.54 ps before the guard, because the
 ``pclk`` pin carries more load behind its port net than ``clk``. The guard
 is now 1.0 ps, and the read-back passed at both corners in the same build
 (run record Release 1.1).
+The fixed guard has since given way to the Elmore delay of each clock
+port's net on the extraction of the view's corner (run record Views' setup
+guard from the port net).

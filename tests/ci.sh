@@ -50,6 +50,10 @@ step early-top signoff run signoff/rdr.toml --early build/top/synth/rdr.v
 # bank with a column turned the wrong way
 step floorplan-check-fails make test-check-floorplan
 
+# the top views' setup guard on a small extraction, and its derivation
+# failing on bad ones
+step views-guard make test-views-guard
+
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -172,12 +172,14 @@ final-top: $(TOP_RESULTS)/6_final.gds
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_CORNERS := slow typical fast
 # The view gives the input driver the clock port's whole pin capacitance as
-# one load, where the routed port net shields part of it behind about
-# 120 ohm, so the view clocks its registers late with more slew and reads
-# input setup optimistic, by up to 0.17 ps at hdr_* and 0.54 ps at apb_*,
-# whose pclk pin carries more load. Every input setup table of the views is
-# moved up by this guard (ps).
-TOP_VIEW_SETUP_GUARD := 1.0
+# one load, where the routed port net shields part of it behind its
+# resistance, so the view clocks its registers late and reads input setup
+# optimistic. The lumped load can make the view late by no more than the port
+# net's own delay. The input setup tables of each port group are therefore
+# moved up by the Elmore delay from its clock port to the farthest load pin,
+# on the sign-off extraction of the view's corner with that corner's pin
+# capacitances, and the views are not written when it can't be computed.
+TOP_VIEW_GUARDS := hdr_*:clk apb_*:pclk
 TOP_SIGNOFF := $(BUILD)/signoff/rdr
 TOP_SIGNOFF_CORNER_slow := SS
 TOP_SIGNOFF_CORNER_typical := TT
@@ -203,7 +205,7 @@ endef
 
 $(TOP_STAMPS)/views.md5: $(TOP_STAMPS)/final.md5 FORCE
 	$(top_signoff_owned)
-	$(call stamp,$(TOP_STAMPS)/final.md5 $(TOP_SIGNOFF_SPEFS) $(TOP_SDC) $(TOP_BANK_SLOW) $(TOP_BANK_TYPICAL) $(TOP_BANK_FAST) $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/scale_arc.py,$(TOP_VIEW_CORNERS) $(TOP_VIEW_SETUP_GUARD))
+	$(call stamp,$(TOP_STAMPS)/final.md5 $(TOP_SIGNOFF_SPEFS) $(TOP_SDC) $(TOP_BANK_SLOW) $(TOP_BANK_TYPICAL) $(TOP_BANK_FAST) $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/scale_arc.py $(TOP_FLOW)/port_net_delay.py,$(TOP_VIEW_CORNERS) $(TOP_VIEW_GUARDS))
 
 $(TOP_VIEWS)/rdr.lef: $(TOP_STAMPS)/views.md5 $(TOP_RESULTS)/6_final.gds
 	rm -rf $(TOP_VIEWS).new
@@ -214,9 +216,12 @@ $(TOP_VIEWS)/rdr.lef: $(TOP_STAMPS)/views.md5 $(TOP_RESULTS)/6_final.gds
 		VIEWS_DIR=$(abspath $(TOP_VIEWS).new)) &&) true
 	@! grep -H -E "^(Error|\[ERROR)" $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_LOGS)/views_$(corner).log)
 	$(foreach corner,$(TOP_VIEW_CORNERS),test -s $(TOP_VIEWS).new/rdr_$(corner).lib &&) test -s $(TOP_VIEWS).new/rdr.lef
-	$(foreach corner,$(TOP_VIEW_CORNERS),$(foreach ports,hdr_*:clk apb_*:pclk,python3 $(TOP_FLOW)/scale_arc.py \
-		--pin "$(word 1,$(subst :, ,$(ports)))" --related $(word 2,$(subst :, ,$(ports))) --type setup_rising \
-		--offset $(TOP_VIEW_SETUP_GUARD) $(TOP_VIEWS).new/rdr_$(corner).lib $(TOP_VIEWS).new/rdr_$(corner).lib &&)) true
+	@$(foreach corner,$(TOP_VIEW_CORNERS),$(foreach ports,$(TOP_VIEW_GUARDS),\
+		guard=$$(python3 $(TOP_FLOW)/port_net_delay.py --spef $(call top_signoff_spef,$(corner)) \
+			--port $(word 2,$(subst :, ,$(ports))) $(addprefix --liberty ,$(TOP_VIEW_LOAD_LIBS_$(corner)))) \
+		&& echo "$(corner) $(subst :, ,$(ports)) $$guard" >> $(TOP_VIEWS).new/setup_guard.txt \
+		&& python3 $(TOP_FLOW)/scale_arc.py --pin "$(word 1,$(subst :, ,$(ports)))" --related $(word 2,$(subst :, ,$(ports))) \
+			--type setup_rising --offset $$guard $(TOP_VIEWS).new/rdr_$(corner).lib $(TOP_VIEWS).new/rdr_$(corner).lib &&)) true
 	rm -rf $(TOP_VIEWS)
 	mv $(TOP_VIEWS).new $(TOP_VIEWS)
 	ls -l $(TOP_VIEWS)
@@ -244,6 +249,10 @@ TOP_VIEW_REPORT_TOLERANCE := 0.25
 TOP_VIEW_CELL_LIBS_slow := $(SLOW_CELL_LIBS)
 TOP_VIEW_CELL_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TOP_VIEW_CELL_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+# libraries of the clock ports' loads
+TOP_VIEW_LOAD_LIBS_slow := $(TOP_VIEW_CELL_LIBS_slow) $(TOP_BANK_SLOW)
+TOP_VIEW_LOAD_LIBS_typical := $(TOP_VIEW_CELL_LIBS_typical) $(TOP_BANK_TYPICAL)
+TOP_VIEW_LOAD_LIBS_fast := $(TOP_VIEW_CELL_LIBS_fast) $(TOP_BANK_FAST)
 TOP_VIEW_FACTS_slow ?= $(call top_signoff_timing,slow)
 TOP_VIEW_FACTS_typical ?= $(call top_signoff_timing,typical)
 TOP_VIEW_FACTS_fast ?= $(call top_signoff_timing,fast)
@@ -300,6 +309,36 @@ test-check-views-top: $(TOP_VIEWS)/rdr.lef
 		TOP_VIEW_CHECK=$(TOP)/views_bad/facts TOP_VIEW_PREREQUISITE= > $(TOP)/views_bad/facts.log 2>&1; \
 		then echo "the read-back passed with another corner's sign-off timing"; exit 1; fi
 	grep -h "^view fail: slow .* sign-off's report" $(TOP)/views_bad/facts/layout_slow.log
+
+# the views' setup guard on a small extraction whose Elmore delay from clk
+# to its farthest load is 1.519 ps by hand, and its derivation failing on a
+# copy without the clk net, with a line that it can't parse, with a load that
+# no resistance reaches, and without the load cell's library
+TOP_GUARD_TEST := $(TOP)/views_guard_test
+TOP_GUARD_CASE := tests/cases/port_net.spef
+TOP_GUARD_DELAY := python3 $(TOP_FLOW)/port_net_delay.py --port clk
+# $(call top_guard_fails,CASE,LIBRARIES,MESSAGE)
+define top_guard_fails
+	@if $(TOP_GUARD_DELAY) --spef $(TOP_GUARD_TEST)/$(1).spef $(addprefix --liberty ,$(2)) > $(TOP_GUARD_TEST)/$(1).log 2>&1; \
+		then echo "the guard was derived from $(1).spef"; exit 1; fi
+	grep "$(3)" $(TOP_GUARD_TEST)/$(1).log
+
+endef
+
+.PHONY: test-views-guard
+test-views-guard:
+	rm -rf $(TOP_GUARD_TEST)
+	mkdir -p $(TOP_GUARD_TEST)
+	@test "$$($(TOP_GUARD_DELAY) --spef $(TOP_GUARD_CASE) $(addprefix --liberty ,$(TOP_VIEW_CELL_LIBS_slow)))" = 1.5191
+	cp $(TOP_GUARD_CASE) $(TOP_GUARD_TEST)/library.spef
+	sed '/^\*D_NET \*1 /,/^\*END/d' $(TOP_GUARD_CASE) > $(TOP_GUARD_TEST)/no_net.spef
+	sed 's/^3 \*1:2 \*3:A 50$$/3 *1:2 *3:A/' $(TOP_GUARD_CASE) > $(TOP_GUARD_TEST)/unparsed.spef
+	sed '/^4 \*1:1 \*4:A 300$$/d' $(TOP_GUARD_CASE) > $(TOP_GUARD_TEST)/open_load.spef
+	$(foreach case,no_net unparsed open_load,! cmp -s $(TOP_GUARD_CASE) $(TOP_GUARD_TEST)/$(case).spef &&) true
+	$(call top_guard_fails,no_net,$(TOP_VIEW_CELL_LIBS_slow),has no net on port clk)
+	$(call top_guard_fails,unparsed,$(TOP_VIEW_CELL_LIBS_slow),unparsed line in net clk)
+	$(call top_guard_fails,open_load,$(TOP_VIEW_CELL_LIBS_slow),load spare_buffer:A has no resistance)
+	$(call top_guard_fails,library,$(filter-out %INVBUF_LVT_SS_nldm_220122.lib.gz,$(TOP_VIEW_CELL_LIBS_slow)),holds cell BUFx24_ASAP7_75t_L)
 
 # own checks on a stage, each corner and mode loaded alone
 CHECK_STAGE ?= 6_final
