@@ -388,8 +388,13 @@ excerpts:
 	$(EXCERPTS) items --report $(BUILD)/signoff/rdr/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr/timing_layout.txt
 	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks.txt
 
-# every level from the sources to GDS, its whole sign-off run, and the
-# project's own checks
-.PHONY: signoff
-signoff: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff \
+# release 1.1 alone: every level from the sources to GDS, its whole sign-off
+# run, and the project's own checks
+.PHONY: signoff-1.1
+signoff-1.1: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff \
 	port-window check-views-top
+
+# release 1.2: the layouts of release 1.1, the ECO on them, and the sign-off
+# and own checks of the ECO layouts
+.PHONY: signoff
+signoff: signoff-eco

@@ -21,3 +21,174 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/src.md5
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched
+
+# synthesis of the patched bank, as the frozen flow runs it; the ECO's
+# netlist change is proved against it
+ECO_BANK := $(ECO)/bank
+ECO_BANK_SYNTH := $(ECO_BANK)/synth
+ECO_BANK_NETLIST := $(ECO_BANK_SYNTH)/rdr_bank.v
+ECO_BANK_RTL := $(addprefix $(ECO_SRC)/,$(BANK_RTL))
+ECO_BANK_SDC := $(ECO_SRC)/$(BANK_SDC)
+
+$(ECO_STAMPS)/synth.md5: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_SRC)/patched $(ECO_BANK_RTL) $(ECO_BANK_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(BANK_KEEP) $(BANK_PARAMETERS))
+
+$(ECO_BANK_NETLIST): $(ECO_STAMPS)/synth.md5
+	rm -rf $(ECO_BANK_SYNTH)
+	mkdir -p $(ECO_BANK_SYNTH)
+	printf '%s\n' $(ECO_BANK_RTL) > $(ECO_BANK_SYNTH)/files.f
+	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP="$(BANK_KEEP)" \
+	SYNTH_PARAMETERS="$(BANK_PARAMETERS)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_CMD) rdr_bank $(ECO_BANK_SYNTH)/files.f $(ECO_BANK_SDC) $(ECO_BANK_SYNTH) \
+		> $(ECO_BANK_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO_BANK_SYNTH)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_BANK_SYNTH)/synth.log
+
+.PHONY: synth-bank-eco
+synth-bank-eco: $(ECO_BANK_NETLIST)
+
+# the ECO on the routed 1.1 bank, as a flow variant of its own beside the
+# frozen one, whose database it starts from
+ECO_VARIANT := eco
+ECO_BANK_RESULTS := $(BANK_WORK)/results/asap7/rdr_bank/$(ECO_VARIANT)
+ECO_BANK_LOGS := $(BANK_WORK)/logs/asap7/rdr_bank/$(ECO_VARIANT)
+ECO_BANK_REPORTS := $(ECO_BANK)/reports
+ECO_BANK_FINAL := $(ECO_BANK)/final
+ECO_BANK_ORFS := FLOW_VARIANT=$(ECO_VARIANT) $(ORFS)
+
+$(ECO_STAMPS)/bank_route.md5: $(STAMPS)/final.md5 FORCE
+	$(call stamp,$(STAMPS)/final.md5 flow/eco/bank_eco.tcl,$(THREADS))
+
+$(ECO_BANK_RESULTS)/5_route.odb: $(ECO_STAMPS)/bank_route.md5 $(BANK_FINAL)/rdr_bank.gds
+	rm -rf $(ECO_BANK_RESULTS) $(ECO_BANK_LOGS) $(ECO_BANK_REPORTS)
+	mkdir -p $(ECO_BANK_RESULTS) $(ECO_BANK_REPORTS)
+	$(call orfs_run,flow/eco/bank_eco.tcl,eco_route,ECO_RESULTS=$(abspath $(ECO_BANK_RESULTS)) \
+		ECO_REPORTS=$(abspath $(ECO_BANK_REPORTS))) || { tail -30 $(BANK_LOGS)/eco_route.log; exit 1; }
+	cp $(BANK_LOGS)/eco_route.log $(ECO_BANK_REPORTS)/route.log
+	@grep -E "^eco (nets|limits|hold)|DRT-0199" $(ECO_BANK_REPORTS)/route.log | tail -4
+
+.PHONY: route-bank-eco
+route-bank-eco: $(ECO_BANK_RESULTS)/5_route.odb
+
+# final database, extraction and GDS of the changed bank, by the flow's own
+# final steps
+$(ECO_BANK_FINAL)/rdr_bank.gds: $(ECO_BANK_RESULTS)/5_route.odb
+	$(ECO_BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO_BANK_REPORTS)/final.log 2>&1 \
+		|| { tail -30 $(ECO_BANK_REPORTS)/final.log; exit 1; }
+	$(ECO_BANK_ORFS) do-gds > $(ECO_BANK_REPORTS)/gds.log 2>&1 || { tail -30 $(ECO_BANK_REPORTS)/gds.log; exit 1; }
+	mkdir -p $(ECO_BANK_FINAL)
+	cp $(ECO_BANK_RESULTS)/6_final.def $(ECO_BANK_FINAL)/rdr_bank.def
+	cp $(ECO_BANK_RESULTS)/6_final.v $(ECO_BANK_FINAL)/rdr_bank.v
+	cp $(ECO_BANK_RESULTS)/6_final.gds $@
+
+.PHONY: final-bank-eco
+final-bank-eco: $(ECO_BANK_FINAL)/rdr_bank.gds
+
+# views of the changed bank, one corner a session, as for the frozen one
+ECO_BANK_VIEWS := $(ECO_BANK)/views
+$(ECO_BANK_VIEWS)/rdr_bank.lef: $(ECO_BANK_FINAL)/rdr_bank.gds $(BANK_FLOW)/write_views.tcl $(ECO_BANK_SDC)
+	rm -rf $(ECO_BANK_VIEWS).new
+	mkdir -p $(ECO_BANK_VIEWS).new
+	grep -v set_driving_cell $(ECO_BANK_SDC) > $(ECO_BANK_RESULTS)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call orfs_run,$(BANK_FLOW)/write_views.tcl,views_$(corner),\
+		FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$(corner) VIEWS_DIR=$(abspath $(ECO_BANK_VIEWS).new)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),test -s $(ECO_BANK_VIEWS).new/rdr_bank_$(corner).lib &&) test -s $(ECO_BANK_VIEWS).new/rdr_bank.lef
+	rm -rf $(ECO_BANK_VIEWS)
+	mv $(ECO_BANK_VIEWS).new $(ECO_BANK_VIEWS)
+	ls -l $(ECO_BANK_VIEWS)
+
+.PHONY: views-bank-eco
+views-bank-eco: $(ECO_BANK_VIEWS)/rdr_bank.lef
+
+# the changed bank's final netlist proved equal to the patched RTL, scan off
+ECO_BANK_EQ := $(ECO_BANK)/equivalence
+.PHONY: equivalence-bank-eco
+equivalence-bank-eco: $(ECO_BANK_FINAL)/rdr_bank.gds $(ECO_BANK_NETLIST)
+	rm -rf $(ECO_BANK_EQ)
+	mkdir -p $(ECO_BANK_EQ)/netlist
+	RESULTS_DIR=$(ECO_BANK_RESULTS) STAGE=6_final NETLIST_FILE=$(ECO_BANK_EQ)/netlist/rdr_bank.v \
+		$(OPENROAD_EXE) -exit -no_init $(BANK_FLOW)/write_netlist.tcl > $(ECO_BANK_EQ)/netlist.log 2>&1
+	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(THREADS) \
+		$(EQUIV_CMD) rdr_bank $(ECO_BANK_SYNTH)/files.f $(ECO_BANK_EQ)/netlist/rdr_bank.v $(ECO_BANK_SYNTH)/stages $(ECO_BANK_EQ)
+
+# The top's routed 1.1 database stays as it is. The changed bank keeps its
+# abstract exactly, so the flow's final step reads the top's routed database
+# again with the changed bank's timing views, extracts it, and merges its GDS
+# with the changed bank's.
+ECO_TOP := $(ECO)/top
+ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/rdr/$(ECO_VARIANT)
+ECO_TOP_LOGS := $(TOP_WORK)/logs/asap7/rdr/$(ECO_VARIANT)
+ECO_TOP_ORFS := FLOW_VARIANT=$(ECO_VARIANT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(TOP_WORK) \
+	TOP_NETLIST=$(abspath $(TOP_NETLIST)) BANK_LEF=$(abspath $(ECO_BANK_VIEWS)/rdr_bank.lef) \
+	BANK_SLOW_LIB=$(abspath $(ECO_BANK_VIEWS)/rdr_bank_slow.lib) BANK_FAST_LIB=$(abspath $(ECO_BANK_VIEWS)/rdr_bank_fast.lib) \
+	BANK_TYPICAL_LIB=$(abspath $(ECO_BANK_VIEWS)/rdr_bank_typical.lib) BANK_GDS=$(abspath $(ECO_BANK_FINAL)/rdr_bank.gds) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO_BANK_VIEWS)/rdr_bank.lef
+	cmp $(TOP_BANK_LEF) $(ECO_BANK_VIEWS)/rdr_bank.lef || { echo "eco: the bank's abstract changed, so the top must be placed and routed with it anew"; exit 1; }
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/reports
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/reports
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
+	$(ECO_TOP_ORFS) do-6_report > $(ECO_TOP)/reports/final.log 2>&1 || { tail -30 $(ECO_TOP)/reports/final.log; exit 1; }
+	$(ECO_TOP_ORFS) do-gds > $(ECO_TOP)/reports/gds.log 2>&1 || { tail -30 $(ECO_TOP)/reports/gds.log; exit 1; }
+	ls -l $(ECO_TOP_RESULTS)/6_final.def $@
+
+.PHONY: final-top-eco
+final-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
+
+# The top must come out exactly as in 1.1 but for the bank's GDS: its DEF
+# and netlist byte for byte, and the merged GDS with every cell but the
+# bank's equal.
+.PHONY: check-top-eco
+check-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
+	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	cmp $(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.v
+	@echo "eco top: DEF and netlist equal to release 1.1"
+
+# whole sign-off runs of both ECO configurations (ECO_SIGNOFF_ARGS=--record
+# writes their figures to runs/signoff.csv)
+ECO_SIGNOFF_ARGS ?=
+ECO_BANK_SIGNOFF := $(BUILD)/signoff/rdr_bank_eco
+ECO_TOP_SIGNOFF := $(BUILD)/signoff/rdr_eco
+
+.PHONY: signoff-bank-eco
+signoff-bank-eco: $(ECO_SRC)/patched $(ECO_BANK_NETLIST) $(ECO_BANK_VIEWS)/rdr_bank.lef
+	signoff run signoff/rdr_bank_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) > $(ECO_BANK)/signoff.log 2>&1; status=$$?; \
+	cat $(ECO_BANK)/signoff.log; exit $$status
+
+.PHONY: signoff-top-eco
+signoff-top-eco: $(ECO_SRC)/patched $(ECO_TOP_RESULTS)/6_final.gds
+	signoff run signoff/rdr_eco.toml -j $(TOP_SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) > $(ECO_TOP)/signoff.log 2>&1; \
+	echo $$? > $(ECO_TOP)/signoff.status
+	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(ECO_TOP)/signoff.log | tail -40
+	@test "$$(cat $(ECO_TOP)/signoff.status)" = 0
+
+# The project's own checks on the ECO layouts, by the targets of release 1.1
+# pointed at the changed bank, the top's ECO variant and the ECO sign-off
+# runs. The layouts' rules of release 1.1 must not run here, so their ECO
+# targets are taken as made (-o).
+ECO_CHECK_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) \
+	CHECKS=$(ECO)/checks CHECK_BANK_NETLIST=$(ECO_BANK_FINAL)/rdr_bank.v CHECK_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
+	BANK_RESULTS=$(ECO_BANK_RESULTS) BANK_LOGS=$(ECO_BANK_LOGS) BANK_CHECKS=$(ECO_BANK)/checks \
+	TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_LOGS=$(ECO_TOP_LOGS) TOP_STAMPS=$(ECO_TOP)/stamps TOP_CHECKS=$(ECO_TOP)/checks \
+	TOP_BANK_VIEWS=$(ECO_BANK_VIEWS) TOP_BANK_GDS=$(ECO_BANK_FINAL)/rdr_bank.gds TOP_BANK_DEF=$(ECO_BANK_FINAL)/rdr_bank.def \
+	TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) TOP_VIEWS=$(ECO_TOP)/views TOP_VIEW_CHECK=$(ECO_TOP)/views_check \
+	'signoff_top_spef=$(ECO_TOP_SIGNOFF)/parasitics/$$(FLAT_SPEF_CORNER_$$(1)).spef' \
+	'signoff_bank_spef=$(ECO_BANK_SIGNOFF)/parasitics/$$(FLAT_SPEF_CORNER_$$(1)).spef' \
+	-o $(ECO_TOP_RESULTS)/6_final.gds -o $(ECO_TOP)/stamps/views.md5
+ECO_CHECKS := check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff port-window \
+	clock-check-top spine-check-top size-check-top
+
+.PHONY: checks-eco
+checks-eco: check-top-eco equivalence-bank-eco
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) $(ECO_CHECKS) CHECK_STAGE=6_final
+
+.PHONY: views-top-eco
+views-top-eco:
+	rm -rf $(ECO_TOP)/views
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) views-top check-views-top
+
+# release 1.2: every level of release 1.1 from the sources to GDS, the ECO on
+# the bank and the top over it, both ECO sign-off runs and the own checks
+.PHONY: signoff-eco
+signoff-eco: signoff-bank-eco signoff-top-eco checks-eco views-top-eco
