@@ -345,8 +345,10 @@ define handoff_view
 
 endef
 
-.PHONY: handoff
-handoff: views-bank views-top final-top
+HANDOFF_SDC_DIR ?= constraints
+
+.PHONY: handoff-1.1
+handoff-1.1: views-bank views-top final-top
 	@$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_newer,$(BANK_PARASITICS)/$(corner).spef,$(BANK_FINAL)/rdr_bank.gds) &&) true
 	@$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_newer,$(TOP_PARASITICS)/$(corner).spef,$(TOP_RESULTS)/6_final.gds) &&) true
 	rm -rf $(HANDOFF).new
@@ -364,7 +366,7 @@ handoff: views-bank views-top final-top
 	$(call handoff_view,rdr/rdr.v,$(TOP_RESULTS)/6_final.v)
 	$(call handoff_view,rdr/rdr_flat.v,$(BANK_FINAL)/rdr_bank.v $(TOP_RESULTS)/6_final.v)
 	$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_view,rdr/rdr_$(corner).spef,$(TOP_PARASITICS)/$(corner).spef))
-	$(foreach mode,func shift,$(call handoff_view,rdr/rdr_$(mode).sdc,constraints/rdr_$(mode).sdc))
+	$(foreach mode,func shift,$(call handoff_view,rdr/rdr_$(mode).sdc,$(HANDOFF_SDC_DIR)/rdr_$(mode).sdc))
 	flow/handoff_note.sh $(TOP_RESULTS)/6_final.v > $(HANDOFF).new/README.txt
 	@echo "$$(md5sum < $(HANDOFF).new/README.txt | cut -c1-32)  README.txt  flow/handoff_note.sh $(TOP_RESULTS)/6_final.v" >> $(HANDOFF).new/manifest.txt
 	@test $$(grep -c "^module " $(HANDOFF).new/rdr/rdr_flat.v) -eq 2 || { echo "handoff: rdr_flat.v must hold two modules"; exit 1; }

@@ -728,6 +728,29 @@ repair estimated at 0.276 buffers a flop, these give 19,953, 19,914 and
 repair, and 62 was taken because the hold cells that the estimate leaves out
 can only raise the count. The counts are the run record on cell counts.
 
+Release 1.2
+-----------
+
+Release 1.2 rejects an order whose quantity is 0 with reason code 12
+(``ZERO_QUANTITY``). Release 1.1 accepts such an order, because 0 is never
+above a maximum. The code is the last in the bank's priority chain, so it is
+given only where no code from 1 to 11 applies, and the highest code is then
+12, which leaves ``perm_rsp_reason[4]`` at 0.
+
+The change is made in ``rdr_entitle`` at stage E13. The compare stage's
+quantity gets a zero detect, whose result is registered in the check register
+``check_zero_quantity`` beside the other checks, and stage E14 gives code 12
+where the chain gave an accept. Latency, throughput, ports and the top are
+unchanged.
+
+The bank's layout is signed off in release 1.1 and carries no spare cells, so
+the change is made as an all-layer functional ECO on the routed bank. The
+frozen RTL, tests and scripts of release 1.1 stay as they are, and the RTL,
+model, testbench and constraint changes are patches that the build applies
+to a copy. The top's routed database is read again with the changed bank's
+views and is not changed. The ECO and its figures are the run record
+"Release 1.2 ECO: zero quantity".
+
 Sign-off names
 --------------
 

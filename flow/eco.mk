@@ -192,3 +192,15 @@ views-top-eco:
 # the bank and the top over it, both ECO sign-off runs and the own checks
 .PHONY: signoff-eco
 signoff-eco: signoff-bank-eco signoff-top-eco checks-eco views-top-eco
+
+# hand-off views of release 1.2: those of release 1.1's rule, taken from the
+# ECO layouts, their sign-off runs and the patched constraints
+ECO_HANDOFF_SETTINGS := BANK_FINAL=$(ECO_BANK_FINAL) BANK_VIEWS=$(ECO_BANK_VIEWS) BANK_SDC=$(ECO_BANK_SDC) \
+	BANK_PARASITICS=$(ECO_BANK_SIGNOFF)/parasitics TOP_PARASITICS=$(ECO_TOP_SIGNOFF)/parasitics \
+	TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_VIEWS=$(ECO_TOP)/views HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
+	-o $(ECO_BANK_VIEWS)/rdr_bank.lef -o $(ECO_TOP)/views/rdr.lef -o $(ECO_TOP_RESULTS)/6_final.gds
+
+.PHONY: handoff
+handoff: $(ECO_BANK_VIEWS)/rdr_bank.lef $(ECO_TOP_RESULTS)/6_final.gds
+	@test -s $(ECO_TOP)/views/rdr.lef || { echo "handoff: no release 1.2 top views; run make signoff first"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff-1.1
