@@ -61,7 +61,8 @@
    "+test=resets",
    "+test=apb",
    "+test=phase",
-   "+test=ways"
+   "+test=ways",
+   "+test=zero_quantity"
   ]
  },
  "spec": "doc/interface.rst",

@@ -288,9 +288,20 @@ lowest code that applies. ``accept`` is 1 exactly when the code is 0.
    * - 11
      - ``PERMISSION_QUANTITY``
      - the quantity is above the permission's maximum quantity
+   * - 12
+     - ``ZERO_QUANTITY``
+     - the quantity is 0
 
-Codes 12 to 31 are never given. Quantities are compared as unsigned numbers,
-the 19-bit and 24-bit maxima zero-extended to 32 bits.
+Codes 13 to 31 are never given, so bit 47 of ``verdict_data`` is always 0.
+Quantities are compared as unsigned numbers, the 19-bit and 24-bit maxima
+zero-extended to 32 bits. A quantity of 0 is above no maximum, so an order
+with a zero quantity is never rejected with code 7 or 11. It gets code 12
+only when it passes every check from 1 to 11, and an instrument miss, a
+closed phase or a permission miss with a zero quantity still gives 1, 3
+or 8.
+
+Code 12 is the behaviour of release 1.2. Release 1.1 has no code 12 and
+accepts an order whose quantity is 0 when it passes every other check.
 
 Tables and records
 ------------------
@@ -526,7 +537,8 @@ valid for one cycle. Every response port is 0 while its valid is low.
        ``perm_req_quantity[31:0]``, ``perm_req_lot_class[3:0]``
      - permission lookup and the order's fields for the checks
    * - ``perm_rsp_valid``, ``perm_rsp_accept``, ``perm_rsp_reason[4:0]``
-     - the lowest reason code from 2 to 11 that applies, or 0 and accept
+     - the lowest reason code from 2 to 12 that applies, or 0 and accept.
+       ``perm_rsp_reason[4]`` is always 0
    * - ``upd_valid`` and the other update ports
      - a table write, taken at bank edge 0 and written at bank edge 1
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``

@@ -204,3 +204,32 @@ ECO_HANDOFF_SETTINGS := BANK_FINAL=$(ECO_BANK_FINAL) BANK_VIEWS=$(ECO_BANK_VIEWS
 handoff: $(ECO_BANK_VIEWS)/rdr_bank.lef $(ECO_TOP_RESULTS)/6_final.gds
 	@test -s $(ECO_TOP)/views/rdr.lef || { echo "handoff: no release 1.2 top views; run make signoff first"; exit 1; }
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff-1.1
+
+# patched bench on the frozen RTL
+# The ECO's bench runs against the release 1.1 RTL, which accepts a zero
+# quantity. The target passes only when that run fails, every error of the
+# zero_quantity run is a verdict that expected code 12 where the RTL gave an
+# accept, and every other failing run shows such a verdict too.
+ECO_FROZEN_BENCH := $(ECO)/frozen_bench
+# ECO_BENCH_RTL=build/eco/src/rtl runs it on the patched RTL, where it must fail
+ECO_BENCH_RTL ?= rtl
+
+.PHONY: test-eco-bench
+test-eco-bench: $(ECO_SRC)/patched
+	rm -rf $(ECO_FROZEN_BENCH)
+	mkdir -p $(ECO_FROZEN_BENCH)/src
+	cp -r $(ECO_BENCH_RTL) $(ECO_SRC)/tb $(ECO_FROZEN_BENCH)/src/
+	if RDR_BENCH_BUILD=$(abspath $(ECO_FROZEN_BENCH))/logs $(ECO_FROZEN_BENCH)/src/tb/run.sh all \
+		> $(ECO_FROZEN_BENCH)/runs.txt 2>&1; then \
+		cat $(ECO_FROZEN_BENCH)/runs.txt; echo "the ECO bench passed the frozen RTL"; exit 1; fi
+	cat $(ECO_FROZEN_BENCH)/runs.txt
+	awk '/^error: / { if (open) bad++; open = 0; \
+			if ($$0 ~ /^error: verdict mismatch for .* quantity 0 /) open = 1; \
+			else if ($$0 !~ /ZERO_QUANTITY/) bad++; next } \
+		open && /^  got / { if ($$0 !~ / accept 1 reason 0 /) bad++; next } \
+		open && /^  expected / { if ($$0 ~ / accept 0 reason 12 /) zero++; else bad++; open = 0 } \
+		END { printf "zero_quantity: %d verdicts expected code 12 and were accepted, %d other errors\n", zero, bad; \
+			exit !(zero > 0 && bad == 0 && !open) }' $(ECO_FROZEN_BENCH)/logs/zero_quantity.log
+	for log in $$(grep -l "^BENCH FAIL" $(ECO_FROZEN_BENCH)/logs/*.log); do \
+		grep -q -E "^  (expected|before|after) .* reason 12 " $$log \
+			|| { echo "$$log fails without a code 12 verdict"; exit 1; }; done

@@ -7,12 +7,16 @@ SUPPLY := $(BUILD)/supply
 power-sources:
 	$(POWER_SOURCES) write top signoff/rdr.toml
 	$(POWER_SOURCES) write bank signoff/rdr_bank.toml
+	$(POWER_SOURCES) write top signoff/rdr_eco.toml
+	$(POWER_SOURCES) write bank signoff/rdr_bank_eco.toml
 
 .PHONY: check-power-sources
 check-power-sources:
 	@status=0; \
 	$(POWER_SOURCES) check top signoff/rdr.toml || status=1; \
 	$(POWER_SOURCES) check bank signoff/rdr_bank.toml || status=1; \
+	$(POWER_SOURCES) check top signoff/rdr_eco.toml || status=1; \
+	$(POWER_SOURCES) check bank signoff/rdr_bank_eco.toml || status=1; \
 	exit $$status
 
 # the check must fail on a copy with one point moved, and on lists written

@@ -30,6 +30,13 @@ step() {
 # reference model
 step model python3 -m pytest -q model
 
+# release 1.2 sources: the copy with the ECO patches, its model, the bank's
+# function checks on it, and the patched bench failing on the frozen RTL
+step eco-src make eco-src
+step eco-model python3 -m pytest -q build/eco/src/model
+step function-bank-eco signoff run signoff/rdr_bank_eco.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_eco.ci
+step eco-bench-fails make test-eco-bench
+
 # supply sources against the grid settings, and the check failing on bad lists
 step power-sources make check-power-sources
 step power-sources-fails make test-power-sources
