@@ -714,6 +714,404 @@ mode from the Tcl variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Without
 that variable it gives the layout flow's ``func`` constraints, in which
 ``scan_en`` is left free and timed over ten cycles.
 
+Spare cells for a derivative bank
+---------------------------------
+
+The bank of release 1.1 carries no spare cells. The change of release 1.2
+(reason code 12 for a zero quantity) was therefore made as an ECO on all
+layers (``flow/eco/bank_eco.tcl``): 17 new cells were placed beside the logic
+that they join, the fill and decap cells there were taken out and put back,
+and 55 nets were rerouted. A derivative of the bank should carry the spare
+cells of this section, so that a change of that size can be made in the metal
+layers alone. This is a recommendation for a new layout. The layouts of
+release 1.1 and 1.2 are not changed and carry no spares.
+
+The figures below come from ``flow/bank/spare_survey.tcl`` on the final DEF
+of the release 1.1 bank (``build/bank/final/rdr_bank.def``) and of the
+release 1.2 ECO bank (``build/eco/bank/final/rdr_bank.def``), as the run
+record Spare cells of the bank lists::
+
+   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 DEF_FILE=build/bank/final/rdr_bank.def \
+       SPARE_PITCH=20 SPARE_SET="NAND2x1_ASAP7_75t_R 88 ..." \
+       openroad -exit -no_init flow/bank/spare_survey.tcl
+
+``SPARE_SET`` gives the masters and counts of the table of spare cells below.
+The ECO bank is surveyed with ``ECO_LOG=build/eco/bank/reports/route.log``
+in addition, which reads the ECO's own list of the cells that it added.
+
+The bank as built
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Cells of the bank, final DEF
+   :header-rows: 1
+
+   * - kind
+     - release 1.1 cells
+     - release 1.1 area (um²)
+     - release 1.2 ECO cells
+   * - SRAMs
+     - 8
+     - 8,426.88
+     - 8
+   * - scan flops (SDFH)
+     - 8,763
+     - 3,197.22
+     - 8,764
+   * - clock gates
+     - 124
+     - 32.54
+     - 124
+   * - clock tree buffers and inverters
+     - 661
+     - 107.85
+     - 661
+   * - other buffers
+     - 2,095
+     - 189.99
+     - 2,095
+   * - other inverters
+     - 1,470
+     - 86.08
+     - 1,471
+   * - full and half adders
+     - 142
+     - 28.99
+     - 142
+   * - other logic gates
+     - 5,049
+     - 705.35
+     - 5,064
+   * - tie cells
+     - 1
+     - 0.04
+     - 1
+   * - tap cells
+     - 3,625
+     - 105.70
+     - 3,625
+   * - fill cells
+     - 12,678
+     - 264.61
+     - 12,693
+   * - decap cells
+     - 40,416
+     - 10,615.41
+     - 40,417
+
+Without SRAMs, taps, fill and decap the release 1.1 bank has 18,305 cells of
+4,348.06 um², 12,361 of them in the phase table. With the SRAMs and taps
+they fill 52.16% of the core of 24,692.98 um². The standard-cell rows cover
+15,333.79 um², and the cells take 29.05% of them. Every other site holds a
+fill or decap cell, 10,880.02 um² in all. In square bins of 20 um that lie
+more than half over rows, the free share is 37.7% at the least (a bin of the
+phase-table slot) and 82.9% at the median. Room for spare cells is therefore
+found everywhere, and their cost is decap area.
+
+From every cell of the entitlement check (``u_entitle/``) a run of free sites
+that can take an ``SDFHx1`` is at most 1.08 um away, at the median 0.27 um
+(one row). For the 209 cells of the permission compare (the cone from the
+``u_perm.compare_*`` registers and the permission SRAMs to the next register)
+it is at most 1.89 um, at the median 0.54 um. The entitlement check lies in
+the port band, 368 of its 427 cells (release 1.2) under the phase-table slot
+with their middle half in x = 74.1 um to 84.5 um, y = 20.4 um to 27.4 um.
+The permission compare lies at the foot of the two logic channels, 79 cells
+at x = 29.1 um to 35.3 um and 106 cells at x = 124.3 um to 132.2 um, with
+their middle half between y = 33.3 um and 39.6 um.
+
+The 17 cells of the release 1.2 ECO stand at x = 71.3 um to 87.9 um,
+y = 5.8 um to 26.6 um. The farthest pin that one of them joins is 48.0 um
+away (``zero_quantity_and_2``), because the 32 ``compare_quantity`` registers
+are spread over x = 64.3 um to 81.3 um, y = 3.8 um to 28.9 um. The 54 signal
+nets on the new cells have 515.8 um of routed wire, 8.5 um at the median.
+At the ECO's placement the endpoints that it changed kept at least 239.5 ps
+of setup slack at the slow corner and 27.0 ps of hold slack at the fast one
+(``build/eco/bank/reports/route.log``).
+
+Kinds of spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are spread over the standard-cell area in clusters on a grid, with
+a larger group at the entitlement check (section Placement of the spares).
+
+.. list-table:: Spare cells of a derivative bank
+   :header-rows: 1
+
+   * - master
+     - grid cluster
+     - entitlement group
+     - per bank
+     - purpose
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 4
+     - 88
+     - general two-input logic, any function with the inverters
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 4
+     - 88
+     - general two-input logic, a term of an any-bit detect
+   * - ``AND4x1_ASAP7_75t_R``
+     - 1
+     - 12
+     - 54
+     - zero or all-ones detect of four bits (the release 1.2 change took ten)
+   * - ``OR4x1_ASAP7_75t_R``
+     - 
+     - 4
+     - 4
+     - any-bit detect of four bits
+   * - ``AND2x2_ASAP7_75t_R``
+     - 
+     - 3
+     - 3
+     - qualifying a check, as the release 1.2 change did three times
+   * - ``OR2x2_ASAP7_75t_R``
+     - 
+     - 3
+     - 3
+     - forcing a bit of a reason code, as release 1.2 did twice
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 3
+     - 45
+     - an extra term in a priority chain in one cell
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 3
+     - 45
+     - two-input multiplexer with a spare inverter on the select, or a
+       hold path for a new register with an enable
+   * - ``XNOR2x2_ASAP7_75t_R``
+     - 1
+     - 2
+     - 44
+     - one compare bit
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - 4
+     - 46
+     - polarity, and the true output of a spare flop
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 3
+     - 45
+     - hold delay and fanout
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 3
+     - 45
+     - one new register bit with scan
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1 in each of the two clusters at the channel feet
+     - 1
+     - 3
+     - clock gate for a new register of several bits with a common enable
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 2
+     - 44
+     - constant 0 for every spare input of the cluster but the scan and
+       clock pins
+
+Every logic spare is RVT, the flavour of 16,361 of the bank's 18,305 cells.
+The threshold voltage is set by base layers, so a metal ECO can not change a
+spare's flavour, nor its size. The four-input NAND and NOR of the kit exist
+only in the sizes that the flow's dont-use list bars (``*xp*``), so the
+wide gates are ``AND4x1`` and ``OR4x1``. ``XNOR2x2`` is used because it is
+smaller than ``XNOR2x1`` in this kit (0.594 um against 0.648 um). The kit has
+no multiplexer, and ``AO22x1`` with an inverter takes its place. The scan
+flop is the bank's own ``SDFHx1``, which has only ``QN``, so each flop has an
+inverter in its cluster, as the release 1.2 change needed one. ``BUFx2`` is
+the platform's hold buffer and the one that the ECO script inserts. The clock
+gate is the tree's flavour (``CLOCK_GATE_CELL``, LVT), into which the clock
+tree hook turns every clock gate. A new register of one or two bits is better
+made with ``AO22x1`` as a hold multiplexer than behind a spare clock gate,
+because that leaves its clock as the tree built it. A spare inverter on the
+tie gives a constant 1 where a change needs one.
+
+Count
+~~~~~
+
+The release 1.2 change needed 17 cells, 4.1% of the 410 cells of the
+entitlement check: ten ``AND4x1`` and one ``AND2x2`` for the zero detect, a
+scan flop and an inverter for the new check register, and two ``AND2x2`` and
+two ``OR2x2`` that turn the old accept into code 12. The entitlement group
+holds these 17 cell for cell and 32 cells more, so that a second change of
+that size can be made there together with the four grid clusters around it.
+
+Elsewhere a metal change is expected to be small, a new term, a polarity or a
+hold repair, and a cluster of eleven cells covers one such change with one
+new register bit. The grid places one cluster within about 20 um of every
+standard cell (23 um in the phase-table slot), which at the bank's rows takes
+40 clusters (20 um bins over the rows give 39). The two clusters at the feet of the channels are doubled
+for the permission compare, so 42 clusters are placed.
+
+.. list-table:: Count and cost per bank
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - spare cells, with 44 tie cells
+     - 557
+   * - share of the bank's 18,305 cells
+     - 3.04%
+   * - share of the 5,944 cells outside the phase table
+     - 9.4%
+   * - spare flops, share of the 8,763 flops
+     - 45, 0.51%
+   * - area
+     - 63.15 um², 1.45% of the cell area
+   * - utilization with the SRAMs
+     - 52.16% without spares, 52.42% with them
+   * - decap area given up
+     - 0.59% of 10,615.41 um²
+
+The spares take sites that now hold decap, so the outline and the placement
+density stay as they are. The phase table's 12,361 cells are mostly storage
+that a metal change can not extend, which is why the share of the cells
+outside it is given as well. Leakage of the spares was not computed.
+
+Placement of the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each grid cluster takes two or three adjacent rows within about 3 um, so that
+its tie net stays short. The grid follows the slices of the floorplan, with
+the halo of 1.08 um kept clear around the SRAMs.
+
+.. list-table:: Grid of clusters, R0, from the bank's origin
+   :header-rows: 1
+
+   * - area
+     - clusters
+     - x (um)
+     - y (um)
+     - farthest cell from a cluster
+   * - port band, y = 1.08 um to 31.03 um
+     - 16
+     - 10.90 and every 19.64 to 148.40
+     - 8.57 and 23.54
+     - 17.3 um
+   * - channel A, x = 18.88 um to 35.75 um
+     - 6
+     - 27.31
+     - 41.63 and every 21.20 to 147.62
+     - 19.0 um
+   * - phase-table slot, x = 54.63 um to 104.65 um
+     - 12
+     - 67.13 and 92.15
+     - as channel A
+     - 23.1 um
+   * - channel B, x = 123.53 um to 140.40 um
+     - 6
+     - 131.97
+     - as channel A
+     - 19.0 um
+
+A second cluster, with a clock gate, stands beside the lowest cluster of each
+channel at about y = 36 um, where the permission compare lies. The
+entitlement group of 49 cells and two tie cells stands between the compare
+registers and the response registers of the entitlement check, in
+x = 74 um to 88 um, y = 15 um to 27 um, in two parts with a tie cell each.
+That puts it within 10 um of most of the check and of the place where the
+release 1.2 change went.
+
+The pitch follows from the wire that a spare adds. Every um of signal wire
+adds 0.173 fF in the flow's RC for this kit, so 20 um adds 3.5 fF. At the
+slow corner that makes an ``AND4x1`` about 24 ps slower (6.8 ps per fF in the
+kit's Liberty table at small loads). The endpoints of the release 1.2 change
+had 239.5 ps or more of setup slack, and a cluster farther apart than 20 um
+would leave less margin on paths of the reason logic.
+
+Rules for a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created after the first global placement, at their grid
+points, in the same hook and ahead of the scan stitching, so that the
+stitching by location and the later stitching by clock take the spare flops
+as they take every other flop. They are placed as other cells, set ``FIXED``
+after detailed placement so that the repair's legalization does not move them,
+and protected as follows.
+
+* Every input is tied. The cluster's ``TIELOx1`` drives all spare inputs of
+  its cluster but the scan and clock pins, and no tie net leaves the cluster.
+  A tie cell keeps each gate input off the supply rails, as the kit's flow
+  does for every constant (the bank holds one tie cell, from synthesis), so
+  no spare input is tied to a rail directly. A floating input is never
+  allowed.
+* Every output is left open. A spare drives nothing until an ECO connects it.
+* Spare flops are on the clock tree. Each has its ``CLK`` on ``clk`` before
+  the tree is built, so that the tree builder balances it with the other
+  flops and sign-off times its arrival from the start. A spare flop whose
+  clock pin is floating or tied can only be used by joining it to a leaf of
+  the tree in the ECO, where it arrives unbalanced and changes the load and
+  slew of that leaf. The cost of having them on the tree is small. The 45
+  ``CLK`` pins (0.448 fF each at the slow corner) and three clock gate
+  ``CLK`` pins (2.137 fF each) add about 27 fF, about 0.6% of the tree's sink
+  capacitance if every flop is taken at 0.448 fF, and each is one more sink
+  on a leaf net, of which the bank has 503 with 15 flops at the median.
+* Spare flops are in the scan chains, with ``SE`` on ``scan_en``, ``D`` tied
+  low, ``SI`` from the chain and ``QN`` into it. A register that an ECO makes
+  from one is then scanned without a change of the chains. The release 1.2
+  change had to put its new register into a chain, which made that chain one
+  flop longer. The chains grow from 2,190 and 2,191 to about
+  2,202 flops, and the project's scan shift check must expect that.
+* A spare clock gate has its ``CLK`` on the tree, ``ENA`` tied low, ``SE``
+  on ``scan_en`` and ``GCLK`` open. A register behind it arrives later than
+  its old leaf by the gate's delay, so hold into it must be timed after the
+  ECO.
+* Every spare gate and tie cell is ``dont_touch`` from its creation, and its
+  tie net too. A spare flop or clock gate gets ``dont_touch`` only after the
+  clock tree is built, because a ``dont_touch`` flop stops the tree builder.
+* Fill and decap go in after the spares and must never take their sites. A
+  metal-only ECO removes, moves and resizes no cell, fill and decap included,
+  unlike ``flow/eco/bank_eco.tcl``, which takes fill out and places it again.
+  The release 1.2 ECO replaced 145 fill and decap cells of release 1.1 by
+  161 others. A metal-only ECO must therefore compare every instance, fill
+  and decap included, by name, master, place and orientation.
+* The bank routes signals from M2 up (``MIN_ROUTING_LAYER``), and every M1
+  shape of its routing is the landing of a V1 via on a cell pin. A metal ECO
+  therefore changes V1 to M6 and at most the M1 landings of new vias. A
+  comparison of the GDS must show every layer below M1 unchanged and say
+  whether M1 changed.
+
+Limits
+~~~~~~
+
+A metal-only ECO with these spares can not do the following.
+
+* Add SRAM words or bits, widen a record, or change a table's size or
+  organization. The SRAMs and their pins are fixed, and the number of
+  phase-table segments is a parameter of the design.
+* Add a field to the phase table, which needs a register in each of its 124
+  entries (62 segments in two versions) for every bit, or a register of more
+  than a few bits at one place. The spares hold 45 flops in all, one to four
+  at a place.
+* Change a path that has little setup slack. A spare ``AND4x1`` put into a
+  path adds about 47 ps to 60 ps at the slow corner (the kit's Liberty at 10 ps to
+  20 ps of input slew and 1.4 fF to 2.9 fF of load), and up to about 24 ps
+  more for 20 um of wire. The bank's setup slack at sign-off is 119.0 ps, and
+  its worst path after placement ran from a permission SRAM through the
+  quantity compare of the entitlement check (run record Port band of the
+  bank). Paths from the SRAM outputs set the bank's worst slack, so a change
+  on them is one for a new layout.
+* Build a wide function at one place. The entitlement group and its four
+  neighbouring clusters hold 16 four-input AND gates and six compare bits,
+  so a new 32-bit compare against another field is out of reach.
+* Resize a cell, change a cell's threshold voltage or add a delay cell. Only
+  the spare ``BUFx2`` cells and the wire can fix hold.
+* Change the bank's pins. The release 1.2 ECO kept the bank's abstract
+  exactly, so that the top was rebuilt unchanged, and a metal ECO must keep it
+  too.
+* Add a clock, move many flops between leaves, or rebuild part of the clock
+  tree.
+
+The spare cells add faults that no test can reach, because their outputs are
+open, and a fault list must class them so. A layout with these spares has not
+been built, so the behaviour of the clock tree builder with spare flops and
+clock gates, the equivalence check with spare flops in the chains and the
+leakage of the spares were not checked.
+
 Known limits
 ------------
 
