@@ -233,3 +233,14 @@ test-eco-bench: $(ECO_SRC)/patched
 	for log in $$(grep -l "^BENCH FAIL" $(ECO_FROZEN_BENCH)/logs/*.log); do \
 		grep -q -E "^  (expected|before|after) .* reason 12 " $$log \
 			|| { echo "$$log fails without a code 12 verdict"; exit 1; }; done
+
+# excerpts of the release 1.2 sign-off runs and own checks for the
+# repository, as make excerpts writes those of release 1.1
+.PHONY: excerpts-eco
+excerpts-eco:
+	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	$(EXCERPTS) summary --log $(ECO_BANK)/signoff.log --level rdr_bank_eco --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_eco/summary.txt
+	$(EXCERPTS) summary --log $(ECO_TOP)/signoff.log --level rdr_eco --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_eco/summary.txt
+	$(EXCERPTS) items --report $(ECO_BANK_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_eco/timing_layout.txt
+	$(EXCERPTS) items --report $(ECO_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_eco/timing_layout.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.2.txt

@@ -18,7 +18,7 @@ ITEMS = [
 
 OWN = re.compile(
     r"^(clock (insertion|SRAMs|skew|slew|position)|size |channel|scan check|reset x|RESET X|"
-    r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers)"
+    r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers|eco top)"
 )
 
 # paths that a committed excerpt must never name
@@ -45,7 +45,7 @@ def summary(arguments):
             block = []
         if inside:
             block.append(line)
-            if line.startswith("SIGNOFF ") and re.search(rf"\b{re.escape(level)}:", line):
+            if line.startswith("SIGNOFF ") and re.search(rf"\b{re.escape(level)}\b", line):
                 inside = False
     if not block or not block[-1].startswith("SIGNOFF "):
         sys.exit(f"excerpt fail: no whole sign-off output of {level} in {arguments.log}")

@@ -122,9 +122,7 @@ Equivalence
 
 The project's equivalence checker proves the ECO bank's final netlist, with
 its scan outputs taken off and scan held off, equal to the patched RTL
-(``make equivalence-bank-eco``)::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+(``make equivalence-bank-eco``, exit 0, in 7 seconds).
 
 Sign-off's equiv check compares the final netlist with the synthesis of the
 patched copy (``make synth-bank-eco``, 14,568 cells and 8,764 registers
