@@ -117,7 +117,12 @@ and the same with ``signoff/rdr_eco.toml`` and ``build/signoff/rdr_eco.ci``.
 The survivor at each level is the mutant of release 1.1, the inverted clock
 of a phase-entry clock gate (bank: mutant 4 at
 ``u_phase.g_segment[13].g_version[1].u_gate.u_icg``, top: mutant 22 at
-``u_bank_n2.u_phase.g_segment[11].g_version[1].u_gate.u_icg``).
+``u_bank_n2.u_phase.g_segment[11].g_version[1].u_gate.u_icg``). It writes the
+entry half a cycle early, inside the reserved slot, so no port shows it while
+``scan_en`` is held low. A checker bound into every clock gate cell of the
+bench catches it, but sign-off's ``design`` check refuses a bench that
+reaches inside the design, so the survivor stays (run record Clock gate
+check for the surviving mutant).
 
 Open points
 -----------
