@@ -239,8 +239,21 @@ test-eco-bench: $(ECO_SRC)/patched
 .PHONY: excerpts-eco
 excerpts-eco:
 	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	mkdir -p signoff/reports/rdr_bank_eco signoff/reports/rdr_eco
 	$(EXCERPTS) summary --log $(ECO_BANK)/signoff.log --level rdr_bank_eco --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_eco/summary.txt
 	$(EXCERPTS) summary --log $(ECO_TOP)/signoff.log --level rdr_eco --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_eco/summary.txt
 	$(EXCERPTS) items --report $(ECO_BANK_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_eco/timing_layout.txt
 	$(EXCERPTS) items --report $(ECO_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_eco/timing_layout.txt
 	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.2.txt
+
+# picture of the changed bank around the entitlement check, with the ECO's
+# cells and nets highlighted
+ECO_PICTURE_CELLS := u_entitle/zero_quantity* u_entitle/check_zero_quantity* u_entitle/accept_next* u_entitle/code_next*
+ECO_PICTURE_NETS := u_entitle/zero_quantity* u_entitle/check_zero_quantity* u_entitle/accept_next u_entitle/code_next*
+
+.PHONY: image-bank-eco
+image-bank-eco: $(ECO_BANK_FINAL)/rdr_bank.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_BANK_FINAL)/rdr_bank.def IMAGE_FILE=$(ECO_BANK_FINAL)/rdr_bank_eco.png \
+		PICTURE_CELLS="$(ECO_PICTURE_CELLS)" PICTURE_NETS="$(ECO_PICTURE_NETS)" PICTURE_AREA="60 2 95 32" \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco/picture.tcl > $(ECO_BANK_REPORTS)/picture.log 2>&1
+	ls -l $(ECO_BANK_FINAL)/rdr_bank_eco.png
