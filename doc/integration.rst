@@ -458,7 +458,9 @@ to the nearest fed M9 strap of the rail, which differs from bank to bank.
      - Release 1.1
 
 Each bank counts with the 41.0 mW of its own sign-off run on the workload,
-36.8 mW of it in the SRAMs (run record Release 1.0). On the same workload
+36.8 mW of it in the SRAMs (run record Release 1.0). In release 1.2 the
+changed bank draws 41.01 mW on its workload, and the top counts 41.1 mW a
+bank, which gives 0.90% on VDD and 0.89% on VSS (run record Release 1.2). On the same workload
 the top's own cells draw 15.0 mW in the final layout, and the whole block
 343 mW at the typical corner. The SRAMs have a typical view only, and the
 top's drop sees each bank only through that figure, so every drop above is
@@ -1148,17 +1150,23 @@ that out, and it grows with the port net's resistance and capacitance.
 Sign-off status
 ---------------
 
-The release run (run record Release 1.1) made the whole sign-off run of
-each level on its final layout, and both give SIGNOFF PASS. The bank's run
-(``signoff/reports/rdr_bank/summary.txt``) gives 119.0 ps of setup slack,
-9.9 ps of hold slack and a static drop of 0.57% on VDD. The top's run
-(``signoff/reports/rdr/summary.txt``) gives 30.2 ps of setup slack at the
-slow corner (``hdr_data[78]`` into ``u_ingress``), 11.2 ps of hold slack at
-the fast corner and a static drop of 0.90% on VDD at a feed every 43.2 um.
+Release 1.2 is built by one ``make signoff`` that rebuilds the 1.1 layouts,
+applies the ECO and runs the ECO configurations of both levels on their
+final layouts (run record Release 1.2). The changed bank's run
+(``signoff/reports/rdr_bank_eco/summary.txt``) gives SIGNOFF PASS, with
+119.0 ps of setup slack, 9.9 ps of hold slack and a static drop of 0.57% on
+VDD, as in release 1.1. The top's run over it
+(``signoff/reports/rdr_eco/summary.txt``) gives SIGNOFF OPEN: its [frozen]
+table is not judged, because the top's DEF is byte for byte that of release
+1.1, and every other check passes, with 30.2 ps of setup slack at the slow
+corner (``hdr_data[78]`` into ``u_ingress``), 11.2 ps of hold slack at the
+fast corner and a static drop of 0.90% on VDD with each bank at 41.1 mW.
 Flat timing of both final layouts on the sign-off extraction passes in both
-modes at both corners (Viseite-RDR bank budgets, section Flat timing at each
-position), the ingress window is +30.2/+21.4 ps, and the project's other
-checks pass, the read-back of the views after its guard was raised to
-1.0 ps in the same build. ``signoff/pending`` keeps one open item: the 11
-compare points of the symbol hash that the rtl check covers by random cycles
-only (run record Top equivalence with the RTL), which fails no check.
+modes at both corners, the ingress window is +30.2/+21.4 ps, and the
+project's other checks pass, the read-back of the views among them.
+``signoff/pending`` keeps the top's [frozen] table and the 11 compare points
+of the symbol hash that the rtl check covers by random cycles only (run
+record Top equivalence with the RTL), which fails no check.
+
+Release 1.1 gave SIGNOFF PASS at both levels on the same layouts but the
+bank's ECO (run record Release 1.1).

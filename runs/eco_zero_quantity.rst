@@ -89,7 +89,15 @@ First run of the stage, on the release 1.1 build::
    [INFO DRT-0199]   Number of violations = 0.
 
 The worst changed endpoint keeps 27.0 ps of hold, so no hold cell was
-needed. The cells lie within 0.3 um of their starting places, the zero
+needed.
+
+.. figure:: ../doc/images/rdr_bank_eco.png
+   :width: 100%
+
+   The changed bank from x = 60 um to 95 um and y = 2 um to 32 um, with the
+   ECO's cells and nets highlighted, written by ``make image-bank-eco`` from
+   the release 1.2 run's DEF.
+ The cells lie within 0.3 um of their starting places, the zero
 detect between the quantity registers (x = 65 um) and the check registers
 (x = 88 um). The whole stage takes under 20 seconds.
 
@@ -148,6 +156,56 @@ that begins 'tool:', and the byte comparison stands in for it. The top's
 goals are therefore set on its slack: the change reaches the top only
 through the bank's views, so setup and hold may move by 1 ps at most from
 1.1's +30.2 and +11.2 ps.
+
+Timing before and after
+-----------------------
+
+From the whole sign-off runs of release 1.1 (run record "Release 1.1") and
+of the release 1.2 run (run record "Release 1.2"), and the flat timing of
+both levels on their sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - bank setup slack, slow corner
+     - +119.0 ps
+     - +119.0 ps
+   * - bank hold slack, fast corner
+     - +9.9 ps
+     - +9.9 ps
+   * - worst setup of the changed endpoints, slow, on the placement
+     - (none)
+     - +239.5 ps (``response_code[3]``)
+   * - worst hold of the changed endpoints, fast, on the placement
+     - (none)
+     - +27.0 ps (scan input of ``check_zero_quantity``)
+   * - top setup slack, slow corner
+     - +30.2 ps
+     - +30.2 ps
+   * - top hold slack, fast corner
+     - +11.2 ps
+     - +11.2 ps
+   * - flat timing, func setup (slow) and hold (fast)
+     - +44.0 ps, +10.0 ps
+     - +44.0 ps, +10.0 ps
+   * - flat timing, shift hold (fast)
+     - +9.8 ps
+     - +9.8 ps
+   * - bank power at the workload
+     - 40.96 mW
+     - 41.01 mW
+   * - bank signal wire, vias
+     - 303,607 um, 254,753
+     - 303,760 um, 254,972
+
+The worst paths of both levels lie outside the change, so the sign-off
+slack does not move. The bank's power rises by 0.05 mW. It is measured on
+the release 1.2 workload, in which one header in 12 has a zero quantity,
+so the two figures are not of the same activity. The top's configuration
+counts each bank at 41.1 mW.
 
 Not run
 -------

@@ -90,3 +90,13 @@ final,27.4,0.0,10.8,,,2524.6,15936,"top, spine repair aimed at 48%/50%: ingress 
 final,31.8,0.0,9.2,,,2555.4,16070,"top, spine repair aimed at 45%/48%: ingress +30.2/+21.4 ps, spine hops at most 62%, flat passes (top_clock_trunk.rst, run 28)"
 final,23.2,0.0,4.6,,,2913.3,16796,"top, spine layer ranges and new grid without the trunk: ingress +26.3/+7.6 ps, flat setup -12.0 ps (top_clock_trunk.rst, run 29)"
 final,31.8,0.0,9.2,,0,2555.4,16070,"top, release 1.1 run from commit a66de54: SIGNOFF PASS at both levels, sign-off setup +30.2 ps, hold +11.2 ps, ingress +30.2/+21.4 ps, IR 0.90%/0.88% at a 43.2 um feed, views read back after the guard of commit f5bc53c (release_1.1.rst)"
+views,30.2,0.0,11.2,,,2555.4,16070,"top, release 1.1 layout, views without an input setup guard: read-back fails on apb_* input setup at every corner, +0.47 to +0.54 ps optimistic (top_views_guard.rst)"
+views,30.2,0.0,11.2,,,2555.4,16070,"top, release 1.1 layout, input setup guard from the Elmore delay of the clk and pclk port nets (0.30-0.36 and 1.80-1.93 ps): read-back passes at slow, typical and fast (top_views_guard.rst)"
+eco,119.0,0.0,9.9,,0,4349.9,18322,"bank ECO for code 12 on the release 1.1 bank: 17 cells added, none moved, 55 nets rerouted, 0 router violations, changed endpoints' hold at least 27.0 ps; equiv, rtl, slack, frozen pass (eco_zero_quantity.rst)"
+eco,,,,,,,18324,"bank ECO with the hold margin raised to 30 ps as a test of the repair: 2 buffers before the scan inputs, hold 27.0 to 40.2 ps, 57 nets routed clean; not released (eco_zero_quantity.rst)"
+signoff,,,,,,,,"bank ECO, lock/design/bench/coverage/mutants with the release 1.2 model and testbench: 5 of 5 pass, survivor the phase-entry clock-gate clock as in release 1.1 (eco_zero_quantity_bench.rst)"
+signoff,,,,,,,,"top ECO, lock/design/bench/coverage/mutants: 5 of 5 pass, 1029.5 verdicts/us, latency 17, same survivor as release 1.1 (eco_zero_quantity_bench.rst)"
+bench,,,,,,,,"ECO testbench with a checker bound into every clock gate cell: mutants 30/30 and 20/20 at both levels, but sign-off's design check refuses the bind, so it is not in the testbench (eco_gate_clock_check.rst)"
+survey,,,,,,4348.1,18305,"bank, spare cells for a derivative measured on the 1.1 and 1.2 final DEFs: 557 spares, 63.15 um2, utilization 52.16% to 52.42%, no layout built (spare_cells.rst)"
+final,30.2,0.0,11.2,,0,2555.4,16070,"top over the ECO bank, make signoff in the working build: bank SIGNOFF PASS, top SIGNOFF OPEN on its [frozen] table only (tool), every own check passes (eco_zero_quantity.rst)"
+final,30.2,0.0,11.2,,0,2555.4,16070,"release 1.2 run from commit 01b369c: make signoff exits 0, bank ECO SIGNOFF PASS (+119.0/+9.9 ps, IR 0.57%), top SIGNOFF OPEN on its [frozen] table only (tool), +30.2/+11.2 ps, IR 0.90%/0.89% at 41.1 mW a bank, every own check passes (release_1.2.rst)"

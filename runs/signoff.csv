@@ -32,3 +32,36 @@ rdr_bank,setup_slack_ns,0.118982
 rdr_bank,synth_cells,14508
 rdr_bank,timed_endpoints,37138
 rdr_bank,wire_length_um,303607
+rdr_bank_eco,bench_latency_cycles,17
+rdr_bank_eco,bench_verdicts_per_us,1029.5
+rdr_bank_eco,bench_window_end_ns,12967.5
+rdr_bank_eco,bench_window_start_ns,10076.7
+rdr_bank_eco,cell_area_um2,4349.93
+rdr_bank_eco,core_area_um2,24693
+rdr_bank_eco,die_area_um2,25376.5
+rdr_bank_eco,excepted_endpoints,0
+rdr_bank_eco,exceptions,2
+rdr_bank_eco,hold_slack_ns,0.009892
+rdr_bank_eco,period_ns,0.941
+rdr_bank_eco,power_mw,41.0056
+rdr_bank_eco,setup_slack_ns,0.118982
+rdr_bank_eco,synth_cells,14568
+rdr_bank_eco,timed_endpoints,37142
+rdr_bank_eco,wire_length_um,303760
+rdr_eco,bench_latency_cycles,17
+rdr_eco,bench_verdicts_per_us,1029.5
+rdr_eco,bench_window_end_ns,12967.5
+rdr_eco,bench_window_start_ns,10076.7
+rdr_eco,cell_area_um2,2555.36
+rdr_eco,core_area_um2,243285
+rdr_eco,die_area_um2,247071
+rdr_eco,excepted_endpoints,1724
+rdr_eco,exceptions,28
+rdr_eco,hold_slack_ns,0.011233
+rdr_eco,max_delays_ns,10.941
+rdr_eco,period_ns,0.941
+rdr_eco,power_mw,344.169
+rdr_eco,setup_slack_ns,0.030163
+rdr_eco,synth_cells,8523
+rdr_eco,timed_endpoints,20214
+rdr_eco,wire_length_um,410380
