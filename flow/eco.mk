@@ -257,3 +257,16 @@ image-bank-eco: $(ECO_BANK_FINAL)/rdr_bank.gds
 		PICTURE_CELLS="$(ECO_PICTURE_CELLS)" PICTURE_NETS="$(ECO_PICTURE_NETS)" PICTURE_AREA="60 2 95 32" \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco/picture.tcl > $(ECO_BANK_REPORTS)/picture.log 2>&1
 	ls -l $(ECO_BANK_FINAL)/rdr_bank_eco.png
+
+# and it must fail on a copy of the ECO top whose first placed cell has
+# moved by one site
+.PHONY: test-check-top-eco
+test-check-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
+	rm -rf $(ECO_TOP)/check_bad
+	mkdir -p $(ECO_TOP)/check_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r"PLACED \( (\d+) ", lambda m: "PLACED ( %d " % (int(m.group(1)) + 54), text, count=1); \
+		open(sys.argv[2], "w").write(moved)' $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP)/check_bad/6_final.def
+	if $(MAKE) --no-print-directory check-top-eco ECO_TOP_RESULTS=$(ECO_TOP)/check_bad -o $(ECO_TOP)/check_bad/6_final.gds \
+		> $(ECO_TOP)/check_bad/check.log 2>&1; then echo "the check passed a moved cell"; exit 1; fi
+	grep "differ" $(ECO_TOP)/check_bad/check.log

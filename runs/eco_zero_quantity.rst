@@ -149,10 +149,20 @@ out byte for byte equal to 1.1's, which ``make check-top-eco`` checks.
 ``signoff/rdr_eco.toml`` holds a [frozen] table on the top's 1.1 DEF with
 every kind and every routing layer. Sign-off does not judge it, because the
 start is the final layout itself (``error run: frozen.start is the final
-layout itself``). A copy of the DEF with one comment line added passed the
-table's 25 items with every figure 0, which shows that the refusal is the
-byte identity alone. The item stands in ``signoff/pending`` with a reason
-that begins 'tool:', and the byte comparison stands in for it. The top's
+layout itself``). Three ways of making the top's release 1.2 database were
+tried, and each gave a DEF with the same bytes as 1.1's, which sign-off
+refused: a copy of the routed 1.1 files, the 1.1 DEF read with the changed
+bank's LEF and written anew, and the flow's final step run again in the ECO
+variant with the changed bank's views (the stage that make keeps). A scratch
+copy of the DEF with one comment line added passed the table's 25 items with
+every figure 0, which shows that the refusal rests on the byte identity
+alone. The item stands in ``signoff/pending`` with a reason that begins
+'tool:', and the byte comparison stands in for it. ``make
+test-check-top-eco`` shows that comparison failing on a copy of the top
+with one cell moved by a site::
+
+   build/top/orfs/results/asap7/rdr/base/6_final.def build/eco/top/check_bad/6_final.def differ: byte 323610, line 4938
+ The top's
 goals are therefore set on its slack: the change reaches the top only
 through the bank's views, so setup and hold may move by 1 ps at most from
 1.1's +30.2 and +11.2 ps.
