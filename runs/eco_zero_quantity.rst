@@ -150,10 +150,11 @@ out byte for byte equal to 1.1's, which ``make check-top-eco`` checks.
 every kind and every routing layer. Sign-off does not judge it, because the
 start is the final layout itself (``error run: frozen.start is the final
 layout itself``). Three ways of making the top's release 1.2 database were
-tried, and each gave a DEF with the same bytes as 1.1's, which sign-off
-refused: a copy of the routed 1.1 files, the 1.1 DEF read with the changed
-bank's LEF and written anew, and the flow's final step run again in the ECO
-variant with the changed bank's views (the stage that make keeps). A scratch
+tried, and each gave a DEF with the same bytes as 1.1's: a copy of the
+routed 1.1 files, the 1.1 DEF read with the changed bank's LEF and written
+anew, and the flow's final step run again in the ECO variant with the
+changed bank's views (the stage that make keeps). Sign-off was run on the
+first and the third and refused both; the second was only compared. A scratch
 copy of the DEF with one comment line added passed the table's 25 items with
 every figure 0, which shows that the refusal rests on the byte identity
 alone. The item stands in ``signoff/pending`` with a reason that begins
