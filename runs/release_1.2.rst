@@ -17,7 +17,10 @@ the project's own checks on the ECO layouts. It exited 0 after 57
 minutes, and ``make handoff`` exited 0. The rebuilt 1.1 layouts are those of
 the release 1.1 run: the bank's final DEF and netlist and the top's final
 DEF have the same bytes. Both sign-off runs wrote their figures to
-``runs/signoff.csv``, and the lock check passed at both levels.
+``runs/signoff.csv``, and the lock check passed at both levels. The commits
+after 01b369c add the picture and excerpt targets, the failing test of the
+top's byte comparison and documents, and change nothing that ``make
+signoff`` runs.
 
 Sign-off
 --------
