@@ -23,6 +23,12 @@ gatesyn ref --top "$top" $libs --remove-port scan_out \
     --findings "$out/reference/findings.txt" -o "$out/reference/$top.v" $(grep -v '^#' "$file_list")
 
 lib_list=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$lib"; done)
+# every clock is listed (EQUIV_CLOCKS, clk alone by default); with several,
+# eqcheck's control rule is off, so glitches and crossings go unchecked
+clocks=${EQUIV_CLOCKS:-clk}
+clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
+control_rule=""
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then control_rule="control_rule: off"; fi
 cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['reference/$top.v', 'reference/$top.v.boxes']
@@ -33,7 +39,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+${control_rule}
 constants: {scan_en: 0}
 hints: ['hints']
 threads: ${EQUIV_THREADS:-4}
