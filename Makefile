@@ -16,7 +16,11 @@ all: place-bank
 COMMON_RTL := rtl/common/rdr_pkg.sv rtl/common/rdr_hash_pkg.sv \
 	$(filter-out rtl/common/rdr_pkg.sv rtl/common/rdr_hash_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 BANK_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
-BANK_SDC := constraints/rdr_bank.sdc
+# the constraints of a build: release 1.1's, or a grade's (flow/grade.mk)
+SDC_DIR ?= constraints
+BANK_SDC := $(SDC_DIR)/rdr_bank.sdc
+# settings that a grade adds to every step of the layout flow
+FLOW_GRADE_SETTINGS ?=
 
 # slow corner libraries for synthesis, three Vt flavours, SRAMs last
 SLOW_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -75,7 +79,8 @@ BANK_REPORTS := $(BANK)/reports
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BANK_FLOW)/config.mk) WORK_HOME=$(BANK_WORK) \
 	BANK_NETLIST=$(abspath $(BANK_NETLIST)) BANK_SDC=$(abspath $(BANK_SDC)) \
-	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	SDC_FILE=$(abspath $(BANK_SDC)) $(FLOW_GRADE_SETTINGS)
 # run a script of our own in the flow's setting: $(call orfs_run,SCRIPT,LOG,SETTINGS)
 orfs_run = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 # timing, limits and cell summary of a stage: $(call report_stage,STAGE,REPORT)
@@ -231,8 +236,19 @@ views-bank: $(BANK_VIEWS)/rdr_bank.lef
 BANK_CHECKS := $(BANK)/checks
 SRAM_CLOCK_OFFSET := 25 55
 SIZE_LIMITS := 20000 53 2 28
+# cells of the flow's dont-use masters that the layout may have put in, and
+# the clock gate that the tree's hook swaps the synthesized ones to
+BANK_DONT_USE_ALLOWED ?= 0
+# The release 1.1 bank holds 980 cells of the flow's dont-use masters, put in
+# by the floorplan's and the detailed placement's repairs, which ran without
+# the list (run record Dont-use cells). Its layouts stay as they were, and
+# its checks allow those 980 (signoff/pending, dont-use-1.1).
+RELEASE_11_BANK_DONT_USE := 980
+CLOCK_GATE_CELL := $(shell awk '$$2 == "CLOCK_GATE_CELL" { print $$4 }' $(BANK_FLOW)/backend.mk)
 check_run = $(ORFS) run RUN_SCRIPT=$(abspath $(BANK_FLOW)/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(2) \
 	CHECK_STAGE=$(3) CORNERS=$(2) SRAM_CLOCK_OFFSET="$(SRAM_CLOCK_OFFSET)" SIZE_LIMITS="$(SIZE_LIMITS)" \
+	SIZE_DONT_USE="$(FLOW_DONT_USE)" SIZE_SYNTH_NETLIST=$(abspath $(BANK_NETLIST)) SIZE_DONT_USE_ALLOWED=$(BANK_DONT_USE_ALLOWED) \
+	SIZE_DONT_USE_SWAPS="$(CLOCK_GATE_CELL) ICG*" \
 	> $(BANK_CHECKS)/$(1)_$(2).log 2>&1
 CHECK_STAGE ?= 6_final
 
@@ -323,6 +339,7 @@ clean:
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/eco.mk
+-include flow/grade.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a
@@ -395,8 +412,14 @@ excerpts:
 .PHONY: signoff-1.1
 signoff-1.1: signoff-bank signoff-top check-bank scan-check-bank scan-check-top reset-x-check flat-timing-signoff \
 	port-window check-views-top
+signoff-1.1: BANK_DONT_USE_ALLOWED = $(RELEASE_11_BANK_DONT_USE)
 
 # release 1.2: the layouts of release 1.1, the ECO on them, and the sign-off
 # and own checks of the ECO layouts
-.PHONY: signoff
-signoff: signoff-eco
+.PHONY: signoff-1.2
+signoff-1.2: signoff-eco
+
+# release 1.3: the 1.125 GHz grade, laid out anew (flow/grade.mk)
+.PHONY: signoff handoff
+signoff: signoff-1125
+handoff: handoff-1125

@@ -101,8 +101,8 @@ FLAT_CORNERS := slow fast
 FLAT_EXTRACTION ?= flow
 FLAT_SPEF_CORNER_slow := SS
 FLAT_SPEF_CORNER_fast := FF
-signoff_top_spef = $(BUILD)/signoff/rdr/parasitics/$(FLAT_SPEF_CORNER_$(1)).spef
-signoff_bank_spef = $(BUILD)/signoff/rdr_bank/parasitics/$(FLAT_SPEF_CORNER_$(1)).spef
+signoff_top_spef = $(TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_CORNER_$(1)).spef
+signoff_bank_spef = $(BANK_PARASITICS)/$(FLAT_SPEF_CORNER_$(1)).spef
 ifeq ($(FLAT_EXTRACTION),signoff)
 flat_top_spef = $(call signoff_top_spef,$(1))
 flat_bank_spef = $(call signoff_bank_spef,$(1))
@@ -122,7 +122,7 @@ flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SD
 
 $(FLAT)/%.log: FORCE
 	mkdir -p $(FLAT)
-	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/rdr_$(word 1,$(subst _, ,$*)).sdc,$@)
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(SDC_DIR)/rdr_$(word 1,$(subst _, ,$*)).sdc,$@)
 
 .PHONY: flat-timing
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).log)
@@ -159,7 +159,7 @@ flat-timing-signoff:
 .PHONY: test-flat-timing
 test-flat-timing:
 	mkdir -p $(FLAT)/bad
-	sed 's/-name clk -period 941/-name clk -period 500/' constraints/rdr_func.sdc > $(FLAT)/bad/rdr_func.sdc
+	sed -E 's/-name clk -period [0-9]+/-name clk -period 500/' $(SDC_DIR)/rdr_func.sdc > $(FLAT)/bad/rdr_func.sdc
 	grep -q -- "-name clk -period 500" $(FLAT)/bad/rdr_func.sdc
 	$(call flat_run,func,slow,$(FLAT)/bad/rdr_func.sdc,$(FLAT)/bad/func_slow.log)
 	@grep -h -E "^flat (timing|fail):" $(FLAT)/bad/func_slow.log

@@ -167,7 +167,9 @@ signoff-top-eco: $(ECO_SRC)/patched $(ECO_TOP_RESULTS)/6_final.gds
 # pointed at the changed bank, the top's ECO variant and the ECO sign-off
 # runs. The layouts' rules of release 1.1 must not run here, so their ECO
 # targets are taken as made (-o).
-ECO_CHECK_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) \
+# The ECO adds no cell of the flow's dont-use masters to the 980 of release
+# 1.1's bank.
+ECO_CHECK_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) BANK_DONT_USE_ALLOWED=$(RELEASE_11_BANK_DONT_USE) \
 	CHECKS=$(ECO)/checks CHECK_BANK_NETLIST=$(ECO_BANK_FINAL)/rdr_bank.v CHECK_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
 	BANK_RESULTS=$(ECO_BANK_RESULTS) BANK_LOGS=$(ECO_BANK_LOGS) BANK_CHECKS=$(ECO_BANK)/checks \
 	TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_LOGS=$(ECO_TOP_LOGS) TOP_STAMPS=$(ECO_TOP)/stamps TOP_CHECKS=$(ECO_TOP)/checks \
@@ -200,8 +202,8 @@ ECO_HANDOFF_SETTINGS := BANK_FINAL=$(ECO_BANK_FINAL) BANK_VIEWS=$(ECO_BANK_VIEWS
 	TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_VIEWS=$(ECO_TOP)/views HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
 	-o $(ECO_BANK_VIEWS)/rdr_bank.lef -o $(ECO_TOP)/views/rdr.lef -o $(ECO_TOP_RESULTS)/6_final.gds
 
-.PHONY: handoff
-handoff: $(ECO_BANK_VIEWS)/rdr_bank.lef $(ECO_TOP_RESULTS)/6_final.gds
+.PHONY: handoff-1.2
+handoff-1.2: $(ECO_BANK_VIEWS)/rdr_bank.lef $(ECO_TOP_RESULTS)/6_final.gds
 	@test -s $(ECO_TOP)/views/rdr.lef || { echo "handoff: no release 1.2 top views; run make signoff first"; exit 1; }
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff-1.1
 

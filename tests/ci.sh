@@ -1,7 +1,7 @@
 #!/bin/bash
 # the project's test command: function at both levels, the bank flow through
 # global placement with its checks, equivalence, early sign-off and the
-# floorplan check
+# floorplan check, for release 1.1 and its ECO and for the 1.125 GHz grade
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -52,6 +52,17 @@ step early-bank signoff run signoff/rdr_bank.toml --early build/bank/ci/placed.d
 step views-bank make views-bank
 step synth-top make synth-top
 step early-top signoff run signoff/rdr.toml --early build/top/synth/rdr.v
+
+# release 1.3, the 1.125 GHz grade: the lock of every configuration, the
+# top's design and bench checks at 0.889 ns, and the grade's bank flow
+# through global placement with its checks, its equivalence proof and its
+# early sign-off run
+step lock-eco-top signoff run signoff/rdr_eco.toml --only lock --out build/signoff/rdr_eco.ci
+step lock-bank-1125 signoff run signoff/rdr_bank_1125.toml --only lock --out build/signoff/rdr_bank_1125.ci
+step function-top-1125 signoff run signoff/rdr_1125.toml --only lock,design,bench -j 12 --out build/signoff/rdr_1125.ci
+step flow-bank-1125 make grade-ci-bank
+step equivalence-bank-1125 make grade-equivalence-bank
+step early-bank-1125 signoff run signoff/rdr_bank_1125.toml --early build/1125/bank/ci/placed.def
 
 # the floorplan and scan check runs inside ci-bank; here it must fail on a
 # bank with a column turned the wrong way

@@ -38,4 +38,68 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
 if {$share > $most_slvt} {
     fail [format "SLVT %.1f%% of the cells, over %s%%" $share $most_slvt]
 }
+# Cells of the flow's dont-use masters that the layout put in: for each
+# master on the list (SIZE_DONT_USE), the cells over the count that the
+# synthesized netlist holds (SIZE_SYNTH_NETLIST), which was made under a
+# list of its own. At most SIZE_DONT_USE_ALLOWED of them may stand.
+set patterns $::env(SIZE_DONT_USE)
+set synthesized {}
+set channel [open $::env(SIZE_SYNTH_NETLIST)]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+_ASAP7_75t_\S+)\s} $line -> master]} {
+        dict incr synthesized $master
+    }
+}
+close $channel
+if {![dict size $synthesized]} {
+    fail "no cell read from $::env(SIZE_SYNTH_NETLIST)"
+}
+set laid {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isFiller] || [regexp {^(DECAP|TAPCELL|FILLER)} $name]} continue
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            dict incr laid $name
+            break
+        }
+    }
+}
+# The clock tree's hook swaps every synthesized clock gate to the tree's
+# flavour (CLOCK_GATE_CELL), which the list bars to the tool's own repairs:
+# each pair of SIZE_DONT_USE_SWAPS gives such a master and the pattern of the
+# synthesized masters that it stands for.
+set swaps {}
+if {[info exists ::env(SIZE_DONT_USE_SWAPS)]} {
+    set swaps $::env(SIZE_DONT_USE_SWAPS)
+}
+proc synthesized_count {name} {
+    global synthesized swaps
+    set count [expr {[dict exists $synthesized $name] ? [dict get $synthesized $name] : 0}]
+    foreach {swapped pattern} $swaps {
+        if {$name ne $swapped} continue
+        dict for {master number} $synthesized {
+            if {$master ne $name && [string match $pattern $master]} {
+                incr count $number
+            }
+        }
+    }
+    return $count
+}
+set added 0
+set by_master {}
+dict for {name count} $laid {
+    set extra [expr {$count - [synthesized_count $name]}]
+    if {$extra > 0} {
+        incr added $extra
+        lappend by_master [list $name $extra]
+    }
+}
+set by_master [lsort -integer -decreasing -index 1 $by_master]
+puts [format "size dont-use: %d cells of the flow's dont-use masters put in by the layout%s" $added \
+    [expr {$added ? " ([join [lmap pair [lrange $by_master 0 5] {join $pair " "}] {, }])" : ""}]]
+if {$added > $::env(SIZE_DONT_USE_ALLOWED)} {
+    fail "$added cells of the flow's dont-use masters, over $::env(SIZE_DONT_USE_ALLOWED)"
+}
 puts "size: $failures failures"

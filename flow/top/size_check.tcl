@@ -60,4 +60,43 @@ puts [format "size top SLVT: %d cells, %.1f%%, at most %s%%" $top_slvt $share $m
 if {$share > $most_slvt} {
     fail [format "top: SLVT %.1f%% of the cells, over %s%%" $share $most_slvt]
 }
+# cells of the top's dont-use masters (SIZE_DONT_USE) that the layout put
+# in: for each master on the list, the cells over the count that the
+# synthesized netlist (SIZE_SYNTH_NETLIST) holds, which was made under a
+# list of its own; at most SIZE_DONT_USE_ALLOWED may stand
+set synthesized {}
+set channel [open $::env(SIZE_SYNTH_NETLIST)]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+_ASAP7_75t_\S+)\s} $line -> master]} {
+        dict incr synthesized $master
+    }
+}
+close $channel
+if {![dict size $synthesized]} {
+    fail "no cell read from $::env(SIZE_SYNTH_NETLIST)"
+}
+set added 0
+set by_master {}
+dict for {name count} $top_masters {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    set listed 0
+    foreach pattern $::env(SIZE_DONT_USE) {
+        if {[string match $pattern $name]} {
+            set listed 1
+            break
+        }
+    }
+    if {!$listed} continue
+    set extra [expr {$count - ([dict exists $synthesized $name] ? [dict get $synthesized $name] : 0)}]
+    if {$extra > 0} {
+        incr added $extra
+        lappend by_master [list $name $extra]
+    }
+}
+set by_master [lsort -integer -decreasing -index 1 $by_master]
+puts [format "size top dont-use: %d cells of the top's dont-use masters put in by the layout%s" $added \
+    [expr {$added ? " ([join [lmap pair [lrange $by_master 0 5] {join $pair " "}] {, }])" : ""}]]
+if {$added > $::env(SIZE_DONT_USE_ALLOWED)} {
+    fail "top: $added cells of the top's dont-use masters, over $::env(SIZE_DONT_USE_ALLOWED)"
+}
 puts "size: $failures failures"

@@ -6,7 +6,7 @@ TOP_THREADS ?= 4
 TOP_SIGNOFF_THREADS ?= 8
 
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := constraints/rdr_func.sdc
+TOP_SDC := $(SDC_DIR)/rdr_func.sdc
 TOP_KEEP := rdr_spine_tap rdr_apb
 # SLVT is held to what synthesis chose, under the level's share of 28%.
 # Buffers and inverters are LVT: the clock tree is then about 130 ps shorter
@@ -52,7 +52,8 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
 	BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW)) BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST)) \
 	BANK_TYPICAL_LIB=$(abspath $(TOP_BANK_TYPICAL)) BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
-	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	SDC_FILE=$(abspath $(TOP_SDC)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) $(FLOW_GRADE_SETTINGS)
 # run a script of our own in the flow's setting: $(call top_run,SCRIPT,LOG,SETTINGS)
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 
@@ -340,6 +341,20 @@ test-views-guard:
 	$(call top_guard_fails,open_load,$(TOP_VIEW_CELL_LIBS_slow),load spare_buffer:A has no resistance)
 	$(call top_guard_fails,library,$(filter-out %INVBUF_LVT_SS_nldm_220122.lib.gz,$(TOP_VIEW_CELL_LIBS_slow)),holds cell BUFx24_ASAP7_75t_L)
 
+# the top's netlist of a stage proved equal to its RTL by the project's
+# equivalence checker, scan off, the banks compared at their pins through
+# their slow view, and both clocks listed
+TOP_EQ := $(TOP)/equivalence
+TOP_EQ_STAGE ?= 6_final
+.PHONY: equivalence-top
+equivalence-top: $(TOP_RESULTS)/$(TOP_EQ_STAGE).odb
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/netlist
+	RESULTS_DIR=$(TOP_RESULTS) STAGE=$(TOP_EQ_STAGE) NETLIST_FILE=$(TOP_EQ)/netlist/rdr.v \
+		$(OPENROAD_EXE) -exit -no_init $(BANK_FLOW)/write_netlist.tcl > $(TOP_EQ)/netlist.log 2>&1
+	EQUIV_LIBS="$(SLOW_CELL_LIBS) $(abspath $(TOP_BANK_SLOW))" EQUIV_THREADS=$(TOP_THREADS) EQUIV_CLOCKS="clk pclk" \
+		$(EQUIV_CMD) rdr $(TOP_SYNTH)/files.f $(TOP_EQ)/netlist/rdr.v $(TOP_SYNTH)/stages $(TOP_EQ)
+
 # own checks on a stage, each corner and mode loaded alone
 CHECK_STAGE ?= 6_final
 TOP_CHECKS := $(TOP)/checks
@@ -348,7 +363,7 @@ TOP_CHECK_CORNERS := slow fast typical
 # $(call top_check,SCRIPT,NAME,CORNER,MODE)
 define top_check
 	$(call top_run,$(TOP_FLOW)/$(1).tcl,$(2)_$(3)_$(4),CORNERS=$(3) CHECK_MODE=$(4) CHECK_STAGE=$(CHECK_STAGE) \
-		CHECK_SDC=$(abspath constraints/rdr_$(4).sdc))
+		CHECK_SDC=$(abspath $(SDC_DIR)/rdr_$(4).sdc))
 	cp $(TOP_LOGS)/$(2)_$(3)_$(4).log $(TOP_CHECKS)/$(2)_$(3)_$(4).log
 
 endef
@@ -371,13 +386,16 @@ spine-check-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	@cat $(TOP_CHECKS)/spine_$(CHECK_STAGE).txt
 	@! grep -q "^spine fail" $(TOP_CHECKS)/spine_$(CHECK_STAGE).txt
 
-# cells of each level against the plan, SLVT share and channels
+# cells of each level against the plan, SLVT share, the top's cells of its
+# dont-use masters and the channels
 TOP_BANK_DEF ?= $(BANK)/final/rdr_bank.def
+TOP_DONT_USE_ALLOWED ?= 0
 .PHONY: size-check-top
 size-check-top: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_CHECKS)
 	SIZE_TOP_DEF=$(TOP_RESULTS)/6_final.def SIZE_BANK_DEF=$(TOP_BANK_DEF) SIZE_PLAN="18300 16000 162400" \
-		SIZE_TOLERANCE=10 SIZE_SLVT=28 tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
+		SIZE_TOLERANCE=10 SIZE_SLVT=28 \
+		SIZE_DONT_USE="$(TOP_DONT_USE)" SIZE_SYNTH_NETLIST=$(TOP_NETLIST) SIZE_DONT_USE_ALLOWED=$(TOP_DONT_USE_ALLOWED) tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
 	CHANNEL_DEF=$(TOP_RESULTS)/6_final.def CHANNEL_LEF=$(TOP_BANK_LEF) CHANNEL_WIDEST=12 \
 		tclsh $(TOP_FLOW)/channels.tcl > $(TOP_CHECKS)/channels.log 2>&1 || true
 	@cat $(TOP_CHECKS)/size.log $(TOP_CHECKS)/channels.log
