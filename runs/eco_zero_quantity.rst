@@ -146,19 +146,21 @@ The flow's final step reads it again with the new bank's timing views,
 extracts it and merges its GDS with the new bank's. Its DEF and netlist come
 out byte for byte equal to 1.1's, which ``make check-top-eco`` checks.
 
-``signoff/rdr_eco.toml`` holds a [frozen] table on the top's 1.1 DEF with
-every kind and every routing layer. Sign-off does not judge it, because the
-start is the final layout itself (``error run: frozen.start is the final
-layout itself``). Three ways of making the top's release 1.2 database were
+At release 1.2, ``signoff/rdr_eco.toml`` held a [frozen] table on the
+top's 1.1 DEF with every kind and every routing layer. Sign-off refuses a
+start whose bytes are the final layout's (``error run: frozen.start is the
+final layout itself``), by design: a table compared with the same file
+judges nothing. Three ways of making the top's release 1.2 database were
 tried, and each gave a DEF with the same bytes as 1.1's: a copy of the
 routed 1.1 files, the 1.1 DEF read with the changed bank's LEF and written
 anew, and the flow's final step run again in the ECO variant with the
-changed bank's views (the stage that make keeps). Sign-off was run on the
-first and the third and refused both; the second was only compared. A scratch
-copy of the DEF with one comment line added passed the table's 25 items with
-every figure 0, which shows that the refusal rests on the byte identity
-alone. The item stands in ``signoff/pending`` with a reason that begins
-'tool:', and the byte comparison stands in for it. ``make
+changed bank's views (the stage that make keeps). This record first listed
+the refusal as a fault of the sign-off command; it is not one. The ECO lies
+inside the bank, which the bank's ECO configuration freezes, and the top
+does not change, so the table was taken out of ``signoff/rdr_eco.toml``,
+with the reason in a comment there, and its row out of
+``signoff/pending``. ``make check-top-eco``, part of ``make signoff-1.2``,
+proves the top to be release 1.1's by its DEF and netlist. ``make
 test-check-top-eco`` shows that comparison failing on a copy of the top
 with one cell moved by a site::
 
