@@ -19,8 +19,10 @@ BANK_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
 # the constraints of a build: release 1.1's, or a grade's (flow/grade.mk)
 SDC_DIR ?= constraints
 BANK_SDC := $(SDC_DIR)/rdr_bank.sdc
-# settings that a grade adds to every step of the layout flow
+# settings that a grade adds to every step of the layout flow, and to the
+# top's alone
 FLOW_GRADE_SETTINGS ?=
+FLOW_GRADE_TOP_SETTINGS ?=
 
 # slow corner libraries for synthesis, three Vt flavours, SRAMs last
 SLOW_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\

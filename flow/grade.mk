@@ -15,16 +15,35 @@ GRADE_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 GRADE_THREADS ?= $(THREADS)
 GRADE_TOP_THREADS ?= $(TOP_THREADS)
 
-# The flow's floorplan and detailed placement steps set no dont-use list
-# ahead of their repairs, which put 1,595 cells of listed masters into the
-# release 1.1 bank (run record Dont-use cells). The grade sets the list in a
-# hook before each of them. Releases 1.1 and 1.2 are built without it, so
-# that their layouts stay as they were.
+# Settings that the grade adds to release 1.1's flow, each for a cause that
+# the run record "Release 1.3 layouts" gives. Releases 1.1 and 1.2 are
+# built without them, so that their layouts stay as they were.
+# - The flow's floorplan and detailed placement steps set no dont-use list
+#   ahead of their repairs, which put 1,595 cells of listed masters into the
+#   release 1.1 bank's placement: a hook sets it before each.
 GRADE_FLOW_SETTINGS := PRE_FLOORPLAN_TCL=$(abspath flow/dont_use.tcl) PRE_DETAIL_PLACE_TCL=$(abspath flow/dont_use.tcl)
+# - Position 0's stations were clocked 54 ps (slow) to about 100 ps (fast)
+#   ahead of the hub's return registers, whose hold cells took the response
+#   hops from position 0 to 67-71% of the period. Four delay cells stand
+#   ahead of position 0's tap.
+# - With position 0 later, the mean arrival moved, and the ingress
+#   registers 45 ps ahead lay 49.7 ps from it, over the 44.45 ps (5% of the
+#   period) that sign-off allows port registers: they are built 39 ps ahead.
+# - The register behind hdr_ready keeps the tree's arrival: built ahead, it
+#   missed flat hold at hdr_ready by 3.8 ps at the fast corner.
+GRADE_TOP_SETTINGS := CLOCK_TAP_DELAYS=4,0,0,0 INGRESS_AHEAD=39 INGRESS_AHEAD_SKIP=u_ingress.ready_register*
+# - The spine hops to position 3 came out of routing at 64-73% of the
+#   period. After the detailed route, the hops whose worst path takes over
+#   60% get a maximum delay of 63% on their data path, for three rounds of
+#   repair on the extracted wires (flow/top/route_repair.tcl), and the
+#   ingress paths are trimmed to a hold floor of 16 ps (window_trim.tcl).
+GRADE_TOP_SETTINGS += POST_DETAIL_ROUTE_TCL=$(abspath flow/top/route_repair.tcl) \
+	TOP_ROUTED_REPAIR=$(abspath tools/top_routed_repair.tcl) ROUTED_REPAIR_ROUNDS=3 \
+	SPINE_ROUTED_LIMIT=0.60 SPINE_ROUTED_AIM=0.63 WINDOW_HOLD_FLOOR=16
 
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) \
 	BANK_RTL="$(ECO_BANK_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
-	FLOW_GRADE_SETTINGS="$(GRADE_FLOW_SETTINGS)" THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
+	FLOW_GRADE_SETTINGS="$(GRADE_FLOW_SETTINGS)" FLOW_GRADE_TOP_SETTINGS="$(GRADE_TOP_SETTINGS)" THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
 	TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF) BANK_PARASITICS=$(GRADE_BANK_SIGNOFF)/parasitics \
 	TOP_PARASITICS=$(GRADE_TOP_SIGNOFF)/parasitics HANDOFF_SDC_DIR=$(GRADE_SDC_DIR)
 GRADE_MAKE := $(MAKE) --no-print-directory $(GRADE_SETTINGS)
@@ -101,3 +120,40 @@ signoff-1125: signoff-bank-1125 signoff-top-1125
 handoff-1125: $(ECO_SRC)/patched
 	@test -s $(GRADE_TOP)/views/rdr.lef || { echo "handoff: no release 1.3 top views; run make signoff first"; exit 1; }
 	$(GRADE_MAKE) handoff-1.1
+
+# The size checks' count of dont-use cells must fail on a layout that holds
+# some: the release 1.1 bank's global placement, where the flow's floorplan
+# repair put 88 in. On the grade's (DONT_USE_EXPECT=none) it finds none.
+DONT_USE_TEST := $(BUILD)/dont_use_test
+DONT_USE_EXPECT ?= fail
+
+.PHONY: test-size-dont-use
+test-size-dont-use: BANK_CHECKS = $(DONT_USE_TEST)
+test-size-dont-use: $(BANK_RESULTS)/3_3_place_gp.odb
+	rm -rf $(DONT_USE_TEST)
+	mkdir -p $(DONT_USE_TEST)
+	$(call check_run,size_check,slow,3_3_place_gp) || true
+	grep -E "^size (dont-use|fail)" $(DONT_USE_TEST)/size_check_slow.log
+	@if [ "$(DONT_USE_EXPECT)" = fail ]; then \
+		grep -q "^size fail: [0-9]* cells of the flow's dont-use masters, over 0" $(DONT_USE_TEST)/size_check_slow.log; \
+	else grep -q "^size dont-use: 0 cells" $(DONT_USE_TEST)/size_check_slow.log; fi
+
+.PHONY: test-size-dont-use-1125
+test-size-dont-use-1125: $(ECO_SRC)/patched
+	$(GRADE_MAKE) test-size-dont-use DONT_USE_EXPECT=none
+
+# and the top's must fail on a copy of the routed top with one buffer made
+# a master of the top's list
+TOP_DONT_USE_TEST := $(GRADE_TOP)/dont_use_test
+.PHONY: test-size-top-dont-use
+test-size-top-dont-use: $(ECO_SRC)/patched
+	rm -rf $(TOP_DONT_USE_TEST)
+	mkdir -p $(TOP_DONT_USE_TEST)
+	sed '0,/ BUFx2_ASAP7_75t_L + /s// HB1xp67_ASAP7_75t_L + /' $(GRADE_TOP)/orfs/results/asap7/rdr/base/6_final.def \
+		> $(TOP_DONT_USE_TEST)/6_final.def
+	! cmp -s $(GRADE_TOP)/orfs/results/asap7/rdr/base/6_final.def $(TOP_DONT_USE_TEST)/6_final.def
+	if $(GRADE_MAKE) size-check-top TOP_RESULTS=$(abspath $(TOP_DONT_USE_TEST)) TOP_CHECKS=$(abspath $(TOP_DONT_USE_TEST))/checks \
+		-o $(abspath $(TOP_DONT_USE_TEST))/6_final.gds > $(TOP_DONT_USE_TEST)/check.log 2>&1; \
+		then echo "the top's size check passed a dont-use cell"; exit 1; fi
+	grep "^size fail" $(TOP_DONT_USE_TEST)/check.log
+	grep -q "^size fail: top: 1 cells of the top's dont-use masters" $(TOP_DONT_USE_TEST)/check.log

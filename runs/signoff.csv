@@ -32,6 +32,22 @@ rdr_bank,setup_slack_ns,0.118982
 rdr_bank,synth_cells,14508
 rdr_bank,timed_endpoints,37138
 rdr_bank,wire_length_um,303607
+rdr_bank_1125,bench_latency_cycles,17
+rdr_bank_1125,bench_verdicts_per_us,1089.7
+rdr_bank_1125,bench_window_end_ns,13095.4
+rdr_bank_1125,bench_window_start_ns,10364.4
+rdr_bank_1125,cell_area_um2,4357.63
+rdr_bank_1125,core_area_um2,24693
+rdr_bank_1125,die_area_um2,25376.5
+rdr_bank_1125,excepted_endpoints,0
+rdr_bank_1125,exceptions,2
+rdr_bank_1125,hold_slack_ns,0.011532
+rdr_bank_1125,period_ns,0.889
+rdr_bank_1125,power_mw,43.6133
+rdr_bank_1125,setup_slack_ns,0.085014
+rdr_bank_1125,synth_cells,14571
+rdr_bank_1125,timed_endpoints,37142
+rdr_bank_1125,wire_length_um,310129
 rdr_bank_eco,bench_latency_cycles,17
 rdr_bank_eco,bench_verdicts_per_us,1029.5
 rdr_bank_eco,bench_window_end_ns,12967.5

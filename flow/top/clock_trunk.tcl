@@ -60,7 +60,17 @@ foreach position $positions {
     set tap [stage $tap_cell [dict get $sinks $position] $x $spine_y clock_tap$position]
     lappend cells $tap
     lappend clock_nets [output_net $tap]
-    lappend stops [list $x [list [input_of $tap]]]
+    # CLOCK_TAP_DELAYS, where set, gives each position a number of delay
+    # cells between the trunk and its tap, one a position, comma-separated
+    set head $tap
+    if {[info exists ::env(CLOCK_TAP_DELAYS)]} {
+        set count [lindex [split $::env(CLOCK_TAP_DELAYS) ,] $position]
+        for {set i 0} {$i < $count} {incr i} {
+            set head [stage $delay_cell [list [input_of $head]] $x [expr {$spine_y - 4.0}] clock_tap_delay$position]
+            lappend cells $head
+        }
+    }
+    lappend stops [list $x [list [input_of $head]]]
     lappend tap_xs [format %.0f $x]
 }
 

@@ -20,10 +20,22 @@ if {[info exists ::env(TOP_CTS_SETTINGS)]} {
 # about 32 ps of the mean arrival, inside the 47 ps that port registers may
 # lie from it. That gains the hold buffers more at the fast corner than it
 # takes from setup at the slow one.
+# INGRESS_AHEAD_SKIP, where set, names registers (a pattern) that keep the
+# tree's arrival.
+set skip {}
+if {[info exists ::env(INGRESS_AHEAD_SKIP)]} {
+    set skip $::env(INGRESS_AHEAD_SKIP)
+}
 set ingress {}
 foreach inst [[ord::get_db_block] getInsts] {
+    if {$skip ne "" && [string match $skip [$inst getName]]} continue
     if {[string match u_ingress.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
         lappend ingress [sta::find_pin [$inst getName]/CLK]
     }
 }
-set_clock_latency -45 $ingress
+# INGRESS_AHEAD, where set, gives that lead in ps instead.
+set ahead 45
+if {[info exists ::env(INGRESS_AHEAD)]} {
+    set ahead $::env(INGRESS_AHEAD)
+}
+set_clock_latency [expr {-$ahead}] $ingress

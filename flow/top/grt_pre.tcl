@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] spine_nets.tcl]
 set spine_routing {}
 dict for {key nets} [spine_nets] {
-    set range [join [lsort [dict get $planned_layers {*}$key]] -]
+    set layers [lsort [dict get $planned_layers {*}$key]]
+    set range "[lindex $layers 0]-[lindex $layers end]"
     dict lappend spine_routing $range {*}[dict values $nets]
 }
 
@@ -30,6 +31,25 @@ foreach net [$block getNets] {
     if {[regexp {^clock_(trunk|return|tap|hub)} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
+}
+
+# wide spine legs
+# SPINE_WIDE_LEGS, where set, names legs (comma-separated) whose spine hop
+# nets get twice the width and spacing of their layers, which halves the
+# wires' resistance.
+if {[info exists ::env(SPINE_WIDE_LEGS)]} {
+    create_ndr -name spine_wide -width *2 -spacing *2
+    set wide_nets 0
+    dict for {key nets} [spine_nets] {
+        lassign $key leg hop
+        if {$hop eq "spine" && $leg in [split $::env(SPINE_WIDE_LEGS) ,]} {
+            foreach name [dict keys $nets] {
+                assign_ndr -ndr spine_wide -net $name
+                incr wide_nets
+            }
+        }
+    }
+    utl::info FLW 964 "spine: $wide_nets nets of the legs $::env(SPINE_WIDE_LEGS) at twice width and spacing"
 }
 
 # repair and layer settings of the router's own

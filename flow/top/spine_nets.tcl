@@ -34,6 +34,12 @@ set planned_layers {
     perm_rsp {spine {M6 M7} bank {M5 M4}}
 }
 
+# SPINE_UPD_LAYERS, where set, gives the update leg's spine hops other
+# layers, comma-separated
+if {[info exists ::env(SPINE_UPD_LAYERS)]} {
+    dict set planned_layers upd spine [split $::env(SPINE_UPD_LAYERS) ,]
+}
+
 proc registers_matching {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -21,8 +21,19 @@ set hub_launch [registers {^u_(hash\.(inst|perm)|update\.upd)_}]
 set request_stations [registers {^u_tap[0-3]/(north_|south_)?(inst_req|perm_req|upd)_}]
 set response_stations [registers {^u_tap[0-3]/(inst_(valid|hit|index|segment|lot_class|collar_low|collar_high)|perm_(valid|accept|reason))\y}]
 set hub_return [registers {^u_return\.}]
-set_max_delay [expr {0.45 * $period}] -from $hub_launch -to $request_stations
-set_max_delay [expr {0.48 * $period}] -from $response_stations -to $hub_return
+# SPINE_AIMS, where set, gives the two shares instead (request,response),
+# and SPINE_AIM_LATENCY = 0 measures them without the clock latency, on the
+# data path alone, as the bus plan's limit of 65% is read.
+set aims {0.45 0.48}
+if {[info exists ::env(SPINE_AIMS)]} {
+    set aims [split $::env(SPINE_AIMS) ,]
+}
+set latency {}
+if {[info exists ::env(SPINE_AIM_LATENCY)] && !$::env(SPINE_AIM_LATENCY)} {
+    set latency -ignore_clock_latency
+}
+set_max_delay [expr {[lindex $aims 0] * $period}] {*}$latency -from $hub_launch -to $request_stations
+set_max_delay [expr {[lindex $aims 1] * $period}] {*}$latency -from $response_stations -to $hub_return
 if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
     source $::env(TOP_REPAIR_SETTINGS)
 }

@@ -53,7 +53,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW)) BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST)) \
 	BANK_TYPICAL_LIB=$(abspath $(TOP_BANK_TYPICAL)) BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	SDC_FILE=$(abspath $(TOP_SDC)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) $(FLOW_GRADE_SETTINGS)
+	SDC_FILE=$(abspath $(TOP_SDC)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS)
 # run a script of our own in the flow's setting: $(call top_run,SCRIPT,LOG,SETTINGS)
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 
