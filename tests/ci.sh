@@ -63,6 +63,10 @@ step function-top-1125 signoff run signoff/rdr_1125.toml --only lock,design,benc
 step flow-bank-1125 make grade-ci-bank
 step equivalence-bank-1125 make grade-equivalence-bank
 step early-bank-1125 signoff run signoff/rdr_bank_1125.toml --early build/1125/bank/ci/placed.def
+# the size check's count of dont-use cells failing on release 1.1's placed
+# bank, and finding none in the grade's
+step size-dont-use-fails make test-size-dont-use
+step size-dont-use-1125 make test-size-dont-use-1125
 
 # the floorplan and scan check runs inside ci-bank; here it must fail on a
 # bank with a column turned the wrong way

@@ -351,7 +351,7 @@ equivalence-top: $(TOP_RESULTS)/$(TOP_EQ_STAGE).odb
 	rm -rf $(TOP_EQ)
 	mkdir -p $(TOP_EQ)/netlist
 	RESULTS_DIR=$(TOP_RESULTS) STAGE=$(TOP_EQ_STAGE) NETLIST_FILE=$(TOP_EQ)/netlist/rdr.v \
-		$(OPENROAD_EXE) -exit -no_init $(BANK_FLOW)/write_netlist.tcl > $(TOP_EQ)/netlist.log 2>&1
+		$(OPENROAD_EXE) -exit -no_init $(TOP_FLOW)/write_eq_netlist.tcl > $(TOP_EQ)/netlist.log 2>&1
 	EQUIV_LIBS="$(SLOW_CELL_LIBS) $(abspath $(TOP_BANK_SLOW))" EQUIV_THREADS=$(TOP_THREADS) EQUIV_CLOCKS="clk pclk" \
 		$(EQUIV_CMD) rdr $(TOP_SYNTH)/files.f $(TOP_EQ)/netlist/rdr.v $(TOP_SYNTH)/stages $(TOP_EQ)
 
