@@ -99,7 +99,7 @@ CHECK_SETTINGS := \
 
 FLOORPLAN_SCRIPTS := $(addprefix $(BANK_FLOW)/,pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl)
 $(STAMPS)/floorplan.md5: $(BANK_NETLIST) FORCE
-	$(call stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/config.mk $(FLOORPLAN_SCRIPTS),$(FLOW_DONT_USE))
+	$(call stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/config.mk $(FLOORPLAN_SCRIPTS),$(FLOW_DONT_USE) $(FLOW_GRADE_SETTINGS))
 
 $(BANK_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	rm -rf $(BANK_WORK) $(BANK_REPORTS)

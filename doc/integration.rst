@@ -126,12 +126,12 @@ block's registers.
      - output delay
    * - ``func``
      - ``hdr_valid``, ``hdr_data``
-     - 0 ps to 612 ps
+     - 0 ps to 612 ps (578 ps in the 1.125 GHz grade)
      -
    * - ``func``
      - ``hdr_ready``
      -
-     - 0 ps to 612 ps
+     - 0 ps to 612 ps (578 ps in the 1.125 GHz grade)
    * - ``func``
      - ``verdict_valid``, ``verdict_data``
      -
@@ -244,7 +244,7 @@ The chip's clocks must meet what the constraints assume at the pins.
      - slew at the pin
      - reference of the port budgets
    * - ``clk``
-     - 941 ps in ``func``, 10 ns in ``shift``
+     - 941 ps in ``func`` (889 ps in the 1.125 GHz grade), 10 ns in ``shift``
      - 28 ps / 8 ps
      - at most 60 ps, timed as driven by ``BUFx4_ASAP7_75t_R``
      - mean arrival at the top's ``clk`` registers

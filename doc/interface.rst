@@ -28,7 +28,8 @@ domain has acted. Inputs have no reset value.
      - 1
      -
      -
-     - core clock, 1.0625 GHz (941 ps) in function, 100 MHz in shift
+     - core clock, 1.0625 GHz (941 ps) in function, 1.125 GHz (889 ps) in
+       the faster grade (release 1.3), 100 MHz in shift
    * - ``rst_n``
      - input
      - 1
@@ -209,7 +210,7 @@ After ``rst_n`` rises, the core leaves reset at its release edge.
 while every bank clears its tables, and is first high after the 273rd. The
 slot counter starts with that edge, so ``hdr_ready`` is high for 31 cycles,
 low for one, and so on. The throughput is 31 messages in 32 cycles, 1.029 G
-messages/s at 941 ps.
+messages/s at 941 ps and 1.090 G messages/s at 889 ps (release 1.3).
 
 Verdict
 -------

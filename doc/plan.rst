@@ -751,6 +751,42 @@ to a copy. The top's routed database is read again with the changed bank's
 views and is not changed. The ECO and its figures are the run record
 "Release 1.2 ECO: zero quantity".
 
+Release 1.3
+-----------
+
+Release 1.3 is a second speed grade of release 1.2: the same function, with
+reason code 12, at 1.125 GHz (889 ps) at the slow corner, with hold at the
+fast one. The latency stays 17 cycles at every bank, and the memories, the
+outline, the pins and pin order, the routing layers and the supply feed are
+those of release 1.2, so that either grade drops into the same chip
+floorplan. The throughput goal at 889 ps is 1,080 verdicts per microsecond
+(31 of 32 cycles give 1,089.7), and the latency limit stays 20 cycles.
+
+Both levels are laid out anew from release 1.2's sources, with code 12
+synthesized, by release 1.1's flow and scripts. The grade's constraints keep
+the budgets' shares: ``hdr_*`` at 65% of the period (578 ps), the verdict at
+470 ps, the APB at 4.5 ns, the scan ports at 5.0 ns in ``shift``, the bank's
+ports at 40% of the period (355.6 ps) from the mean arrival. No RTL change was
+made. What the layouts change against release 1.1's, and why, is the run
+record "Release 1.3 layouts"; the spine keeps its stations, so two hops to
+position 3, at 66.6% and 65.7% of the period, stay over the 65% at which
+this plan calls for a mid-spine station (section Bus plan).
+
+The two grades' sign-off configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - bank
+     - top
+   * - 1.0625 GHz (releases 1.1 and 1.2)
+     - ``signoff/rdr_bank.toml``, ``signoff/rdr_bank_eco.toml``
+     - ``signoff/rdr.toml``, ``signoff/rdr_eco.toml``
+   * - 1.125 GHz (release 1.3)
+     - ``signoff/rdr_bank_1125.toml``
+     - ``signoff/rdr_1125.toml``
+
 Sign-off names
 --------------
 
@@ -764,12 +800,13 @@ Sign-off names
      - clocks
    * - top
      - ``rdr``
-     - ``signoff/rdr.limits.toml``
+     - ``signoff/rdr.limits.toml``; at 1.125 GHz ``signoff/rdr_1125.limits.toml``
      - ``func``, ``shift``
      - ``clk``, ``pclk``
    * - bank
      - ``rdr_bank``
-     - ``signoff/rdr_bank.limits.toml``
+     - ``signoff/rdr_bank.limits.toml``; at 1.125 GHz
+       ``signoff/rdr_bank_1125.limits.toml``
      - ``func``, ``shift``
      - ``clk``
 

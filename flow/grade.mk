@@ -27,11 +27,17 @@ GRADE_FLOW_SETTINGS := PRE_FLOORPLAN_TCL=$(abspath flow/dont_use.tcl) PRE_DETAIL
 #   hops from position 0 to 67-71% of the period. Four delay cells stand
 #   ahead of position 0's tap.
 # - With position 0 later, the mean arrival moved, and the ingress
-#   registers 45 ps ahead lay 49.7 ps from it, over the 44.45 ps (5% of the
-#   period) that sign-off allows port registers: they are built 39 ps ahead.
+#   registers built 45, 39 and 35 ps ahead lay 49.7, 45.7 and 45.0 ps from
+#   it at the slow corner, over the 44.45 ps (5% of the period) that
+#   sign-off allows port registers: they are built 30 ps ahead.
 # - The register behind hdr_ready keeps the tree's arrival: built ahead, it
 #   missed flat hold at hdr_ready by 3.8 ps at the fast corner.
-GRADE_TOP_SETTINGS := CLOCK_TAP_DELAYS=4,0,0,0 INGRESS_AHEAD=39 INGRESS_AHEAD_SKIP=u_ingress.ready_register*
+# - Flat timing counts the verdict outputs from the mean of every register,
+#   the banks' included, which lies about 36 ps later than the top's own at
+#   the fast corner, and flat hold missed there by 3.5 ps: the repairs ask
+#   50 ps more hold at the verdict outputs, whose setup has 128 ps left.
+GRADE_TOP_SETTINGS := CLOCK_TAP_DELAYS=4,0,0,0 INGRESS_AHEAD=30 INGRESS_AHEAD_SKIP=u_ingress.ready_register* \
+	OUTPUT_HOLD_EXTRA=50
 # - The spine hops to position 3 came out of routing at 64-73% of the
 #   period. After the detailed route, the hops whose worst path takes over
 #   60% get a maximum delay of 63% on their data path, for three rounds of
@@ -157,3 +163,20 @@ test-size-top-dont-use: $(ECO_SRC)/patched
 		then echo "the top's size check passed a dont-use cell"; exit 1; fi
 	grep "^size fail" $(TOP_DONT_USE_TEST)/check.log
 	grep -q "^size fail: top: 1 cells of the top's dont-use masters" $(TOP_DONT_USE_TEST)/check.log
+
+# excerpts of the release 1.3 sign-off runs and own checks for the
+# repository, as make excerpts writes those of release 1.1
+.PHONY: excerpts-1125
+excerpts-1125:
+	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	mkdir -p signoff/reports/rdr_bank_1125 signoff/reports/rdr_1125
+	$(EXCERPTS) summary --log $(GRADE_BANK)/signoff.log --level rdr_bank_1125 --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_1125/summary.txt
+	$(EXCERPTS) summary --log $(GRADE_TOP)/signoff.log --level rdr_1125 --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_1125/summary.txt
+	$(EXCERPTS) items --report $(GRADE_BANK_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_1125/timing_layout.txt
+	$(EXCERPTS) items --report $(GRADE_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_1125/timing_layout.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.3.txt
+
+# picture of the grade's routed top
+.PHONY: image-1125
+image-1125: $(ECO_SRC)/patched
+	$(GRADE_MAKE) image-route-top

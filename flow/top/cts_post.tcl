@@ -20,6 +20,15 @@ set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports scan_in[32]]
 set ingress_clocks [get_pins -of_objects [get_cells u_ingress.*] -filter "name == CLK"]
 set_clock_uncertainty -hold [expr {8 + $::env(INGRESS_HOLD_EXTRA)}] $ingress_clocks
 
+# output hold target
+# OUTPUT_HOLD_EXTRA, where set, asks the repairs for that much more hold at
+# the verdict outputs: flat timing counts them from the mean
+# of every register, the banks' included, which lies later than the top's
+# own at the fast corner.
+if {[info exists ::env(OUTPUT_HOLD_EXTRA)]} {
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(OUTPUT_HOLD_EXTRA)}] [get_ports verdict_*]
+}
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     puts [format "tree built, %s: setup %.1f hold %.1f tns %.1f" $corner \

@@ -59,7 +59,7 @@ top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,pins.tcl scan_swap.tcl place_banks.tcl regions.tcl pdn.tcl) tools/top_ports.tcl
 $(TOP_STAMPS)/floorplan.md5: $(TOP_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
 	rm -rf $(TOP_WORK) $(TOP_REPORTS)
