@@ -343,3 +343,65 @@ adds the two worst drops, which need not lie at one point, so it bounds the
 drop at any bank cell. Every figure is an estimate, because the power of the
 SRAMs, and so of the banks, rests on their typical-only view and on the
 figures that the plan gives for them.
+
+The 1.125 GHz grade
+-------------------
+
+Release 1.3 runs the bank at 889 ps and keeps the set's shares, so the set is
+derived from the period as before, in ``constraints/1125/rdr_bank.sdc``. The
+top gets 40% of the period on every port, 355.6 ps as input delay and as
+output delay from the mean arrival, and the bank keeps 889 ps less 355.6 ps
+and the 28 ps setup uncertainty, 505.4 ps. The earliest input stays at the
+spine station's fast clock-to-output of 20 ps, which is 2.25% of 889 ps, so
+the grade's configuration (``signoff/rdr_bank_1125.toml``) states its port
+limits as 2.25% to 40% of the period in ``func``; the shift budgets are those
+of release 1.1. The set is again the same at all eight positions.
+
+It was checked on the grade's release layouts as above (run record "Release
+1.3"):
+
+* the bank's whole sign-off run: setup +85.0 ps at the slow corner, hold
+  +11.5 ps at the fast one, in both modes;
+* the top's sign-off run, which times every position's outside path with
+  the grade bank's views;
+* the spine report: the worst bank hop takes 305 ps, 34% of the period
+  (update, position 3, ``u_bank_s3``), under the 40% that the set gives the
+  top;
+* flat timing of both levels on the sign-off extraction, at every position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - func setup, slow (ps)
+     - func hold, fast (ps)
+   * - ``u_bank_n0``
+     - +130.3
+     - +54.4
+   * - ``u_bank_n1``
+     - +217.2
+     - +56.8
+   * - ``u_bank_n2``
+     - +245.6
+     - +59.6
+   * - ``u_bank_n3``
+     - +176.8
+     - +59.9
+   * - ``u_bank_s0``
+     - +129.4
+     - +58.6
+   * - ``u_bank_s1``
+     - +210.3
+     - +58.9
+   * - ``u_bank_s2``
+     - +244.1
+     - +60.9
+   * - ``u_bank_s3``
+     - +175.5
+     - +61.6
+
+Position 0 lies later on the tree at 889 ps, by four delay cells ahead of its
+tap (run record "Release 1.3 layouts"), which its banks' setup shows; every
+position still closes with over 129 ps of setup and 54 ps of hold. The whole
+design's flat worst slack is +12.0 ps of setup (slow) and +11.1 ps of hold
+(fast) in ``func``, and +9.7 ps of hold in ``shift``.

@@ -419,3 +419,58 @@ out that register's clock-to-output, and it compared the rounded share with
 The report fails a spine hop above 65%, a bank hop above 40% of the period,
 a hop without routed wire and a hop with less than two thirds of its routed
 wire on its planned layers. It does not time the hops at the fast corner.
+
+At 889 ps (release 1.3)
+-----------------------
+
+The 1.125 GHz grade keeps the legs, stations and planned layers. At 889 ps
+the 65% at which a spine hop would need a mid-spine station is 578 ps, and a
+bank hop may take 40%, 355.6 ps. The grade's layout adds four delay cells
+ahead of position 0's tap, so that position 0's response hops carry no hold
+cells, and a repair of the spine hops on the routed wires (run record
+"Release 1.3 layouts"). The table gives every spine hop on the grade's
+final layout, from ``make spine-check-top``, delay at the slow corner from
+the launching register's clock pin, with its share of the period and of its
+wire on its planned layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - position 0
+     - position 1
+     - position 2
+     - position 3
+   * - ``inst_req``
+     - 229 ps (26%), 99% on its layers
+     - 334 ps (38%), 100% on its layers
+     - 466 ps (52%), 100% on its layers
+     - 517 ps (58%), 100% on its layers
+   * - ``perm_req``
+     - 262 ps (30%), 100% on its layers
+     - 333 ps (37%), 100% on its layers
+     - 433 ps (49%), 100% on its layers
+     - 518 ps (58%), 100% on its layers
+   * - ``upd``
+     - 339 ps (38%), 100% on its layers
+     - 409 ps (46%), 100% on its layers
+     - 512 ps (58%), 100% on its layers
+     - 556 ps (63%), 100% on its layers
+   * - ``inst_rsp``
+     - 499 ps (56%), 97% on its layers
+     - 477 ps (54%), 99% on its layers
+     - 498 ps (56%), 99% on its layers
+     - 552 ps (62%), 99% on its layers
+   * - ``perm_rsp``
+     - 407 ps (46%), 98% on its layers
+     - 429 ps (48%), 99% on its layers
+     - 468 ps (53%), 99% on its layers
+     - 521 ps (59%), 100% on its layers
+
+Every spine hop stays under 65% and keeps at least 97% of its wire on its
+planned layers; every bank hop stays under 40% (worst 305 ps, 34%, the
+update hop to ``u_bank_s3``). The update hop to position 3, 556 ps on
+594 um of M4 and M5, has the least room: on other layouts of the grade it
+came out at up to 67% (run record "Release 1.3 layouts"), so a derivative
+that lengthens the spine or slows the update leg needs the mid-spine
+station.

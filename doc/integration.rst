@@ -716,6 +716,66 @@ mode from the Tcl variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Without
 that variable it gives the layout flow's ``func`` constraints, in which
 ``scan_en`` is left free and timed over ten cycles.
 
+Speed grades
+------------
+
+The block comes in two grades with the same function (release 1.2's, with
+reason code 12), latency, outline, pins and pin order, routing layers and
+supply pins, so that either drops into the same chip floorplan. Sign-off's
+[frozen] check holds each level of the 1.125 GHz grade to release 1.2's
+ports, pins, pin order and outline. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0625 GHz (release 1.2)
+     - 1.125 GHz (release 1.3)
+   * - ``clk`` period in ``func``
+     - 941 ps
+     - 889 ps
+   * - ``hdr_*`` budgets from the mean arrival
+     - 612 ps
+     - 578 ps
+   * - verdict, APB, scan budgets
+     - 470 ps, 4.5 ns, 5.0 ns
+     - the same
+   * - throughput at the workload
+     - 1,029.5 verdicts/us
+     - 1,089.7 verdicts/us
+   * - mean clock arrival at the top's ``clk`` registers, slow, typical and
+       fast corners
+     - 519.6, 398.0 and 327.9 ps
+     - @INS@
+   * - a bank's power at the workload (sign-off run)
+     - 41.01 mW
+     - 43.61 mW
+   * - the top's power at the workload, banks included
+     - 344.2 mW
+     - @PWR@
+   * - SRAM power in the analysis, 256x128 and 256x64
+     - 2.0 and 1.2 mW
+     - 2.12 and 1.28 mW (scaled by 941/889)
+   * - static drop, bank and top, VDD and VSS
+     - 0.57%/0.51% and 0.90%/0.89%
+     - @IR@
+   * - supply feed
+     - a join every 43.2 um along every fourth M9 strap of each rail
+     - the same
+   * - timing, abstract and layout views
+     - ``make handoff-1.2``
+     - ``make handoff``
+   * - bank cells of the flow's dont-use masters
+     - 980 (allowed for this grade)
+     - none
+
+The views of one grade do not time the other: each grade's Liberty views
+carry its own clock-to-output arcs and setup and hold tables, and its SDC its
+own period and budgets. The chip's tree must clock the parser's and the
+sequencer's port registers later than the block's ``clk`` pin by the mean
+arrival of the grade in use (section Clocks and scan), which the two grades
+put within a few picoseconds of each other.
+
 Spare cells for a derivative bank
 ---------------------------------
 

@@ -83,11 +83,11 @@ Spine hops to position 3
      hop from 599 to 553 ps and left none over 65%; on the release layout it
      takes the update hop from 646 ps (its own reading) to 592 ps.
 
-   Every layout since keeps one or two hops at 66% to 67%, the update hop to
-   position 3 among them. The bus plan's answer to a hop over 65% is a
-   mid-spine station, an RTL change that this release does not make, so the
-   spine check fails on the release layout and the item stands in
-   ``signoff/pending`` (row spine-1125) with its figure and cause.
+   Layouts with the repair keep zero to two hops at 65% to 67%; the release
+   layout (c10) has none over 65%, its worst at 556 ps (63%). The margin is
+   small against the spread between layouts: the bus plan's answer to a hop
+   over 65%, a mid-spine station, is an RTL change that this release does
+   not make.
 
 Ingress window
    The window is the worst setup of any ``hdr_*`` input path at the slow
@@ -107,7 +107,7 @@ Ingress window
      gives little hold at the fast one. Sign-off holds port registers within
      5% of the period of the mean (44.45 ps); with position 0 later the mean
      moved, run x1's 45 ps lead put them 49.7 ps from it and failed the check,
-     so the grade builds them 39 ps ahead (``INGRESS_AHEAD``).
+     so the grade builds them 30 ps ahead (``INGRESS_AHEAD``, below).
    * The hold cells of each path are set on the placement's and the global
      route's wires. On run 1's sign-off extraction the paths with the least
      setup held 28 ps of hold and those with the least hold 35 ps of setup,
@@ -125,15 +125,14 @@ Ingress window
    with the constraints read once the extraction is in, each ingress path
    loses a hold buffer that no other path uses where that raises the lesser
    of its setup and hold and keeps hold at 16 ps or more. The buffers are
-   coarse (14 ps at the fast corner, 30 at the slow one), so on the release
-   layout it takes out one.
+   coarse (14 ps at the fast corner, 30 at the slow one), so on most layouts
+   it takes out one to thirteen.
 
 hdr_ready
    Built ahead with the other ingress registers, the register behind
    ``hdr_ready`` missed flat hold at ``hdr_ready`` by 3.8 ps at the fast
    corner (run x1), where flat timing's reference lies later than the top's.
-   It keeps the tree's arrival (``INGRESS_AHEAD_SKIP``), and flat hold at the
-   fast corner is +8.4 ps on the release layout (flow's extraction).
+   It keeps the tree's arrival (``INGRESS_AHEAD_SKIP``).
 
 Runs
 ----
@@ -254,7 +253,76 @@ otherwise.
      - +16.1/+21.3
      - 2 (584 and 592 ps)
      - +13.6/+8.4, +9.1
-     - kept: the release layout (``build/1125`` has the same DEF)
+     - whole sign-off run: every check passes but clocks, port registers
+       45.7 ps from the mean (limit 44.45 ps)
+   * - lead 35
+     - c1 with a 35 ps lead (in ``build/1125``)
+     - +9.5/+17.0 (sign-off's extraction)
+     - 0 (worst 548 ps)
+     - +3.5/-3.5, +10.9 (sign-off's extraction)
+     - flat hold at ``verdict_data[23]`` at the fast corner
+   * - c5
+     - lead 35, 15 ps more hold asked at the outputs
+     - +10.7/+22.1
+     - 0
+     - +2.2/-3.6, +9.8
+     - the extra hold too small to pad the verdict outputs; port registers
+       45.0 ps from the mean
+   * - c6
+     - lead 37, as c5
+     - +8.9/+21.4
+     - 2
+     - not run
+     - spine
+   * - c7
+     - lead 35, 50 ps more hold at ``verdict_*`` and ``hdr_ready``
+     - +10.8/+21.3
+     - 2
+     - -7.9/+12.4, +9.6
+     - flat setup at ``hdr_ready``, which the hold asked there slowed
+   * - c8
+     - as c7 with 42 ps
+     - +8.2/+22.0
+     - 5
+     - not run
+     - spine
+   * - c9
+     - lead 30, as c7
+     - +14.2/+22.3
+     - 0
+     - -7.6/+10.0, +8.5
+     - flat setup at ``hdr_ready``; port registers 44.55 ps from the mean
+   * - c11
+     - lead 32, 50 ps more hold at ``verdict_*`` alone
+     - +11.8/+21.6
+     - 1
+     - +2.5/+6.7, +10.2
+     - spine
+   * - c10
+     - lead 30, 50 ps more hold at ``verdict_*`` alone
+     - +16.9/+19.7; +16.4/+18.2 on sign-off's extraction
+     - 0 (worst 556 ps)
+     - +10.8/+11.7, +9.2; +12.0/+11.1, +9.7 on sign-off's extraction
+     - kept: sign-off's clocks, slack, electrical and parasitics groups
+       pass (setup +16.3 ps, hold +6.8 ps), the window meets 15 ps on
+       both sides
+
+Two more causes came out of the whole and partial sign-off runs. The lead
+that the tree builds is not the lead that sign-off reads: 39, 35 and 30 ps
+asked gave 45.7, 45.0 and 44.55 ps from the mean at the slow corner on
+different layouts, against the 44.45 ps allowed, and only the 30 ps of c10
+passed. And flat timing counts the outputs from the mean of every register,
+the banks' included, which lies about 36 ps later at the fast corner than
+the top's own mean; the verdict outputs, which the top's own check holds at
++32 ps, then missed flat hold by 3.5 ps. The grade asks the repairs for
+50 ps more hold at the verdict outputs (``OUTPUT_HOLD_EXTRA``), where setup
+has 128 ps to spare; asked at ``hdr_ready`` too (c7, c9), it cost flat setup
+there.
+
+The spine's hops, the window and the flat figures move by 10 to 40 ps
+between layouts that differ in one setting of the tree, so each setting above
+was judged by its cause and kept only where the checks passed on the
+layout it made. The release layout is c10's.
 
 On c1's placement the routed repair was run three ways: all hops at 63%
 with three rounds (one hop over 65%, the update hop at 589 ps), all hops at
