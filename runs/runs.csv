@@ -100,3 +100,26 @@ bench,,,,,,,,"ECO testbench with a checker bound into every clock gate cell: mut
 survey,,,,,,4348.1,18305,"bank, spare cells for a derivative measured on the 1.1 and 1.2 final DEFs: 557 spares, 63.15 um2, utilization 52.16% to 52.42%, no layout built (spare_cells.rst)"
 final,30.2,0.0,11.2,,0,2555.4,16070,"top over the ECO bank, make signoff in the working build: bank SIGNOFF PASS, top SIGNOFF OPEN on its [frozen] table only (tool), every own check passes (eco_zero_quantity.rst)"
 final,30.2,0.0,11.2,,0,2555.4,16070,"release 1.2 run from commit 01b369c: make signoff exits 0, bank ECO SIGNOFF PASS (+119.0/+9.9 ps, IR 0.57%), top SIGNOFF OPEN on its [frozen] table only (tool), +30.2/+11.2 ps, IR 0.90%/0.89% at 41.1 mW a bank, every own check passes (release_1.2.rst)"
+final,77.2,0.0,11.9,0,0,4463.3,17927,"1.125 GHz bank, first layout with the dont-use hooks: whole sign-off SIGNOFF PASS +85.0/+11.5 ps, IR 0.63%, 43.61 mW, no dont-use cell (release_1.3_layouts.rst)"
+final,11.3,0.0,11.1,,,2636.0,16527,"1.125 GHz top run 1, release 1.1 scripts: window +14.1/+15.8 (sign-off extraction), 6 spine hops over 65% (up to 645 ps), flat +28.9/+11.7, clock slew 62.7 ps (release_1.3_layouts.rst)"
+final,17.6,0.0,11.3,,,2533.5,15908,"1.125 GHz top run x1: tap delay 4 only: window +17.6/+21.4 (flow extraction), 1 spine hop over 65% (599 ps); sign-off clocks fail, port registers 49.7 ps from the mean (release_1.3_layouts.rst)"
+final,18.8,0.0,10.8,,,2573.1,16688,"1.125 GHz top run x2: aims 58% without latency, price 20: window +18.3/+22.7 (flow), 5 hops over 65% (release_1.3_layouts.rst)"
+final,23.3,0.0,11.8,,,2749.1,17158,"1.125 GHz top run x3: price 20, wide late nets: window +19.9/+20.0 (flow), 5 hops over 65%, clock slew 61.0 ps (release_1.3_layouts.rst)"
+final,13.6,0.0,11.5,,,2522.6,16197,"1.125 GHz top run x4: aims 62% without latency: window +11.4/+23.7 (flow), 6 hops over 65% (release_1.3_layouts.rst)"
+final,13.2,0.0,8.9,,,2508.6,16135,"1.125 GHz top run x5: aims 60%/74% with latency: window +8.2/+19.9 (flow), 5 hops over 65% (release_1.3_layouts.rst)"
+final,11.2,0.0,10.4,,,2661.2,15237,"1.125 GHz top run x6: aims 60% without latency, price 10: window +6.4/+21.7 (flow), 1 hop over 65% (release_1.3_layouts.rst)"
+final,14.8,0.0,12.3,,,2558.6,16449,"1.125 GHz top run z1: lead 39 ps: window +12.0/+23.9 (flow), 3 hops over 65% (release_1.3_layouts.rst)"
+final,12.7,0.0,9.4,,,2517.5,15914,"1.125 GHz top run z2: 3 tap delay cells, lead 41 ps: window +12.0/+23.2 (flow), 8 hops over 65% (release_1.3_layouts.rst)"
+final,1.3,0.0,11.8,,,2777.0,18249,"1.125 GHz top run h1: 6 hub delay cells from x=190, routed repair: window +40.1/+16.0 (flow), 6 hops over 65% (release_1.3_layouts.rst)"
+final,23.2,0.0,7.6,,,2653.2,16920,"1.125 GHz top run h2: 8 hub delay cells from x=190: window +20.3/+21.0 (flow), 8 hops over 65%, flat hold -22.8 ps (release_1.3_layouts.rst)"
+final,11.7,0.0,12.3,,,2667.8,17700,"1.125 GHz top run c2: h1 with lead 50: window +26.7/+28.6 (flow), 7 hops over 65%, flat setup -9.1 ps (release_1.3_layouts.rst)"
+final,16.5,0.0,11.2,,,2514.9,15559,"1.125 GHz top run c3: update leg on M4-M7: window +15.4/+23.1 (flow), 5 hops over 65% (release_1.3_layouts.rst)"
+final,18.0,0.0,12.6,,,2527.1,15711,"1.125 GHz top run c1: lead 39 without hdr_ready, routed repair over 60% at 63%, trim: window +16.1/+21.3 (flow), 2 hops over 65%; whole sign-off fails clocks only (port registers 45.7 ps from the mean) (release_1.3_layouts.rst)"
+final,11.7,0.0,9.0,,,2570.7,15762,"1.125 GHz top, lead 35 in build/1125: window +9.5/+17.0 (sign-off extraction), 0 hops over 65% (548 ps), sign-off clocks pass, setup +9.4 hold +11.2, flat hold -3.5 ps at verdict_data[23] (release_1.3_layouts.rst)"
+final,12.8,0.0,12.5,,,2522.4,15621,"1.125 GHz top run c5: lead 35, 15 ps output hold: window +10.7/+22.1 (flow), 0 hops over 65%, flat hold -3.6 ps, port registers 45.0 ps from the mean (release_1.3_layouts.rst)"
+final,12.9,0.0,5.4,,,2491.2,15482,"1.125 GHz top run c6: lead 37, 15 ps output hold: window +8.9/+21.4 (flow), 2 hops over 65% (release_1.3_layouts.rst)"
+final,13.0,0.0,8.8,,,2587.7,16977,"1.125 GHz top run c7: lead 35, 50 ps hold at verdict and hdr_ready: window +10.8/+21.3 (flow), 2 hops over 65%, flat setup -7.9 ps (release_1.3_layouts.rst)"
+final,10.3,0.0,7.4,,,2818.6,17483,"1.125 GHz top run c8: lead 35, 42 ps hold at verdict and hdr_ready: window +8.2/+22.0 (flow), 5 hops over 65% (release_1.3_layouts.rst)"
+final,15.0,0.0,9.7,,,2532.2,15710,"1.125 GHz top run c9: lead 30, 50 ps hold at verdict and hdr_ready: window +14.2/+22.3 (flow), 0 hops over 65%, flat setup -7.6 ps, port registers 44.55 ps from the mean (release_1.3_layouts.rst)"
+final,14.2,0.0,12.4,,,2814.7,17761,"1.125 GHz top run c11: lead 32, 50 ps hold at verdict: window +11.8/+21.6 (flow), 1 hop over 65% (release_1.3_layouts.rst)"
+final,18.2,0.0,6.8,,,2581.0,16063,"1.125 GHz top run c10: lead 30, 50 ps hold at verdict: window +16.9/+19.7 (flow), +16.4/+18.2 (sign-off extraction), 0 hops over 65% (556 ps), flat +12.0/+11.1 and shift +9.7 (sign-off extraction), sign-off setup +16.3 hold +6.8; the release settings (release_1.3_layouts.rst)"

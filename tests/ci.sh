@@ -53,12 +53,13 @@ step views-bank make views-bank
 step synth-top make synth-top
 step early-top signoff run signoff/rdr.toml --early build/top/synth/rdr.v
 
-# release 1.3, the 1.125 GHz grade: the lock of every configuration, the
+# release 1.3, the 1.125 GHz grade: the lock of every configuration (with
+# the design check, which judges something where no lock is at hand), the
 # top's design and bench checks at 0.889 ns, and the grade's bank flow
 # through global placement with its checks, its equivalence proof and its
 # early sign-off run
-step lock-eco-top signoff run signoff/rdr_eco.toml --only lock --out build/signoff/rdr_eco.ci
-step lock-bank-1125 signoff run signoff/rdr_bank_1125.toml --only lock --out build/signoff/rdr_bank_1125.ci
+step lock-eco-top signoff run signoff/rdr_eco.toml --only lock,design --out build/signoff/rdr_eco.ci
+step lock-bank-1125 signoff run signoff/rdr_bank_1125.toml --only lock,design --out build/signoff/rdr_bank_1125.ci
 step function-top-1125 signoff run signoff/rdr_1125.toml --only lock,design,bench -j 12 --out build/signoff/rdr_1125.ci
 step flow-bank-1125 make grade-ci-bank
 step equivalence-bank-1125 make grade-equivalence-bank
