@@ -746,19 +746,19 @@ ports, pins, pin order and outline. What differs:
    * - mean clock arrival at the top's ``clk`` registers, slow, typical and
        fast corners
      - 519.6, 398.0 and 327.9 ps
-     - @INS@
+     - 518.6, 397.2 and 327.1 ps
    * - a bank's power at the workload (sign-off run)
      - 41.01 mW
      - 43.61 mW
    * - the top's power at the workload, banks included
      - 344.2 mW
-     - @PWR@
+     - 366.6 mW
    * - SRAM power in the analysis, 256x128 and 256x64
      - 2.0 and 1.2 mW
      - 2.12 and 1.28 mW (scaled by 941/889)
    * - static drop, bank and top, VDD and VSS
      - 0.57%/0.51% and 0.90%/0.89%
-     - @IR@
+     - 0.54%/0.63% and 0.96%/0.94%
    * - supply feed
      - a join every 43.2 um along every fourth M9 strap of each rail
      - the same

@@ -97,7 +97,8 @@ needed.
    The changed bank from x = 60 um to 95 um and y = 2 um to 32 um, with the
    ECO's cells and nets highlighted, written by ``make image-bank-eco`` from
    the release 1.2 run's DEF.
- The cells lie within 0.3 um of their starting places, the zero
+
+The cells lie within 0.3 um of their starting places, the zero
 detect between the quantity registers (x = 65 um) and the check registers
 (x = 88 um). The whole stage takes under 20 seconds.
 
@@ -165,8 +166,8 @@ test-check-top-eco`` shows that comparison failing on a copy of the top
 with one cell moved by a site::
 
    build/top/orfs/results/asap7/rdr/base/6_final.def build/eco/top/check_bad/6_final.def differ: byte 323610, line 4938
- The top's
-goals are therefore set on its slack: the change reaches the top only
+
+The top's goals are set on its slack: the change reaches the top only
 through the bank's views, so setup and hold may move by 1 ps at most from
 1.1's +30.2 and +11.2 ps.
 

@@ -123,3 +123,4 @@ final,10.3,0.0,7.4,,,2818.6,17483,"1.125 GHz top run c8: lead 35, 42 ps hold at 
 final,15.0,0.0,9.7,,,2532.2,15710,"1.125 GHz top run c9: lead 30, 50 ps hold at verdict and hdr_ready: window +14.2/+22.3 (flow), 0 hops over 65%, flat setup -7.6 ps, port registers 44.55 ps from the mean (release_1.3_layouts.rst)"
 final,14.2,0.0,12.4,,,2814.7,17761,"1.125 GHz top run c11: lead 32, 50 ps hold at verdict: window +11.8/+21.6 (flow), 1 hop over 65% (release_1.3_layouts.rst)"
 final,18.2,0.0,6.8,,,2581.0,16063,"1.125 GHz top run c10: lead 30, 50 ps hold at verdict: window +16.9/+19.7 (flow), +16.4/+18.2 (sign-off extraction), 0 hops over 65% (556 ps), flat +12.0/+11.1 and shift +9.7 (sign-off extraction), sign-off setup +16.3 hold +6.8; the release settings (release_1.3_layouts.rst)"
+final,16.3,0.0,6.8,0,0,2581.0,16063,"release 1.3 run from commit df9e536: make signoff exits 0 in 3,912 s; 1.125 GHz bank SIGNOFF PASS (+85.0/+11.5 ps, IR 0.54%/0.63%, 43.61 mW), top SIGNOFF PASS (+16.3/+6.8 ps, IR 0.96%/0.94%, 366.6 mW), window +16.4/+18.2, worst spine hop 556 ps (63%), flat func +12.0/+11.1 and shift hold +9.7, every own check passes (release_1.3.rst)"

@@ -16,6 +16,23 @@ rdr,setup_slack_ns,0.030163
 rdr,synth_cells,8523
 rdr,timed_endpoints,20214
 rdr,wire_length_um,410380
+rdr_1125,bench_latency_cycles,17
+rdr_1125,bench_verdicts_per_us,1089.7
+rdr_1125,bench_window_end_ns,13095.4
+rdr_1125,bench_window_start_ns,10364.4
+rdr_1125,cell_area_um2,2581.04
+rdr_1125,core_area_um2,243285
+rdr_1125,die_area_um2,247071
+rdr_1125,excepted_endpoints,1724
+rdr_1125,exceptions,28
+rdr_1125,hold_slack_ns,0.006822
+rdr_1125,max_delays_ns,10.889
+rdr_1125,period_ns,0.889
+rdr_1125,power_mw,366.557
+rdr_1125,setup_slack_ns,0.016345
+rdr_1125,synth_cells,8528
+rdr_1125,timed_endpoints,20214
+rdr_1125,wire_length_um,413224
 rdr_bank,bench_latency_cycles,17
 rdr_bank,bench_verdicts_per_us,1029.5
 rdr_bank,bench_window_end_ns,9747.35
