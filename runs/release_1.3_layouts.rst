@@ -64,7 +64,7 @@ Spine hops to position 3
    inverters, about 70 ps). Before routing, the flow's spine repair aims
    requests at 45% and responses at 48% of the period with the clock latency
    counted, which at 889 ps lies 150 to 330 ps beyond reach, so the repair
-   takes fewer steps (its own message RSZ-9960). The routed hops came out 20
+   takes fewer steps (the layout tool says so in its log). The routed hops came out 20
    to 90 ps slower than the repair left them. Three kinds of change were
    tried, each over several layouts:
 
