@@ -23,6 +23,12 @@ BANK_SDC := $(SDC_DIR)/rdr_bank.sdc
 # top's alone
 FLOW_GRADE_SETTINGS ?=
 FLOW_GRADE_TOP_SETTINGS ?=
+FLOW_GRADE_BANK_SETTINGS ?=
+# the scripts that those settings name, whose content the stamps hold: for
+# both levels, for the bank's and for the top's alone
+FLOW_GRADE_SCRIPTS ?=
+FLOW_GRADE_BANK_SCRIPTS ?=
+FLOW_GRADE_TOP_SCRIPTS ?=
 
 # slow corner libraries for synthesis, three Vt flavours, SRAMs last
 SLOW_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -82,7 +88,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BANK_FLOW)/config.mk) WORK_HOME=$(BANK_WORK) \
 	BANK_NETLIST=$(abspath $(BANK_NETLIST)) BANK_SDC=$(abspath $(BANK_SDC)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	SDC_FILE=$(abspath $(BANK_SDC)) $(FLOW_GRADE_SETTINGS)
+	SDC_FILE=$(abspath $(BANK_SDC)) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_BANK_SETTINGS)
 # run a script of our own in the flow's setting: $(call orfs_run,SCRIPT,LOG,SETTINGS)
 orfs_run = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 # timing, limits and cell summary of a stage: $(call report_stage,STAGE,REPORT)
@@ -99,7 +105,7 @@ CHECK_SETTINGS := \
 
 FLOORPLAN_SCRIPTS := $(addprefix $(BANK_FLOW)/,pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl)
 $(STAMPS)/floorplan.md5: $(BANK_NETLIST) FORCE
-	$(call stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/config.mk $(FLOORPLAN_SCRIPTS),$(FLOW_DONT_USE) $(FLOW_GRADE_SETTINGS))
+	$(call stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/config.mk $(FLOORPLAN_SCRIPTS) $(FLOW_GRADE_SCRIPTS) $(FLOW_GRADE_BANK_SCRIPTS),$(FLOW_DONT_USE) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_BANK_SETTINGS))
 
 $(BANK_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	rm -rf $(BANK_WORK) $(BANK_REPORTS)
@@ -254,16 +260,44 @@ check_run = $(ORFS) run RUN_SCRIPT=$(abspath $(BANK_FLOW)/$(1).tcl) RUN_LOG_NAME
 	> $(BANK_CHECKS)/$(1)_$(2).log 2>&1
 CHECK_STAGE ?= 6_final
 
+# spare cells of a final layout against the level's plan, where it has one:
+# $(call spare_check,PLAN,DEF,LEFS,DONT_USE,LOG)
+SPARE_BANK_PLAN ?=
+spare_check = SPARE_PLAN=$(abspath $(1)) SPARE_DEF=$(abspath $(2)) SPARE_LEFS="$(3)" SPARE_DONT_USE="$(4)" \
+	SPARE_DONT_USE_SWAP=$(CLOCK_GATE_CELL) $(OPENROAD_EXE) -exit -no_init $(abspath flow/spare_check.tcl) > $(5) 2>&1
+BANK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+BANK_SPARE_CHECK := $(if $(and $(SPARE_BANK_PLAN),$(filter 6_final,$(CHECK_STAGE))),1)
+
 .PHONY: check-bank
 check-bank:
 	rm -rf $(BANK_CHECKS)
 	mkdir -p $(BANK_CHECKS)
 	$(foreach corner,slow typical fast,$(call check_run,clock_skew,$(corner),$(CHECK_STAGE)) ;\
 		$(call check_run,clock_slew,$(corner),$(CHECK_STAGE)) ;) \
-	$(call check_run,size_check,slow,$(CHECK_STAGE))
-	@grep -h -E "^(clock|size) " $(BANK_CHECKS)/*.log
-	@! grep -h -E "^(clock|size) fail|^Error" $(BANK_CHECKS)/*.log
-	@test $$(grep -h -E "^(clock skew|clock slew|size): 0 failures" $(BANK_CHECKS)/*.log | wc -l) -eq 7
+	$(call check_run,size_check,slow,$(CHECK_STAGE)) ; \
+	$(if $(BANK_SPARE_CHECK),$(call spare_check,$(SPARE_BANK_PLAN),$(BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(BANK_CHECKS)/spare.log),true)
+	@grep -h -E "^(clock|size|spare) " $(BANK_CHECKS)/*.log
+	@! grep -h -E "^(clock|size|spare) fail|^Error" $(BANK_CHECKS)/*.log
+	@test $$(grep -h -E "^(clock skew|clock slew|size|spare): 0 failures" $(BANK_CHECKS)/*.log | wc -l) -eq $(if $(BANK_SPARE_CHECK),8,7)
+
+# The spare-cell check must fail on a copy of a bank's DEF with one spare
+# gate's input taken off its tie cell and left floating: the final DEF, or
+# the placed DEF of the CI flow with SPARE_TEST_STAGE=placed.
+SPARE_TEST ?= $(BANK)/spare_test
+SPARE_TEST_DEF ?= $(BANK_FINAL)/rdr_bank.def
+SPARE_TEST_STAGE ?= final
+.PHONY: spare-check-bank-broken
+spare-check-bank-broken:
+	mkdir -p $(SPARE_TEST)
+	sed '/^ *- spare_c00_low /s/ ( spare_c00_nand2x1_0 A )//' $(SPARE_TEST_DEF) > $(SPARE_TEST)/rdr_bank.def
+	! cmp -s $(SPARE_TEST_DEF) $(SPARE_TEST)/rdr_bank.def
+	SPARE_STAGE=$(SPARE_TEST_STAGE) $(call spare_check,$(SPARE_BANK_PLAN),$(SPARE_TEST_DEF),$(BANK_LEFS),$(FLOW_DONT_USE),$(SPARE_TEST)/good.log)
+	grep -E "^spare (count|pins|flops|reach|near)" $(SPARE_TEST)/good.log
+	grep -q "^spare: 0 failures" $(SPARE_TEST)/good.log
+	SPARE_STAGE=$(SPARE_TEST_STAGE) $(call spare_check,$(SPARE_BANK_PLAN),$(SPARE_TEST)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(SPARE_TEST)/spare.log)
+	grep "^spare fail" $(SPARE_TEST)/spare.log
+	grep -q "^spare fail: spare_c00_nand2x1_0/A is floating" $(SPARE_TEST)/spare.log
 
 # each check must fail on a bad input: the placed bank, which has no tree,
 # and the routed bank with every cell turned SLVT
@@ -342,6 +376,7 @@ clean:
 -include flow/power.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/spare.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a
@@ -422,6 +457,11 @@ signoff-1.1: BANK_DONT_USE_ALLOWED = $(RELEASE_11_BANK_DONT_USE)
 signoff-1.2: signoff-eco
 
 # release 1.3: the 1.125 GHz grade, laid out anew (flow/grade.mk)
+.PHONY: signoff-1.3 handoff-1.3
+signoff-1.3: signoff-1125
+handoff-1.3: handoff-1125
+
+# release 1.4: the grade laid out again with spare cells (flow/spare.mk)
 .PHONY: signoff handoff
-signoff: signoff-1125
-handoff: handoff-1125
+signoff: signoff-spare
+handoff: handoff-spare

@@ -47,7 +47,12 @@ GRADE_TOP_SETTINGS += POST_DETAIL_ROUTE_TCL=$(abspath flow/top/route_repair.tcl)
 	TOP_ROUTED_REPAIR=$(abspath tools/top_routed_repair.tcl) ROUTED_REPAIR_ROUNDS=3 \
 	SPINE_ROUTED_LIMIT=0.60 SPINE_ROUTED_AIM=0.63 WINDOW_HOLD_FLOOR=16
 
+# the scripts that those settings name, whose content the stamps hold
+GRADE_SCRIPTS := flow/dont_use.tcl
+GRADE_TOP_SCRIPTS := flow/top/route_repair.tcl flow/top/window_trim.tcl tools/top_routed_repair.tcl
+
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) \
+	FLOW_GRADE_SCRIPTS="$(GRADE_SCRIPTS)" FLOW_GRADE_TOP_SCRIPTS="$(GRADE_TOP_SCRIPTS)" \
 	BANK_RTL="$(ECO_BANK_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
 	FLOW_GRADE_SETTINGS="$(GRADE_FLOW_SETTINGS)" FLOW_GRADE_TOP_SETTINGS="$(GRADE_TOP_SETTINGS)" THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
 	TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF) BANK_PARASITICS=$(GRADE_BANK_SIGNOFF)/parasitics \
@@ -180,3 +185,14 @@ excerpts-1125:
 .PHONY: image-1125
 image-1125: $(ECO_SRC)/patched
 	$(GRADE_MAKE) image-route-top
+
+# the hub column of release 1.3's top, from which the top's spare cells are
+# planned (flow/top/spare_plan.tcl)
+.PHONY: hub-survey-1125
+hub-survey-1125: $(ECO_SRC)/patched
+	$(GRADE_MAKE) hub-survey-run
+
+.PHONY: hub-survey-run
+hub-survey-run: $(TOP_RESULTS)/6_final.gds
+	$(call top_run,$(TOP_FLOW)/spare_survey.tcl,spare_survey,SURVEY_SPEF=$(abspath $(TOP_PARASITICS))/SS.spef)
+	grep "^survey" $(TOP_LOGS)/spare_survey.log

@@ -21,6 +21,10 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 
 # scan chains
 source [file join [file dirname [info script]] scan_reorder.tcl]
+# spare flops and clock gates, where a layout has them, are kept from here
+if {[info exists ::env(SPARE_KEEP)]} {
+    source $::env(SPARE_KEEP)
+}
 
 # The repair may resize tree cells to lend skew to data paths, which would
 # undo the SRAM schedule, so the tree's buffers and inverters are kept.
@@ -33,7 +37,8 @@ while {[llength $level]} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
             if {![string match ICG* [[$inst getMaster] getName]]} { lappend tree_cells [$inst getName] }
-            lappend next [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+            set output [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+            if {$output ne "NULL"} { lappend next $output }
         }
     }
     set level $next

@@ -124,12 +124,12 @@ dict for {name entry} $drivers {
         [expr {$beside ? "beside its feed" : "at the SRAM"}]]
 }
 
-# buffers left idle
+# buffers left idle, spare cells apart
 set removed 0
 while 1 {
     set idle {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
             lappend idle $inst $net

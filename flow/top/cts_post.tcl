@@ -37,6 +37,10 @@ foreach corner $::env(CORNERS) {
 
 # scan chains again, by the tree's leaves
 source [file join [file dirname [info script]] scan_reorder.tcl]
+# spare flops and clock gates, where a layout has them, are kept from here
+if {[info exists ::env(SPARE_KEEP)]} {
+    source $::env(SPARE_KEEP)
+}
 estimate_parasitics -placement
 
 # clock drivers with room for routing

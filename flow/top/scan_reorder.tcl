@@ -125,12 +125,12 @@ for {set k 0} {$k < $chains} {incr k} {
     puts "scan reorder: chain $k, [llength $ordered] flops"
 }
 
-# buffers and inverters left driving nothing
+# buffers and inverters left driving nothing, spare cells apart
 set removed 0
 while 1 {
     set idle {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
             lappend idle $inst $net

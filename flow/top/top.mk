@@ -59,7 +59,7 @@ top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,pins.tcl scan_swap.tcl place_banks.tcl regions.tcl pdn.tcl) tools/top_ports.tcl
 $(TOP_STAMPS)/floorplan.md5: $(TOP_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(FLOW_GRADE_SCRIPTS) $(FLOW_GRADE_TOP_SCRIPTS),$(TOP_DONT_USE) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
 	rm -rf $(TOP_WORK) $(TOP_REPORTS)
@@ -398,8 +398,10 @@ size-check-top: $(TOP_RESULTS)/6_final.gds
 		SIZE_DONT_USE="$(TOP_DONT_USE)" SIZE_SYNTH_NETLIST=$(TOP_NETLIST) SIZE_DONT_USE_ALLOWED=$(TOP_DONT_USE_ALLOWED) tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
 	CHANNEL_DEF=$(TOP_RESULTS)/6_final.def CHANNEL_LEF=$(TOP_BANK_LEF) CHANNEL_WIDEST=12 \
 		tclsh $(TOP_FLOW)/channels.tcl > $(TOP_CHECKS)/channels.log 2>&1 || true
-	@cat $(TOP_CHECKS)/size.log $(TOP_CHECKS)/channels.log
-	@grep -q "^size: 0 failures" $(TOP_CHECKS)/size.log && grep -q "^channel: 0 failures" $(TOP_CHECKS)/channels.log
+	$(if $(SPARE_TOP_PLAN),$(call spare_check,$(SPARE_TOP_PLAN),$(TOP_RESULTS)/6_final.def,$(filter-out %fakeram_256x128.lef %fakeram_256x64.lef,$(BANK_LEFS)) $(abspath $(TOP_BANK_LEF)),$(TOP_DONT_USE),$(TOP_CHECKS)/spare.log) || true)
+	@cat $(TOP_CHECKS)/size.log $(TOP_CHECKS)/channels.log $(if $(SPARE_TOP_PLAN),$(TOP_CHECKS)/spare.log)
+	@grep -q "^size: 0 failures" $(TOP_CHECKS)/size.log && grep -q "^channel: 0 failures" $(TOP_CHECKS)/channels.log \
+		$(if $(SPARE_TOP_PLAN),&& grep -q "^spare: 0 failures" $(TOP_CHECKS)/spare.log)
 
 # picture of the routed top
 .PHONY: image-route-top

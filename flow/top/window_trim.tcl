@@ -121,3 +121,21 @@ if {[llength $removals]} {
     utl::info FLW 963 "window trim: [dict size $rerouted] nets routed again"
 }
 file delete $trim_spef
+
+# window repair
+# Where WINDOW_REPAIR names the router's own repair on the routed wires, it
+# runs for the ingress paths alone once the trim is done: their registers'
+# clock uncertainty is raised by WINDOW_SETUP_AIM for setup and by
+# WINDOW_HOLD_AIM for hold, so that no other path counts as short of either.
+if {[info exists ::env(WINDOW_REPAIR)]} {
+    set ingress_clocks [get_pins -of_objects [get_cells u_ingress.*] -filter "name == CLK"]
+    set_clock_uncertainty -setup [expr {28 + $::env(WINDOW_SETUP_AIM)}] $ingress_clocks
+    set_clock_uncertainty -hold [expr {8 + $::env(WINDOW_HOLD_AIM)}] $ingress_clocks
+    source $::env(WINDOW_REPAIR)
+    set ingress [get_ports hdr_* -filter "direction == input"]
+    utl::info FLW 967 [format "window repair: setup %.1f hold %.1f ps over the aims after it" \
+        [get_property [lindex [find_timing_paths -from $ingress -path_delay max -scenes slow] 0] slack] \
+        [get_property [lindex [find_timing_paths -from $ingress -path_delay min -scenes fast] 0] slack]]
+    read_sdc $::env(TOP_SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
