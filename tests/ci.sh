@@ -1,7 +1,8 @@
 #!/bin/bash
 # the project's test command: function at both levels, the bank flow through
 # global placement with its checks, equivalence, early sign-off and the
-# floorplan check, for release 1.1 and its ECO and for the 1.125 GHz grade
+# floorplan check, for release 1.1 and its ECO, for the 1.125 GHz grade and
+# for that grade with spare cells
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -53,17 +54,23 @@ step views-bank make views-bank
 step synth-top make synth-top
 step early-top signoff run signoff/rdr.toml --early build/top/synth/rdr.v
 
-# release 1.3, the 1.125 GHz grade: the lock of every configuration (with
-# the design check, which judges something where no lock is at hand), the
-# top's design and bench checks at 0.889 ns, and the grade's bank flow
-# through global placement with its checks, its equivalence proof and its
-# early sign-off run
+# release 1.3, the 1.125 GHz grade, and release 1.4, the grade with spare
+# cells: the lock of every configuration (with the design check, which
+# judges something where no lock is at hand), the newest top's design and
+# bench checks at 0.889 ns, and the newest bank's flow through global
+# placement with its spares and checks, its equivalence proof and its early
+# sign-off run
 step lock-eco-top signoff run signoff/rdr_eco.toml --only lock,design --out build/signoff/rdr_eco.ci
 step lock-bank-1125 signoff run signoff/rdr_bank_1125.toml --only lock,design --out build/signoff/rdr_bank_1125.ci
-step function-top-1125 signoff run signoff/rdr_1125.toml --only lock,design,bench -j 12 --out build/signoff/rdr_1125.ci
-step flow-bank-1125 make grade-ci-bank
-step equivalence-bank-1125 make grade-equivalence-bank
-step early-bank-1125 signoff run signoff/rdr_bank_1125.toml --early build/1125/bank/ci/placed.def
+step lock-top-1125 signoff run signoff/rdr_1125.toml --only lock,design --out build/signoff/rdr_1125.ci
+step lock-bank-spare signoff run signoff/rdr_bank_spare.toml --only lock,design --out build/signoff/rdr_bank_spare.ci
+step function-top-spare signoff run signoff/rdr_spare.toml --only lock,design,bench -j 12 --out build/signoff/rdr_spare.ci
+step flow-bank-spare make spare-ci-bank
+step equivalence-bank-spare make spare-equivalence-bank
+step early-bank-spare signoff run signoff/rdr_bank_spare.toml --early build/spare/bank/ci/placed.def
+# the spare-cell check on that placement, and failing on a copy with one
+# spare input left floating
+step spare-check-bank make test-spare-check-ci
 # the size check's count of dont-use cells failing on release 1.1's placed
 # bank, and finding none in the grade's
 step size-dont-use-fails make test-size-dont-use
