@@ -13,6 +13,7 @@ proc fail {text} {
 
 set cells 0
 set slvt 0
+set spares 0
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -21,6 +22,7 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     if {[string match TAPCELL* $name]} continue
     incr cells
+    if {[string match spare_* [$inst getName]]} { incr spares }
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
 }
 set core [$block getCoreArea]
@@ -29,8 +31,10 @@ set share [expr {100.0 * $slvt / $cells}]
 puts [format "size %s: %d cells, utilization %.1f%%, SLVT %.1f%% (%d cells)" \
     $::env(CHECK_STAGE) $cells $utilization $share $slvt]
 
-if {$cells > $most_cells} {
-    fail "$cells cells, over $most_cells"
+# the limit holds the design's cells, the spares apart
+puts [format "size spares: %d cells, %d without them" $spares [expr {$cells - $spares}]]
+if {$cells - $spares > $most_cells} {
+    fail "[expr {$cells - $spares}] cells without the spares, over $most_cells"
 }
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail [format "utilization %.1f%%, not within %s points of %s%%" $utilization $utilization_tolerance $utilization_target]
@@ -59,6 +63,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isFiller] || [regexp {^(DECAP|TAPCELL|FILLER)} $name]} continue
+    # the spare cells' masters are the spare-cell check's to judge
+    if {[string match spare_* [$inst getName]]} continue
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
             dict incr laid $name

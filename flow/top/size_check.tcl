@@ -6,6 +6,7 @@ proc count_cells {def_file skip} {
     set channel [open $def_file]
     set cells 0
     set slvt 0
+    set spares 0
     set masters {}
     set inside 0
     while {[gets $channel line] >= 0} {
@@ -18,13 +19,17 @@ proc count_cells {def_file skip} {
                 dict incr masters $master
                 continue
             }
+            if {[string match spare_* $name]} {
+                incr spares
+                continue
+            }
             incr cells
             if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
             dict incr masters $master
         }
     }
     close $channel
-    list $cells $slvt $masters
+    list $cells $slvt $masters $spares
 }
 
 lassign $::env(SIZE_PLAN) bank_plan top_plan total_plan
@@ -45,8 +50,9 @@ proc judge {level cells plan} {
     }
 }
 
-lassign [count_cells $::env(SIZE_BANK_DEF) {}] bank_cells - -
-lassign [count_cells $::env(SIZE_TOP_DEF) rdr_bank] top_cells top_slvt top_masters
+# the spare cells are counted apart, and the plan holds none
+lassign [count_cells $::env(SIZE_BANK_DEF) {}] bank_cells - - bank_spares
+lassign [count_cells $::env(SIZE_TOP_DEF) rdr_bank] top_cells top_slvt top_masters top_spares
 set copies [expr {[dict exists $top_masters rdr_bank] ? [dict get $top_masters rdr_bank] : 0}]
 if {$copies != 8} {
     fail "the top holds $copies banks, not 8"
@@ -54,6 +60,9 @@ if {$copies != 8} {
 judge bank $bank_cells $bank_plan
 judge top $top_cells $top_plan
 judge total [expr {$copies * $bank_cells + $top_cells}] $total_plan
+puts [format "size spares: bank %d, top %d, total %d; with them bank %d, top %d, total %d cells" \
+    $bank_spares $top_spares [expr {$copies * $bank_spares + $top_spares}] [expr {$bank_cells + $bank_spares}] \
+    [expr {$top_cells + $top_spares}] [expr {$copies * ($bank_cells + $bank_spares) + $top_cells + $top_spares}]]
 
 set share [expr {100.0 * $top_slvt / $top_cells}]
 puts [format "size top SLVT: %d cells, %.1f%%, at most %s%%" $top_slvt $share $most_slvt]
