@@ -194,5 +194,6 @@ hub-survey-1125: $(ECO_SRC)/patched
 
 .PHONY: hub-survey-run
 hub-survey-run: $(TOP_RESULTS)/6_final.gds
+	@$(call handoff_newer,$(TOP_PARASITICS)/SS.spef,$(TOP_RESULTS)/6_final.odb)
 	$(call top_run,$(TOP_FLOW)/spare_survey.tcl,spare_survey,SURVEY_SPEF=$(abspath $(TOP_PARASITICS))/SS.spef)
 	grep "^survey" $(TOP_LOGS)/spare_survey.log

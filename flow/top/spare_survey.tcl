@@ -48,7 +48,10 @@ foreach inst [$block getInsts] {
 foreach {label list} [list "hub registers but ingress" $logic "ingress registers" $ingress] {
     set list [lsort -real $list]
     set n [llength $list]
-    puts [format "survey slack, %s: %d, worst %.1f ps, 10%% %.1f ps, 25%% %.1f ps, median %.1f ps" $label $n \
-        [lindex $list 0] [lindex $list [expr {int(0.10 * ($n - 1))}]] [lindex $list [expr {int(0.25 * ($n - 1))}]] \
-        [lindex $list [expr {($n - 1) / 2}]]]
+    puts [format "survey slack, %s: %d, worst %.1f ps, 1%% %.1f ps, 5%% %.1f ps, 10%% %.1f ps, median %.1f ps" $label $n \
+        [lindex $list 0] [lindex $list [expr {int(0.01 * ($n - 1))}]] [lindex $list [expr {int(0.05 * ($n - 1))}]] \
+        [lindex $list [expr {int(0.10 * ($n - 1))}]] [lindex $list [expr {($n - 1) / 2}]]]
+    foreach bound {107 150 200} {
+        puts [format "survey slack, %s: %d under %d ps" $label [llength [lmap slack $list { expr {$slack < $bound ? $slack : [continue]} }]] $bound]
+    }
 }
