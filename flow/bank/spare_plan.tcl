@@ -1,6 +1,6 @@
-# Spare cells of the bank (integration notes, section Spare cells for a
-# derivative bank), read by flow/spare_create.tcl, which makes them, and by
-# flow/spare_check.tcl, which checks them on the final layout.
+# Spare cells of the bank (integration notes, section Spare cells), read by
+# flow/spare_create.tcl, which makes them, and by flow/spare_check.tcl,
+# which checks them on the final layout.
 #
 # A group is {name x y clock masters}: the group's point in um from the
 # bank's origin (R0), the clock of its flops and clock gate, and its masters
