@@ -1,8 +1,9 @@
 # Spare cells of a final layout against the level's plan (SPARE_PLAN), from
 # its DEF (SPARE_DEF) and LEFs (SPARE_LEFS). Failures are printed as
 # "spare fail:". On a placement ahead of the tree (SPARE_STAGE=placed) a
-# spare flop's clock pin is on its clock port's own net, and the spares are
-# not yet FIXED.
+# spare flop's clock pin is on its clock port's own net, the spares are not
+# yet FIXED, and the reach is printed but not judged, since neither the
+# spares nor the other cells are legalized yet.
 foreach lef $::env(SPARE_LEFS) {
     read_lef $lef
 }
@@ -271,11 +272,12 @@ foreach inst [$block getInsts] {
     if {$best > [lindex $farthest 0]} { set farthest [list $best [$inst getName]] }
     if {$best > $reach} {
         incr beyond
-        if {$beyond <= 10} { fail [format "%s lies %.2f um from the nearest cluster, beyond %s um" [$inst getName] $best $reach] }
+        if {$beyond <= 10 && !$placed} { fail [format "%s lies %.2f um from the nearest cluster, beyond %s um" [$inst getName] $best $reach] }
     }
 }
-if {$beyond > 10} { fail "[expr {$beyond - 10}] more cells beyond the reach" }
-puts [format "spare reach: %d cells, %d beyond, farthest %.2f um (%s)" $covered $beyond [lindex $farthest 0] [lindex $farthest 1]]
+if {$beyond > 10 && !$placed} { fail "[expr {$beyond - 10}] more cells beyond the reach" }
+puts [format "spare reach: %d cells, %d beyond, farthest %.2f um (%s)%s" $covered $beyond [lindex $farthest 0] [lindex $farthest 1] \
+    [expr {$placed ? ", not judged before detailed placement" : ""}]]
 
 # groups that must stand near the logic that they serve
 foreach rule $spare_near {

@@ -88,4 +88,7 @@ foreach group $spare_groups {
 }
 utl::info FLW 962 "spare cells: $made in [llength $spare_groups] groups"
 
+# supplies of the new cells
+global_connect
+
 source $::env(SPARE_AFTER_CREATE)
