@@ -18,7 +18,7 @@ ITEMS = [
 
 OWN = re.compile(
     r"^(clock (insertion|SRAMs|skew|slew|position)|size |channel|scan check|reset x|RESET X|"
-    r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers|eco top)"
+    r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers|eco top|spare |chain [0-9]+: length)"
 )
 
 # paths that a committed excerpt must never name
