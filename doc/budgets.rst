@@ -405,3 +405,43 @@ tap (run record "Release 1.3 layouts"), which its banks' setup shows; every
 position still closes with over 129 ps of setup and 54 ps of hold. The whole
 design's flat worst slack is +12.0 ps of setup (slow) and +11.1 ps of hold
 (fast) in ``func``, and +9.7 ps of hold in ``shift``.
+
+Release 1.4, the grade with spare cells, keeps the set and the budgets. On
+its release layouts (run record "Release 1.4") the bank's sign-off run
+gives +73.3 ps of setup and +11.1 ps of hold, the worst bank hop takes
+325 ps (37%, instrument request, position 3, ``u_bank_s3``), and flat timing
+of both levels on the sign-off extraction closes at every position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - func setup, slow (ps)
+     - func hold, fast (ps)
+   * - ``u_bank_n0``
+     - +220.7
+     - +66.4
+   * - ``u_bank_n1``
+     - +175.2
+     - +63.6
+   * - ``u_bank_n2``
+     - +124.4
+     - +61.1
+   * - ``u_bank_n3``
+     - +219.7
+     - +60.7
+   * - ``u_bank_s0``
+     - +221.0
+     - +69.1
+   * - ``u_bank_s1``
+     - +82.6
+     - +64.9
+   * - ``u_bank_s2``
+     - +169.2
+     - +62.0
+   * - ``u_bank_s3``
+     - +205.5
+     - +58.6
+
+The whole design's flat worst slack is +22.1 ps of setup (slow) and
++10.4 ps of hold (fast) in ``func``, and +6.4 ps of hold in ``shift``.

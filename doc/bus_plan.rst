@@ -474,3 +474,50 @@ update hop to ``u_bank_s3``). The update hop to position 3, 556 ps on
 came out at up to 67% (run record "Release 1.3 layouts"), so a derivative
 that lengthens the spine or slows the update leg needs the mid-spine
 station.
+
+With spare cells (release 1.4)
+------------------------------
+
+Release 1.4 keeps the grade's legs, stations, planned layers and repairs.
+Its spare cells stand in the hub column and in the banks, none at the
+stations (integration notes, section Spare cells). The spine hops of its
+final layout, from ``make spine-check-top`` as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - position 0
+     - position 1
+     - position 2
+     - position 3
+   * - ``inst_req``
+     - 227 ps (26%), 99% on its layers
+     - 328 ps (37%), 100% on its layers
+     - 466 ps (52%), 100% on its layers
+     - 518 ps (58%), 100% on its layers
+   * - ``perm_req``
+     - 276 ps (31%), 99% on its layers
+     - 317 ps (36%), 100% on its layers
+     - 474 ps (53%), 100% on its layers
+     - 517 ps (58%), 100% on its layers
+   * - ``upd``
+     - 344 ps (39%), 100% on its layers
+     - 433 ps (49%), 100% on its layers
+     - 526 ps (59%), 100% on its layers
+     - 558 ps (63%), 100% on its layers
+   * - ``inst_rsp``
+     - 437 ps (49%), 97% on its layers
+     - 455 ps (51%), 99% on its layers
+     - 485 ps (55%), 99% on its layers
+     - 531 ps (60%), 99% on its layers
+   * - ``perm_rsp``
+     - 418 ps (47%), 98% on its layers
+     - 387 ps (44%), 99% on its layers
+     - 474 ps (53%), 99% on its layers
+     - 543 ps (61%), 99% on its layers
+
+Every spine hop stays under 65% with at least 97% of its wire on its
+planned layers, and every bank hop under 40% (worst 325 ps, 37%, the
+instrument request to ``u_bank_s3``). The update hop to position 3 is again
+the tightest, 2 ps slower than in release 1.3.

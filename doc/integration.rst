@@ -776,33 +776,27 @@ sequencer's port registers later than the block's ``clk`` pin by the mean
 arrival of the grade in use (section Clocks and scan), which the two grades
 put within a few picoseconds of each other.
 
-Spare cells for a derivative bank
----------------------------------
+Spare cells
+-----------
 
-The bank of release 1.1 carries no spare cells. The change of release 1.2
-(reason code 12 for a zero quantity) was therefore made as an ECO on all
-layers (``flow/eco/bank_eco.tcl``): 17 new cells were placed beside the logic
-that they join, the fill and decap cells there were taken out and put back,
-and 55 nets were rerouted. A derivative of the bank should carry the spare
-cells of this section, so that a change of that size can be made in the metal
-layers alone. This is a recommendation for a new layout. The layouts of
-release 1.1 and 1.2 are not changed and carry no spares.
+The layouts of release 1.4 carry spare cells at both levels, so that a
+later change of function of the size of release 1.2's can be made in the
+metal layers alone. Releases 1.1 to 1.3 carry none, and release 1.2's change
+(reason code 12 for a zero quantity) was made as an ECO on all layers
+(``flow/eco/bank_eco.tcl``): 17 new cells were placed beside the logic that
+they join, the fill and decap cells there were taken out and put back, and
+55 nets were rerouted. ``make handoff`` saves the routed databases from
+which a metal-only ECO starts (``build/spare/eco_start/rdr_bank.odb`` and
+``rdr.odb``, with their checksums).
 
-The figures below come from ``flow/bank/spare_survey.tcl`` on the final DEF
-of the release 1.1 bank (``build/bank/final/rdr_bank.def``) and of the
-release 1.2 ECO bank (``build/eco/bank/final/rdr_bank.def``), as the run
-record Spare cells of the bank lists::
+The bank's set was sized on release 1.1's and 1.2's banks with
+``flow/bank/spare_survey.tcl`` (run record Spare cells of the bank) and
+measured again on release 1.3's, and the top's set on release 1.3's top
+with ``flow/top/spare_survey.tcl`` (``make hub-survey-1125``). The figures
+of release 1.4 come from the release run (run record Release 1.4).
 
-   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 DEF_FILE=build/bank/final/rdr_bank.def \
-       SPARE_PITCH=20 SPARE_SET="NAND2x1_ASAP7_75t_R 88 ..." \
-       openroad -exit -no_init flow/bank/spare_survey.tcl
-
-``SPARE_SET`` gives the masters and counts of the table of spare cells below.
-The ECO bank is surveyed with ``ECO_LOG=build/eco/bank/reports/route.log``
-in addition, which reads the ECO's own list of the cells that it added.
-
-The bank as built
-~~~~~~~~~~~~~~~~~
+The bank without spares
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Cells of the bank, final DEF
    :header-rows: 1
@@ -889,108 +883,158 @@ At the ECO's placement the endpoints that it changed kept at least 239.5 ps
 of setup slack at the slow corner and 27.0 ps of hold slack at the fast one
 (``build/eco/bank/reports/route.log``).
 
+Release 1.3's bank, measured again with the same script on its final DEF,
+holds 17,927 cells of 4,357.63 um² and has the same room: the densest 20 um
+bin is 37.5% free, and a free run for an ``SDFHx1`` lies within 1.22 um of
+every cell of the entitlement check. The check's middle half lies in
+x = 72.4 um to 83.8 um, y = 21.7 um to 28.2 um (slice 4, 366 of its 425
+cells), and the permission compare's at the channel feet, x = 30.8 um to
+33.4 um and 126.2 um to 129.5 um, with y from 34.2 um to 39.0 um. Both
+stand where the plan of the groups below puts them, so the groups are
+unchanged from the notes' first plan.
+
+The top without spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hub column runs from x = 1.08 um to 30.22 um, west of the banks, over
+the whole height. In release 1.3 its 7,256 cells stand between y = 126.8 um
+and 350.9 um, most of them at the spine's mouth (y = 150 um to 230 um) and
+in the APB band at the north end, and none in the south half below the
+mouth. At the slow corner on sign-off's extraction the hub's 2,145
+registers outside the ingress have 99.8 ps of setup slack at the least,
+139.9 ps at the first percentile, 581.6 ps at the tenth and 703.1 ps at the
+median. The 177 ingress registers take the header pins directly and have
+17.5 ps to 23 ps, and no change can be made on their paths
+(``make hub-survey-1125``, release 1.3's layout).
+
 Kinds of spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares are spread over the standard-cell area in clusters on a grid, with
-a larger group at the entitlement check (section Placement of the spares).
+The spares stand in clusters on a grid over the standard-cell area of the
+bank and over the hub column of the top, with a larger group at the bank's
+entitlement check. A grid cluster holds eleven cells and a tie cell, which
+cover one small change with one new register bit.
 
-.. list-table:: Spare cells of a derivative bank
+.. list-table:: Spare cells of each level
    :header-rows: 1
 
    * - master
      - grid cluster
-     - entitlement group
-     - per bank
+     - bank entitlement group
+     - bank
+     - top
      - purpose
    * - ``NAND2x1_ASAP7_75t_R``
      - 2
      - 4
-     - 88
+     - 92
+     - 44
      - general two-input logic, any function with the inverters
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
      - 4
-     - 88
+     - 92
+     - 44
      - general two-input logic, a term of an any-bit detect
    * - ``AND4x1_ASAP7_75t_R``
      - 1
      - 12
-     - 54
+     - 56
+     - 22
      - zero or all-ones detect of four bits (the release 1.2 change took ten)
    * - ``OR4x1_ASAP7_75t_R``
      - 
      - 4
      - 4
+     - 
      - any-bit detect of four bits
    * - ``AND2x2_ASAP7_75t_R``
      - 
      - 3
      - 3
-     - qualifying a check, as the release 1.2 change did three times
+     - 
+     - forcing a bit of a reason code, as release 1.2 did
    * - ``OR2x2_ASAP7_75t_R``
      - 
      - 3
      - 3
+     - 
      - forcing a bit of a reason code, as release 1.2 did twice
    * - ``AO21x1_ASAP7_75t_R``
      - 1
      - 3
-     - 45
+     - 47
+     - 22
      - an extra term in a priority chain in one cell
    * - ``AO22x1_ASAP7_75t_R``
      - 1
      - 3
-     - 45
+     - 47
+     - 22
      - two-input multiplexer with a spare inverter on the select, or a
        hold path for a new register with an enable
    * - ``XNOR2x2_ASAP7_75t_R``
      - 1
      - 2
-     - 44
+     - 46
+     - 22
      - one compare bit
-   * - ``INVx1_ASAP7_75t_R``
+   * - ``INVx1``
      - 1
      - 4
-     - 46
+     - 48
+     - 22
      - polarity, and the true output of a spare flop
-   * - ``BUFx2_ASAP7_75t_R``
+   * - ``BUFx2``
      - 1
      - 3
-     - 45
+     - 47
+     - 22
      - hold delay and fanout
    * - ``SDFHx1_ASAP7_75t_R``
      - 1
      - 3
-     - 45
+     - 47
+     - 22
      - one new register bit with scan
    * - ``ICGx1_ASAP7_75t_L``
-     - 1 in each of the two clusters at the channel feet
+     - 1 in each of the two clusters at the bank's channel feet
      - 1
      - 3
+     - 
      - clock gate for a new register of several bits with a common enable
    * - ``TIELOx1_ASAP7_75t_R``
      - 1
      - 2
-     - 44
-     - constant 0 for every spare input of the cluster but the scan and
+     - 46
+     - 22
+     - constant 0 for every spare input of the group but the scan and
        clock pins
+   * - all
+     - 12
+     - 51
+     - 581
+     - 264
+     - 
 
-Every logic spare is RVT, the flavour of 16,361 of the bank's 18,305 cells.
-The threshold voltage is set by base layers, so a metal ECO can not change a
-spare's flavour, nor its size. The four-input NAND and NOR of the kit exist
-only in the sizes that the flow's dont-use list bars (``*xp*``), so the
-wide gates are ``AND4x1`` and ``OR4x1``. ``XNOR2x2`` is used because it is
-smaller than ``XNOR2x1`` in this kit (0.594 um against 0.648 um). The kit has
-no multiplexer, and ``AO22x1`` with an inverter takes its place. The scan
-flop is the bank's own ``SDFHx1``, which has only ``QN``, so each flop has an
-inverter in its cluster, as the release 1.2 change needed one. ``BUFx2`` is
-the platform's hold buffer and the one that the ECO script inserts. The clock
-gate is the tree's flavour (``CLOCK_GATE_CELL``, LVT), into which the clock
-tree hook turns every clock gate. A new register of one or two bits is better
-made with ``AO22x1`` as a hold multiplexer than behind a spare clock gate,
-because that leaves its clock as the tree built it. A spare inverter on the
-tie gives a constant 1 where a change needs one.
+The inverter and buffer are RVT in the bank and LVT at the top, the
+flavour that each level's dont-use list leaves them (the top's bars RVT
+buffers and inverters). Every other logic spare is RVT, the flavour of most
+of both levels' cells. The threshold voltage is set by base layers, so a
+metal ECO can change neither a spare's flavour nor its size. The four-input
+NAND and NOR of the kit exist only in the sizes that the flow's dont-use
+list bars (``*xp*``), so the wide gates are ``AND4x1`` and ``OR4x1``.
+``XNOR2x2`` is used because it is smaller than ``XNOR2x1`` in this kit
+(0.594 um against 0.648 um). The kit has no multiplexer, and ``AO22x1``
+with an inverter takes its place. The scan flop is the levels' own
+``SDFHx1``, which has only ``QN``, so each flop has an inverter in its
+cluster. The clock gate is the tree's flavour (``CLOCK_GATE_CELL``), into
+which the bank's tree hook turns every clock gate; the dont-use list holds
+``ICG*`` to keep the tools' repairs from using it, and the size checks count
+the spares' masters apart. The top has no spare clock gate: a change there
+is expected to add one or two register bits, for which an ``AO22x1`` hold
+multiplexer is better, because it leaves the register's clock as the tree
+built it.
 
 Count
 ~~~~~
@@ -1002,140 +1046,248 @@ two ``OR2x2`` that turn the old accept into code 12. The entitlement group
 holds these 17 cell for cell and 32 cells more, so that a second change of
 that size can be made there together with the four grid clusters around it.
 
-Elsewhere a metal change is expected to be small, a new term, a polarity or a
-hold repair, and a cluster of eleven cells covers one such change with one
-new register bit. The grid places one cluster within about 20 um of every
-standard cell (23 um in the phase-table slot), which at the bank's rows takes
-40 clusters (20 um bins over the rows give 39). The two clusters at the feet of the channels are doubled
-for the permission compare, so 42 clusters are placed.
+Elsewhere a metal change is expected to be small, a new term, a polarity or
+a hold repair, which one grid cluster covers. The grid places a cluster
+within 20 um (Manhattan, from a cell's centre to the cluster's) of every
+standard cell, 23 um in the bank's phase-table slot, whose 12,472 cells are
+mostly storage that a metal change can not extend.
 
-.. list-table:: Count and cost per bank
+.. list-table:: Count and cost, release 1.4 run
    :header-rows: 1
 
    * - item
-     - figure
-   * - spare cells, with 44 tie cells
-     - 557
-   * - share of the bank's 18,305 cells
-     - 3.04%
-   * - share of the 5,944 cells outside the phase table
-     - 9.4%
-   * - spare flops, share of the 8,763 flops
-     - 45, 0.51%
-   * - area
-     - 63.15 um², 1.45% of the cell area
-   * - utilization with the SRAMs
-     - 52.16% without spares, 52.42% with them
-   * - decap area given up
-     - 0.59% of 10,615.41 um²
-
-The spares take sites that now hold decap, so the outline and the placement
-density stay as they are. The phase table's 12,361 cells are mostly storage
-that a metal change can not extend, which is why the share of the cells
-outside it is given as well. Leakage of the spares was not computed.
+     - bank
+     - top
+   * - grid clusters
+     - 44, two of them with a clock gate
+     - 22, two of them on ``pclk``
+   * - other groups
+     - the entitlement group, two parts
+     - 
+   * - spare cells with their tie cells
+     - 581
+     - 264
+   * - share of the level's cells without spares
+     - 3.26% of 17,799
+     - 1.63% of 16,171
+   * - spare flops
+     - 47
+     - 22
+   * - scan chains
+     - 2,202 and 2,203 flops
+     - 2,315 and 2,316 top and bank flops
+   * - spare area
+     - 65.86 um², 1.49% of the cell area
+     - 29.83 um², 1.14% of the cell area
 
 Placement of the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each grid cluster takes two or three adjacent rows within about 3 um, so that
-its tie net stays short. The grid follows the slices of the floorplan, with
-the halo of 1.08 um kept clear around the SRAMs.
+Each group's cells are placed in up to three rows around its point, widest
+first, and detailed placement legalizes them there. In the release run a
+bank cluster spans 2.5 um (x plus y) at the median and 3.5 um at the most,
+a top cluster 2.3 um and 3.2 um.
 
-.. list-table:: Grid of clusters, R0, from the bank's origin
+.. list-table:: Grid of the bank, R0, from the bank's origin
    :header-rows: 1
 
    * - area
-     - clusters
+     - groups
      - x (um)
      - y (um)
-     - farthest cell from a cluster
    * - port band, y = 1.08 um to 31.03 um
-     - 16
-     - 10.90 and every 19.64 to 148.40
-     - 8.57 and 23.54
-     - 17.3 um
+     - c00 to c15
+     - 10.90 and every 19.64 to 148.38
+     - 8.57 (c00 to c07) and 23.54 (c08 to c15)
    * - channel A, x = 18.88 um to 35.75 um
-     - 6
+     - c16 to c21
      - 27.31
-     - 41.63 and every 21.20 to 147.62
-     - 19.0 um
-   * - phase-table slot, x = 54.63 um to 104.65 um
-     - 12
-     - 67.13 and 92.15
-     - as channel A
-     - 23.1 um
+     - 148.10 and every 20.0 down to 48.10
    * - channel B, x = 123.53 um to 140.40 um
-     - 6
+     - c22 to c27
      - 131.97
      - as channel A
-     - 19.0 um
+   * - phase-table slot, x = 54.63 um to 104.65 um
+     - c28 to c34, c35 to c41
+     - 67.13, 92.15
+     - 149.00 and every 18.5 down to 38.00
+   * - feet of the channels, with a clock gate each
+     - c42, c43
+     - 27.31, 131.97
+     - 36.00
+   * - entitlement check
+     - e0 (25 cells and a tie), e1 (24 cells and a tie)
+     - 77.50, 84.50
+     - 24.50, 18.50
 
-A second cluster, with a clock gate, stands beside the lowest cluster of each
-channel at about y = 36 um, where the permission compare lies. The
-entitlement group of 49 cells and two tie cells stands between the compare
-registers and the response registers of the entitlement check, in
-x = 74 um to 88 um, y = 15 um to 27 um, in two parts with a tie cell each.
-That puts it within 10 um of most of the check and of the place where the
-release 1.2 change went.
+The notes' first grid put the slot's and the channels' rows 21.2 um apart.
+On release 1.3's bank a cell of the slot then lay 23.01 um from the nearest
+cluster's point, over the slot's reach, so the slot takes seven rows 18.5 um
+apart and the channels six rows 20 um apart, two clusters more than the 42
+of the first plan, which leaves every cell of that bank at least 1.33 um
+within its reach (``flow/bank/spare_grid_reach.py``). The entitlement group stands between the compare registers and
+the response registers of the check, within 10 um of 62.5% of its cells in
+the release run.
 
-The pitch follows from the wire that a spare adds. Every um of signal wire
-adds 0.173 fF in the flow's RC for this kit, so 20 um adds 3.5 fF. At the
-slow corner that makes an ``AND4x1`` about 24 ps slower (6.8 ps per fF in the
-kit's Liberty table at small loads). The endpoints of the release 1.2 change
-had 239.5 ps or more of setup slack, and a cluster farther apart than 20 um
-would leave less margin on paths of the reason logic.
+.. list-table:: Grid of the top, R0, from the top's origin
+   :header-rows: 1
+
+   * - area
+     - groups
+     - x (um)
+     - y (um)
+     - clock of the flop
+   * - APB band, y over 320.76 um
+     - h00, h01
+     - 8.36, 22.94
+     - 341.0
+     - ``pclk``
+   * - rest of the hub column
+     - h02 to h21, in pairs
+     - 8.36, 22.94
+     - 319.0 and every 22.0 down to 121.0
+     - ``clk``
+
+The top's reach follows from the hub's slack. A spare put into a hub path
+adds its gate, about 60 ps for an ``AND4x1`` at the slow corner with its own
+load, and the wire to the cluster and back, 2.35 ps for each um of reach
+(0.173 fF/um in the flow's RC and 6.8 ps/fF in the kit's Liberty table at
+small loads). At a reach of 20 um such a change costs about 107 ps, which
+every hub register outside the ingress has in hand but one (99.8 ps, which
+would allow 16.9 um), and 30 registers have less than the 130 ps of a
+30 um reach. The plan takes 20 um, as in the bank. Two columns at the
+quarter points of the column and rows 22 um apart keep every hub cell
+within 18.3 um of a cluster in the release run. The rows start at
+y = 121 um, below the lowest hub cell of release 1.3, and the spare-cell
+check fails if a later layout puts a hub cell farther out.
+
+The spine stations hold no spare cells. A station is a bank of pipeline
+registers with a decode of a few gates on the update leg, and the latency
+of 17 cycles is the specification's, so no station can gain a stage or a
+term without a change of every bank's timing. A change of a bus's width
+moves the banks' pins, which a metal-only ECO must keep. A station's hold
+or setup repair after a metal change would be in its own hop's wire, which
+the ECO reroutes, or in the hub's clusters at the spine's mouth.
+
+How the spares are built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The spares are made after the first global placement, ahead of the scan
+  stitching, in the hook that then stitches the chains
+  (``flow/spare_create.tcl``), so that the stitching by location and the
+  stitching again by clock after the tree take the spare flops as they take
+  every other flop.
+* Every input is tied. The group's ``TIELOx1`` drives all spare inputs of
+  its group but the scan and clock pins, and its net (``spare_GROUP_low``)
+  leaves the group nowhere. No spare input is tied to a rail, and none
+  floats.
+* Every output is open, but a spare flop's ``QN``, which is in its chain.
+* Spare flops and clock gates have ``CLK`` on their group's clock port
+  before the tree is built, so that the tree builder balances them with the
+  other registers. ``SE`` is on ``scan_en``, ``D`` and ``ENA`` on the tie.
+  At the top the hub's spare flops hang on the hub's tap with the hub's
+  registers, the two in the APB band on the ``pclk`` tree and in chain 32.
+* Every spare gate and tie cell, and every tie net, is ``dont_touch`` from
+  its creation. Spare flops and clock gates are ``dont_touch`` once the tree
+  is built and the chains are stitched again (``flow/spare_keep.tcl``),
+  because a ``dont_touch`` flop can not be moved to a leaf or rewired.
+* The spares are ``FIXED`` after detailed placement
+  (``flow/spare_fix.tcl``), ahead of the repairs and their legalization.
+* Fill and decap go in before detailed routing, after the spares, and take
+  no spare's site.
+* No spare is of a master of the level's dont-use list but the tree's clock
+  gate, as above.
+
+The spare-cell check (``flow/spare_check.tcl``, part of ``make check-bank``
+and ``make size-check-top`` in release 1.4's build) reads the final DEF and
+fails where a group's count or mix differs from the plan, an input floats,
+is on a rail or is on another net than its group's tie, an output is
+connected, a spare flop is off the tree or off a chain, a spare is not
+``FIXED``, a fill or decap cell overlaps a spare, a cell lies beyond the
+reach of the grid, or the entitlement group stands within 10 um of less
+than half of the check. It was seen failing on a copy of the final bank
+with one spare input left floating (``make test-spare-check``).
 
 Rules for a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares are created after the first global placement, at their grid
-points, in the same hook and ahead of the scan stitching, so that the
-stitching by location and the later stitching by clock take the spare flops
-as they take every other flop. They are placed as other cells, set ``FIXED``
-after detailed placement so that the repair's legalization does not move them,
-and protected as follows.
+A metal-only ECO starts from the routed databases that ``make handoff``
+saves, and changes wires and vias alone.
 
-* Every input is tied. The cluster's ``TIELOx1`` drives all spare inputs of
-  its cluster but the scan and clock pins, and no tie net leaves the cluster.
-  A tie cell keeps each gate input off the supply rails, as the kit's flow
-  does for every constant (the bank holds one tie cell, from synthesis), so
-  no spare input is tied to a rail directly. A floating input is never
-  allowed.
-* Every output is left open. A spare drives nothing until an ECO connects it.
-* Spare flops are on the clock tree. Each has its ``CLK`` on ``clk`` before
-  the tree is built, so that the tree builder balances it with the other
-  flops and sign-off times its arrival from the start. A spare flop whose
-  clock pin is floating or tied can only be used by joining it to a leaf of
-  the tree in the ECO, where it arrives unbalanced and changes the load and
-  slew of that leaf. The cost of having them on the tree is small. The 45
-  ``CLK`` pins (0.448 fF each at the slow corner) and three clock gate
-  ``CLK`` pins (2.137 fF each) add about 27 fF, about 0.6% of the tree's sink
-  capacitance if every flop is taken at 0.448 fF, and each is one more sink
-  on a leaf net, of which the bank has 503 with 15 flops at the median.
-* Spare flops are in the scan chains, with ``SE`` on ``scan_en``, ``D`` tied
-  low, ``SI`` from the chain and ``QN`` into it. A register that an ECO makes
-  from one is then scanned without a change of the chains. The release 1.2
-  change had to put its new register into a chain, which made that chain one
-  flop longer. The chains grow from 2,190 and 2,191 to about
-  2,202 flops, and the project's scan shift check must expect that.
-* A spare clock gate has its ``CLK`` on the tree, ``ENA`` tied low, ``SE``
-  on ``scan_en`` and ``GCLK`` open. A register behind it arrives later than
-  its old leaf by the gate's delay, so hold into it must be timed after the
-  ECO.
-* Every spare gate and tie cell is ``dont_touch`` from its creation, and its
-  tie net too. A spare flop or clock gate gets ``dont_touch`` only after the
-  clock tree is built, because a ``dont_touch`` flop stops the tree builder.
-* Fill and decap go in after the spares and must never take their sites. A
-  metal-only ECO removes, moves and resizes no cell, fill and decap included,
-  unlike ``flow/eco/bank_eco.tcl``, which takes fill out and places it again.
-  The release 1.2 ECO replaced 145 fill and decap cells of release 1.1 by
-  161 others. A metal-only ECO must therefore compare every instance, fill
-  and decap included, by name, master, place and orientation.
-* The bank routes signals from M2 up (``MIN_ROUTING_LAYER``), and every M1
-  shape of its routing is the landing of a V1 via on a cell pin. A metal ECO
-  therefore changes V1 to M6 and at most the M1 landings of new vias. A
-  comparison of the GDS must show every layer below M1 unchanged and say
-  whether M1 changed.
+* Layers. The bank routes signals on M2 to M6 and the top on M2 to M7, and
+  every M1 shape of their routing is the landing of a V1 via on a cell pin.
+  An ECO changes V1 to M6 in the bank and V1 to M7 at the top, and at most
+  the M1 landings of new vias. The grids above (M7 to M9 over the bank, M8
+  and M9 at the top) and every layer below M1 stay, and a comparison of the
+  GDS must show the layers below M1 unchanged and say whether M1 changed.
+* Cells. No cell is added, removed, moved, resized or given another
+  threshold voltage, fill and decap included. A sign-off configuration of
+  the ECO should freeze the placement against release 1.4's DEF (``[frozen]``
+  with ``placement``), and the ECO must compare every instance by name,
+  master, place and orientation.
+* A spare gate is taken into use by taking its ``dont_touch`` off, moving
+  its inputs from the tie net to the new signals and connecting its output,
+  then setting ``dont_touch`` again. The tie cell keeps the inputs that are
+  left. The wires of every net whose pins changed are destroyed and routed
+  again incrementally, as the release 1.2 ECO script does after its
+  placement.
+* A spare flop is taken into use by moving ``D`` from the tie to the new
+  data. Its ``CLK`` stays on its leaf and its ``QN`` stays in its chain, so
+  the chains keep their order and length; the new register's true value is
+  ``QN`` through the cluster's ``INVx1``. A spare clock gate is taken into
+  use by moving ``ENA`` to the enable and joining ``GCLK`` to the new
+  register's ``CLK`` pins, which then leave their leaf. They arrive later by
+  the gate's delay, so hold into them must be timed.
+* A new register of one or two bits is better made with an ``AO22x1`` as a
+  hold multiplexer than behind a spare clock gate.
+* The spare-cell plan of the level is updated for the spares that were used,
+  so that the spare-cell check holds the rest.
+* Timed afterwards: the changed level's whole sign-off run, with setup and
+  hold at every corner on its own extraction; flat timing of both levels on
+  the sign-off extraction in both modes; at the top, the ingress window and
+  the spine report; the scan shift check; the project's equivalence proof
+  of the routed netlist against the changed RTL. A changed bank needs its
+  views written again (one corner a session), which must keep its pins, and
+  the top's sign-off run with them.
+
+Cost at 889 ps
+~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.3 against release 1.4, sign-off runs of each release
+   :header-rows: 1
+
+   * - figure
+     - bank, 1.3
+     - bank, 1.4
+     - top, 1.3
+     - top, 1.4
+   * - setup, hold (ps)
+     - +85.0, +11.5
+     - +73.3, +11.1
+     - +16.3, +6.8
+     - +17.6, +7.8
+   * - power at the workload (mW)
+     - 43.61
+     - 43.80
+     - 366.6
+     - 367.9
+   * - cells without spares, with them
+     - 17,935
+     - 17,799, 18,380
+     - 16,063
+     - 16,171, 16,435
+   * - SLVT
+     - 4.7%
+     - 5.9%
+     - 0%
+     - 0%
+
+The bank's power rose by 0.19 mW (0.4%) and the top's by 1.3 mW (0.4%).
+The share that the spares draw themselves, mainly in the clock pins of the
+spare flops and clock gates, was not separated from the other differences
+between the layouts. The bank lost 11.7 ps of setup slack and took more
+SLVT cells, and the top's ingress window held its aim only with the window
+repair of the run record Release 1.4 layouts.
 
 Limits
 ~~~~~~
@@ -1147,32 +1299,29 @@ A metal-only ECO with these spares can not do the following.
   phase-table segments is a parameter of the design.
 * Add a field to the phase table, which needs a register in each of its 124
   entries (62 segments in two versions) for every bit, or a register of more
-  than a few bits at one place. The spares hold 45 flops in all, one to four
-  at a place.
+  than a few bits at one place. The bank's spares hold 47 flops in all, one
+  to four at a place, and the top's 22, one at a place.
 * Change a path that has little setup slack. A spare ``AND4x1`` put into a
-  path adds about 47 ps to 60 ps at the slow corner (the kit's Liberty at 10 ps to
-  20 ps of input slew and 1.4 fF to 2.9 fF of load), and up to about 24 ps
-  more for 20 um of wire. The bank's setup slack at sign-off is 119.0 ps, and
-  its worst path after placement ran from a permission SRAM through the
-  quantity compare of the entitlement check (run record Port band of the
-  bank). Paths from the SRAM outputs set the bank's worst slack, so a change
-  on them is one for a new layout.
+  path adds about 47 ps to 60 ps at the slow corner (the kit's Liberty at
+  10 ps to 20 ps of input slew and 1.4 fF to 2.9 fF of load), and up to
+  about 24 ps more for 20 um of wire. The bank's setup slack at sign-off is
+  73.3 ps, on the paths from the permission SRAMs through the quantity
+  compare, so a change on them is one for a new layout. At the top the
+  ingress, spine and verdict paths have 17 ps to 130 ps.
 * Build a wide function at one place. The entitlement group and its four
   neighbouring clusters hold 16 four-input AND gates and six compare bits,
   so a new 32-bit compare against another field is out of reach.
 * Resize a cell, change a cell's threshold voltage or add a delay cell. Only
   the spare ``BUFx2`` cells and the wire can fix hold.
-* Change the bank's pins. The release 1.2 ECO kept the bank's abstract
-  exactly, so that the top was rebuilt unchanged, and a metal ECO must keep it
-  too.
+* Change either level's pins. A metal ECO must keep the bank's abstract, so
+  that the top is rebuilt unchanged.
 * Add a clock, move many flops between leaves, or rebuild part of the clock
   tree.
 
-The spare cells add faults that no test can reach, because their outputs are
-open, and a fault list must class them so. A layout with these spares has not
-been built, so the behaviour of the clock tree builder with spare flops and
-clock gates, the equivalence check with spare flops in the chains and the
-leakage of the spares were not checked.
+The spare cells add faults that no test can reach, because their outputs
+are open, and a fault list must class them so. The leakage of the spares
+was not computed apart from the power totals above, and no metal-only ECO
+has been made on this database.
 
 Known limits
 ------------

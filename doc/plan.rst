@@ -704,8 +704,17 @@ plan (run record "Release 1.1"), and the bank is unchanged.
      - 162,400
      - 162,867
      - eight banks and the top, with 64 SRAMs
+   * - spares (release 1.4)
+     - 4,912
+     - 4,912
+     - 581 a bank and 264 at the top (integration notes, section Spare
+       cells), apart from the rows above
 
-Counts are of logic cells, without tap, end-cap, fill and decap cells.
+Counts are of logic cells, without tap, end-cap, fill and decap cells. The
+rows of the levels hold no spare cells, and their plans are not raised by
+them: the size checks count the spares apart. In release 1.4 the bank
+holds 17,799 cells without its spares and the top 16,171 (run record
+"Release 1.4").
 
 ``NUM_SEGMENTS`` is a parameter of ``rdr_bank``, with its default in
 ``rdr_pkg``. Any value from 32 to 80 is accepted. It changes the size of the
@@ -786,6 +795,25 @@ The two grades' sign-off configurations:
    * - 1.125 GHz (release 1.3)
      - ``signoff/rdr_bank_1125.toml``
      - ``signoff/rdr_1125.toml``
+   * - 1.125 GHz with spare cells (release 1.4)
+     - ``signoff/rdr_bank_spare.toml``
+     - ``signoff/rdr_spare.toml``
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.125 GHz grade laid out again with spare cells at both
+levels, so that a later change of function of the size of release 1.2's can
+be made in the metal layers alone (integration notes, section Spare cells).
+The function, the RTL, the constraints, the latency, the memories, the
+outline, the pins and pin order, the routing layers and the supply feed are
+release 1.3's, and sign-off's [frozen] check holds both levels to release
+1.3's ports, pins, pin order and outline. The spares are made by the layout
+after the first global placement and are not in the RTL. Each bank holds
+581 spare cells in 44 grid clusters and an entitlement group, and the top
+264 in 22 clusters over the hub column; the spine stations hold none. The
+layouts keep release 1.3's settings and add one, a repair of the ingress
+paths alone on the routed top (run record "Release 1.4 layouts").
 
 Sign-off names
 --------------
@@ -800,13 +828,14 @@ Sign-off names
      - clocks
    * - top
      - ``rdr``
-     - ``signoff/rdr.limits.toml``; at 1.125 GHz ``signoff/rdr_1125.limits.toml``
+     - ``signoff/rdr.limits.toml``; at 1.125 GHz, with and without spares,
+       ``signoff/rdr_1125.limits.toml``
      - ``func``, ``shift``
      - ``clk``, ``pclk``
    * - bank
      - ``rdr_bank``
-     - ``signoff/rdr_bank.limits.toml``; at 1.125 GHz
-       ``signoff/rdr_bank_1125.limits.toml``
+     - ``signoff/rdr_bank.limits.toml``; at 1.125 GHz, with and without
+       spares, ``signoff/rdr_bank_1125.limits.toml``
      - ``func``, ``shift``
      - ``clk``
 

@@ -124,3 +124,7 @@ final,15.0,0.0,9.7,,,2532.2,15710,"1.125 GHz top run c9: lead 30, 50 ps hold at 
 final,14.2,0.0,12.4,,,2814.7,17761,"1.125 GHz top run c11: lead 32, 50 ps hold at verdict: window +11.8/+21.6 (flow), 1 hop over 65% (release_1.3_layouts.rst)"
 final,18.2,0.0,6.8,,,2581.0,16063,"1.125 GHz top run c10: lead 30, 50 ps hold at verdict: window +16.9/+19.7 (flow), +16.4/+18.2 (sign-off extraction), 0 hops over 65% (556 ps), flat +12.0/+11.1 and shift +9.7 (sign-off extraction), sign-off setup +16.3 hold +6.8; the release settings (release_1.3_layouts.rst)"
 final,16.3,0.0,6.8,0,0,2581.0,16063,"release 1.3 run from commit df9e536: make signoff exits 0 in 3,912 s; 1.125 GHz bank SIGNOFF PASS (+85.0/+11.5 ps, IR 0.54%/0.63%, 43.61 mW), top SIGNOFF PASS (+16.3/+6.8 ps, IR 0.96%/0.94%, 366.6 mW), window +16.4/+18.2, worst spine hop 556 ps (63%), flat func +12.0/+11.1 and shift hold +9.7, every own check passes (release_1.3.rst)"
+final,64.1,0.0,10.5,,,4525.0,18372,"1.125 GHz bank with 581 spare cells, attempt b6: spare-cell check passes (farthest cell 21.42 um, entitlement group within 10 um of 62.5% of the check); sign-off +73.3/+11.1 ps, 43.80 mW, every check but record passes (release_1.4_layouts.rst)"
+final,14.4,0.0,4.8,,,2610.2,16431,"1.125 GHz top with 264 spare cells, attempt t1, release 1.3's settings: sign-off +9.9/+7.7 ps, window +10.0/+12.6 (sign-off extraction), worst hop 558 ps (63%) (release_1.4_layouts.rst)"
+final,20.3,0.0,4.9,,,2610.6,16431,"1.125 GHz top with spares, attempt t2, window repair aims 16/16 ps, two rounds: sign-off +14.5/+7.8 ps, window +14.6/+15.5 (sign-off extraction) (release_1.4_layouts.rst)"
+final,23.2,0.0,4.9,,,2610.2,16435,"1.125 GHz top with spares, attempt t3, window repair aims 18/17 ps, four rounds: sign-off +17.6/+7.8 ps, window +17.7/+16.8 (sign-off extraction), worst hop 558 ps (63%), flat func +22.1/+10.4 and shift hold +6.4; the release settings (release_1.4_layouts.rst)"

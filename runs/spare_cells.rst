@@ -4,7 +4,7 @@ Spare cells of the bank
 The bank of release 1.1 carries no spare cells, so the zero-quantity change
 of release 1.2 was made as an ECO on all layers. It placed 17 cells in sites
 that fill and decap cells held, put the fill back and rerouted 55 nets. The
-integration notes, section Spare cells for a derivative bank, now recommend a
+integration notes, section Spare cells, now recommend a
 set of spares for a derivative of the bank, so that a change of that size
 can be made in the metal layers alone. No layout was changed or built.
 
