@@ -1,11 +1,12 @@
 """Windows that sign-off's DRC check ran on, from the window GDS files that
 each run leaves in its drc folder, and their union over several runs.
 
-    drc_windows.py --die W H --grid NX NY RUN_DIR...
+    drc_windows.py RUN_DIR...
 
-A window GDS holds the cells that reach into the window, so its window is
-found from its layers: the median centre of the layers whose shapes span
-at most two windows, placed on the die's grid of NX by NY windows. Each run's markers judged are read from its
+A window GDS holds every shape that reaches into its window, whole, so a
+window is known by the bounding boxes of its shapes layer by layer: the
+same window in two runs gives the same boxes, and two windows of one run
+must not. Each run's judged markers are read from its
 report.json. Prints one line a run and one for the union."""
 import argparse
 import glob
@@ -16,8 +17,8 @@ import sys
 import klayout.db as db
 
 
-def windows(run, die, grid):
-    found = set()
+def windows(run):
+    found = {}
     files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
     if not files:
         sys.exit(f"drc_windows: no window GDS in {run}/drc")
@@ -25,26 +26,21 @@ def windows(run, die, grid):
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
-        pitch = (die[0] / grid[0], die[1] / grid[1])
-        xs, ys = [], []
+        key = []
         for index in layout.layer_indexes():
-            box = top.dbbox_per_layer(index)
-            if box.empty() or box.width() > 2 * pitch[0] or box.height() > 2 * pitch[1]:
-                continue
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-        if not xs:
-            sys.exit(f"drc_windows: {path} has no layer within two windows")
-        x = sorted(xs)[len(xs) // 2]
-        y = sorted(ys)[len(ys) // 2]
-        found.add((min(int(x / pitch[0]), grid[0] - 1), min(int(y / pitch[1]), grid[1] - 1)))
+            shapes = top.dbbox_per_layer(index)
+            if not shapes.empty():
+                key.append((str(layout.get_info(index)),) + tuple(
+                    round(value, 3) for value in (shapes.left, shapes.bottom, shapes.right, shapes.top)))
+        if not key:
+            sys.exit(f"drc_windows: {path} holds no shape")
+        key = tuple(sorted(key))
+        found.setdefault(key, []).append(os.path.basename(path))
     return found, len(files)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--die", nargs=2, type=float, required=True)
-    parser.add_argument("--grid", nargs=2, type=int, required=True)
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
     union = set()
@@ -56,14 +52,15 @@ def main():
         figures = drc.get("figures", {})
         if "drc_violations" not in figures:
             sys.exit(f"drc_windows: {run}/report.json has no drc_violations figure")
-        found, files = windows(run, args.die, args.grid)
+        found, files = windows(run)
         if len(found) != files:
-            sys.exit(f"drc_windows: {run}: {files} window files fall on {len(found)} grid windows")
-        union |= found
-        print(f"drc windows: {os.path.basename(run)}: {len(found)} of {args.grid[0] * args.grid[1]}, "
-              f"status {drc['status']}, {figures['drc_violations']['value']} markers judged, "
+            twins = [names for names in found.values() if len(names) > 1]
+            sys.exit(f"drc_windows: {run}: {files} window files give {len(found)} boxes, such as {twins[0]}")
+        union |= set(found)
+        print(f"drc windows: {os.path.basename(run)}: {files} windows, status {drc['status']}, "
+              f"{figures['drc_violations']['value']} markers judged, "
               f"{figures.get('drc_stock_markers', {}).get('value', 'no')} stock markers not judged")
-    print(f"drc windows: union of {len(args.runs)} runs: {len(union)} of {args.grid[0] * args.grid[1]}")
+    print(f"drc windows: union of {len(args.runs)} runs: {len(union)} windows")
 
 
 if __name__ == "__main__":
