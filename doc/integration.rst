@@ -1120,6 +1120,14 @@ a top cluster 2.3 um and 3.2 um.
      - 77.50, 84.50
      - 24.50, 18.50
 
+.. image:: images/spare_map_bank.svg
+   :width: 600
+   :alt: the bank's spare cells in the release 1.4 run, SRAM columns in grey, each group named at its centre
+
+The map is written by ``flow/spare_map.py`` from the final DEF of the
+release run, and the centre of every group in that run is among the
+spare-cell check's lines of ``signoff/reports/own_checks_1.4.txt``.
+
 The notes' first grid put the slot's and the channels' rows 21.2 um apart.
 On release 1.3's bank a cell of the slot then lay 23.01 um from the nearest
 cluster's point, over the slot's reach, so the slot takes seven rows 18.5 um
@@ -1147,6 +1155,10 @@ the release run.
      - 8.36, 22.94
      - 319.0 and every 22.0 down to 121.0
      - ``clk``
+
+.. image:: images/spare_map_top.svg
+   :width: 300
+   :alt: the top's spare cells in the hub column in the release 1.4 run, the banks in grey, each group named at its centre
 
 The top's reach follows from the hub's slack. A spare put into a hub path
 adds its gate, about 60 ps for an ``AND4x1`` at the slow corner with its own
@@ -1359,23 +1371,25 @@ that out, and it grows with the port net's resistance and capacitance.
 Sign-off status
 ---------------
 
-Release 1.2 is built by one ``make signoff`` that rebuilds the 1.1 layouts,
-applies the ECO and runs the ECO configurations of both levels on their
-final layouts (run record Release 1.2). The changed bank's run
-(``signoff/reports/rdr_bank_eco/summary.txt``) gives SIGNOFF PASS, with
-119.0 ps of setup slack, 9.9 ps of hold slack and a static drop of 0.57% on
-VDD, as in release 1.1. The top's run over it
-(``signoff/reports/rdr_eco/summary.txt``) gives SIGNOFF OPEN: its [frozen]
-table is not judged, because the top's DEF is byte for byte that of release
-1.1, and every other check passes, with 30.2 ps of setup slack at the slow
-corner (``hdr_data[78]`` into ``u_ingress``), 11.2 ps of hold slack at the
-fast corner and a static drop of 0.90% on VDD with each bank at 41.1 mW.
-Flat timing of both final layouts on the sign-off extraction passes in both
-modes at both corners, the ingress window is +30.2/+21.4 ps, and the
-project's other checks pass, the read-back of the views among them.
-``signoff/pending`` keeps the top's [frozen] table and the 11 compare points
-of the symbol hash that the rtl check covers by random cycles only (run
-record Top equivalence with the RTL), which fails no check.
+Release 1.4 is built by one ``make signoff`` that lays out both levels of
+the 1.125 GHz grade with their spare cells and runs both of its sign-off
+configurations and the project's own checks (run record Release 1.4). The
+bank's run (``signoff/reports/rdr_bank_spare/summary.txt``) and the top's
+run over it (``signoff/reports/rdr_spare/summary.txt``) give SIGNOFF PASS,
+with +73.3/+11.1 ps of setup and hold and a static drop of
+0.56%/0.54% in the bank, and +17.6/+7.8 ps and 0.96%/0.95% at the top with
+each bank at 43.9 mW. Flat timing of both levels on the sign-off extraction
+passes in both modes, the ingress window is +17.7/+16.8 ps, and the
+project's other checks pass, the spare-cell check of both levels among
+them.
 
-Release 1.1 gave SIGNOFF PASS at both levels on the same layouts but the
-bank's ECO (run record Release 1.1).
+Release 1.3 (``make signoff-1.3``) gave SIGNOFF PASS at both levels, with
++85.0/+11.5 ps in the bank and +16.3/+6.8 ps at the top (run record Release
+1.3). Release 1.2 (``make signoff-1.2``) gave SIGNOFF PASS at both levels
+once its top's [frozen] table was taken out, with +119.0/+9.9 ps in the
+bank and +30.2/+11.2 ps at the top (run record Release 1.2, section
+Sign-off again). Release 1.1 gave SIGNOFF PASS at both levels (run record
+Release 1.1). ``signoff/pending`` keeps the 11 compare points of the symbol
+hash that the rtl check covers by random cycles only (run record Top
+equivalence with the RTL) and the 980 dont-use cells of the release 1.1
+bank, and neither fails a check.

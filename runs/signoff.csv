@@ -81,6 +81,22 @@ rdr_bank_eco,setup_slack_ns,0.118982
 rdr_bank_eco,synth_cells,14568
 rdr_bank_eco,timed_endpoints,37142
 rdr_bank_eco,wire_length_um,303760
+rdr_bank_spare,bench_latency_cycles,17
+rdr_bank_spare,bench_verdicts_per_us,1089.7
+rdr_bank_spare,bench_window_end_ns,13095.4
+rdr_bank_spare,bench_window_start_ns,10364.4
+rdr_bank_spare,cell_area_um2,4419.33
+rdr_bank_spare,core_area_um2,24693
+rdr_bank_spare,die_area_um2,25376.5
+rdr_bank_spare,excepted_endpoints,0
+rdr_bank_spare,exceptions,2
+rdr_bank_spare,hold_slack_ns,0.011062
+rdr_bank_spare,period_ns,0.889
+rdr_bank_spare,power_mw,43.8028
+rdr_bank_spare,setup_slack_ns,0.07334
+rdr_bank_spare,synth_cells,14571
+rdr_bank_spare,timed_endpoints,37236
+rdr_bank_spare,wire_length_um,313212
 rdr_eco,bench_latency_cycles,17
 rdr_eco,bench_verdicts_per_us,1029.5
 rdr_eco,bench_window_end_ns,12967.5
@@ -98,3 +114,20 @@ rdr_eco,setup_slack_ns,0.030163
 rdr_eco,synth_cells,8523
 rdr_eco,timed_endpoints,20214
 rdr_eco,wire_length_um,410380
+rdr_spare,bench_latency_cycles,17
+rdr_spare,bench_verdicts_per_us,1089.7
+rdr_spare,bench_window_end_ns,13095.4
+rdr_spare,bench_window_start_ns,10364.4
+rdr_spare,cell_area_um2,2610.23
+rdr_spare,core_area_um2,243285
+rdr_spare,die_area_um2,247071
+rdr_spare,excepted_endpoints,1724
+rdr_spare,exceptions,28
+rdr_spare,hold_slack_ns,0.007778
+rdr_spare,max_delays_ns,10.889
+rdr_spare,period_ns,0.889
+rdr_spare,power_mw,367.915
+rdr_spare,setup_slack_ns,0.017635
+rdr_spare,synth_cells,8528
+rdr_spare,timed_endpoints,20258
+rdr_spare,wire_length_um,411378
