@@ -222,6 +222,26 @@ after global route chose again (run record "Bank cells of release 1.3
 against release 1.2" gives how those repairs set the cell count and the
 Vt mix of a layout).
 
+Bank cells of release 1.3
+-------------------------
+
+The review of release 1.3 found that its bank holds 395 cells fewer than
+release 1.2's, though code 12 was added, and a higher SLVT share (4.7%
+against 1.3%). The run record "Bank cells of release 1.3 against release
+1.2" reads every stage database and log of both builds. The tree builder
+put 32 flops on a leaf at 889 ps against about 15 at 941 ps, with the same
+settings, slew limit and buffer list, which took 205 clock buffers out
+(661 to 456). The fewer leaves cut the scan hops that cross from one leaf
+to another from 914 to 564, and with them 96 hold buffers (535 to 439). The
+repairs' buffer trees kept 189 inverters fewer. Synthesis at 889 ps gave
+63 cells more, and the ECO had added 17. The SLVT cells were put in by the
+repairs after the tree and after global route, which at 889 ps swapped the
+phase-table read (549 cells) and the paths into the SRAMs' address pins
+(201) to SLVT, where at 941 ps the repair after the tree had taken most of
+its SLVT cells out again. Why the tree builder filled its leaves to 32 at
+889 ps is not shown by any report, and only a layout could tell the period
+and the netlist apart as its cause.
+
 Release 1.3 rebuilt
 -------------------
 
