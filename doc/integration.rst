@@ -764,10 +764,15 @@ ports, pins, pin order and outline. What differs:
      - the same
    * - timing, abstract and layout views
      - ``make handoff-1.2``
-     - ``make handoff``
+     - ``make handoff-1.3``; with spare cells (release 1.4) ``make handoff``
    * - bank cells of the flow's dont-use masters
      - 980 (allowed for this grade)
      - none
+   * - spare cells
+     - none
+     - none in release 1.3; 581 a bank and 264 at the top in release 1.4
+       (section Spare cells), with a bank power of 43.80 mW and a top power
+       of 367.9 mW
 
 The views of one grade do not time the other: each grade's Liberty views
 carry its own clock-to-output arcs and setup and hold tables, and its SDC its
