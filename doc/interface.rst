@@ -292,8 +292,12 @@ lowest code that applies. ``accept`` is 1 exactly when the code is 0.
    * - 12
      - ``ZERO_QUANTITY``
      - the quantity is 0
+   * - 13
+     - ``MARKET_ORDER_SIZE``
+     - the order type is 1 (a market order) and the quantity is 65,536 or
+       more, that is, any of quantity bits 31:16 is 1
 
-Codes 13 to 31 are never given, so bit 47 of ``verdict_data`` is always 0.
+Codes 14 to 31 are never given, so bit 47 of ``verdict_data`` is always 0.
 Quantities are compared as unsigned numbers, the 19-bit and 24-bit maxima
 zero-extended to 32 bits. A quantity of 0 is above no maximum, so an order
 with a zero quantity is never rejected with code 7 or 11. It gets code 12
@@ -301,8 +305,19 @@ only when it passes every check from 1 to 11, and an instrument miss, a
 closed phase or a permission miss with a zero quantity still gives 1, 3
 or 8.
 
-Code 12 is the behaviour of release 1.2. Release 1.1 has no code 12 and
-accepts an order whose quantity is 0 when it passes every other check.
+Order type 1 is a market order in the session parser's encoding. Code 13
+is the last check. A market order gets it only when it passes every check
+from 1 to 12, so an order that fails any of them gets that check's code.
+Orders of every other type never get code 13. The detect looks at all of
+quantity bits 31:16, but because every permission maximum has 19 bits, a
+quantity above 524,287 never passes check 11, and only quantities
+from 65,536 to 524,287 can reach code 13.
+
+Code 12 is the behaviour of release 1.2 and later. Release 1.1 has no code
+12 and accepts an order whose quantity is 0 when it passes every other
+check. Code 13 is the behaviour of release 1.5. Releases 1.4 and earlier
+never give code 13, and accept a market order of any quantity that passes
+every other check.
 
 Tables and records
 ------------------
@@ -538,8 +553,8 @@ valid for one cycle. Every response port is 0 while its valid is low.
        ``perm_req_quantity[31:0]``, ``perm_req_lot_class[3:0]``
      - permission lookup and the order's fields for the checks
    * - ``perm_rsp_valid``, ``perm_rsp_accept``, ``perm_rsp_reason[4:0]``
-     - the lowest reason code from 2 to 12 that applies, or 0 and accept.
-       ``perm_rsp_reason[4]`` is always 0
+     - the lowest reason code from 2 to 13 that applies (2 to 12 before
+       release 1.5), or 0 and accept. ``perm_rsp_reason[4]`` is always 0
    * - ``upd_valid`` and the other update ports
      - a table write, taken at bank edge 0 and written at bank edge 1
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
