@@ -798,6 +798,9 @@ The two grades' sign-off configurations:
    * - 1.125 GHz with spare cells (release 1.4)
      - ``signoff/rdr_bank_spare.toml``
      - ``signoff/rdr_spare.toml``
+   * - 1.125 GHz, reason code 13 in the metal layers (release 1.5)
+     - ``signoff/rdr_bank_metal.toml``
+     - ``signoff/rdr_metal.toml``
 
 Release 1.4
 -----------
@@ -814,6 +817,96 @@ after the first global placement and are not in the RTL. Each bank holds
 264 in 22 clusters over the hub column; the spine stations hold none. The
 layouts keep release 1.3's settings and add one, a repair of the ingress
 paths alone on the routed top (run record "Release 1.4 layouts").
+
+Release 1.5
+-----------
+
+Release 1.5 rejects a market order (order type 1) whose quantity is 65,536
+or more with reason code 13 (``MARKET_ORDER_SIZE``). The code is the last in
+the bank's priority chain, after code 12, so the highest code is 13 and
+``perm_rsp_reason[4]`` stays 0. The detect looks at every bit from 31 to 16,
+as the interface specification states it, although only quantities up to
+524,287 pass check 11.
+
+The change is made in ``rdr_entitle`` as code 12's was. The compare stage's
+order type and quantity get a detect at stage E13, whose result is
+registered in the check register ``check_market_order_size`` beside
+``check_zero_quantity``, and stage E14 gives code 13 where the chain gave an
+accept. Latency, throughput, ports, pins and the top's logic are unchanged.
+
+The change is made on release 1.4's routed bank in the metal layers alone,
+from spare cells that release 1.4 placed. No cell is added, removed, moved,
+resized or swapped, fill and decap included. Release 1.4's sources, scripts,
+settings and spare plan stay as they are, so that release 1.4 still builds
+with the same bytes. The RTL, model, testbench and constraint changes are
+patches of their own, which the build applies to a second copy of release
+1.2's sources.
+
+Cells and spares
+~~~~~~~~~~~~~~~~
+
+The compare registers are scan flops with ``QN`` alone, so each holds the
+complement of its bit. Bits 31 to 16 are zero when the ``QN`` of each is 1,
+which four ``AND4x1`` find in groups of four and a fifth joins. An order
+type of 1 is ``AND4x1`` of bit 0's true value and the complements of bits 1
+to 3. The check register is a spare flop whose ``D`` takes the detect; its
+``CLK`` stays on its leaf and its ``QN`` in its chain, and the cluster's
+``INVx1`` gives its true value. Where the chain gave an accept, an ``AND2x2``
+makes the reject of code 13 (binary 1101), three ``OR2x2`` set bits 3, 2 and
+0 of the code, and another ``AND2x2`` clears the accept.
+
+.. list-table:: Cells of the change, from the bank's entitlement group
+   :header-rows: 1
+
+   * - function
+     - master
+     - cells
+     - spares
+   * - quantity bits 31 to 16 zero
+     - ``AND4x1``
+     - 5
+     - ``spare_e0_and4x1_0`` to ``_4``
+   * - any of those bits set
+     - ``INVx1``
+     - 1
+     - ``spare_e0_invx1_1``
+   * - order type 1
+     - ``INVx1``, ``AND4x1``
+     - 2
+     - ``spare_e0_invx1_0``, ``spare_e0_and4x1_5``
+   * - detect
+     - ``AND2x2``
+     - 1
+     - ``spare_e0_and2x2_0``
+   * - check register and its true value
+     - ``SDFHx1``, ``INVx1``
+     - 2
+     - ``spare_e0_sdfhx1_0``, ``spare_e1_invx1_0``
+   * - reject of code 13, new accept
+     - ``AND2x2``
+     - 2
+     - ``spare_e0_and2x2_1``, ``spare_e1_and2x2_0``
+   * - code bits 3, 2 and 0
+     - ``OR2x2``
+     - 3
+     - ``spare_e1_or2x2_0``, ``spare_e0_or2x2_0``, ``spare_e0_or2x2_1``
+   * - all
+     -
+     - 16
+     -
+
+The change takes every ``AND2x2`` and ``OR2x2`` of the bank (the grid
+clusters hold none), six of the group's twelve ``AND4x1``, three of its four
+``INVx1`` and one of its three scan flops. The map from function to spare is
+``flow/metal/eco_map.tcl``.
+
+The pins of 42 nets change: 15 new nets on the spares' outputs, the
+``QN`` nets of the 16 quantity registers and the four order-type registers,
+the four old next-state nets of ``response_accept`` and of bits 3, 2 and 0
+of ``response_code``, the spare flop's chain net and the two tie nets of
+the group. These 42 are the only nets that the ECO routes again, so the
+bank's sign-off configuration allows at most 42 rerouted nets. The clock
+nets, the scan enable and every other net keep their wires.
 
 Sign-off names
 --------------

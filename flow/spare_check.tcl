@@ -123,6 +123,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# spares that a metal ECO took into use, one name a line
+set used_spares [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set file [open $::env(SPARE_USED)]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} continue
+        if {[$block findInst $line] eq "NULL"} { fail "used spare $line is not in the layout" }
+        dict set used_spares $line 0
+    }
+    close $file
+}
+
 # pins of every spare
 set open_inputs 0
 set railed 0
@@ -150,6 +163,8 @@ foreach group $spare_groups {
         if {![string match spare_${name}_* [$inst getName]] || $inst eq $tie} continue
         set master [[$inst getMaster] getName]
         set flop [string match SDFH* $master]
+        set in_use [dict exists $used_spares [$inst getName]]
+        if {$in_use} { dict set used_spares [$inst getName] $name }
         foreach iterm [signal_pins $inst INPUT] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
@@ -175,7 +190,9 @@ foreach group $spare_groups {
                 }
                 SI { }
                 default {
-                    if {$net ne $tie_net} {
+                    if {$in_use} {
+                        if {$net eq $tie_net} { fail "[pin_name $iterm] is on its tie cell, but the spare is listed as used" }
+                    } elseif {$net ne $tie_net} {
                         fail "[pin_name $iterm] is on [$net getName], not on its group's tie cell"
                     }
                 }
@@ -184,7 +201,12 @@ foreach group $spare_groups {
         foreach iterm [signal_pins $inst OUTPUT] {
             set net [$iterm getNet]
             if {$flop} continue
-            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set joined [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+            if {$in_use} {
+                if {!$joined} { fail "[pin_name $iterm] drives nothing, but the spare is listed as used" }
+                continue
+            }
+            if {$joined} {
                 fail "[pin_name $iterm] drives [$net getName]"
                 incr loaded
             }
@@ -202,6 +224,14 @@ foreach group $spare_groups {
     }
 }
 puts "spare pins: $open_inputs floating inputs, $railed inputs on a rail, $loaded outputs connected"
+if {[dict size $used_spares]} {
+    set by_group [dict create]
+    dict for {spare group} $used_spares {
+        if {$group eq "0"} { fail "used spare $spare is in no group of the plan" }
+        dict incr by_group $group
+    }
+    puts "spare use: [dict size $used_spares] in use, [join [lmap {group count} $by_group {format "%s %d" $group $count}] {, }]"
+}
 puts "spare flops: $flops, $off_tree off the tree, $off_chain off a chain"
 
 # fill and decap never on a spare's sites
