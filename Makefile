@@ -263,7 +263,9 @@ CHECK_STAGE ?= 6_final
 # spare cells of a final layout against the level's plan, where it has one:
 # $(call spare_check,PLAN,DEF,LEFS,DONT_USE,LOG)
 SPARE_BANK_PLAN ?=
-spare_check = SPARE_PLAN=$(abspath $(1)) SPARE_DEF=$(abspath $(2)) SPARE_LEFS="$(3)" SPARE_DONT_USE="$(4)" \
+# SPARE_USED names a list of the spares that a metal ECO took into use
+SPARE_USED ?=
+spare_check = SPARE_PLAN=$(abspath $(1)) SPARE_DEF=$(abspath $(2)) SPARE_LEFS="$(3)" SPARE_DONT_USE="$(4)" SPARE_USED="$(SPARE_USED)" \
 	SPARE_DONT_USE_SWAP=$(CLOCK_GATE_CELL) $(OPENROAD_EXE) -exit -no_init $(abspath flow/spare_check.tcl) > $(5) 2>&1
 BANK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -463,6 +465,12 @@ signoff-1.3: signoff-1125
 handoff-1.3: handoff-1125
 
 # release 1.4: the grade laid out again with spare cells (flow/spare.mk)
+.PHONY: signoff-1.4 handoff-1.4
+signoff-1.4: signoff-spare
+handoff-1.4: handoff-spare
+
+# release 1.5: reason code 13 in the metal layers of release 1.4's bank
+# (flow/metal.mk)
 .PHONY: signoff handoff
-signoff: signoff-spare
-handoff: handoff-spare
+signoff: signoff-metal
+handoff: handoff-metal

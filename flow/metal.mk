@@ -26,7 +26,7 @@ metal-src: $(METAL_SRC)/patched
 # of sign-off's netlist checks and the equivalence proof's guide
 METAL_BANK_SYNTH := $(METAL)/bank/synth
 METAL_BANK_NETLIST := $(METAL_BANK_SYNTH)/rdr_bank.v
-METAL_BANK_RTL := $(addprefix $(METAL_SRC)/,$(BANK_RTL))
+METAL_BANK_RTL := $(addprefix $(METAL_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv)))
 METAL_BANK_SDC := $(METAL_SRC)/constraints/1125/rdr_bank.sdc
 
 $(METAL_STAMPS)/synth.md5: $(METAL_SRC)/patched FORCE
@@ -142,3 +142,208 @@ metal-bank-timing: $(METAL_BANK_FINAL)/rdr_bank.gds
 .PHONY: timing-bank-metal
 timing-bank-metal: $(METAL_SRC)/patched
 	$(METAL_MAKE) metal-bank-timing
+
+# every instance against release 1.4's final DEF by name, master, place and
+# orientation, and the mask layers that changed, by a comparison of the two
+# GDS files layer by layer
+.PHONY: metal-bank-compare
+metal-bank-compare: $(METAL_BANK_FINAL)/rdr_bank.gds
+	python3 flow/metal/compare_cells.py $(BANK_FINAL)/rdr_bank.def $(METAL_BANK_FINAL)/rdr_bank.def \
+		> $(METAL_BANK_REPORTS)/cells.log; status=$$?; cat $(METAL_BANK_REPORTS)/cells.log | tail -20; exit $$status
+	$(PYTHON_EXE) flow/metal/mask_layers.py $(BANK_FINAL)/rdr_bank.gds $(METAL_BANK_FINAL)/rdr_bank.gds \
+		$(PLATFORM_DIR)/KLayout/asap7.lyp rdr_bank $(METAL_BANK_REPORTS)/masks.log; status=$$?; \
+		grep -E "^mask (fail|layers|M1|:)" $(METAL_BANK_REPORTS)/masks.log; exit $$status
+
+.PHONY: compare-bank-metal
+compare-bank-metal: $(METAL_SRC)/patched
+	$(METAL_MAKE) metal-bank-compare
+
+# The comparison must fail on a copy of a DEF with one cell moved by a
+# site: the ECO bank's final DEF, or the placed DEF of the CI flow with
+# CELLS_TEST_DEF=.
+CELLS_TEST := $(METAL_BANK)/cells_test
+CELLS_TEST_DEF ?= $(METAL_BANK_FINAL)/rdr_bank.def
+.PHONY: test-compare-cells
+test-compare-cells:
+	rm -rf $(CELLS_TEST)
+	mkdir -p $(CELLS_TEST)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r"(\n *- (?!spare)\S+ \S+ \+ (?:PLACED|FIXED) \( )(\d+) ", lambda m: m.group(1) + "%d " % (int(m.group(2)) + 54), text, count=1); \
+		open(sys.argv[2], "w").write(moved)' $(CELLS_TEST_DEF) $(CELLS_TEST)/moved.def
+	! cmp -s $(CELLS_TEST_DEF) $(CELLS_TEST)/moved.def
+	python3 flow/metal/compare_cells.py $(CELLS_TEST_DEF) $(CELLS_TEST_DEF) > $(CELLS_TEST)/same.log
+	if python3 flow/metal/compare_cells.py $(CELLS_TEST_DEF) $(CELLS_TEST)/moved.def > $(CELLS_TEST)/moved.log; then \
+		cat $(CELLS_TEST)/moved.log; echo "the comparison passed a moved cell"; exit 1; fi
+	cat $(CELLS_TEST)/moved.log
+	grep -q "^cells: 0 added, " $(CELLS_TEST)/moved.log || grep -q " 0 added, 0 removed, 0 of another master, 1 moved or turned" $(CELLS_TEST)/moved.log
+
+# the spare-cell check of release 1.4's plan, with the spares that release
+# 1.5 took into use held apart
+.PHONY: metal-bank-spares
+metal-bank-spares: SPARE_USED = $(abspath $(METAL_USED))
+metal-bank-spares: $(METAL_BANK_FINAL)/rdr_bank.gds
+	$(call spare_check,$(SPARE_BANK_PLAN),$(METAL_BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(METAL_BANK_REPORTS)/spare.log) || true
+	grep -E "^spare " $(METAL_BANK_REPORTS)/spare.log
+	grep -q "^spare: 0 failures" $(METAL_BANK_REPORTS)/spare.log
+
+# views of the ECO bank, one corner a session, which must keep the pins of
+# release 1.4's abstract
+METAL_BANK_VIEWS := $(METAL_BANK)/views
+$(METAL_BANK_VIEWS)/rdr_bank.lef: $(METAL_BANK_FINAL)/rdr_bank.gds $(BANK_FLOW)/write_views.tcl $(METAL_BANK_SDC)
+	rm -rf $(METAL_BANK_VIEWS).new
+	mkdir -p $(METAL_BANK_VIEWS).new
+	grep -v set_driving_cell $(METAL_BANK_SDC) > $(METAL_BANK_RESULTS)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call orfs_run,$(BANK_FLOW)/write_views.tcl,views_$(corner),\
+		FLOW_VARIANT=$(METAL_VARIANT) CORNERS=$(corner) VIEWS_DIR=$(abspath $(METAL_BANK_VIEWS).new)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),test -s $(METAL_BANK_VIEWS).new/rdr_bank_$(corner).lib &&) test -s $(METAL_BANK_VIEWS).new/rdr_bank.lef
+	cmp $(BANK_VIEWS)/rdr_bank.lef $(METAL_BANK_VIEWS).new/rdr_bank.lef \
+		|| { echo "metal: the bank's abstract changed, so the top can not keep its layout"; exit 1; }
+	rm -rf $(METAL_BANK_VIEWS)
+	mv $(METAL_BANK_VIEWS).new $(METAL_BANK_VIEWS)
+	ls -l $(METAL_BANK_VIEWS)
+
+.PHONY: metal-bank-views
+metal-bank-views: $(METAL_BANK_VIEWS)/rdr_bank.lef
+
+.PHONY: views-bank-metal
+views-bank-metal: $(METAL_SRC)/patched
+	$(METAL_MAKE) metal-bank-views
+
+# the ECO bank's routed netlist proved equal to the patched RTL, scan off;
+# the spare flop that holds a new register takes that register's name in
+# the proof's copy of the netlist, which pairs it with the RTL's register
+METAL_BANK_EQ := $(METAL_BANK)/equivalence
+.PHONY: metal-bank-equivalence
+metal-bank-equivalence: $(METAL_BANK_FINAL)/rdr_bank.gds
+	rm -rf $(METAL_BANK_EQ)
+	mkdir -p $(METAL_BANK_EQ)/netlist
+	RESULTS_DIR=$(METAL_BANK_RESULTS) STAGE=6_final NETLIST_FILE=$(METAL_BANK_EQ)/netlist/rdr_bank.v METAL_MAP=$(abspath $(METAL_MAP)) \
+		$(OPENROAD_EXE) -exit -no_init flow/metal/write_netlist.tcl > $(METAL_BANK_EQ)/netlist.log 2>&1 \
+		|| { tail -20 $(METAL_BANK_EQ)/netlist.log; exit 1; }
+	grep "^metal pair" $(METAL_BANK_EQ)/netlist.log
+	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(THREADS) \
+		$(EQUIV_CMD) rdr_bank $(METAL_BANK_SYNTH)/files.f $(METAL_BANK_EQ)/netlist/rdr_bank.v $(METAL_BANK_SYNTH)/stages $(METAL_BANK_EQ)/proof
+
+.PHONY: equivalence-bank-metal
+equivalence-bank-metal: $(METAL_BANK_NETLIST)
+	$(METAL_MAKE) metal-bank-equivalence
+
+# The top's routed database of release 1.4 stays as it is. The ECO bank
+# keeps its abstract exactly, so the flow's final step reads the top again
+# with the ECO bank's timing views, extracts it, and merges its GDS with the
+# ECO bank's.
+METAL_TOP := $(METAL)/top
+METAL_TOP_RESULTS = $(TOP_WORK)/results/asap7/rdr/$(METAL_VARIANT)
+METAL_TOP_LOGS = $(TOP_WORK)/logs/asap7/rdr/$(METAL_VARIANT)
+METAL_TOP_ORFS = FLOW_VARIANT=$(METAL_VARIANT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(TOP_WORK) \
+	TOP_NETLIST=$(abspath $(TOP_NETLIST)) BANK_LEF=$(abspath $(METAL_BANK_VIEWS)/rdr_bank.lef) \
+	BANK_SLOW_LIB=$(abspath $(METAL_BANK_VIEWS)/rdr_bank_slow.lib) BANK_FAST_LIB=$(abspath $(METAL_BANK_VIEWS)/rdr_bank_fast.lib) \
+	BANK_TYPICAL_LIB=$(abspath $(METAL_BANK_VIEWS)/rdr_bank_typical.lib) BANK_GDS=$(abspath $(METAL_BANK_FINAL)/rdr_bank.gds) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	SDC_FILE=$(abspath $(TOP_SDC)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS)
+
+$(METAL_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(METAL_BANK_VIEWS)/rdr_bank.lef
+	rm -rf $(METAL_TOP_RESULTS) $(METAL_TOP_LOGS) $(METAL_TOP)/reports
+	mkdir -p $(METAL_TOP_RESULTS) $(METAL_TOP_LOGS) $(METAL_TOP)/reports
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(METAL_TOP_RESULTS)/
+	$(METAL_TOP_ORFS) do-6_report > $(METAL_TOP)/reports/final.log 2>&1 || { tail -30 $(METAL_TOP)/reports/final.log; exit 1; }
+	$(METAL_TOP_ORFS) do-gds > $(METAL_TOP)/reports/gds.log 2>&1 || { tail -30 $(METAL_TOP)/reports/gds.log; exit 1; }
+	ls -l $(METAL_TOP_RESULTS)/6_final.def $@
+
+# the top must come out exactly as in release 1.4 but for the bank's GDS
+.PHONY: metal-top-final metal-top-check
+metal-top-final: $(METAL_TOP_RESULTS)/6_final.gds
+
+metal-top-check: $(METAL_TOP_RESULTS)/6_final.gds
+	cmp $(TOP_RESULTS)/6_final.def $(METAL_TOP_RESULTS)/6_final.def
+	cmp $(TOP_RESULTS)/6_final.v $(METAL_TOP_RESULTS)/6_final.v
+	@echo "metal top: DEF and netlist equal to release 1.4"
+
+.PHONY: top-metal check-top-metal
+top-metal: $(METAL_SRC)/patched
+	$(METAL_MAKE) metal-top-final
+
+check-top-metal: $(METAL_SRC)/patched
+	$(METAL_MAKE) metal-top-check
+
+# The ECO stage as a whole: the layout change and its own checks, ahead of
+# the sign-off runs.
+.PHONY: metal-bank-stage
+metal-bank-stage: metal-bank-final
+	$(MAKE) --no-print-directory metal-bank-timing
+	$(MAKE) --no-print-directory metal-bank-compare
+	$(MAKE) --no-print-directory metal-bank-spares
+
+.PHONY: stage-bank-metal
+stage-bank-metal: $(METAL_SRC)/patched
+	$(METAL_MAKE) metal-bank-stage
+
+# whole sign-off runs of both configurations (METAL_SIGNOFF_ARGS=--record
+# writes their figures to runs/signoff.csv); the top's reads the bank's run
+METAL_SIGNOFF_ARGS ?=
+METAL_BANK_SIGNOFF := $(BUILD)/signoff/rdr_bank_metal
+METAL_TOP_SIGNOFF := $(BUILD)/signoff/rdr_metal
+
+.PHONY: signoff-bank-metal
+signoff-bank-metal: $(METAL_BANK_NETLIST) stage-bank-metal
+	signoff run signoff/rdr_bank_metal.toml -j $(THREADS) $(METAL_SIGNOFF_ARGS) > $(METAL_BANK)/signoff.log 2>&1; \
+	status=$$?; cat $(METAL_BANK)/signoff.log; exit $$status
+
+# the top's [frozen] start, release 1.4's top floorplan, written as DEF
+.PHONY: signoff-top-metal
+signoff-top-metal: top-metal | signoff-bank-metal
+	$(SPARE_MAKE) frozen-starts
+	signoff run signoff/rdr_metal.toml -j $(TOP_SIGNOFF_THREADS) $(METAL_SIGNOFF_ARGS) > $(METAL_TOP)/signoff.log 2>&1; \
+	echo $$? > $(METAL_TOP)/signoff.status
+	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(METAL_TOP)/signoff.log | tail -40
+	@test "$$(cat $(METAL_TOP)/signoff.status)" = 0
+
+# The project's own checks on the ECO layouts, by release 1.4's targets
+# pointed at the ECO bank, the top's ECO variant and the ECO sign-off runs.
+# The layouts' own rules must not run here, so their targets are taken as
+# made (-o).
+METAL_BANK_RESULTS_DIR := $(SPARE_BANK)/orfs/results/asap7/rdr_bank/$(METAL_VARIANT)
+METAL_TOP_RESULTS_DIR := $(SPARE_TOP)/orfs/results/asap7/rdr/$(METAL_VARIANT)
+METAL_CHECK_SETTINGS := FLOW_VARIANT=$(METAL_VARIANT) SPARE_USED=$(abspath $(METAL_USED)) \
+	CHECKS=$(METAL)/checks CHECK_BANK_NETLIST=$(METAL_BANK_FINAL)/rdr_bank.v CHECK_TOP_NETLIST=$(METAL_TOP_RESULTS_DIR)/6_final.v \
+	BANK_RESULTS=$(METAL_BANK_RESULTS_DIR) BANK_LOGS=$(SPARE_BANK)/orfs/logs/asap7/rdr_bank/$(METAL_VARIANT) \
+	BANK_CHECKS=$(METAL_BANK)/checks BANK_FINAL=$(METAL_BANK_FINAL) \
+	TOP_RESULTS=$(METAL_TOP_RESULTS_DIR) TOP_LOGS=$(SPARE_TOP)/orfs/logs/asap7/rdr/$(METAL_VARIANT) \
+	TOP_STAMPS=$(METAL_TOP)/stamps TOP_CHECKS=$(METAL_TOP)/checks \
+	TOP_BANK_VIEWS=$(METAL_BANK_VIEWS) TOP_BANK_GDS=$(METAL_BANK_FINAL)/rdr_bank.gds TOP_BANK_DEF=$(METAL_BANK_FINAL)/rdr_bank.def \
+	TOP_SIGNOFF=$(METAL_TOP_SIGNOFF) BANK_PARASITICS=$(METAL_BANK_SIGNOFF)/parasitics TOP_PARASITICS=$(METAL_TOP_SIGNOFF)/parasitics \
+	TOP_VIEWS=$(METAL_TOP)/views TOP_VIEW_CHECK=$(METAL_TOP)/views_check \
+	-o $(METAL_TOP_RESULTS_DIR)/6_final.gds -o $(METAL_TOP)/stamps/views.md5 -o $(METAL_BANK_FINAL)/rdr_bank.gds
+
+.PHONY: checks-metal
+checks-metal: $(METAL_BANK_NETLIST)
+	$(METAL_MAKE) -k $(METAL_CHECK_SETTINGS) $(GRADE_CHECKS) CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory equivalence-bank-metal
+	$(METAL_MAKE) $(METAL_CHECK_SETTINGS) equivalence-top
+
+.PHONY: views-top-metal
+views-top-metal: $(METAL_SRC)/patched
+	rm -rf $(METAL_TOP)/views
+	$(METAL_MAKE) $(METAL_CHECK_SETTINGS) views-top check-views-top
+
+# release 1.5: release 1.4's layouts from the sources, the ECO stage on its
+# bank, the top over the ECO bank, both sign-off runs, the own checks and
+# the top's views
+.PHONY: signoff-metal
+signoff-metal: signoff-bank-metal signoff-top-metal
+	$(MAKE) --no-print-directory -k checks-metal views-top-metal
+
+# hand-off views of release 1.5 by release 1.1's rule, from the ECO
+# layouts, their sign-off runs and the patched constraints
+METAL_HANDOFF_SETTINGS := BANK_FINAL=$(METAL_BANK_FINAL) BANK_VIEWS=$(METAL_BANK_VIEWS) BANK_SDC=$(METAL_BANK_SDC) \
+	BANK_PARASITICS=$(METAL_BANK_SIGNOFF)/parasitics TOP_PARASITICS=$(METAL_TOP_SIGNOFF)/parasitics \
+	TOP_RESULTS=$(METAL_TOP_RESULTS_DIR) TOP_VIEWS=$(METAL_TOP)/views HANDOFF_SDC_DIR=$(METAL_SRC)/constraints/1125 \
+	HANDOFF=$(METAL)/handoff \
+	-o $(METAL_BANK_VIEWS)/rdr_bank.lef -o $(METAL_TOP)/views/rdr.lef -o $(METAL_TOP_RESULTS_DIR)/6_final.gds \
+	-o $(SPARE_BANK)/views/rdr_bank.lef -o $(SPARE_TOP)/views/rdr.lef
+
+.PHONY: handoff-metal
+handoff-metal: $(METAL_SRC)/patched
+	@test -s $(METAL_TOP)/views/rdr.lef || { echo "handoff: no release 1.5 top views; run make signoff first"; exit 1; }
+	$(METAL_MAKE) $(METAL_HANDOFF_SETTINGS) handoff-1.1
