@@ -62,8 +62,7 @@
    "+test=apb",
    "+test=phase",
    "+test=ways",
-   "+test=zero_quantity",
-   "+test=market_order_size"
+   "+test=zero_quantity+market_order_size"
   ]
  },
  "spec": "doc/interface.rst",
