@@ -101,3 +101,104 @@ specification) and of Viseite-RDR plan.
        trials of the reference model (interface specification, sections Hashes
        and ways and Software rules).
      - placement trials record and testbench run reasons
+
+Release 1.5 change plan
+-----------------------
+
+The change plan of release 1.5 (reason code 13 as a metal-only ECO on
+release 1.4's bank, Viseite-RDR plan, section Release 1.5) was reviewed by
+working cases through it against the interface specification, the
+entitlement RTL, the integration notes and the sign-off configurations.
+Rows R15-1 to R15-5 come from the review of the first plan, before any
+script was written. Rows R15-6 to R15-9 come from a review of the detailed
+plan (the ECO map, the used spares and the configurations), which was held
+after the first version of the ECO stage had been scripted and run on a
+development build, and not before it as the review of the first plan was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15-1
+     - A ``[frozen]`` ``layers`` list holds each listed layer's wires net
+       by net, and joining a compare register to a spare adds M2 and M3
+       wire and a V1 via whose landing is on M1, so every routing layer of
+       the bank would fail.
+     - high
+     - The bank's table keeps ``base_layers``, ``clock_tree``, ``ports``,
+       ``pins``, ``pin_order`` and ``outline`` and no ``layers`` list, and a
+       comparison of the two GDS files gives the changed mask layers.
+     - frozen check of ``rdr_bank_metal``, and the mask-layer list of the
+       release record
+   * - R15-2
+     - The build applies every ``eco/*.patch`` to the copy from which
+       releases 1.3 and 1.4 are synthesized, so a code-13 patch there would
+       lay out release 1.4 again with code 13 on all layers.
+     - high
+     - Release 1.5's patches stand in ``eco/metal``, go into a second copy
+       (``make metal-src``) and are read through the release's own design
+       files.
+     - release 1.4's layouts rebuilt with the same bytes
+   * - R15-3
+     - ``flow/bank/spare_plan.tcl`` is hashed into release 1.4's floorplan
+       stamp, so lowering its counts for the used spares would lay out
+       release 1.4 again and lose the cells that the map names.
+     - high
+     - The used spares stand in ``flow/metal/spares_used.txt``, which only
+       the ECO's spare-cell check reads, and no stamped script is changed.
+     - the same rebuild, and the stamps unchanged
+   * - R15-4
+     - Only quantity bits 18 to 16 can decide code 13, because permission
+       maxima have 19 bits, and quantities 65,535, 65,536 and 2^32-1 test
+       bit 16 alone. Order types 0, 1, 2 and 15 pass a detect that ignores
+       type bits 3 and 2.
+     - medium
+     - The testbench takes quantities 131,072, 262,144 and 524,287, order
+       types 3, 5 and 9, and each of codes 2 to 11 ahead of 13, and three
+       planted faults must fail it.
+     - the planted faults of ``rdr_bank_metal`` failing the bench
+   * - R15-5
+     - A spare flop keeps its spare name, because a rename counts as a cell
+       removed and one added, and the equivalence proof can not pair it
+       with the RTL's register by name.
+     - medium
+     - The flop keeps its name and the RTL register's polarity, and the
+       proof's copy of the netlist gives it the register's name.
+     - the proof on the trial netlist (inconclusive without the pairing,
+       equivalent with it), and the proof of the routed netlist
+   * - R15-6
+     - The release's testbench and model were release 1.2's, so a market
+       order of 84,755 in the workload came back with code 13 where the
+       bench expected an accept, and the ``market_order_size`` run named in
+       the design files did not exist.
+     - high
+     - The model and testbench patches of ``eco/metal`` give code 13 after
+       code 12, and the run ``market_order_size`` takes the directed cases.
+     - sign-off's bench, coverage, mutant and fault checks of
+       ``rdr_bank_metal``, and ``make test-metal-bench``
+   * - R15-7
+     - Nothing in the sign-off of ``rdr_metal`` holds the top to release
+       1.4's routed top, whose ``[frozen]`` start is the floorplan, so a
+       changed top netlist or placement would pass.
+     - low
+     - ``make signoff`` compares the top's final DEF and netlist with
+       release 1.4's byte for byte ahead of the top's sign-off run.
+     - ``make check-top-metal``
+   * - R15-8
+     - The trial netlist kept the spare flop's name, so its proof ended
+       inconclusive with four compare points undecided.
+     - low
+     - The trial netlist takes the same pairing as the routed one.
+     - ``make equivalence-trial-metal``
+   * - R15-9
+     - The plan gave the check register's true value to "the cluster's"
+       inverter, where the map takes an inverter of e1, 14.5 um away, and
+       the flop's chain net grows from 0.8 um to 14.3 um of wire.
+     - low
+     - The plan names the e1 inverter and why.
+     - the ECO's timing at both corners and sign-off's hold on the chain

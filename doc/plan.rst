@@ -850,8 +850,9 @@ complement of its bit. Bits 31 to 16 are zero when the ``QN`` of each is 1,
 which four ``AND4x1`` find in groups of four and a fifth joins. An order
 type of 1 is ``AND4x1`` of bit 0's true value and the complements of bits 1
 to 3. The check register is a spare flop whose ``D`` takes the detect; its
-``CLK`` stays on its leaf and its ``QN`` in its chain, and the cluster's
-``INVx1`` gives its true value. Where the chain gave an accept, an ``AND2x2``
+``CLK`` stays on its leaf and its ``QN`` in its chain, and an ``INVx1`` of
+the group's other part (e1, beside the response registers, since the detect
+takes both of e0's) gives its true value. Where the chain gave an accept, an ``AND2x2``
 makes the reject of code 13 (binary 1101), three ``OR2x2`` set bits 3, 2 and
 0 of the code, and another ``AND2x2`` clears the accept.
 

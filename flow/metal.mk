@@ -22,6 +22,39 @@ $(METAL_SRC)/patched: $(METAL_STAMPS)/src.md5 $(ECO_SRC)/patched
 .PHONY: metal-src
 metal-src: $(METAL_SRC)/patched
 
+# release 1.5 bench on release 1.4's RTL
+# Release 1.4 accepts a market order of any size, so the bench must fail on
+# its RTL. The target passes only when it does, and every error of every run
+# is a verdict that expected code 13 where the RTL gave an accept, or a
+# count of code-13 verdicts that this leaves short.
+METAL_FROZEN_BENCH := $(METAL)/frozen_bench
+METAL_BENCH_PERIOD := 0.889
+# METAL_BENCH_RTL=build/metal/src/rtl runs it on the patched RTL, where it must fail
+METAL_BENCH_RTL ?= $(ECO_SRC)/rtl
+
+.PHONY: test-metal-bench
+test-metal-bench: $(METAL_SRC)/patched
+	rm -rf $(METAL_FROZEN_BENCH)
+	mkdir -p $(METAL_FROZEN_BENCH)/src
+	cp -r $(METAL_BENCH_RTL) $(METAL_FROZEN_BENCH)/src/rtl
+	cp -r $(METAL_SRC)/tb $(METAL_FROZEN_BENCH)/src/tb
+	if RDR_BENCH_BUILD=$(abspath $(METAL_FROZEN_BENCH))/logs $(METAL_FROZEN_BENCH)/src/tb/run.sh \
+		--period $(METAL_BENCH_PERIOD) all > $(METAL_FROZEN_BENCH)/runs.txt 2>&1; then \
+		cat $(METAL_FROZEN_BENCH)/runs.txt; echo "the release 1.5 bench passed $(METAL_BENCH_RTL)"; exit 1; fi
+	cat $(METAL_FROZEN_BENCH)/runs.txt
+	grep -q "^market_order_size .* BENCH FAIL" $(METAL_FROZEN_BENCH)/runs.txt \
+		|| { echo "market_order_size did not fail on $(METAL_BENCH_RTL)"; exit 1; }
+	awk 'FNR == 1 { if (open) bad++; open = 0 } \
+		/^error: / { if (open) bad++; open = 0; \
+			if ($$0 ~ /^error: verdict (mismatch|matches neither side)/) { open = 1; market = 0 } \
+			else if ($$0 !~ /MARKET_ORDER_SIZE|^error: reason 13 never given/) { bad++; print } next } \
+		open && /^  got / { if ($$0 !~ / accept 1 reason 0 /) bad++; next } \
+		open && /^  (expected|before|after) / { if ($$0 ~ / accept 0 reason 13 /) market = 1; \
+			if ($$0 ~ /^  (expected|after) /) { if (market) verdicts++; else bad++; open = 0 } next } \
+		END { if (open) bad++; \
+			printf "$(METAL_BENCH_RTL): %d verdicts expected code 13 and were accepted, %d other errors\n", verdicts, bad; \
+			exit !(verdicts > 0 && bad == 0) }' $(METAL_FROZEN_BENCH)/logs/*.log
+
 # synthesis of the patched bank, as the frozen flow runs it: the reference
 # of sign-off's netlist checks and the equivalence proof's guide
 METAL_BANK_SYNTH := $(METAL)/bank/synth
@@ -69,12 +102,20 @@ metal-bank-start: $(BANK_FINAL)/rdr_bank.gds
 	cp $(BANK_RESULTS)/6_final.sdc $(METAL_BANK_RESULTS)/start.sdc
 
 # the netlist change alone, written as Verilog for the equivalence proof
-# ahead of any routing
+# ahead of any routing, in a flow variant of its own
+METAL_TRIAL_RESULTS = $(BANK_WORK)/results/asap7/rdr_bank/$(METAL_VARIANT)_trial
+METAL_TRIAL_LOGS = $(BANK_WORK)/logs/asap7/rdr_bank/$(METAL_VARIANT)_trial
+METAL_TRIAL := $(METAL_BANK)/trial
 .PHONY: metal-bank-trial
-metal-bank-trial: metal-bank-start
-	$(call orfs_run,flow/metal/bank_metal.tcl,metal_trial,$(METAL_ORFS_SETTINGS) \
-		METAL_TRIAL_NETLIST=$(abspath $(METAL_BANK_REPORTS))/trial.v) || { tail -30 $(METAL_BANK_LOGS)/metal_trial.log; exit 1; }
-	grep -E "^metal " $(METAL_BANK_LOGS)/metal_trial.log
+metal-bank-trial: $(BANK_FINAL)/rdr_bank.gds
+	rm -rf $(METAL_TRIAL_RESULTS) $(METAL_TRIAL_LOGS) $(METAL_TRIAL)
+	mkdir -p $(METAL_TRIAL_RESULTS) $(METAL_TRIAL)
+	cp $(BANK_RESULTS)/6_final.odb $(METAL_TRIAL_RESULTS)/start.odb
+	cp $(BANK_RESULTS)/6_final.sdc $(METAL_TRIAL_RESULTS)/start.sdc
+	$(call orfs_run,flow/metal/bank_metal.tcl,metal_trial,$(METAL_ORFS_SETTINGS) FLOW_VARIANT=$(METAL_VARIANT)_trial \
+		METAL_REPORTS=$(abspath $(METAL_TRIAL)) METAL_TRIAL_NETLIST=$(abspath $(METAL_TRIAL))/trial.v) \
+		|| { tail -30 $(METAL_TRIAL_LOGS)/metal_trial.log; exit 1; }
+	grep -E "^metal " $(METAL_TRIAL_LOGS)/metal_trial.log
 
 .PHONY: trial-bank-metal
 trial-bank-metal: $(METAL_SRC)/patched
@@ -85,7 +126,7 @@ trial-bank-metal: $(METAL_SRC)/patched
 equivalence-trial-metal: $(METAL_BANK_NETLIST)
 	rm -rf $(METAL_BANK)/trial_equivalence
 	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(THREADS) \
-		$(EQUIV_CMD) rdr_bank $(METAL_BANK_SYNTH)/files.f $(METAL_BANK_REPORTS)/trial.v $(METAL_BANK_SYNTH)/stages \
+		$(EQUIV_CMD) rdr_bank $(METAL_BANK_SYNTH)/files.f $(METAL_TRIAL)/trial.v $(METAL_BANK_SYNTH)/stages \
 		$(METAL_BANK)/trial_equivalence
 
 # the stage: the netlist change, the changed nets routed again, and the
@@ -175,7 +216,7 @@ test-compare-cells:
 	if python3 flow/metal/compare_cells.py $(CELLS_TEST_DEF) $(CELLS_TEST)/moved.def > $(CELLS_TEST)/moved.log; then \
 		cat $(CELLS_TEST)/moved.log; echo "the comparison passed a moved cell"; exit 1; fi
 	cat $(CELLS_TEST)/moved.log
-	grep -q "^cells: 0 added, " $(CELLS_TEST)/moved.log || grep -q " 0 added, 0 removed, 0 of another master, 1 moved or turned" $(CELLS_TEST)/moved.log
+	grep -q " 0 added, 0 removed, 0 of another master, 1 moved or turned" $(CELLS_TEST)/moved.log
 
 # the spare-cell check of release 1.4's plan, with the spares that release
 # 1.5 took into use held apart
@@ -189,7 +230,10 @@ metal-bank-spares: $(METAL_BANK_FINAL)/rdr_bank.gds
 # views of the ECO bank, one corner a session, which must keep the pins of
 # release 1.4's abstract
 METAL_BANK_VIEWS := $(METAL_BANK)/views
-$(METAL_BANK_VIEWS)/rdr_bank.lef: $(METAL_BANK_FINAL)/rdr_bank.gds $(BANK_FLOW)/write_views.tcl $(METAL_BANK_SDC)
+$(METAL_STAMPS)/bank_views.md5: $(METAL_BANK_FINAL)/rdr_bank.gds FORCE
+	$(call stamp,$(METAL_BANK_FINAL)/rdr_bank.def $(METAL_BANK_SDC) $(BANK_FLOW)/write_views.tcl,$(VIEW_CORNERS))
+
+$(METAL_BANK_VIEWS)/rdr_bank.lef: $(METAL_STAMPS)/bank_views.md5
 	rm -rf $(METAL_BANK_VIEWS).new
 	mkdir -p $(METAL_BANK_VIEWS).new
 	grep -v set_driving_cell $(METAL_BANK_SDC) > $(METAL_BANK_RESULTS)/views.sdc
@@ -290,9 +334,10 @@ signoff-bank-metal: $(METAL_BANK_NETLIST) stage-bank-metal
 	signoff run signoff/rdr_bank_metal.toml -j $(THREADS) $(METAL_SIGNOFF_ARGS) > $(METAL_BANK)/signoff.log 2>&1; \
 	status=$$?; cat $(METAL_BANK)/signoff.log; exit $$status
 
-# the top's [frozen] start, release 1.4's top floorplan, written as DEF
+# The top's [frozen] start is release 1.4's top floorplan, written as DEF,
+# and the byte comparison with release 1.4's routed top runs first.
 .PHONY: signoff-top-metal
-signoff-top-metal: top-metal | signoff-bank-metal
+signoff-top-metal: check-top-metal | signoff-bank-metal
 	$(SPARE_MAKE) frozen-starts
 	signoff run signoff/rdr_metal.toml -j $(TOP_SIGNOFF_THREADS) $(METAL_SIGNOFF_ARGS) > $(METAL_TOP)/signoff.log 2>&1; \
 	echo $$? > $(METAL_TOP)/signoff.status

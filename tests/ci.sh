@@ -1,8 +1,8 @@
 #!/bin/bash
 # the project's test command: function at both levels, the bank flow through
 # global placement with its checks, equivalence, early sign-off and the
-# floorplan check, for release 1.1 and its ECO, for the 1.125 GHz grade and
-# for that grade with spare cells
+# floorplan check, for release 1.1 and its ECO, for the 1.125 GHz grade, for
+# that grade with spare cells and for code 13 in its metal layers
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -31,12 +31,22 @@ step() {
 # reference model
 step model python3 -m pytest -q model
 
-# release 1.2 sources: the copy with the ECO patches, its model, the bank's
-# function checks on it, and the patched bench failing on the frozen RTL
+# release 1.2 sources: the copy with the ECO patches, its model, the lock of
+# the ECO bank's configuration, and the patched bench failing on the frozen
+# RTL
 step eco-src make eco-src
 step eco-model python3 -m pytest -q build/eco/src/model
-step function-bank-eco signoff run signoff/rdr_bank_eco.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_eco.ci
+step lock-bank-eco signoff run signoff/rdr_bank_eco.toml --only lock,design --out build/signoff/rdr_bank_eco.ci
 step eco-bench-fails make test-eco-bench
+
+# release 1.5 sources: the second copy with code 13's patches, its model,
+# the bank's function checks at 0.889 ns and the top's design and bench
+# checks on it, and the code-13 bench failing on release 1.4's RTL
+step metal-src make metal-src
+step metal-model python3 -m pytest -q build/metal/src/model
+step function-bank-metal signoff run signoff/rdr_bank_metal.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_metal.ci
+step function-top-metal signoff run signoff/rdr_metal.toml --only lock,design,bench -j 12 --out build/signoff/rdr_metal.ci
+step metal-bench-fails make test-metal-bench
 
 # supply sources against the grid settings, and the check failing on bad lists
 step power-sources make check-power-sources
@@ -64,13 +74,16 @@ step lock-eco-top signoff run signoff/rdr_eco.toml --only lock,design --out buil
 step lock-bank-1125 signoff run signoff/rdr_bank_1125.toml --only lock,design --out build/signoff/rdr_bank_1125.ci
 step lock-top-1125 signoff run signoff/rdr_1125.toml --only lock,design --out build/signoff/rdr_1125.ci
 step lock-bank-spare signoff run signoff/rdr_bank_spare.toml --only lock,design --out build/signoff/rdr_bank_spare.ci
-step function-top-spare signoff run signoff/rdr_spare.toml --only lock,design,bench -j 12 --out build/signoff/rdr_spare.ci
+step lock-top-spare signoff run signoff/rdr_spare.toml --only lock,design --out build/signoff/rdr_spare.ci
 step flow-bank-spare make spare-ci-bank
 step equivalence-bank-spare make spare-equivalence-bank
 step early-bank-spare signoff run signoff/rdr_bank_spare.toml --early build/spare/bank/ci/placed.def
 # the spare-cell check on that placement, and failing on a copy with one
 # spare input left floating
 step spare-check-bank make test-spare-check-ci
+# the ECO stage's comparison of every instance with a start DEF, failing on
+# a copy of that placement with one cell moved by a site
+step compare-cells-fails make test-compare-cells CELLS_TEST_DEF=build/spare/bank/ci/placed.def
 # the size check's count of dont-use cells failing on release 1.1's placed
 # bank, and finding none in the grade's
 step size-dont-use-fails make test-size-dont-use

@@ -174,12 +174,18 @@ set changed_file [open $::env(METAL_REPORTS)/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] { puts $changed_file $name }
 close $changed_file
 
-# the trial netlist leaves out the scan outputs, which the RTL ties low
+# the trial netlist for the equivalence proof, as flow/metal/write_netlist.tcl
+# writes the routed one: no scan outputs, which the RTL ties low, and each
+# spare flop that holds a new register under that register's name
 if {[info exists ::env(METAL_TRIAL_NETLIST)]} {
     foreach bterm [$block getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
             odb::dbBTerm_destroy $bterm
         }
+    }
+    foreach pair $metal_registers {
+        lassign $pair spare register
+        [find_inst $spare] rename "[string map {. /} $register]\$_DFF_P_"
     }
     write_verilog -remove_cells {TAPCELL*} $::env(METAL_TRIAL_NETLIST)
     puts "metal trial netlist written"
