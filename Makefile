@@ -263,13 +263,13 @@ CHECK_STAGE ?= 6_final
 # spare cells of a final layout against the level's plan, where it has one:
 # $(call spare_check,PLAN,DEF,LEFS,DONT_USE,LOG)
 SPARE_BANK_PLAN ?=
-# SPARE_USED names a list of the spares that a metal ECO took into use
-SPARE_USED ?=
-spare_check = SPARE_PLAN=$(abspath $(1)) SPARE_DEF=$(abspath $(2)) SPARE_LEFS="$(3)" SPARE_DONT_USE="$(4)" SPARE_USED="$(SPARE_USED)" \
+spare_check = SPARE_PLAN=$(abspath $(1)) SPARE_DEF=$(abspath $(2)) SPARE_LEFS="$(3)" SPARE_DONT_USE="$(4)" \
 	SPARE_DONT_USE_SWAP=$(CLOCK_GATE_CELL) $(OPENROAD_EXE) -exit -no_init $(abspath flow/spare_check.tcl) > $(5) 2>&1
 BANK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 BANK_SPARE_CHECK := $(if $(and $(SPARE_BANK_PLAN),$(filter 6_final,$(CHECK_STAGE))),1)
+# the list of the bank's spares that a metal ECO took into use, if any
+SPARE_BANK_USED ?=
 
 .PHONY: check-bank
 check-bank:
@@ -278,7 +278,7 @@ check-bank:
 	$(foreach corner,slow typical fast,$(call check_run,clock_skew,$(corner),$(CHECK_STAGE)) ;\
 		$(call check_run,clock_slew,$(corner),$(CHECK_STAGE)) ;) \
 	$(call check_run,size_check,slow,$(CHECK_STAGE)) ; \
-	$(if $(BANK_SPARE_CHECK),$(call spare_check,$(SPARE_BANK_PLAN),$(BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(BANK_CHECKS)/spare.log),true)
+	$(if $(BANK_SPARE_CHECK),SPARE_USED="$(SPARE_BANK_USED)" $(call spare_check,$(SPARE_BANK_PLAN),$(BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(BANK_CHECKS)/spare.log),true)
 	@grep -h -E "^(clock|size|spare) " $(BANK_CHECKS)/*.log
 	@! grep -h -E "^(clock|size|spare) fail|^Error" $(BANK_CHECKS)/*.log
 	@test $$(grep -h -E "^(clock skew|clock slew|size|spare): 0 failures" $(BANK_CHECKS)/*.log | wc -l) -eq $(if $(BANK_SPARE_CHECK),8,7)

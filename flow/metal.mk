@@ -221,9 +221,8 @@ test-compare-cells:
 # the spare-cell check of release 1.4's plan, with the spares that release
 # 1.5 took into use held apart
 .PHONY: metal-bank-spares
-metal-bank-spares: SPARE_USED = $(abspath $(METAL_USED))
 metal-bank-spares: $(METAL_BANK_FINAL)/rdr_bank.gds
-	$(call spare_check,$(SPARE_BANK_PLAN),$(METAL_BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(METAL_BANK_REPORTS)/spare.log) || true
+	SPARE_USED=$(abspath $(METAL_USED)) $(call spare_check,$(SPARE_BANK_PLAN),$(METAL_BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(METAL_BANK_REPORTS)/spare.log) || true
 	grep -E "^spare " $(METAL_BANK_REPORTS)/spare.log
 	grep -q "^spare: 0 failures" $(METAL_BANK_REPORTS)/spare.log
 
@@ -350,7 +349,7 @@ signoff-top-metal: check-top-metal | signoff-bank-metal
 # made (-o).
 METAL_BANK_RESULTS_DIR := $(SPARE_BANK)/orfs/results/asap7/rdr_bank/$(METAL_VARIANT)
 METAL_TOP_RESULTS_DIR := $(SPARE_TOP)/orfs/results/asap7/rdr/$(METAL_VARIANT)
-METAL_CHECK_SETTINGS := FLOW_VARIANT=$(METAL_VARIANT) SPARE_USED=$(abspath $(METAL_USED)) \
+METAL_CHECK_SETTINGS := FLOW_VARIANT=$(METAL_VARIANT) SPARE_BANK_USED=$(abspath $(METAL_USED)) \
 	CHECKS=$(METAL)/checks CHECK_BANK_NETLIST=$(METAL_BANK_FINAL)/rdr_bank.v CHECK_TOP_NETLIST=$(METAL_TOP_RESULTS_DIR)/6_final.v \
 	BANK_RESULTS=$(METAL_BANK_RESULTS_DIR) BANK_LOGS=$(SPARE_BANK)/orfs/logs/asap7/rdr_bank/$(METAL_VARIANT) \
 	BANK_CHECKS=$(METAL_BANK)/checks BANK_FINAL=$(METAL_BANK_FINAL) \
@@ -361,10 +360,13 @@ METAL_CHECK_SETTINGS := FLOW_VARIANT=$(METAL_VARIANT) SPARE_USED=$(abspath $(MET
 	TOP_VIEWS=$(METAL_TOP)/views TOP_VIEW_CHECK=$(METAL_TOP)/views_check \
 	-o $(METAL_TOP_RESULTS_DIR)/6_final.gds -o $(METAL_TOP)/stamps/views.md5 -o $(METAL_BANK_FINAL)/rdr_bank.gds
 
-.PHONY: checks-metal
-checks-metal: $(METAL_BANK_NETLIST)
+.PHONY: checks-metal checks-metal-own checks-metal-top-equivalence
+checks-metal: checks-metal-own equivalence-bank-metal checks-metal-top-equivalence
+
+checks-metal-own: $(METAL_SRC)/patched
 	$(METAL_MAKE) -k $(METAL_CHECK_SETTINGS) $(GRADE_CHECKS) CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory equivalence-bank-metal
+
+checks-metal-top-equivalence: $(METAL_SRC)/patched
 	$(METAL_MAKE) $(METAL_CHECK_SETTINGS) equivalence-top
 
 .PHONY: views-top-metal
@@ -380,7 +382,8 @@ signoff-metal: signoff-bank-metal signoff-top-metal
 	$(MAKE) --no-print-directory -k checks-metal views-top-metal
 
 # hand-off views of release 1.5 by release 1.1's rule, from the ECO
-# layouts, their sign-off runs and the patched constraints
+# layouts, their sign-off runs and the patched constraints, with the list of
+# the bank's mask layers that changed, which are the masks to make again
 METAL_HANDOFF_SETTINGS := BANK_FINAL=$(METAL_BANK_FINAL) BANK_VIEWS=$(METAL_BANK_VIEWS) BANK_SDC=$(METAL_BANK_SDC) \
 	BANK_PARASITICS=$(METAL_BANK_SIGNOFF)/parasitics TOP_PARASITICS=$(METAL_TOP_SIGNOFF)/parasitics \
 	TOP_RESULTS=$(METAL_TOP_RESULTS_DIR) TOP_VIEWS=$(METAL_TOP)/views HANDOFF_SDC_DIR=$(METAL_SRC)/constraints/1125 \
@@ -392,3 +395,8 @@ METAL_HANDOFF_SETTINGS := BANK_FINAL=$(METAL_BANK_FINAL) BANK_VIEWS=$(METAL_BANK
 handoff-metal: $(METAL_SRC)/patched
 	@test -s $(METAL_TOP)/views/rdr.lef || { echo "handoff: no release 1.5 top views; run make signoff first"; exit 1; }
 	$(METAL_MAKE) $(METAL_HANDOFF_SETTINGS) handoff-1.1
+	@grep -q "^mask: 0 failures" $(METAL_BANK_REPORTS)/masks.log || { echo "handoff: no passing mask-layer list"; exit 1; }
+	grep "^mask" $(METAL_BANK_REPORTS)/masks.log > $(METAL)/handoff/rdr_bank/mask_layers.txt
+	echo "$$(md5sum < $(METAL)/handoff/rdr_bank/mask_layers.txt | cut -c1-32)  rdr_bank/mask_layers.txt  $(METAL_BANK_REPORTS)/masks.log" \
+		>> $(METAL)/handoff/manifest.txt
+	tail -4 $(METAL)/handoff/rdr_bank/mask_layers.txt
