@@ -790,9 +790,10 @@ metal layers alone. Releases 1.1 to 1.3 carry none, and release 1.2's change
 (reason code 12 for a zero quantity) was made as an ECO on all layers
 (``flow/eco/bank_eco.tcl``): 17 new cells were placed beside the logic that
 they join, the fill and decap cells there were taken out and put back, and
-55 nets were rerouted. ``make handoff`` saves the routed databases from
+55 nets were rerouted. ``make handoff-1.4`` saves the routed databases from
 which a metal-only ECO starts (``build/spare/eco_start/rdr_bank.odb`` and
-``rdr.odb``, with their checksums).
+``rdr.odb``, with their checksums). Release 1.5 takes 16 of the bank's
+spares into use for reason code 13 (section The ECO of release 1.5).
 
 The bank's set was sized on release 1.1's and 1.2's banks with
 ``flow/bank/spare_survey.tcl`` (run record Spare cells of the bank) and
@@ -1228,44 +1229,177 @@ with one spare input left floating (``make test-spare-check``).
 Rules for a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only ECO starts from the routed databases that ``make handoff``
-saves, and changes wires and vias alone.
+A metal-only ECO starts from the routed databases of release 1.4, which
+``make handoff-1.4`` saves and make rebuilds with the same bytes, and
+changes wires and vias alone. The rules below are those that release 1.5's
+change followed, corrected where it found them wrong or incomplete.
 
 * Layers. The bank routes signals on M2 to M6 and the top on M2 to M7, and
   every M1 shape of their routing is the landing of a V1 via on a cell pin.
-  An ECO changes V1 to M6 in the bank and V1 to M7 at the top, and at most
-  the M1 landings of new vias. The grids above (M7 to M9 over the bank, M8
-  and M9 at the top) and every layer below M1 stay, and a comparison of the
-  GDS must show the layers below M1 unchanged and say whether M1 changed.
+  An ECO changes V1 to M6 in the bank and V1 to M7 at the top. Its new via
+  landings lie on the cells' M1 pins, so in release 1.5 the M1 mask kept
+  its shapes' area and only V1 and the layers above changed. A comparison
+  of the two GDS files, layer by layer (``flow/metal/mask_layers.py``),
+  must show every layer below M1 unchanged and say whether M1 changed, and
+  its list of changed layers is the list of masks to make again.
 * Cells. No cell is added, removed, moved, resized or given another
-  threshold voltage, fill and decap included. A sign-off configuration of
-  the ECO should freeze the placement against release 1.4's DEF (``[frozen]``
-  with ``placement``), and the ECO must compare every instance by name,
-  master, place and orientation.
-* A spare gate is taken into use by taking its ``dont_touch`` off, moving
-  its inputs from the tie net to the new signals and connecting its output,
-  then setting ``dont_touch`` again. The tie cell keeps the inputs that are
-  left. The wires of every net whose pins changed are destroyed and routed
-  again incrementally, as the release 1.2 ECO script does after its
-  placement.
+  threshold voltage, fill and decap included. The ECO's sign-off
+  configuration holds ``base_layers`` (every cell in its place, fill too)
+  and ``clock_tree`` against release 1.4's final DEF, with goals of 0 on
+  every cell figure, and no ``layers`` list, because sign-off holds a listed
+  layer's wires net by net and the change reroutes nets on every routing
+  layer. The ECO compares every instance by name, master, place and
+  orientation (``flow/metal/compare_cells.py``).
+* A spare gate is taken into use by taking its ``dont_touch`` and its tie
+  net's off, moving its inputs from the tie net to the new signals and
+  connecting its output, then setting ``dont_touch`` again. The tie cell
+  keeps the inputs that are left. The stage stops where the change needs a
+  cell that is no spare, or a spare that is already in use (an input off
+  its tie, an output joined, or a second row of the map).
+* Routing. The incremental global route is opened before any pin moves, the
+  wires of every net whose pins changed are destroyed, and the detailed
+  router routes them on the level's signal layers. In release 1.5 it left
+  every other net's wires as they were. The stage holds it to that: it
+  fails where another net's wire or a special net's shapes differ from the
+  start, a cell changed, or a changed net is left without wires, with a
+  routing violation or with an antenna violation, since a diode would be a
+  new cell.
 * A spare flop is taken into use by moving ``D`` from the tie to the new
   data. Its ``CLK`` stays on its leaf and its ``QN`` stays in its chain, so
-  the chains keep their order and length; the new register's true value is
-  ``QN`` through the cluster's ``INVx1``. A spare clock gate is taken into
-  use by moving ``ENA`` to the enable and joining ``GCLK`` to the new
-  register's ``CLK`` pins, which then leave their leaf. They arrive later by
-  the gate's delay, so hold into them must be timed.
-* A new register of one or two bits is better made with an ``AO22x1`` as a
-  hold multiplexer than behind a spare clock gate.
-* The spare-cell plan of the level is updated for the spares that were used,
-  so that the spare-cell check holds the rest.
-* Timed afterwards: the changed level's whole sign-off run, with setup and
-  hold at every corner on its own extraction; flat timing of both levels on
-  the sign-off extraction in both modes; at the top, the ingress window and
-  the spine report; the scan shift check; the project's equivalence proof
-  of the routed netlist against the changed RTL. A changed bank needs its
-  views written again (one corner a session), which must keep its pins, and
-  the top's sign-off run with them.
+  the chains keep their order and length. The new register's true value is
+  ``QN`` through a spare ``INVx1``, of the next group where its own
+  inverters are taken. The flop keeps its spare name, because a rename
+  counts as a cell removed and one added. The project's equivalence proof
+  can not pair it with the RTL register, so the proof's copy of the netlist
+  gives it the register's name (``metal_registers`` in the map). The RTL
+  register must then be on the same clock, ungated, and have no reset, as
+  every spare flop's ``CLK`` is on an ungated leaf and scan flops have no
+  reset.
+* A spare clock gate is taken into use by moving ``ENA`` to the enable and
+  joining ``GCLK`` to the new register's ``CLK`` pins, which then leave
+  their leaf. They arrive later by the gate's delay, so hold into them must
+  be timed. A new register of one or two bits is better made with an
+  ``AO22x1`` as a hold multiplexer than behind a spare clock gate.
+* The spare-cell plan of the level stays as it is, because it is hashed
+  into the stamp of the layout that it made. The spares that an ECO takes
+  into use are listed apart (``flow/metal/spares_used.txt``), the stage
+  stops where its map and the list differ, and the spare-cell check holds
+  the listed spares to being in use and every other spare to its tie.
+* Timed afterwards: the ECO's own timing on the flow's extraction, setup at
+  the slow corner and hold at the fast one, each in a session of its own
+  that reads the constraints after the parasitics, on the changed endpoints
+  and the slew and load limits of the changed nets, before sign-off; the
+  changed level's whole sign-off run; flat timing of both levels on the
+  sign-off extraction in both modes; at the top, the ingress window and
+  the spine report; the scan shift check; the reset four-state check; the
+  project's equivalence proofs of the routed netlists. A changed bank needs
+  its views written again (one corner a session), whose abstract must equal
+  the old one, and the top is then only read again with them, its DEF and
+  netlist compared with the old ones byte for byte, and signed off over
+  them.
+
+The ECO of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Reason code 13 (Viseite-RDR plan, section Release 1.5) takes 16 spares of
+the bank's entitlement group, 13 of e0 and 3 of e1, and no grid cluster:
+six ``AND4x1``, three ``INVx1``, three ``AND2x2``, three ``OR2x2`` and one
+``SDFHx1``. ``make stage-bank-metal`` runs ``flow/metal/bank_metal.tcl`` on
+release 1.4's routed bank, in a flow variant of its own, and then the
+flow's final steps, the timing, the two comparisons and the spare-cell
+check. The pins of 42 nets change, 15 of them new, and those 42 are routed
+again. The figures of the release run are those of the run record
+"Release 1.5", and the attempts that led to the stage are the run record
+"Release 1.5 ECO: market order size in the metal layers".
+
+Spares left
+~~~~~~~~~~~
+
+After release 1.5 every grid cluster keeps its twelve cells. The
+entitlement group keeps 33 of its 49 cells and both ties.
+
+.. list-table:: The entitlement group after release 1.5
+   :header-rows: 1
+
+   * - master
+     - e0, planned
+     - e0, left
+     - e1, planned
+     - e1, left
+   * - ``NAND2x1``
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``NOR2x1``
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``AND4x1``
+     - 6
+     - 0
+     - 6
+     - 6
+   * - ``OR4x1``
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``AND2x2``
+     - 2
+     - 0
+     - 1
+     - 0
+   * - ``OR2x2``
+     - 2
+     - 0
+     - 1
+     - 0
+   * - ``AO21x1``
+     - 2
+     - 2
+     - 1
+     - 1
+   * - ``AO22x1``
+     - 1
+     - 1
+     - 2
+     - 2
+   * - ``XNOR2x2``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``INVx1``
+     - 2
+     - 0
+     - 2
+     - 1
+   * - ``BUFx2``
+     - 1
+     - 1
+     - 2
+     - 2
+   * - ``SDFHx1``
+     - 2
+     - 1
+     - 1
+     - 1
+   * - ``ICGx1``
+     -
+     -
+     - 1
+     - 1
+   * - all
+     - 25
+     - 12
+     - 24
+     - 21
+
+The bank has no ``AND2x2`` or ``OR2x2`` left. A later change that forces
+bits of a reason code again must make its terms from ``AO21x1``, ``NAND2x1``
+and ``NOR2x1`` with inverters, or from the grid's ``AO21x1`` and ``AO22x1``.
 
 Cost at 889 ps
 ~~~~~~~~~~~~~~
