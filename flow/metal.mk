@@ -400,3 +400,25 @@ handoff-metal: $(METAL_SRC)/patched
 	echo "$$(md5sum < $(METAL)/handoff/rdr_bank/mask_layers.txt | cut -c1-32)  rdr_bank/mask_layers.txt  $(METAL_BANK_REPORTS)/masks.log" \
 		>> $(METAL)/handoff/manifest.txt
 	tail -4 $(METAL)/handoff/rdr_bank/mask_layers.txt
+
+# excerpts of the release 1.5 sign-off runs and own checks for the
+# repository, as make excerpts writes those of release 1.1
+.PHONY: excerpts-metal
+excerpts-metal:
+	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	mkdir -p signoff/reports/rdr_bank_metal signoff/reports/rdr_metal
+	$(EXCERPTS) summary --log $(METAL_BANK)/signoff.log --level rdr_bank_metal --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_metal/summary.txt
+	$(EXCERPTS) summary --log $(METAL_TOP)/signoff.log --level rdr_metal --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_metal/summary.txt
+	$(EXCERPTS) items --report $(METAL_BANK_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_metal/timing_layout.txt
+	$(EXCERPTS) items --report $(METAL_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_metal/timing_layout.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.5.txt
+
+# picture of the ECO bank around the entitlement check, with the used
+# spares and the changed nets highlighted
+METAL_PICTURE_CELLS := $(shell grep -v '^\#' $(METAL_USED))
+.PHONY: image-bank-metal
+image-bank-metal:
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(METAL_BANK_FINAL)/rdr_bank.def IMAGE_FILE=$(abspath $(METAL_BANK))/rdr_bank_metal.png \
+		PICTURE_CELLS="$(METAL_PICTURE_CELLS)" PICTURE_NETS="$$(cat $(METAL_BANK_REPORTS)/changed_nets.txt | tr '\n' ' ')" \
+		PICTURE_AREA="44 2 92 32" QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco/picture.tcl > $(METAL_BANK)/picture.log 2>&1
+	ls -l $(METAL_BANK)/rdr_bank_metal.png
