@@ -18,7 +18,8 @@ ITEMS = [
 
 OWN = re.compile(
     r"^(clock (insertion|SRAMs|skew|slew|position)|size |channel|scan check|reset x|RESET X|"
-    r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers|eco top|spare |chain [0-9]+: length)"
+    r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers|eco top|spare |chain [0-9]+: length|"
+    r"metal (nets|route|timing|top|pair)|cells: |mask (layers|M1|:))"
 )
 
 # paths that a committed excerpt must never name

@@ -422,3 +422,28 @@ image-bank-metal:
 		PICTURE_CELLS="$(METAL_PICTURE_CELLS)" PICTURE_NETS="$$(cat $(METAL_BANK_REPORTS)/changed_nets.txt | tr '\n' ' ')" \
 		PICTURE_AREA="44 2 92 32" QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco/picture.tcl > $(METAL_BANK)/picture.log 2>&1
 	ls -l $(METAL_BANK)/rdr_bank_metal.png
+
+# The mask-layer comparison must fail on a copy of the ECO bank's GDS with
+# one shape added on V0, and the spare-cell check on a list of used spares
+# that names a spare still on its tie.
+METAL_CHECK_TEST := $(METAL_BANK)/check_test
+.PHONY: test-metal-checks
+test-metal-checks:
+	rm -rf $(METAL_CHECK_TEST)
+	mkdir -p $(METAL_CHECK_TEST)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		top = layout.cell("rdr_bank"); top.shapes(layout.layer(18, 0)).insert(db.Box(20000, 20000, 20018, 20018)); \
+		layout.write(sys.argv[2])' $(METAL_BANK_FINAL)/rdr_bank.gds $(METAL_CHECK_TEST)/v0.gds
+	if $(PYTHON_EXE) flow/metal/mask_layers.py $(BANK_FINAL)/rdr_bank.gds $(METAL_CHECK_TEST)/v0.gds \
+		$(PLATFORM_DIR)/KLayout/asap7.lyp rdr_bank $(METAL_CHECK_TEST)/masks.log; then \
+		echo "the mask comparison passed a changed V0"; exit 1; fi
+	grep "^mask fail" $(METAL_CHECK_TEST)/masks.log
+	grep -q "^mask fail: V0 drawing changed below M1" $(METAL_CHECK_TEST)/masks.log
+	{ cat $(METAL_USED); echo spare_e1_and4x1_0; } > $(METAL_CHECK_TEST)/spares_used.txt
+	SPARE_USED=$(abspath $(METAL_CHECK_TEST))/spares_used.txt $(call spare_check,$(SPARE_BANK_PLAN),$(METAL_BANK_FINAL)/rdr_bank.def,$(BANK_LEFS),$(FLOW_DONT_USE),$(METAL_CHECK_TEST)/spare.log) || true
+	grep "^spare fail" $(METAL_CHECK_TEST)/spare.log
+	grep -q "^spare fail: spare_e1_and4x1_0/A is on its tie cell, but the spare is listed as used" $(METAL_CHECK_TEST)/spare.log
+
+.PHONY: test-checks-metal
+test-checks-metal: $(METAL_SRC)/patched
+	$(METAL_MAKE) test-metal-checks

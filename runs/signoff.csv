@@ -81,6 +81,22 @@ rdr_bank_eco,setup_slack_ns,0.118982
 rdr_bank_eco,synth_cells,14568
 rdr_bank_eco,timed_endpoints,37142
 rdr_bank_eco,wire_length_um,303760
+rdr_bank_metal,bench_latency_cycles,17
+rdr_bank_metal,bench_verdicts_per_us,1089.7
+rdr_bank_metal,bench_window_end_ns,14455.6
+rdr_bank_metal,bench_window_start_ns,11724.6
+rdr_bank_metal,cell_area_um2,4419.33
+rdr_bank_metal,core_area_um2,24693
+rdr_bank_metal,die_area_um2,25376.5
+rdr_bank_metal,excepted_endpoints,0
+rdr_bank_metal,exceptions,2
+rdr_bank_metal,hold_slack_ns,0.010785
+rdr_bank_metal,period_ns,0.889
+rdr_bank_metal,power_mw,43.8065
+rdr_bank_metal,setup_slack_ns,0.073195
+rdr_bank_metal,synth_cells,14565
+rdr_bank_metal,timed_endpoints,37238
+rdr_bank_metal,wire_length_um,313575
 rdr_bank_spare,bench_latency_cycles,17
 rdr_bank_spare,bench_verdicts_per_us,1089.7
 rdr_bank_spare,bench_window_end_ns,13095.4
@@ -114,6 +130,23 @@ rdr_eco,setup_slack_ns,0.030163
 rdr_eco,synth_cells,8523
 rdr_eco,timed_endpoints,20214
 rdr_eco,wire_length_um,410380
+rdr_metal,bench_latency_cycles,17
+rdr_metal,bench_verdicts_per_us,1089.7
+rdr_metal,bench_window_end_ns,14455.6
+rdr_metal,bench_window_start_ns,11724.6
+rdr_metal,cell_area_um2,2610.23
+rdr_metal,core_area_um2,243285
+rdr_metal,die_area_um2,247071
+rdr_metal,excepted_endpoints,1724
+rdr_metal,exceptions,28
+rdr_metal,hold_slack_ns,0.007778
+rdr_metal,max_delays_ns,10.889
+rdr_metal,period_ns,0.889
+rdr_metal,power_mw,368.02
+rdr_metal,setup_slack_ns,0.017635
+rdr_metal,synth_cells,8528
+rdr_metal,timed_endpoints,20258
+rdr_metal,wire_length_um,411378
 rdr_spare,bench_latency_cycles,17
 rdr_spare,bench_verdicts_per_us,1089.7
 rdr_spare,bench_window_end_ns,13095.4
