@@ -1312,6 +1312,13 @@ again. The figures of the release run are those of the run record
 "Release 1.5", and the attempts that led to the stage are the run record
 "Release 1.5 ECO: market order size in the metal layers".
 
+.. image:: images/rdr_bank_metal.png
+   :width: 600
+   :alt: the ECO bank of the release 1.5 run around the entitlement check, x = 44 um to 92 um, y = 2 um to 32 um, the 16 used spares and the 42 changed nets highlighted
+
+The picture is written by ``make image-bank-metal`` from the ECO bank's
+final DEF, whose bytes are those of the release run's.
+
 Spares left
 ~~~~~~~~~~~
 
@@ -1510,9 +1517,23 @@ that out, and it grows with the port net's resistance and capacitance.
 Sign-off status
 ---------------
 
-Release 1.4 is built by one ``make signoff`` that lays out both levels of
-the 1.125 GHz grade with their spare cells and runs both of its sign-off
-configurations and the project's own checks (run record Release 1.4). The
+Release 1.5 is built by one ``make signoff`` that lays out release 1.4's
+two levels, makes reason code 13 in the bank's metal layers, and runs both
+of its sign-off configurations and the project's own checks (run record
+Release 1.5). The bank's run (``signoff/reports/rdr_bank_metal/summary.txt``)
+gives SIGNOFF PASS with +73.2/+10.8 ps of setup and hold, a static drop of
+0.56%/0.54%, no cell added, removed, resized or moved and 42 nets rerouted
+against release 1.4's bank. The top's run over it
+(``signoff/reports/rdr_metal/summary.txt``) gives SIGNOFF PASS with
++17.6/+7.8 ps and 0.96%/0.95%, each bank at 43.9 mW. Flat timing of both
+levels passes in both modes (+22.0/+10.4 ps in func, +6.5 ps of hold in
+shift), the ingress window is +17.7/+16.8 ps, and the project's other
+checks pass, the ECO stage's among them.
+
+Release 1.4 is built by one ``make signoff-1.4``
+that lays out both levels of the 1.125 GHz grade with their spare cells and
+runs both of its sign-off configurations and the project's own checks (run
+record Release 1.4). The
 bank's run (``signoff/reports/rdr_bank_spare/summary.txt``) and the top's
 run over it (``signoff/reports/rdr_spare/summary.txt``) give SIGNOFF PASS,
 with +73.3/+11.1 ps of setup and hold and a static drop of

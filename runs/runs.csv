@@ -129,3 +129,5 @@ final,14.4,0.0,4.8,,,2610.2,16431,"1.125 GHz top with 264 spare cells, attempt t
 final,20.3,0.0,4.9,,,2610.6,16431,"1.125 GHz top with spares, attempt t2, window repair aims 16/16 ps, two rounds: sign-off +14.5/+7.8 ps, window +14.6/+15.5 (sign-off extraction) (release_1.4_layouts.rst)"
 final,23.2,0.0,4.9,,,2610.2,16435,"1.125 GHz top with spares, attempt t3, window repair aims 18/17 ps, four rounds: sign-off +17.6/+7.8 ps, window +17.7/+16.8 (sign-off extraction), worst hop 558 ps (63%), flat func +22.1/+10.4 and shift hold +6.4; the release settings (release_1.4_layouts.rst)"
 final,17.6,0.0,7.8,0,0,2610.2,16435,"release 1.4 run from commit 36ad15b: make signoff exits 0 in 4,625 s; 1.125 GHz bank with 581 spares SIGNOFF PASS (+73.3/+11.1 ps, IR 0.56%/0.54%, 43.80 mW), top with 264 spares SIGNOFF PASS (+17.6/+7.8 ps, IR 0.96%/0.95%, 367.9 mW), window +17.7/+16.8, worst spine hop 558 ps (63%), flat func +22.1/+10.4 and shift hold +6.4, spare-cell checks and every own check pass; layouts with the bytes of attempts b6 and t3 (release_1.4.rst)"
+eco,63.9,0.0,11.1,0,0,4419.3,18372,"release 1.5 ECO stage on release 1.4's routed bank (development build, bank DEF and netlist with the bytes of the release run): 16 spares into use, 42 nets routed with every other net's wires kept, timing on the flow's extraction, no cell changed, ten masks V1 to M6 changed (release_1.5_eco.rst)"
+final,17.6,0.0,7.8,0,0,2610.2,16435,"release 1.5 run from commit 8d15f4b: make signoff exits 0 in 4,182 s; ECO bank SIGNOFF PASS (+73.2/+10.8 ps, IR 0.56%/0.54%, 43.81 mW, frozen against release 1.4 with 0 cells changed and 42 nets rerouted, faults 3 of 3), top over it SIGNOFF PASS (+17.6/+7.8 ps, IR 0.96%/0.95%, 368.0 mW), flat func +22.0/+10.4 and shift hold +6.5, window +17.7/+16.8, every own check passes; release 1.4's layouts with the bytes of its release run (release_1.5.rst)"

@@ -4,8 +4,8 @@ DRC check ran on.
 Usage: drc_cover.py BEFORE.gds AFTER.gds TOP RUN_DIR...
 
 The changed shapes are the XOR of the two GDS files on V1 to M6, flattened.
-A window is taken as the box of the V1 cuts in its window GDS, since a cut
-is far smaller than a window. Prints each run's windows that hold a changed
+A window is taken as the box of the via cuts (V1 to V8) in its window GDS,
+since a cut is far smaller than a window. Prints each run's windows that hold a changed
 shape and the count of changed shapes inside the union of all runs'
 windows, and exits 1 where a run has no window GDS or a window no cut.
 """
@@ -16,7 +16,7 @@ import sys
 import klayout.db as db
 
 LAYERS = [(21, 0), (20, 0), (25, 0), (30, 0), (35, 0), (40, 0), (45, 0), (50, 0), (55, 0), (60, 0)]
-V1 = (21, 0)
+CUTS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
 def flat(layout, top, key):
@@ -50,12 +50,15 @@ def main():
         for path in files:
             window = db.Layout()
             window.read(path)
-            index = window.find_layer(db.LayerInfo(*V1))
-            if index is None:
-                print(f"drc cover fail: {path} holds no V1 cut")
+            area = db.DBox()
+            for key in CUTS:
+                index = window.find_layer(db.LayerInfo(*key))
+                if index is not None:
+                    area += window.top_cell().dbbox_per_layer(index)
+            if area.empty():
+                print(f"drc cover fail: {path} holds no via cut")
                 failures += 1
                 continue
-            area = window.top_cell().dbbox_per_layer(index)
             inside = [i for i, box in enumerate(boxes)
                       if area.contains(db.DPoint(box.center().x * dbu, box.center().y * dbu))]
             if inside:
