@@ -158,8 +158,8 @@ Clock, reset and scan
 ``rst_n`` comes from the reset station of the bank's tap and is timed as data.
 It is the only input that fans out inside the bank, and its buffer tree must
 reach the far SRAM columns. ``perm_rsp_reason[4]`` is tied low, since reason
-codes end at 11 in release 1.1 and at 12 in release 1.2, both below 16, and
-both levels' constraints hold it at 0.
+codes end at 11 in release 1.1, at 12 in releases 1.2 to 1.4 and at 13 in
+release 1.5, all below 16, and both levels' constraints hold it at 0.
 
 Flat timing at each position
 ----------------------------
