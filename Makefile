@@ -380,6 +380,7 @@ clean:
 -include flow/grade.mk
 -include flow/spare.mk
 -include flow/metal.mk
+-include flow/gated.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a
