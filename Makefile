@@ -381,6 +381,8 @@ clean:
 -include flow/spare.mk
 -include flow/metal.mk
 -include flow/gated.mk
+-include flow/gated/tests.mk
+-include flow/gated/checks.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a
