@@ -37,15 +37,18 @@ GATED_TOP_RTL := $(addprefix $(GATED_SRC)/,$(TOP_RTL))
 # - Each SRAM's clock gate stands between the tree's branch to it and the
 #   driver that the tree's hook tunes, and is placed beside that driver.
 GATED_BANK_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/cts_pre.tcl) POST_CTS_TCL=$(abspath flow/gated/cts_post.tcl) \
-	SRAM_CLOCK_PLACEHOLDER_COUNT=4
-GATED_TOP_SETTINGS :=
-GATED_BANK_SCRIPTS := flow/gated/cts_pre.tcl flow/gated/cts_post.tcl flow/gated/sram_clock.tcl
+	SRAM_CLOCK_PLACEHOLDER_COUNT=4 GATE_FEED_SLEW=54
+# - The spine stations' gates are fed up the tree, so that their registers
+#   keep the station's clock arrival.
+GATED_TOP_SETTINGS := POST_CTS_TCL=$(abspath flow/gated/top_cts_post.tcl) GATE_FEED_SLEW=54
+GATED_BANK_SCRIPTS := flow/gated/cts_pre.tcl flow/gated/cts_post.tcl flow/gated/sram_clock.tcl flow/gated/gate_feed.tcl
+GATED_TOP_SCRIPTS := flow/gated/top_cts_post.tcl flow/gated/gate_feed.tcl
 
 GATED_SETTINGS := BUILD=$(GATED) SDC_DIR=$(GATED_SDC_DIR) \
 	BANK_RTL="$(GATED_BANK_RTL)" TOP_RTL="$(GATED_TOP_RTL)" \
 	FLOW_GRADE_SETTINGS="$(GRADE_FLOW_SETTINGS)" FLOW_GRADE_BANK_SETTINGS="$(SPARE_BANK_SETTINGS) $(GATED_BANK_SETTINGS)" \
 	FLOW_GRADE_TOP_SETTINGS="$(GRADE_TOP_SETTINGS) $(SPARE_TOP_SETTINGS) $(GATED_TOP_SETTINGS)" FLOW_GRADE_SCRIPTS="$(SPARE_SCRIPTS)" \
-	FLOW_GRADE_BANK_SCRIPTS="$(SPARE_BANK_SCRIPTS) $(GATED_BANK_SCRIPTS)" FLOW_GRADE_TOP_SCRIPTS="$(SPARE_TOP_SCRIPTS)" \
+	FLOW_GRADE_BANK_SCRIPTS="$(SPARE_BANK_SCRIPTS) $(GATED_BANK_SCRIPTS)" FLOW_GRADE_TOP_SCRIPTS="$(SPARE_TOP_SCRIPTS) $(GATED_TOP_SCRIPTS)" \
 	SPARE_BANK_PLAN=flow/bank/spare_plan.tcl SPARE_TOP_PLAN=flow/top/spare_plan.tcl \
 	THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
 	TOP_SIGNOFF=$(GATED_TOP_SIGNOFF) BANK_PARASITICS=$(GATED_BANK_SIGNOFF)/parasitics \
@@ -55,3 +58,114 @@ GATED_MAKE := $(MAKE) --no-print-directory $(GATED_SETTINGS)
 # any target of the flow in release 1.6's build: make gated-TARGET
 gated-%: $(GATED_SRC)/patched
 	$(GATED_MAKE) $*
+
+# Release 1.5's planted faults, written again against the third copy
+# (make gated-faults writes tests/cases/faults/gated)
+GATED_FAULTS := market_detect_without_bit18 market_detect_without_type_bit3 market_code_before_checks
+
+.PHONY: gated-faults
+gated-faults: $(GATED_SRC)/patched
+	mkdir -p tests/cases/faults/gated
+	$(foreach fault,$(GATED_FAULTS),python3 flow/gated/move_fault.py tests/cases/faults/$(fault).patch \
+		--old $(METAL_SRC) --new $(GATED_SRC) -o tests/cases/faults/gated/$(fault).patch &&) true
+
+# setup of every new gate's enable at the slow corner in func, flat on the
+# sign-off extraction of both levels
+GATE_ENABLE := $(CHECKS)/gate_enable.log
+.PHONY: gate-enable
+gate-enable:
+	mkdir -p $(CHECKS)
+	$(subst flow/flat_timing.tcl,flow/gated/gate_enable.tcl,$(call flat_run,func,slow,$(SDC_DIR)/rdr_func.sdc,$(GATE_ENABLE)))
+	@grep -h "^gate " $(GATE_ENABLE)
+	@! grep -q "^gate fail" $(GATE_ENABLE)
+	@grep -q "^gate enable: [1-9][0-9]* gates, 0 failures" $(GATE_ENABLE)
+
+# layouts of release 1.6, bank first, whose views the top reads
+.PHONY: bank-gated top-gated
+bank-gated: $(GATED_SRC)/patched
+	$(GATED_MAKE) final-bank views-bank
+
+top-gated: bank-gated
+	$(GATED_MAKE) final-top
+
+# The [frozen] starts are release 1.4's final bank and top floorplan, which
+# make builds in release 1.4's build.
+.PHONY: frozen-starts-gated
+frozen-starts-gated: $(ECO_SRC)/patched
+	$(SPARE_MAKE) final-bank frozen-starts
+
+# whole sign-off runs of both configurations (GATED_SIGNOFF_ARGS=--record
+# writes their figures to runs/signoff.csv); the top's reads the bank's run
+GATED_SIGNOFF_ARGS ?=
+
+.PHONY: signoff-bank-gated
+signoff-bank-gated: bank-gated frozen-starts-gated
+	signoff run signoff/rdr_bank_power.toml -j $(THREADS) $(GATED_SIGNOFF_ARGS) > $(GATED_BANK)/signoff.log 2>&1; \
+	status=$$?; cat $(GATED_BANK)/signoff.log; exit $$status
+
+.PHONY: signoff-top-gated
+signoff-top-gated: top-gated frozen-starts-gated | signoff-bank-gated
+	signoff run signoff/rdr_power.toml -j $(TOP_SIGNOFF_THREADS) $(GATED_SIGNOFF_ARGS) > $(GATED_TOP)/signoff.log 2>&1; \
+	echo $$? > $(GATED_TOP)/signoff.status
+	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(GATED_TOP)/signoff.log | tail -40
+	@test "$$(cat $(GATED_TOP)/signoff.status)" = 0
+
+# the own checks of release 1.5 on the new layouts, the timing of every new
+# gate's enable, the SRAM clock activity of the bank's sign-off run and the
+# equivalence proofs of both routed netlists
+.PHONY: checks-gated checks-gated-own checks-gated-bank-equivalence checks-gated-top-equivalence
+checks-gated: checks-gated-own checks-gated-bank-equivalence checks-gated-top-equivalence
+
+checks-gated-own: $(GATED_SRC)/patched
+	$(GATED_MAKE) -k $(GRADE_CHECKS) CHECK_STAGE=6_final
+	$(GATED_MAKE) gate-enable FLAT_EXTRACTION=signoff
+	$(MAKE) --no-print-directory check-sram-activity SRAM_ACTIVITY_RUN=$(GATED_BANK_SIGNOFF)
+
+checks-gated-bank-equivalence: $(GATED_SRC)/patched
+	$(GATED_MAKE) equivalence-bank EQ_STAGE=6_final
+
+checks-gated-top-equivalence: $(GATED_SRC)/patched
+	$(GATED_MAKE) equivalence-top
+
+# the top's views, from its sign-off run, and their read-back
+.PHONY: views-top-gated
+views-top-gated: $(GATED_SRC)/patched
+	$(GATED_MAKE) views-top check-views-top
+
+# release 1.6: both levels from synthesis, both sign-off runs, the own
+# checks and the top's views
+.PHONY: signoff-gated
+signoff-gated: signoff-bank-gated signoff-top-gated
+	$(MAKE) --no-print-directory -k checks-gated views-top-gated
+
+# hand-off views of release 1.6, by release 1.1's rule in its own build
+.PHONY: handoff-gated
+handoff-gated: $(GATED_SRC)/patched
+	@test -s $(GATED_TOP)/views/rdr.lef || { echo "handoff: no release 1.6 top views; run make signoff first"; exit 1; }
+	$(GATED_MAKE) handoff-1.1
+
+# CI: the new bank through global placement, its checks and early sign-off
+# run, and its equivalence proof
+.PHONY: ci-bank-gated equivalence-bank-gated-ci
+ci-bank-gated: $(GATED_SRC)/patched
+	$(GATED_MAKE) ci-bank
+
+equivalence-bank-gated-ci: $(GATED_SRC)/patched
+	$(GATED_MAKE) equivalence-bank
+
+# excerpts of the release 1.6 sign-off runs and own checks for the
+# repository
+.PHONY: excerpts-gated
+excerpts-gated:
+	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	mkdir -p signoff/reports/rdr_bank_power signoff/reports/rdr_power
+	$(EXCERPTS) summary --log $(GATED_BANK)/signoff.log --level rdr_bank_power --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_power/summary.txt
+	$(EXCERPTS) summary --log $(GATED_TOP)/signoff.log --level rdr_power --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_power/summary.txt
+	$(EXCERPTS) items --report $(GATED_BANK_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_bank_power/timing_layout.txt
+	$(EXCERPTS) items --report $(GATED_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_power/timing_layout.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.6.txt
+
+# pictures of the routed bank and top
+.PHONY: image-gated
+image-gated: $(GATED_SRC)/patched
+	$(GATED_MAKE) image-bank image-route-top
