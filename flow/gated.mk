@@ -37,12 +37,16 @@ GATED_TOP_RTL := $(addprefix $(GATED_SRC)/,$(TOP_RTL))
 # - Each SRAM's clock gate stands between the tree's branch to it and the
 #   driver that the tree's hook tunes, and is placed beside that driver.
 GATED_BANK_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/cts_pre.tcl) POST_CTS_TCL=$(abspath flow/gated/cts_post.tcl) \
-	SRAM_CLOCK_PLACEHOLDER_COUNT=4 GATE_FEED_SLEW=54
-# - The spine stations' gates are fed up the tree, so that their registers
-#   keep the station's clock arrival.
-GATED_TOP_SETTINGS := POST_CTS_TCL=$(abspath flow/gated/top_cts_post.tcl) GATE_FEED_SLEW=54
-GATED_BANK_SCRIPTS := flow/gated/cts_pre.tcl flow/gated/cts_post.tcl flow/gated/sram_clock.tcl flow/gated/gate_feed.tcl
-GATED_TOP_SCRIPTS := flow/gated/top_cts_post.tcl flow/gated/gate_feed.tcl
+	SRAM_CLOCK_PLACEHOLDER_COUNT=4
+# - Below a spine station's gate the top's tree put the gated registers 100
+#   to 150 ps behind the station's others, and a gate fed higher up the
+#   tree reached them only within 20 to 100 ps. The tree is built with those
+#   registers on the station's tap, and each leaf's share is then gated by a
+#   copy of the gate, fed one level above the leaf and sized to its loads.
+GATED_TOP_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/top_cts_pre.tcl) POST_CTS_TCL=$(abspath flow/gated/top_cts_post.tcl) \
+	GATE_FEED_SLEW=54 STATION_GATE_CELLS=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L STATION_GATE_LOADS=16
+GATED_BANK_SCRIPTS := flow/gated/cts_pre.tcl flow/gated/cts_post.tcl flow/gated/sram_clock.tcl
+GATED_TOP_SCRIPTS := flow/gated/top_cts_pre.tcl flow/gated/top_cts_post.tcl
 
 GATED_SETTINGS := BUILD=$(GATED) SDC_DIR=$(GATED_SDC_DIR) \
 	BANK_RTL="$(GATED_BANK_RTL)" TOP_RTL="$(GATED_TOP_RTL)" \

@@ -39,14 +39,6 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] sram_clock.tcl]
 
-# stage gates
-# Their registers came 8 to 19 ps later than the bank's other registers, and
-# the input stage's lateness adds to the hold that the top must give the
-# bank's request ports.
-set gate_feed_gates {^u_(inst|perm|entitle|phase|update)[./]u_[a-z]+_gate}
-set gate_feed_scope {}
-source [file join [file dirname [info script]] gate_feed.tcl]
-
 # scan chains
 source [file join [file dirname [info script]] .. bank scan_reorder.tcl]
 # spare flops and clock gates, where a layout has them, are kept from here
