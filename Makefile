@@ -475,6 +475,12 @@ handoff-1.4: handoff-spare
 
 # release 1.5: reason code 13 in the metal layers of release 1.4's bank
 # (flow/metal.mk)
+.PHONY: signoff-1.5 handoff-1.5
+signoff-1.5: signoff-metal
+handoff-1.5: handoff-metal
+
+# release 1.6: gated SRAM clocks and stage registers, both levels laid out
+# again (flow/gated.mk)
 .PHONY: signoff handoff
-signoff: signoff-metal
-handoff: handoff-metal
+signoff: signoff-gated
+handoff: handoff-gated

@@ -202,3 +202,70 @@ development build, and not before it as the review of the first plan was.
      - low
      - The plan names the e1 inverter and why.
      - the ECO's timing at both corners and sign-off's hold on the chain
+
+Release 1.6 change plan
+-----------------------
+
+The change request of release 1.6 (power recovery with gated SRAM clocks
+and stage registers gated on their valid) names five failing cases, R16-1
+to R16-5. Each is answered by the test or run in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16-1
+     - A response register, ``select_match`` or a return station gated on
+       its valid holds its last value while the valid is low, and the top's
+       OR merges it into another bank's or position's response.
+     - high
+     - These registers load in every cycle as in release 1.5. The bank
+       asserts that every response port is 0 while its valid is low
+       (``instrument_response_zero``, ``permission_response_zero``).
+     - the planted fault ``tests/cases/faults/response_gated.patch`` of
+       ``rdr_bank_power``, which fails every run of the bench, and the
+       assertions in every RTL run
+   * - R16-2
+     - A gate placed behind the tuned SRAM driver, or driving the 25 fF
+       pin itself, misses the slew limit, and a gate added to a branch that
+       the tree scheduled without it makes the SRAM clock late by the
+       gate's delay.
+     - high
+     - Tree branch, gate, tuned driver, macro pin, in that order. The tree
+       is built with the gate aside and four placeholders ahead of the pin,
+       so the branch covers the gate's delay, and the gate is placed beside
+       the driver.
+     - the tree hook's SRAM clock lines, the bank's clock skew check
+       (SRAM pins ahead of the mean) and clock slew check (60 ps at every
+       pin, gates and SRAM pins included, at every corner and mode)
+   * - R16-3
+     - The top's ``power_mw`` may leave the banks out, so that the 217 mW
+       goal would judge the top's own cells alone and the banks' power
+       would go unbounded at the top.
+     - medium
+     - The top's own cells are bounded at 17 mW by a goal on
+       ``power_mw - macro_power_mw``, and the top's report is read to
+       confirm that ``macro_power_mw`` is the eight banks.
+     - the goals of ``rdr_power`` and the release record
+   * - R16-4
+     - A gated SRAM wrapper loses a read after an idle stretch, a read
+       right after another, a read of a word written at the edge before,
+       or a lookup at or after the last clear edge.
+     - high
+     - Each case is tested on both wrappers and at the bank, with a monitor
+       that ties every macro clock pulse to ``enable`` or ``scan_en``; the
+       bank's assertions stay the check on the barred cases.
+     - ``make test-sram-gate`` and ``make test-sram-gate-fails``, in CI
+   * - R16-5
+     - A gate that never closes, or an SRAM clock taken ahead of its gate,
+       passes every functional check and saves nothing.
+     - medium
+     - A check of the final netlist's workload activity fails where an
+       SRAM clock pin pulses more often than its ``ce_in`` is set.
+     - ``make check-sram-activity`` on the bank's sign-off run, and
+       ``make test-sram-activity-fails`` on release 1.5's bank, in CI

@@ -533,7 +533,17 @@ Every bank port is synchronous to ``clk``. The bank's ``rst_n`` is a
 synchronous reset, already timed to ``clk`` by the top. A request is taken at
 the edge at which its valid is high (bank edge 0), and its response is driven
 from the bank output register after the third edge that follows (bank edge 3),
-valid for one cycle. Every response port is 0 while its valid is low.
+valid for one cycle. Every response port is 0 while its valid is low, because
+the top ORs the response ports of all banks.
+
+A request port other than a valid is read only at an edge at which its valid
+is high. From release 1.6 the spine station drives these ports only for a
+request or write for its own position, and holds them between such requests,
+so that they keep the fields of the last one. Earlier releases drove them with
+the hub's fields in every cycle. Inside the bank the stage registers of a
+lookup and of the update port likewise hold between valids, and an SRAM is
+clocked only in a cycle in which it is read, written or cleared. None of this
+is seen at the response ports.
 
 .. list-table::
    :header-rows: 1

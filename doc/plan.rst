@@ -909,6 +909,145 @@ the group. These 42 are the only nets that the ECO routes again, so the
 bank's sign-off configuration allows at most 42 rerouted nets. The clock
 nets, the scan enable and every other net keep their wires.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 at lower power. The function (code 13
+included, now synthesized from the RTL), the latency of 17 cycles, the
+throughput, the ports, the pins and pin order and the outline stay as they
+were, and both levels are laid out again from synthesis with release 1.4's
+spare plans and settings. The changes are clock gates through the design's
+clock-gate wrapper ``rdr_clock_gate``, each taking ``scan_en`` as its test
+enable, so that every register and SRAM behind one is clocked in every
+cycle of ``shift``.
+
+The kit's SRAM Liberty charges 1.345 pJ on every edge of ``clk``, whether
+``ce_in`` is set or not. At 889 ps that is 3.03 mW a macro, 24.2 mW of the
+bank's 43.9 mW over the bench's steady window, and each macro is read or
+written in about one cycle in eight. The pipeline's data registers load in
+every cycle, and their buses run along the spine to every station.
+
+Gates
+~~~~~
+
+.. list-table:: Clock gates of release 1.6
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers or macro
+   * - ``u_sram.u_clock_gate`` in each SRAM wrapper, 8 a bank
+     - the macro's access enable, which also drives ``ce_in``
+     - the macro's ``clk``
+   * - ``u_inst.u_input_gate``, ``u_perm.u_input_gate``
+     - the request's valid
+     - bucket, key or firm, segment and version of the input stage
+   * - ``u_entitle/u_input_gate``
+     - ``perm_req_valid``
+     - the order fields of the input stage
+   * - ``u_inst.u_compare_gate``, ``u_perm.u_compare_gate``,
+       ``u_entitle/u_compare_gate``
+     - the input stage's valid
+     - the compare stage's key, firm, segment, version and order fields
+   * - ``u_inst.u_select_gate``
+     - the compare stage's valid
+     - the four ways' record fields, 236 flops
+   * - ``u_entitle/u_check_gate``
+     - the compare stage's valid
+     - the check register
+   * - ``u_phase/u_read_gate``
+     - the permission input stage's valid
+     - the phase table's read register
+   * - ``u_update/u_input_gate``
+     - ``upd_valid``
+     - table, way, address and record of the update input stage
+   * - ``u_tapN/u_inst_gate``, ``u_perm_gate``, ``u_upd_gate``, 3 a station
+     - the hub's valid with a bank of the station's position, or for an
+       update also a phase write
+     - the station's request and update registers
+
+These keep loading in every cycle, as in release 1.5. The top ORs the
+response ports of all banks, and the return stations OR those of both
+banks of a position, so every response port must be 0 while its valid is
+low (interface specification, section Bank ports): the bank's response
+registers, ``select_match``, whose zero masks the selected fields, and the
+return stations stay ungated. So do the ingress registers, because a gate
+on ``hdr_valid`` at the 578 ps input budget would cost about 60 ps against
+a window of +17.7 ps, the hub's context lines, which carry a valid in 31 of
+32 cycles, the registers with a reset and the valids. Every gated stage
+holds its last value between valids, and the stage after it reads the
+value only behind its own valid.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each SRAM is clocked from the tree's branch to it, through its gate and the
+driver that the tree's hook tunes, to the macro's pin. While the bank's
+tree is built, the gate steps aside and four placeholder buffers stand
+ahead of the pin, so that the branch comes early enough to cover the gate's
+delay as well as the driver's. The hook then takes the placeholders out,
+puts the gate back between the branch and the driver, tunes the driver as
+before and places the gate beside it by query. A gate can not drive the
+25 fF pin within the slew limit itself. The SRAM clock pins land 41.8 to
+49.1 ps ahead of the registers' mean at the slow corner, against the aim of
+36 ps and release 1.5's 31.5 to 37.1 ps. The bank's stage gates are sinks
+of the bank's tree, and their registers lie within -13 to +15 ps of the
+bank's mean.
+
+The top builds a tree of its own below each clock gate, and below a
+station's gate that tree put the gated registers 100 to 150 ps behind the
+station's other registers. The station's gated registers are therefore
+kept on the station's tap while the top's tree is built, and each leaf's
+share, 16 registers at most, is then gated by a copy of the station's gate
+with the same enable and test enable, fed one level above the leaf and
+sized ``ICGx1`` to ``ICGx3`` to its loads, which puts its registers within
+about 13 ps of where the tree put them.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The saving was estimated from release 1.5's power by group over the steady
+window (run record Power of release 1.5 by group). Every SRAM figure rests
+on the kit's abstract SRAM model, which charges a cycle without an access
+like one with it, and is an estimate.
+
+.. list-table:: Expected saving by group
+   :header-rows: 1
+
+   * - group
+     - release 1.5 (mW)
+     - expected (mW)
+     - cause
+   * - bank SRAM clock pins
+     - 24.24
+     - 3.3
+     - clocked in one cycle in 7.3, the measured access rate
+   * - bank gated stage registers
+     - 1.55
+     - 0.3
+     - clock pins and data loaded only behind a valid
+   * - bank SRAM drivers and the rest
+     - 18.07
+     - 18.1
+     - the ``macro_mw`` adder of 13.60 mW and SRAM leakage of 1.03 mW
+       are unchanged
+   * - bank
+     - 43.87
+     - 21.7
+     -
+   * - station request and update registers
+     - 2.08
+     - 0.5
+     - each station loads for its own position only
+   * - spine request nets to the banks
+     - part of 4.84
+     - 0.5 less
+     - a station's outputs change only for its own position
+   * - top's own cells
+     - 17.44
+     - 15.4
+     -
+
 Sign-off names
 --------------
 
@@ -923,13 +1062,15 @@ Sign-off names
    * - top
      - ``rdr``
      - ``signoff/rdr.limits.toml``; at 1.125 GHz, with and without spares,
-       ``signoff/rdr_1125.limits.toml``
+       ``signoff/rdr_1125.limits.toml``; with the power goals of release
+       1.6, ``signoff/rdr_power.limits.toml``
      - ``func``, ``shift``
      - ``clk``, ``pclk``
    * - bank
      - ``rdr_bank``
      - ``signoff/rdr_bank.limits.toml``; at 1.125 GHz, with and without
-       spares, ``signoff/rdr_bank_1125.limits.toml``
+       spares, ``signoff/rdr_bank_1125.limits.toml``; with the power goals
+       of release 1.6, ``signoff/rdr_bank_power.limits.toml``
      - ``func``, ``shift``
      - ``clk``
 

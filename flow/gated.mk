@@ -36,8 +36,10 @@ GATED_TOP_RTL := $(addprefix $(GATED_SRC)/,$(TOP_RTL))
 # the run record of release 1.6's layouts.
 # - Each SRAM's clock gate stands between the tree's branch to it and the
 #   driver that the tree's hook tunes, and is placed beside that driver.
+#   The branches, built early through four placeholders, are sized up to
+#   keep their slew at 48 ps on the placement's wires.
 GATED_BANK_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/cts_pre.tcl) POST_CTS_TCL=$(abspath flow/gated/cts_post.tcl) \
-	SRAM_CLOCK_PLACEHOLDER_COUNT=4
+	SRAM_CLOCK_PLACEHOLDER_COUNT=4 CLOCK_SLEW_AIM=48
 # - Below a spine station's gate the top's tree put the gated registers 100
 #   to 150 ps behind the station's others, and a gate fed higher up the
 #   tree reached them only within 20 to 100 ps. The tree is built with those
@@ -173,3 +175,14 @@ excerpts-gated:
 .PHONY: image-gated
 image-gated: $(GATED_SRC)/patched
 	$(GATED_MAKE) image-bank image-route-top
+
+# the enable timing check must fail on constraints with the core clock at
+# 300 ps
+.PHONY: test-gate-enable
+test-gate-enable:
+	mkdir -p $(CHECKS)/gate_enable_bad
+	sed -E 's/-name clk -period [0-9]+/-name clk -period 300/' $(SDC_DIR)/rdr_func.sdc > $(CHECKS)/gate_enable_bad/rdr_func.sdc
+	grep -q -- "-name clk -period 300" $(CHECKS)/gate_enable_bad/rdr_func.sdc
+	$(subst flow/flat_timing.tcl,flow/gated/gate_enable.tcl,$(call flat_run,func,slow,$(CHECKS)/gate_enable_bad/rdr_func.sdc,$(CHECKS)/gate_enable_bad/func_slow.log))
+	@grep -h "^gate fail" $(CHECKS)/gate_enable_bad/func_slow.log | head -5
+	@grep -q "^gate enable: [1-9][0-9]* gates, [1-9][0-9]* failures" $(CHECKS)/gate_enable_bad/func_slow.log

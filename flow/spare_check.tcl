@@ -116,7 +116,7 @@ foreach bterm [$block getBTerms] {
                 if {[dict exists $on_chain [$inst getName]]} continue
                 dict set on_chain [$inst getName] [$bterm getName]
                 lappend front [[$inst findITerm QN] getNet]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend front [[lindex [signal_pins $inst OUTPUT] 0] getNet]
             }
         }

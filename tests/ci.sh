@@ -44,11 +44,27 @@ step eco-bench-fails make test-eco-bench
 # checks on it, and the code-13 bench failing on release 1.4's RTL
 step metal-src make metal-src
 step metal-model python3 -m pytest -q build/metal/src/model
-step function-bank-metal signoff run signoff/rdr_bank_metal.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_metal.ci
-step function-top-metal signoff run signoff/rdr_metal.toml --only lock,design,bench -j 12 --out build/signoff/rdr_metal.ci
+step lock-bank-metal signoff run signoff/rdr_bank_metal.toml --only lock,design --out build/signoff/rdr_bank_metal.ci
+step lock-top-metal signoff run signoff/rdr_metal.toml --only lock,design --out build/signoff/rdr_metal.ci
 step metal-bench-fails make test-metal-bench
 
 # supply sources against the grid settings, and the check failing on bad lists
+# release 1.6: the third copy, the function of both configurations, the
+# SRAM clock tests and the mutants' better test, each with its failing
+# case, the activity check failing on release 1.5's bank, and the new bank
+# through global placement with its early sign-off run and proof
+step gated-src make gated-src
+step function-bank-power signoff run signoff/rdr_bank_power.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_power.ci
+step function-top-power signoff run signoff/rdr_power.toml --only lock,design,bench -j 12 --out build/signoff/rdr_power.ci
+step sram-gate make test-sram-gate
+step sram-gate-fails make test-sram-gate-fails
+step sram-activity-fails make test-sram-activity-fails
+step phase-table make test-phase-table
+step phase-table-fails make test-phase-table-fails
+step flow-bank-gated make ci-bank-gated
+step equivalence-bank-gated make equivalence-bank-gated-ci
+step early-bank-gated signoff run signoff/rdr_bank_power.toml --early build/gated/bank/ci/placed.def
+
 step power-sources make check-power-sources
 step power-sources-fails make test-power-sources
 

@@ -16,13 +16,14 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
-# worst setup slack at each gate's enable, a gate of the banks taken over
-# all eight
+# worst setup slack at each new gate's enable, a gate of the banks taken
+# over all eight and a station gate over its copies at the leaves
 set worst {}
 foreach pin [get_pins -hierarchical */ENA] {
     set name [get_full_name [get_cells -of_objects $pin]]
-    if {![regexp {(u_sram\.u_clock_gate|_gate\.u_icg)} $name] || [string match *u_phase/g_segment* $name]} continue
+    if {![regexp {(u_sram\.u_clock_gate|u_(input|compare|select|check|read|inst|perm|upd)_gate)} $name]} continue
     regsub {^u_bank_[ns][0-3]/} $name {bank/} gate
+    regsub {_leaf[0-9]+$} $gate {} gate
     set slack [get_property $pin slack_max]
     if {$slack eq "INF" || $slack eq ""} {
         puts "gate fail: $name has no timed enable"
@@ -37,9 +38,9 @@ foreach pin [get_pins -hierarchical */ENA] {
 set failures 0
 foreach gate [lsort [dict keys $worst]] {
     lassign [dict get $worst $gate] slack count
-    puts [format "gate enable: %s setup slack %.1f ps, worst of %d" $gate [expr {$slack * 1000.0}] $count]
+    puts [format "gate enable: %s setup slack %.1f ps, worst of %d" $gate $slack $count]
     if {$slack < 0} {
-        puts "gate fail: $gate setup slack [format %.1f [expr {$slack * 1000.0}]] ps"
+        puts "gate fail: $gate setup slack [format %.1f $slack] ps"
         incr failures
     }
 }

@@ -104,6 +104,7 @@ dict for {name entry} $drivers {
 }
 set best {}
 foreach {level beside} {0 0 0 1 1 0 1 1} {
+    if {[info exists sram_clock_levels] && $level >= $sram_clock_levels} continue
     foreach cell $::env(SRAM_CLOCK_DRIVERS) {
         set tried {}
         dict for {name entry} $drivers {
