@@ -19,7 +19,8 @@ ITEMS = [
 OWN = re.compile(
     r"^(clock (insertion|SRAMs|skew|slew|position)|size |channel|scan check|reset x|RESET X|"
     r"flat (parasitics|timing|position)|port window|view check|spine: worst|spine layers|eco top|spare |chain [0-9]+: length|"
-    r"metal (nets|route|timing|top|pair)|cells: |mask (layers|M1|:))"
+    r"metal (nets|route|timing|top|pair)|cells: |mask (layers|M1|:)|gate (enable|fail)|sram activity|"
+    r"u_(inst|perm)\.g_way\[[0-3]\]\.u_sram\.u_macro fakeram)"
 )
 
 # paths that a committed excerpt must never name

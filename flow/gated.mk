@@ -45,8 +45,16 @@ GATED_BANK_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/cts_pre.tcl) POST_CTS_TC
 #   tree reached them only within 20 to 100 ps. The tree is built with those
 #   registers on the station's tap, and each leaf's share is then gated by a
 #   copy of the gate, fed one level above the leaf and sized to its loads.
+# - The gated bank's registers lie 19 ps later in its tree than release
+#   1.4's, so the top's tree brings each bank's clk pin that much earlier
+#   and the stations and the top's mean arrival later: the hub's ingress
+#   registers lay 53.4 ps from the mean at the slow corner, over the
+#   44.45 ps that sign-off allows port registers, and a lead of 16 ps in
+#   place of 30 moved them by 3 ps only. The hub's delay line gets two more
+#   cells (CLOCK_HUB_DELAY 6), which takes the hub towards the mean.
 GATED_TOP_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/top_cts_pre.tcl) POST_CTS_TCL=$(abspath flow/gated/top_cts_post.tcl) \
-	GATE_FEED_SLEW=54 STATION_GATE_CELLS=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L STATION_GATE_LOADS=16
+	GATE_FEED_SLEW=54 STATION_GATE_CELLS=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L STATION_GATE_LOADS=16 \
+	CLOCK_HUB_DELAY=6
 GATED_BANK_SCRIPTS := flow/gated/cts_pre.tcl flow/gated/cts_post.tcl flow/gated/sram_clock.tcl
 GATED_TOP_SCRIPTS := flow/gated/top_cts_pre.tcl flow/gated/top_cts_post.tcl
 
