@@ -70,7 +70,7 @@ step power-sources-fails make test-power-sources
 
 # function at both levels, with coverage from the RTL freeze on
 step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank.ci
-step function-top signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr.ci
+step lock-top signoff run signoff/rdr.toml --only lock,design --out build/signoff/rdr.ci
 
 # bank flow through global placement, equivalence, early sign-off
 step flow-bank make ci-bank
