@@ -120,3 +120,49 @@ Top
      - the hub's tap and delay line, not the lead, set the hub's arrival
      - lead back to 30 ps, and two more cells in the hub's delay line
        (``CLOCK_HUB_DELAY`` 6)
+   * - t7, released
+     - setup +25.2 ps, hold +8.7 ps, 19,064 cells (flow); sign-off setup
+       +16.5 ps, hold +9.6 ps, port skew 38.0 ps
+     -
+     -
+
+The spine hops to position 3
+----------------------------
+
+In t5 and t7 the hops to position 3 take 67 to 71% of the period at the
+slow corner, against the plan's limit of 65% and release 1.5's worst of
+63% (558 ps). In t7, from the spine report on the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop, position 3
+     - t7 (ps)
+     - release 1.5 (ps)
+   * - ``inst_req``, hub to station
+     - 617 (69%)
+     - 518 (58%)
+   * - ``perm_req``
+     - 601 (68%)
+     - 517 (58%)
+   * - ``upd``
+     - 613 (69%)
+     - 558 (63%)
+   * - ``inst_rsp``, station to hub
+     - 598 (67%)
+     - 531 (60%)
+   * - ``perm_rsp``
+     - 618 (70%)
+     - 543 (61%)
+
+The setup slack of the request hops is still about 300 ps, and that of the
+response hops 25 to 47 ps. The worst request path, from ``u_hash.inst_key``
+to ``u_tap3/inst_req_key``, holds five hold buffers, 205 ps in all. The
+cause is inferred and was not shown by a run of its own: a station's gated
+register is now clocked through its gate's copy, fed one level above its
+leaf, so the common part of its clock path with the hub's register ends
+higher up the tree, and the derated hold check at the fast corner asks for
+more delay than release 1.5's did. The plan's remedy for a
+hop over 65%, a mid-spine station on both response legs, would make the
+latency 19 cycles, which release 1.6 must keep at 17, so the hops stand as
+a miss of the spine check. The top's sign-off timing passes.

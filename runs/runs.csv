@@ -131,3 +131,12 @@ final,23.2,0.0,4.9,,,2610.2,16435,"1.125 GHz top with spares, attempt t3, window
 final,17.6,0.0,7.8,0,0,2610.2,16435,"release 1.4 run from commit 36ad15b: make signoff exits 0 in 4,625 s; 1.125 GHz bank with 581 spares SIGNOFF PASS (+73.3/+11.1 ps, IR 0.56%/0.54%, 43.80 mW), top with 264 spares SIGNOFF PASS (+17.6/+7.8 ps, IR 0.96%/0.95%, 367.9 mW), window +17.7/+16.8, worst spine hop 558 ps (63%), flat func +22.1/+10.4 and shift hold +6.4, spare-cell checks and every own check pass; layouts with the bytes of attempts b6 and t3 (release_1.4.rst)"
 eco,63.9,0.0,11.1,0,0,4419.3,18372,"release 1.5 ECO stage on release 1.4's routed bank (development build, bank DEF and netlist with the bytes of the release run): 16 spares into use, 42 nets routed with every other net's wires kept, timing on the flow's extraction, no cell changed, ten masks V1 to M6 changed (release_1.5_eco.rst)"
 final,17.6,0.0,7.8,0,0,2610.2,16435,"release 1.5 run from commit 8d15f4b: make signoff exits 0 in 4,182 s; ECO bank SIGNOFF PASS (+73.2/+10.8 ps, IR 0.56%/0.54%, 43.81 mW, frozen against release 1.4 with 0 cells changed and 42 nets rerouted, faults 3 of 3), top over it SIGNOFF PASS (+17.6/+7.8 ps, IR 0.96%/0.95%, 368.0 mW), flat func +22.0/+10.4 and shift hold +6.5, window +17.7/+16.8, every own check passes; release 1.4's layouts with the bytes of its release run (release_1.5.rst)"
+power,,,,,,,,"release 1.5 bank over the bench's steady window (signoff/rdr_bank_metal_window.toml): 43.87 mW, SRAM clock pins 24.24, macro_mw adder 13.60, SRAM leakage 1.03, clock tree 1.09; all eight SRAMs fail the SRAM clock activity check (power_1.6.rst)"
+power,,,,,,,,"release 1.5 top over the steady window (signoff/rdr_metal_window.toml): 17.44 mW of own cells with the banks at 0 in a partial run, repair and port buffers 4.84, clock tree 3.33 (power_1.6.rst)"
+final,77.6,0.0,12.9,0,0,4555.9,18816,"release 1.6 bank b4, four SRAM placeholders, gates back ahead of the tuned drivers: SRAMs 41.8 to 49.1 ps ahead (flow), 19.53 mW over the window, one leaf input at 65.7 ps and two gate clock pins at 60.3 and 61.1 ps once routed (release_1.6_layouts.rst)"
+final,86.6,0.0,12.0,0,0,4589.2,18587,"release 1.6 bank b6, SRAM branches sized to 48 ps and two SRAM gate pairs on buffers of their own: clock slew 47.1 ps, SRAMs 37.1 ps ahead on average; the release layout (release_1.6_layouts.rst)"
+final,11.3,0.0,11.5,0,0,2882.1,20336,"release 1.6 top t1 over bank b4, station gates hung on the tree's leaves: gated registers 100 to 150 ps late, hold buffers 2,961 to 6,904 cells, own cells 15.37 mW (release_1.6_layouts.rst)"
+final,13.3,0.0,11.9,0,0,2927.5,19421,"release 1.6 top t4 over bank b4, station gates copied to the leaves (109 copies, registers within -12.6 to +10.5 ps) (release_1.6_layouts.rst)"
+final,19.1,0.0,5.5,0,0,2992.7,19503,"release 1.6 top t5 over bank b6: sign-off +11.1/+7.0 ps, 172.69 mW with the banks at 19.58 mW, own cells 16.07 mW, port skew 53.4 ps over 44.45, spine hops to position 3 at 68.8 to 71.2% (release_1.6_layouts.rst)"
+final,5.1,0.0,10.3,0,0,3034.8,20310,"release 1.6 top t6, ingress lead 16 ps: port skew 45.1 ps, sign-off setup -17.6 ps at hdr_data (release_1.6_layouts.rst)"
+final,25.2,0.0,8.7,0,0,2976.6,19064,"release 1.6 top t7, hub delay line of 6 cells: sign-off +16.5/+9.6 ps, port skew 38.0 ps, spine hops to position 3 at 67 to 70%; the release layout (release_1.6_layouts.rst)"

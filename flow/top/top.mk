@@ -390,12 +390,14 @@ spine-check-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 # dont-use masters and the channels
 TOP_BANK_DEF ?= $(BANK)/final/rdr_bank.def
 TOP_DONT_USE_ALLOWED ?= 0
+# masters of the top's dont-use list that the size check counts
+TOP_SIZE_DONT_USE ?= $(TOP_DONT_USE)
 .PHONY: size-check-top
 size-check-top: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_CHECKS)
 	SIZE_TOP_DEF=$(TOP_RESULTS)/6_final.def SIZE_BANK_DEF=$(TOP_BANK_DEF) SIZE_PLAN="18300 16000 162400" \
 		SIZE_TOLERANCE=10 SIZE_SLVT=28 \
-		SIZE_DONT_USE="$(TOP_DONT_USE)" SIZE_SYNTH_NETLIST=$(TOP_NETLIST) SIZE_DONT_USE_ALLOWED=$(TOP_DONT_USE_ALLOWED) tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
+		SIZE_DONT_USE="$(TOP_SIZE_DONT_USE)" SIZE_SYNTH_NETLIST=$(TOP_NETLIST) SIZE_DONT_USE_ALLOWED=$(TOP_DONT_USE_ALLOWED) tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
 	CHANNEL_DEF=$(TOP_RESULTS)/6_final.def CHANNEL_LEF=$(TOP_BANK_LEF) CHANNEL_WIDEST=12 \
 		tclsh $(TOP_FLOW)/channels.tcl > $(TOP_CHECKS)/channels.log 2>&1 || true
 	$(if $(SPARE_TOP_PLAN),$(call spare_check,$(SPARE_TOP_PLAN),$(TOP_RESULTS)/6_final.def,$(filter-out %fakeram_256x128.lef %fakeram_256x64.lef,$(BANK_LEFS)) $(abspath $(TOP_BANK_LEF)),$(TOP_DONT_USE),$(TOP_CHECKS)/spare.log) || true)
