@@ -71,11 +71,12 @@ line for each check group::
    check maximum quantity: 11904 lookups, 0 mismatches, 5952 of 5952 bit values seen to act
    check cleared entries: 124 lookups, 0 mismatches
    check readback: 496 lookups, 0 mismatches
+   check other-table writes: 248 writes, 620 lookups, 0 mismatches, 124 of 124 entries with a lookup that the writes would change
    check response ports: 0 errors
 
-The run takes 49,000 cycles. It took 1.5 s in the default simulator (the
-whole make target), and 0.5 s in Verilator after a build of 20 to 28 s, with
-``+period_ns=0.889``. Seeds 1 to 3 also pass.
+The run takes 49,900 cycles. It took 0.9 to 1.3 s in the default simulator (the
+whole make target), and 0.6 s in Verilator after a build of 44 s on one
+thread, with ``+period_ns=0.889``. Seeds 1 to 3 also pass.
 
 Survivor 30
 -----------
@@ -125,6 +126,75 @@ at the same edge as a write that closes it, failed on the mutant
 ``permission_apart`` failed in both. The sign-off trial left mutant 4 a
 survivor, as before.
 
+Survivor 112
+------------
+
+Sign-off's mutant check of release 1.6's top left survivor 112, in which
+``write_valid`` is held at 1 in the enable of the entry of segment 5,
+version 1, of the bank at position 2 (``u_bank_s2.u_phase``,
+``rdr_phase_table.sv``, line 33). That entry then loads ``write_data[63:0]``
+at every edge at which the update stage holds address bits 6:0 of 5 and way
+bit 0 of 1, whatever the table. The stage holds its fields between writes,
+so after a phase write to the entry the mutant only loads the same record
+again. An instrument or permission write to address 5 or 133 with way 1 or 3,
+however, replaces the entry with bits 63:0 of its record. The locked bench
+and the groups above make no such write to that entry.
+
+The test therefore ends with a group of other-table writes. Each of the 124
+entries gets a phase write with a nonzero phase code, every mask bit set and
+a maximum quantity of 3000 plus twice its slot. An instrument write and then
+a permission write follow, at the entry's segment in address bits 6:0 and its
+version in way bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - address bit 7 and way bit 1
+     - bits 63:0 of the record, read as a phase entry
+   * - instrument
+     - (0, 0), (1, 0), (0, 1) and (1, 1) for segments 0 to 3 modulo 4
+     - the maximum lowered by 1
+   * - permission
+     - (0, 1) for segments 0 and 1 modulo 4, then (1, 0) and (1, 1)
+     - phase code 0, from a firm of ``0x3c50`` that no lookup names
+
+The permission write never uses way 0 at the segment's own address, because
+that way holds the record of the test's lookups. After each write come
+lookups at the maximum and one above it, and one more lookup is taken at the
+edge of the instrument write, which the specification allows. Every one of
+them must give the codes of the phase write. The group fails unless every
+entry gets at least one lookup whose code the written record would change.
+A copy of the bench whose records equal the phase entry failed that check
+(``0 of 124 entries``).
+
+``make test-phase-table-fails`` now also runs ``test-phase-table-fails-112``.
+It copies ``build/gated/src`` to ``build/gated/phase_table/survivor_112``,
+lets the enable of that entry ignore ``write_valid``, and passes only when the
+test fails, the other-table writes have mismatches, the entry is named as
+written by them, and no other entry fails::
+
+   check other-table writes: 248 writes, 620 lookups, 3 mismatches, 124 of 124 entries with a lookup that the writes would change
+   ERROR segment 5 version 1 after the instrument write to address 133 way 1: reason 7, expected 0 (order type 14, side 2, lot class 13, quantity 3022), as if the entry held the write's bits 63:0
+   ERROR segment 5 version 1 after the permission write to address 5 way 3: reason 3, expected 0 (order type 14, side 2, lot class 13, quantity 3022), as if the entry held the write's bits 63:0
+   ERROR segment 5 version 1 written by instrument or permission writes: 3 lookups read their bits 63:0
+   test-phase-table-fails-112: 3 lookups after other-table writes name segment 5, version 1, and no other entry fails
+
+Both planted cases take 1.8 to 2.0 s together. In the default simulator the planted
+copy also fails one lookup of the clear (``reason 8, expected 3``), because
+the held address is unknown in four states until the first write, so the
+entry becomes unknown. Verilator, which sign-off uses, has two states, so
+the address starts at a defined value. There the bench without the
+other-table writes passed on the planted
+copy, as in sign-off, and the extended bench failed in that group alone
+with the same three mismatches.
+
+The extended test also runs as the bank's added bench. ``signoff run
+signoff/rdr_bank_power.toml --only design,mutants -j 2`` passed both groups
+(374 s for the mutants). The bank's draw was the same as before, with 29 of
+30 caught over all modules and 20 of 20 in control logic, mutant 30 caught by
+``phase_table_tb.seed=1`` and mutant 4 a survivor.
+
 Results
 -------
 
@@ -140,6 +210,10 @@ Results
    * - mutant 4, inverted clock of the gate of segment 13, version 1
      - survived
      - survived, with no allowed stimulus that shows it
+   * - top mutant 112, ``write_valid`` at 1 in the enable of segment 5,
+       version 1 (planted in a copy)
+     - survived (passed in Verilator)
+     - caught by the other-table writes in both simulators
    * - mutants over all modules (sign-off trial)
      - 28 of 30
      - 29 of 30
@@ -168,8 +242,16 @@ The test reads the phase table only through codes 3 to 7 of a segment below
 ``NUM_SEGMENTS`` with a passing permission record. It does not cover phase
 writes to segments at or above ``NUM_SEGMENTS``, ``upd_way[1]`` or
 ``upd_address[7]`` set in a phase write, a phase write taken together with an
-instrument lookup, resets during the test, or the instrument table. Each
+instrument lookup, resets during the test, or the instrument table. The
+other-table writes reach each entry from one address and way of each table,
+and only after a phase write to that same entry. Each
 entry is read in its own version only. Lookups of other versions and of the
 whole table come only in the clear and the readback. The test ran on the RTL
 alone, not on a netlist. The sign-off trial used a configuration of its own,
 not ``signoff/rdr_bank_power.toml``.
+
+Survivor 112 belongs to the top's draw (``signoff/rdr_power.toml``), whose
+benches are those of ``rdr``. The phase-table test is a bench of
+``rdr_bank`` and counts only in the bank's draw, so sign-off at the top will
+still list the mutant as a survivor. The top's mutant check was not run
+again.

@@ -34,3 +34,35 @@ test-phase-table-fails: $(GATED_SRC)/patched
 	@! grep "^ERROR" $(PHASE_MUTANT)/test.log | grep -v "^ERROR segment 9 version 0[ :]" \
 		|| { echo "the phase table test failed on more than survivor 30"; exit 1; }
 	@echo "test-phase-table-fails: $$(grep -c "^ERROR segment 9 version 0 bit 35 .* acts as 0, written as 1: " $(PHASE_MUTANT)/test.log) mismatches name segment 9, version 0, bit 35, and no other entry fails"
+
+# Survivor 112 of the top's draw holds write_valid at 1 in the enable of the
+# entry of segment 5, version 1, which then takes bits 63:0 of any write whose
+# held address and way bit 0 select it. One lookup of the clear fails here
+# too, because the simulator runs in four states and the held address is
+# unknown until the first write.
+PHASE_WRITE_MUTANT := $(PHASE_TEST)/survivor_112
+PHASE_WRITE_MUTANT_TABLE := $(PHASE_WRITE_MUTANT)/src/rtl/bank/rdr_phase_table.sv
+PHASE_WRITE_LINE := ^ERROR segment 5 version 1 after the [a-z]* write to address [0-9]* way [0-9]*: .*, as if the entry held the write's bits 63:0$$
+
+test-phase-table-fails: test-phase-table-fails-112
+
+.PHONY: test-phase-table-fails-112
+test-phase-table-fails-112: $(GATED_SRC)/patched
+	rm -rf $(PHASE_WRITE_MUTANT)
+	mkdir -p $(PHASE_WRITE_MUTANT)/src
+	cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tb $(PHASE_WRITE_MUTANT)/src/
+	sed -i 's/^\( *assign enable = \)write_valid \&\&/\1(write_valid || (segment == 5 \&\& version == 1)) \&\&/' \
+		$(PHASE_WRITE_MUTANT_TABLE)
+	! diff $(GATED_SRC)/rtl/bank/rdr_phase_table.sv $(PHASE_WRITE_MUTANT_TABLE)
+	sed 's#^$(GATED_SRC)/#$(PHASE_WRITE_MUTANT)/src/#' tests/phase_table/files.f > $(PHASE_WRITE_MUTANT)/files.f
+	! grep -q "^$(GATED_SRC)/" $(PHASE_WRITE_MUTANT)/files.f
+	if PHASE_TABLE_FILES=$(PHASE_WRITE_MUTANT)/files.f tests/phase_table/run.sh > $(PHASE_WRITE_MUTANT)/test.log 2>&1; then \
+		grep "^check " $(PHASE_WRITE_MUTANT)/test.log; echo "the phase table test passed with survivor 112 planted"; exit 1; fi
+	grep "^check " $(PHASE_WRITE_MUTANT)/test.log
+	grep "^check other-table writes: .*, [1-9][0-9]* mismatches, " $(PHASE_WRITE_MUTANT)/test.log > /dev/null
+	grep -m 2 "$(PHASE_WRITE_LINE)" $(PHASE_WRITE_MUTANT)/test.log
+	grep "^ERROR segment 5 version 1 written by instrument or permission writes: [1-9][0-9]* lookups read their bits 63:0$$" \
+		$(PHASE_WRITE_MUTANT)/test.log
+	@! grep "^ERROR" $(PHASE_WRITE_MUTANT)/test.log | grep -v "^ERROR segment 5 version 1[ :]" \
+		|| { echo "the phase table test failed on more than survivor 112"; exit 1; }
+	@echo "test-phase-table-fails-112: $$(grep -c "$(PHASE_WRITE_LINE)" $(PHASE_WRITE_MUTANT)/test.log) lookups after other-table writes name segment 5, version 1, and no other entry fails"

@@ -5,6 +5,7 @@ module phase_table_tb;
   localparam int NUM_SEGMENTS = rdr_pkg::NUM_SEGMENTS;
   localparam logic [15:0] FIRM = 16'h3c5a;
   localparam logic [18:0] PERMISSION_MAXIMUM = 19'h7ffff;
+  localparam logic [15:0] OTHER_FIRM = 16'h3c50;
 
   // check groups, fields first
   localparam int PHASE_CODE = 0;
@@ -14,7 +15,8 @@ module phase_table_tb;
   localparam int MAXIMUM = 4;
   localparam int CLEAR = 5;
   localparam int READBACK = 6;
-  localparam int GROUPS = 7;
+  localparam int OTHER_WRITES = 7;
+  localparam int GROUPS = 8;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -75,6 +77,8 @@ module phase_table_tb;
     logic [63:0] entry;
     order_t      order;
     logic [4:0]  reason;
+    string       write_text;
+    logic [63:0] written;
   } lookup_t;
 
   logic [63:0] phase_table [NUM_SEGMENTS][2];
@@ -93,6 +97,9 @@ module phase_table_tb;
   logic [63:0] suspects [NUM_SEGMENTS][2];
   logic [63:0] acted_one [NUM_SEGMENTS][2];
   logic [63:0] acted_zero [NUM_SEGMENTS][2];
+  int          other_writes = 0;
+  int          exposed [NUM_SEGMENTS][2];
+  int          overwrites [NUM_SEGMENTS][2];
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -133,6 +140,7 @@ module phase_table_tb;
       LOT_CLASSES: return "lot-class mask";
       MAXIMUM: return "maximum quantity";
       CLEAR: return "cleared entries";
+      OTHER_WRITES: return "other-table writes";
       default: return "readback";
     endcase
   endfunction
@@ -198,6 +206,15 @@ module phase_table_tb;
     phase_table[segment][version] = entry;
   endtask
 
+  task automatic record_write(logic [1:0] target_table, int address, int way, logic [63:0] record);
+    upd_valid = 1'b1;
+    upd_table = target_table;
+    upd_way = 2'(way);
+    upd_address = 8'(address);
+    upd_data = {$urandom, $urandom, record};
+    other_writes++;
+  endtask
+
   task automatic permission_write(int segment);
     upd_valid = 1'b1;
     upd_table = 2'd1;
@@ -208,7 +225,8 @@ module phase_table_tb;
 
   // each segment's permission record stands in way 0 at the segment's own
   // address, so that address is the lookup's bucket
-  task automatic lookup(int segment, int version, order_t order, int group);
+  task automatic lookup(int segment, int version, order_t order, int group, string write_text = "",
+                        logic [63:0] written = '0);
     lookup_t item;
     item.due = cycle + 4;
     item.segment = segment;
@@ -217,6 +235,9 @@ module phase_table_tb;
     item.entry = phase_table[segment][version];
     item.order = order;
     item.reason = expected_reason(item.entry, order);
+    item.write_text = write_text;
+    item.written = written;
+    if (write_text != "" && expected_reason(written, order) != item.reason) exposed[segment][version]++;
     pending.push_back(item);
     lookups[group]++;
     perm_req_valid = 1'b1;
@@ -296,7 +317,11 @@ module phase_table_tb;
     suspects[item.segment][item.version] &= explaining;
     acted_one[item.segment][item.version] |= explaining & ~item.entry;
     acted_zero[item.segment][item.version] |= explaining & item.entry;
-    if (count == 1) begin
+    if (item.write_text != "" && expected_reason(item.written, item.order) == perm_rsp_reason) begin
+      overwrites[item.segment][item.version]++;
+      $display("ERROR segment %0d version %0d %s: reason %0d, expected %0d (%s), as if the entry held the write's bits 63:0",
+               item.segment, item.version, item.write_text, perm_rsp_reason, item.reason, order_text(item.order));
+    end else if (count == 1) begin
       $display("ERROR segment %0d version %0d bit %0d (%s) acts as %0d, written as %0d: reason %0d, expected %0d (%s)",
                item.segment, item.version, named, bit_name(named), !item.entry[named], item.entry[named],
                perm_rsp_reason, item.reason, order_text(item.order));
@@ -382,6 +407,15 @@ module phase_table_tb;
     int          slot;
     int          count;
     int          suspect_count;
+    int          target_segment;
+    int          target_version;
+    int          variant;
+    int          address;
+    int          way;
+    string       write_text;
+    logic [63:0] written;
+    order_t      at_maximum;
+    order_t      above_maximum;
 
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     scan_en = 1'b0;
@@ -395,6 +429,8 @@ module phase_table_tb;
         suspects[segment][version] = '1;
         acted_one[segment][version] = '0;
         acted_zero[segment][version] = '0;
+        exposed[segment][version] = 0;
+        overwrites[segment][version] = 0;
       end
     end
 
@@ -467,6 +503,51 @@ module phase_table_tb;
       end
     end
 
+    // An instrument and a permission write follow each phase write, at the
+    // entry's segment and version. The update stage holds their address and
+    // way afterwards, so only the table select keeps the entry as it was.
+    for (slot = 0; slot < 2 * NUM_SEGMENTS; slot++) begin
+      target_segment = slot / 2;
+      target_version = slot % 2;
+      variant = target_segment % 4;
+      maximum = 24'(3000 + 2 * slot);
+      entry = {maximum, 16'hffff, 4'hf, 16'hffff, 4'(1 + slot % 15)};
+      phase_write(target_segment, target_version, entry);
+      next();
+
+      at_maximum = aimed_order(entry, 40);
+      at_maximum.quantity = 32'(maximum);
+      above_maximum = at_maximum;
+      above_maximum.quantity = at_maximum.quantity + 32'd1;
+
+      // instrument record with a lower maximum in bits 63:0
+      address = target_segment + 128 * (variant % 2);
+      way = target_version + 2 * (variant / 2);
+      written = {maximum - 24'd1, 16'hffff, 4'hf, 16'hffff, 4'hf};
+      record_write(2'd0, address, way, written);
+      lookup(target_segment, target_version, at_maximum, OTHER_WRITES,
+             $sformatf("at the edge of the instrument write to address %0d way %0d", address, way), written);
+      next();
+      write_text = $sformatf("after the instrument write to address %0d way %0d", address, way);
+      lookup(target_segment, target_version, at_maximum, OTHER_WRITES, write_text, written);
+      next();
+      lookup(target_segment, target_version, above_maximum, OTHER_WRITES, write_text, written);
+      next();
+
+      // permission record of another firm, whose bits 3:0 close the entry
+      // and whose way in the segment's own bucket is never way 0
+      address = target_segment + 128 * (variant / 2);
+      way = target_version + 2 * ((variant / 2 == 0) ? 1 : variant % 2);
+      written = {2'b11, 19'(maximum), 4'hf, 16'hffff, 7'(target_segment), OTHER_FIRM};
+      record_write(2'd1, address, way, written);
+      next();
+      write_text = $sformatf("after the permission write to address %0d way %0d", address, way);
+      lookup(target_segment, target_version, at_maximum, OTHER_WRITES, write_text, written);
+      next();
+      lookup(target_segment, target_version, above_maximum, OTHER_WRITES, write_text, written);
+      next();
+    end
+
     repeat (8) next();
     if (pending.size() != 0) begin
       port_errors++;
@@ -476,6 +557,10 @@ module phase_table_tb;
     // entries with mismatches
     for (int segment = 0; segment < NUM_SEGMENTS; segment++) begin
       for (int version = 0; version < 2; version++) begin
+        if (overwrites[segment][version] != 0) begin
+          $display("ERROR segment %0d version %0d written by instrument or permission writes: %0d lookups read their bits 63:0",
+                   segment, version, overwrites[segment][version]);
+        end
         if (entry_mismatches[segment][version] != 0) begin
           count = entry_mismatches[segment][version];
           suspect_count = $countones(suspects[segment][version]);
@@ -530,6 +615,17 @@ module phase_table_tb;
             end
           end
         end
+      end else if (group_index == OTHER_WRITES) begin
+        counted = 0;
+        for (int segment = 0; segment < NUM_SEGMENTS; segment++) begin
+          for (int version = 0; version < 2; version++) begin
+            if (exposed[segment][version] != 0) counted++;
+          end
+        end
+        $display("check %s: %0d writes, %0d lookups, %0d mismatches, %0d of %0d entries with a lookup that the writes would change",
+                 group_name(group_index), other_writes, lookups[group_index], mismatches[group_index], counted,
+                 2 * NUM_SEGMENTS);
+        if (counted != 2 * NUM_SEGMENTS) errors++;
       end else begin
         $display("check %s: %0d lookups, %0d mismatches", group_name(group_index), lookups[group_index],
                  mismatches[group_index]);
