@@ -29,6 +29,10 @@ clocks=${EQUIV_CLOCKS:-clk}
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
 control_rule=""
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then control_rule="control_rule: off"; fi
+# EQUIV_CLONED_GATES=allow lets paired registers take copies of a clock gate,
+# which a layout that gates each leaf with a copy of one gate makes
+cloned_gates=""
+if [ -n "${EQUIV_CLONED_GATES:-}" ]; then cloned_gates="cloned_gates: $EQUIV_CLONED_GATES"; fi
 cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['reference/$top.v', 'reference/$top.v.boxes']
@@ -41,6 +45,7 @@ golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
 ${control_rule}
+${cloned_gates}
 constants: {scan_en: 0}
 hints: ['hints']
 threads: ${EQUIV_THREADS:-4}
