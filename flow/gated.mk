@@ -144,6 +144,9 @@ checks-gated-own: $(GATED_SRC)/patched
 checks-gated-bank-equivalence: $(GATED_SRC)/patched
 	$(GATED_MAKE) equivalence-bank EQ_STAGE=6_final
 
+# The station gates' copies stand where the RTL has one gate each, so the
+# top's proof lets paired registers take copies of a clock gate.
+checks-gated-top-equivalence: export EQUIV_CLONED_GATES = allow
 checks-gated-top-equivalence: $(GATED_SRC)/patched
 	$(GATED_MAKE) equivalence-top
 
