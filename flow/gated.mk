@@ -133,12 +133,19 @@ signoff-top-gated: top-gated frozen-starts-gated | signoff-bank-gated
 # the own checks of release 1.5 on the new layouts, the timing of every new
 # gate's enable, the SRAM clock activity of the bank's sign-off run and the
 # equivalence proofs of both routed netlists
-.PHONY: checks-gated checks-gated-own checks-gated-bank-equivalence checks-gated-top-equivalence
-checks-gated: checks-gated-own checks-gated-bank-equivalence checks-gated-top-equivalence
+# each runs apart, so that one failure leaves the others
+.PHONY: checks-gated checks-gated-own checks-gated-gates checks-gated-activity \
+	checks-gated-bank-equivalence checks-gated-top-equivalence
+checks-gated: checks-gated-own checks-gated-gates checks-gated-activity checks-gated-bank-equivalence \
+	checks-gated-top-equivalence
 
 checks-gated-own: $(GATED_SRC)/patched
 	$(GATED_MAKE) -k $(GRADE_CHECKS) CHECK_STAGE=6_final
+
+checks-gated-gates: $(GATED_SRC)/patched
 	$(GATED_MAKE) gate-enable FLAT_EXTRACTION=signoff
+
+checks-gated-activity:
 	$(MAKE) --no-print-directory check-sram-activity SRAM_ACTIVITY_RUN=$(GATED_BANK_SIGNOFF)
 
 checks-gated-bank-equivalence: $(GATED_SRC)/patched
