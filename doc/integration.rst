@@ -1514,8 +1514,77 @@ up to 0.54 ps on the release 1.1 layout (``apb_*`` at the slow corner,
 whose ``pclk`` net has 562 ohm). The guard of section Hand-off views takes
 that out, and it grows with the port net's resistance and capacitance.
 
+Clock gates of release 1.6
+--------------------------
+
+Release 1.6 clocks each SRAM only in a cycle with an access and loads the
+bank's and the spine stations' request-side stages only behind their valid
+(Viseite-RDR plan, section Release 1.6). Every new gate is an ``ICGx1``
+to ``ICGx3`` through the design's clock-gate wrapper, with ``scan_en`` as
+its test enable, so that in shift every register and SRAM is clocked in
+every cycle and the chains keep their lengths.
+
+.. list-table:: New clock gates
+   :header-rows: 1
+
+   * - level
+     - gates
+     - behind them
+   * - bank
+     - 8 SRAM gates and 10 stage gates, beside the 124 phase-entry gates
+       and 3 spare gates of release 1.5
+     - the 8 SRAM clock pins and 742 stage flops
+   * - top
+     - 12 station gates in the RTL, which the layout copies to the leaves
+       of the top's tree as 109 gates of at most 16 flops
+     - the 1,148 request and update flops of the four stations
+
+A request port of a bank now holds the last request of its position
+between requests, where release 1.5 followed the hub in every cycle
+(interface specification, section Bank ports). The response ports are 0
+while their valid is low, as before.
+
+The hand-off power of release 1.6 is taken over the bench's steady window
+at the typical corner (run record Release 1.6): 19.58 mW a bank, 13.60 mW
+of it the ``macro_mw`` adder of the SRAMs and 3.31 mW their clock pins, and
+172.69 mW for the block, of which the top's own cells draw 16.07 mW.
+Release 1.5 drew 43.87 mW a bank over the same window. The SRAM figures are
+estimates on the kit's abstract SRAM model. At that power the static drop
+is 0.26% on each rail inside a bank and 0.74% (VDD) and 0.90% (VSS) in the
+top's grid, within 1.5% at each level.
+
+.. figure:: images/rdr_bank_gated.png
+   :width: 80%
+
+   The routed bank of release 1.6, drawn by ``make gated-image-bank`` from
+   the release run's final DEF and scaled to half size. The eight SRAMs
+   stand in their four columns against the north edge, the phase table
+   between the pairs, the port band along the south edge.
+
+Because the bank's registers now lie about 19 ps later in its own tree, the
+top brings each bank's clk pin that much earlier, and the hub's delay line
+has six cells in place of four (run record Release 1.6 layouts). A
+station's gated registers are clocked through copies of its gate at the
+leaves of the top's tree, and the spine's request hops to position 3 carry
+more hold buffers than in release 1.5, which takes them to 67 to 70% of the
+period.
+
 Sign-off status
 ---------------
+
+Release 1.6 is built by one ``make signoff`` that lays out both levels
+with their clock gates from synthesis and runs both of its sign-off
+configurations and the project's own checks (run record Release 1.6). The
+bank's run (``signoff/reports/rdr_bank_power/summary.txt``) gives SIGNOFF
+PASS with +95.1/+12.1 ps of setup and hold, 19.58 mW over the steady window
+and a static drop of 0.26%, and the top's run over it
+(``signoff/reports/rdr_power/summary.txt``) gives SIGNOFF PASS with
++16.5/+9.6 ps, 172.69 mW and 0.74%/0.90%. Flat timing of both levels
+passes in both modes (+19.6/+12.1 ps in func, +8.6 ps of hold in shift),
+the ingress window is +16.6/+15.7 ps, and the SRAM clock activity and the
+new gates' enable timing pass. The spine hops to position 3 (up to 69.5%
+of the period), the top's cell count against the plan and the project's
+own proof of the routed top do not pass.
 
 Release 1.5 is built by one ``make signoff`` that lays out release 1.4's
 two levels, makes reason code 13 in the bank's metal layers, and runs both

@@ -1003,6 +1003,41 @@ with the same enable and test enable, fed one level above the leaf and
 sized ``ICGx1`` to ``ICGx3`` to its loads, which puts its registers within
 about 13 ps of where the tree put them.
 
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate latches its enable on the low phase, so the enable must settle
+before the rising edge at the gate's clock pin, which comes ahead of its
+registers by the gate's delay. The enables come from registers (the valids
+and the SRAM access enables) or, at a station and at the bank's input
+stages, from the request ports with the station's decode. On the flat
+design and the sign-off extraction at the slow corner (run record Release
+1.6, section Own checks again):
+
+.. list-table:: Worst setup slack of each new gate's enable
+   :header-rows: 1
+
+   * - gate
+     - slack (ps)
+   * - SRAM gates, ``u_inst``
+     - +191.0 to +282.6
+   * - SRAM gates, ``u_perm``
+     - +199.0 to +325.6
+   * - ``u_inst`` input, compare and select gates
+     - +390.2, +508.3, +385.8
+   * - ``u_perm`` input and compare gates
+     - +308.3, +508.7
+   * - ``u_entitle`` input, compare and check gates
+     - +343.9, +511.7, +500.6
+   * - ``u_phase/u_read_gate``, ``u_update/u_input_gate``
+     - +396.2, +409.3
+   * - station request gates, over their copies
+     - +263.6 to +391.3
+   * - station update gates, over their copies
+     - +237.9 to +366.6
+
+The bank's figures are the worst over the eight banks.
+
 Expected saving
 ~~~~~~~~~~~~~~~
 
@@ -1047,6 +1082,12 @@ like one with it, and is an estimate.
      - 17.44
      - 15.4
      -
+
+The release run measured 19.58 mW a bank and 16.07 mW for the top's own
+cells: the bank saved more than expected, because the logic behind the
+gated stages stops toggling too, and the top less, because its hold and
+repair buffers grew by 0.72 mW (run record Power of release 1.6 against
+release 1.5).
 
 Sign-off names
 --------------

@@ -140,3 +140,5 @@ final,13.3,0.0,11.9,0,0,2927.5,19421,"release 1.6 top t4 over bank b4, station g
 final,19.1,0.0,5.5,0,0,2992.7,19503,"release 1.6 top t5 over bank b6: sign-off +11.1/+7.0 ps, 172.69 mW with the banks at 19.58 mW, own cells 16.07 mW, port skew 53.4 ps over 44.45, spine hops to position 3 at 68.8 to 71.2% (release_1.6_layouts.rst)"
 final,5.1,0.0,10.3,0,0,3034.8,20310,"release 1.6 top t6, ingress lead 16 ps: port skew 45.1 ps, sign-off setup -17.6 ps at hdr_data (release_1.6_layouts.rst)"
 final,25.2,0.0,8.7,0,0,2976.6,19064,"release 1.6 top t7, hub delay line of 6 cells: sign-off +16.5/+9.6 ps, port skew 38.0 ps, spine hops to position 3 at 67 to 70%; the release layout (release_1.6_layouts.rst)"
+final,16.5,0.0,9.6,0,0,2976.6,19064,"release 1.6 run from commit d257c82: make signoff exits 2 in 4,631 s; bank SIGNOFF PASS (+95.1/+12.1 ps, IR 0.26%/0.26%, 19.58 mW over the steady window, faults 4 of 4), top SIGNOFF PASS (+16.5/+9.6 ps, IR 0.74%/0.90%, 172.69 mW, own cells 16.07 mW); flat func +19.6/+12.1 and shift hold +8.6, window +16.6/+15.7; spine hops to position 3 up to 69.5%, top cells 18,800 against 16,000 and the top's own proof inconclusive fail; release 1.5's layouts with the bytes of its release run (release_1.6.rst)"
+power,,,,,,,,"release 1.6 against release 1.5 over the steady window: bank 43.87 to 19.58 mW (SRAM clock pins 24.24 to 3.31), top's own cells 17.44 to 16.07 mW, stations -2.10 mW, hold and repair buffers +0.72 mW (power_1.6.rst)"
