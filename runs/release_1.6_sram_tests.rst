@@ -183,11 +183,11 @@ cycles of ``instrument response not zero while its valid is low``.
 Not tested
 ----------
 
-The sign-off configuration of the bank's release 1.6 does not exist yet, so
-``signoff run --only faults`` was not run with the response fault, and
-whether sign-off's bench enables the RTL assertions was not checked. The
-tests run in zero-delay RTL simulation, so glitches and the gate's
+In the release run sign-off's faults check of ``rdr_bank_power`` caught the
+response fault in the workload run by the assertion
+``instrument_response_zero`` (run record Release 1.6). The tests run in zero-delay RTL simulation, so glitches and the gate's
 enable-to-clock timing are not seen, and no netlist was simulated. The
 monitor is not bound into the phase table's gates or the stage gates of the
-bank and spine. ``tests/ci.sh`` does not run the new targets. Read data after
+bank and spine. CI runs ``make test-sram-gate`` and ``make
+test-sram-gate-fails``. Read data after
 an edge with ``enable`` low is left unchecked, because nothing specifies it.
