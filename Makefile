@@ -384,6 +384,7 @@ clean:
 -include flow/gated/tests.mk
 -include flow/gated/checks.mk
 -include flow/gated/phase_tests.mk
+-include flow/gated/apb_tests.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a

@@ -96,8 +96,15 @@ Surviving mutants:
   instrument and permission writes at every entry's segment and version,
   and fails on it (``make test-phase-table-fails``). Its count at the top
   stays, because that test is a bench of the bank.
-- top 31, the APB unit's ``command_waiting`` without its reset (run record
-  Release 1.6 APB test).
+- top 31, named for the reset of the APB unit's ``command_waiting``, which
+  in sign-off's model holds the register at 0. BUSY then falls one pclk
+  cycle earlier after each command, a cycle that the specification does not
+  fix, and no read that it allows separates the mutant from a command that
+  ended just before a core reset, because STATUS follows the core two or
+  three pclk edges late. A directed APB reset test was written from the
+  specification (``make test-apb-reset``); it fails on the register without
+  its reset (``make test-apb-reset-fails``) and passes on this mutant,
+  which stays a survivor (run record Release 1.6 APB test).
 
 Own checks
 ----------

@@ -61,6 +61,8 @@ step sram-gate-fails make test-sram-gate-fails
 step sram-activity-fails make test-sram-activity-fails
 step phase-table make test-phase-table
 step phase-table-fails make test-phase-table-fails
+step apb-reset make test-apb-reset
+step apb-reset-fails make test-apb-reset-fails
 step flow-bank-gated make ci-bank-gated
 step equivalence-bank-gated make equivalence-bank-gated-ci
 step early-bank-gated signoff run signoff/rdr_bank_power.toml --early build/gated/bank/ci/placed.def
