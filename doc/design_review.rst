@@ -206,9 +206,10 @@ development build, and not before it as the review of the first plan was.
 Release 1.6 change plan
 -----------------------
 
-The change request of release 1.6 (power recovery with gated SRAM clocks
-and stage registers gated on their valid) names five failing cases, R16-1
-to R16-5. Each is answered by the test or run in the last column.
+The change plan of release 1.6 (power recovery with gated SRAM clocks and
+stage registers gated on their valid) names five failing cases, R16-1 to
+R16-5, ahead of the design work. Each is answered by the test or run in the
+last column.
 
 .. list-table::
    :header-rows: 1
