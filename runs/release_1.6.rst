@@ -171,9 +171,11 @@ on the release layouts and sign-off runs:
   against the plan still fails.
 - The top's own proof took the station gates' copies for registers without
   a partner. The checker's setting for copies of clock gates
-  (``EQUIV_CLONED_GATES=allow``) was added, and a trial with the resets
-  named as well; both ran on the development build, whose top DEF has the
-  release run's bytes, and both ended inconclusive, with the 12 RTL station gates
+  (``EQUIV_CLONED_GATES=allow``) was added, and trials with the library's
+  clock gates read as enables, and with the resets named and the unset
+  registers chosen after them, were run as well; all ran on the development
+  build, whose top DEF has the release run's bytes, and all ended
+  inconclusive, the last with no simulated run in which the designs part, with the 12 RTL station gates
   unpaired (``no relation between the registers was found``). Sign-off's
   equiv and rtl checks of the top pass, but the project's own proof of the
   routed top stays open.
