@@ -175,8 +175,9 @@ on the release layouts and sign-off runs:
   clock gates read as enables, and with the resets named and the unset
   registers chosen after them, were run as well; all ran on the development
   build, whose top DEF has the release run's bytes, and all ended
-  inconclusive, the last with no simulated run in which the designs part, with the 12 RTL station gates
-  unpaired (``no relation between the registers was found``). Sign-off's
+  inconclusive (``no relation between the registers was found``), the
+  first ones with the 12 RTL station gates unpaired and the last with no
+  simulated run in which the designs part. Sign-off's
   equiv and rtl checks of the top pass, but the project's own proof of the
   routed top stays open.
 
