@@ -55,13 +55,24 @@ GATED_BANK_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/cts_pre.tcl) POST_CTS_TC
 GATED_TOP_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/top_cts_pre.tcl) POST_CTS_TCL=$(abspath flow/gated/top_cts_post.tcl) \
 	GATE_FEED_SLEW=54 STATION_GATE_CELLS=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L STATION_GATE_LOADS=16 \
 	CLOCK_HUB_DELAY=6
+# - The hold repairs after the tree and the global route left 2,301 of the
+#   top's 3,590 hold buffers with over 60 ps of hold beyond their own delay
+#   on every path through them, on the spine's buses too, where they took
+#   the hops to position 3 over the bus plan's 65%. After the flow's hook
+#   on the global routes, the hold buffers are taken out in rounds, each
+#   leaving HOLD_TRIM_FLOOR of hold on the worst path through it with the
+#   round's other choices gone, least setup slack first, and hold mended
+#   again where it misses (flow/gated/hold_trim.tcl).
+GATED_TOP_SETTINGS += POST_GLOBAL_ROUTE_TCL=$(abspath flow/gated/top_grt_post.tcl) HOLD_TRIM_FLOOR=30 HOLD_TRIM_ROUNDS=4 \
+	TOP_HOLD_MEND=$(abspath tools/top_hold_mend.tcl)
 # The station gates' copies at the leaves are clock gates of the RTL, which
-# the equivalence proofs pair with their originals, so the top's size check
-# leaves the ICG masters out of the dont-use masters that it counts; the
-# copies are counted in the release record instead.
+# the equivalence proof's netlist joins into their originals, so the top's
+# size check leaves the ICG masters out of the dont-use masters that it
+# counts; the copies are counted in the release record instead.
 GATED_TOP_SIZE_DONT_USE := $(filter-out ICG*,$(TOP_DONT_USE))
 GATED_BANK_SCRIPTS := flow/gated/cts_pre.tcl flow/gated/cts_post.tcl flow/gated/sram_clock.tcl
-GATED_TOP_SCRIPTS := flow/gated/top_cts_pre.tcl flow/gated/top_cts_post.tcl
+GATED_TOP_SCRIPTS := flow/gated/top_cts_pre.tcl flow/gated/top_cts_post.tcl flow/gated/top_grt_post.tcl flow/gated/hold_trim.tcl \
+	tools/top_hold_mend.tcl
 
 GATED_SETTINGS := BUILD=$(GATED) SDC_DIR=$(GATED_SDC_DIR) \
 	BANK_RTL="$(GATED_BANK_RTL)" TOP_RTL="$(GATED_TOP_RTL)" \
