@@ -162,11 +162,23 @@ checks-gated-activity:
 checks-gated-bank-equivalence: $(GATED_SRC)/patched
 	$(GATED_MAKE) equivalence-bank EQ_STAGE=6_final
 
-# The station gates' copies stand where the RTL has one gate each, so the
-# top's proof lets paired registers take copies of a clock gate.
-checks-gated-top-equivalence: export EQUIV_CLONED_GATES = allow
+# The top's station gates stand as copies at the leaves, which the checker
+# pairs with none of the RTL's gates; the proof's netlist joins each gate's
+# copies again, once it has checked that they share the gate's enables and
+# are fed from clk through buffers alone (flow/gated/eq_gate_merge.tcl,
+# tested by make test-eq-gate-merge).
+checks-gated-top-equivalence: export EQ_NETLIST_EDIT = $(abspath flow/gated/eq_gate_merge.tcl)
 checks-gated-top-equivalence: $(GATED_SRC)/patched
 	$(GATED_MAKE) equivalence-top
+
+# the merge joins a good netlist of three copies and stops on a copy with
+# another enable and on one fed through an inverter
+.PHONY: test-eq-gate-merge
+test-eq-gate-merge:
+	mkdir -p $(CHECKS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_EXE) -exit -no_init flow/gated/test_eq_gate_merge.tcl \
+		> $(CHECKS)/eq_gate_merge_test.log 2>&1; status=$$?; \
+	grep "^eq gate merge test" $(CHECKS)/eq_gate_merge_test.log; exit $$status
 
 # the top's views, from its sign-off run, and their read-back
 .PHONY: views-top-gated

@@ -51,8 +51,9 @@ step metal-bench-fails make test-metal-bench
 # supply sources against the grid settings, and the check failing on bad lists
 # release 1.6: the third copy, the function of both configurations, the
 # SRAM clock tests and the mutants' better test, each with its failing
-# case, the activity check failing on release 1.5's bank, and the new bank
-# through global placement with its early sign-off run and proof
+# case, the activity check failing on release 1.5's bank, the new bank
+# through global placement with its early sign-off run and proof, and the
+# top proof's gate merge with its two bad netlists
 step gated-src make gated-src
 step function-bank-power signoff run signoff/rdr_bank_power.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_power.ci
 step function-top-power signoff run signoff/rdr_power.toml --only lock,design,bench -j 12 --out build/signoff/rdr_power.ci
@@ -66,6 +67,7 @@ step apb-reset-fails make test-apb-reset-fails
 step flow-bank-gated make ci-bank-gated
 step equivalence-bank-gated make equivalence-bank-gated-ci
 step early-bank-gated signoff run signoff/rdr_bank_power.toml --early build/gated/bank/ci/placed.def
+step eq-gate-merge make test-eq-gate-merge
 
 step power-sources make check-power-sources
 step power-sources-fails make test-power-sources

@@ -6,6 +6,11 @@
 # holds low.
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 set block [ord::get_db_block]
+# EQ_NETLIST_EDIT, where set, names a script of a release that edits the
+# netlist for the proof before the rest
+if {[info exists ::env(EQ_NETLIST_EDIT)]} {
+    source $::env(EQ_NETLIST_EDIT)
+}
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm
