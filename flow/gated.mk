@@ -65,6 +65,15 @@ GATED_TOP_SETTINGS := PRE_CTS_TCL=$(abspath flow/gated/top_cts_pre.tcl) POST_CTS
 #   again where it misses (flow/gated/hold_trim.tcl).
 GATED_TOP_SETTINGS += POST_GLOBAL_ROUTE_TCL=$(abspath flow/gated/top_grt_post.tcl) HOLD_TRIM_FLOOR=30 HOLD_TRIM_ROUNDS=4 \
 	TOP_HOLD_MEND=$(abspath tools/top_hold_mend.tcl)
+# - On the global routes the spine hops' repair put 19 INVx8 28.5 um apart
+#   on the update bus's worst path to position 3, where the tree's step had
+#   left six buffers (BUFx12f, BUFx6f) about 90 um apart. The global
+#   route's estimate gave that chain 447 ps; routed, its nets took 1,013 um
+#   of wire for 604 um between their pins, the hop 654 ps, and the routed
+#   repair brought it to 606 ps only (68%). The spine repair on the global
+#   routes sizes cells and adds or takes out no buffers
+#   (SPINE_GRT_REPAIR_ARGS, comma-separated options).
+GATED_TOP_SETTINGS += SPINE_GRT_REPAIR_ARGS=-skip_buffering,-skip_buffer_removal
 # The station gates' copies at the leaves are clock gates of the RTL, which
 # the equivalence proof's netlist joins into their originals, so the top's
 # size check leaves the ICG masters out of the dont-use masters that it

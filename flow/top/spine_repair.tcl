@@ -37,6 +37,11 @@ set_max_delay [expr {[lindex $aims 1] * $period}] {*}$latency -from $response_st
 if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
     source $::env(TOP_REPAIR_SETTINGS)
 }
-repair_timing -setup -repair_tns 100 -verbose
+# SPINE_REPAIR_ARGS, where set, gives this repair further options
+set spine_repair_args {}
+if {[info exists ::env(SPINE_REPAIR_ARGS)]} {
+    set spine_repair_args $::env(SPINE_REPAIR_ARGS)
+}
+repair_timing -setup -repair_tns 100 -verbose {*}$spine_repair_args
 unset_path_exceptions -from $hub_launch -to $request_stations
 unset_path_exceptions -from $response_stations -to $hub_return
