@@ -155,9 +155,23 @@ if {$side eq "layout"} {
             set bound $slack
         }
         set report [dict get $reported $key]
-        puts [format "layout %s %s: %.3f ps, sign-off's report %.3f ps, credit %.3f ps, bound %.3f ps" \
-            $corner $key $signoff $report $credit $bound]
-        if {abs($signoff - $report) > $::env(VIEW_REPORT_TOLERANCE)} {
+        # The two timers differ a little more on longer paths, so the
+        # tolerance grows with the data arrival of the layout's worst path
+        # by VIEW_REPORT_RELATIVE.
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        set ports [get_ports -quiet ${group}_* -filter "direction == $direction"]
+        set worst_path ""
+        foreach path [find_timing_paths $option $ports -path_delay [dict get {setup max hold min} $check] \
+            -group_path_count 1] {
+            if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+                set worst_path $path
+            }
+        }
+        set arrival [get_property [lindex [get_property $worst_path points] end] arrival]
+        set allowed [expr {$::env(VIEW_REPORT_TOLERANCE) + $::env(VIEW_REPORT_RELATIVE) * abs($arrival)}]
+        puts [format "layout %s %s: %.3f ps, sign-off's report %.3f ps, credit %.3f ps, bound %.3f ps, arrival %.1f ps, allowed %.3f ps" \
+            $corner $key $signoff $report $credit $bound $arrival $allowed]
+        if {abs($signoff - $report) > $allowed} {
             puts [format "view fail: %s %s: the layout gives %.3f ps and sign-off's report %.3f ps" \
                 $corner [join $key] $signoff $report]
         }

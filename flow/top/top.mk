@@ -244,8 +244,13 @@ TOP_VIEW_PREREQUISITE ?= $(TOP_VIEWS)/rdr.lef
 TOP_VIEW_CHECK_CORNERS := slow fast
 TOP_VIEW_TOLERANCE := 2
 # the layout session and sign-off's own timing run use the same extraction
-# and constraints, but not the same build of the timer
+# and constraints, but not the same build of the timer. On release 1.6's
+# top the two differed by 0.04 to 0.09 ps at the hdr inputs' endpoints and
+# by 0.2 to 0.6 ps at most apb inputs' endpoints, whose data arrive about
+# 5.2 ns after the clock edge (run record Release 1.6): the comparison
+# allows 0.25 ps and 1e-4 of the worst path's data arrival.
 TOP_VIEW_REPORT_TOLERANCE := 0.25
+TOP_VIEW_REPORT_RELATIVE := 1e-4
 # cell libraries of the ports' driving cell
 TOP_VIEW_CELL_LIBS_slow := $(SLOW_CELL_LIBS)
 TOP_VIEW_CELL_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
@@ -261,7 +266,7 @@ TOP_VIEW_FACTS_fast ?= $(call top_signoff_timing,fast)
 define top_view_check
 	$(call top_run,$(TOP_FLOW)/check_views.tcl,view_layout_$(1),CORNERS=$(1) VIEW_SIDE=layout \
 		VIEW_SDC=$(abspath $(call top_signoff_constraints,$(1))) VIEW_SPEF=$(abspath $(call top_signoff_spef,$(1))) \
-		VIEW_SIGNOFF_TIMING=$(abspath $(TOP_VIEW_FACTS_$(1))) VIEW_REPORT_TOLERANCE=$(TOP_VIEW_REPORT_TOLERANCE) \
+		VIEW_SIGNOFF_TIMING=$(abspath $(TOP_VIEW_FACTS_$(1))) VIEW_REPORT_TOLERANCE=$(TOP_VIEW_REPORT_TOLERANCE) VIEW_REPORT_RELATIVE=$(TOP_VIEW_REPORT_RELATIVE) \
 		VIEW_REFERENCE=$(abspath $(TOP_VIEW_CHECK)/layout_$(1).tcl))
 	cp $(TOP_LOGS)/view_layout_$(1).log $(TOP_VIEW_CHECK)/layout_$(1).log
 	CORNERS=$(1) VIEW_SIDE=view VIEW_LIB=$(TOP_VIEW_INPUT)/rdr_$(1).lib VIEW_SDC=$(TOP_VIEW_CHECK)/view.sdc \
