@@ -14,8 +14,10 @@ run (2731.008 ns, 3072 cycles of 889 ps), by sign-off's power check:
   with ``--only power`` and a folder of its own (build/signoff/rdr_bank_metal_window,
   build/signoff/rdr_metal_window);
 - release 1.6 by the whole sign-off runs of its release run from commit
-  d257c82 (build/signoff/rdr_bank_power, build/signoff/rdr_power, run record
-  Release 1.6).
+  922f3d8 (build/signoff/rdr_bank_power, build/signoff/rdr_power, run
+  record Release 1.6). The bank is the first release run's, byte for byte,
+  and draws the same 19.58 mW; the top was laid out again, and the first
+  run's top figures are given beside it where they differ.
 
 ``flow/gated/power_record.py`` sums each run's ``power/instances.tsv`` by
 group and holds the sum to the report's ``power_mw`` within 0.5%; all four
@@ -40,11 +42,11 @@ Result
      - at most 25
    * - top's own cells
      - 17.44
-     - 16.07
+     - 15.20 (first run 16.07)
      - at most 17
    * - top with its eight banks
      - 368.4, computed, since the partial run counts the banks at 0
-     - 172.69 (banks 156.62, eight times 19.58)
+     - 171.82 (banks 156.62, eight times 19.58; first run 172.69)
      - at most 217
 
 In the release run the top's ``macro_power_mw`` is the eight banks at the
@@ -114,46 +116,49 @@ banks at 0, which is why the baseline's total is computed.
      - change (mW)
    * - station request and update registers
      - 2.081
-     - 0.451
-     - -1.630
+     - 0.447
+     - -1.634
    * - stations' logic (OR chain, steering)
      - 0.714
-     - 0.245
-     - -0.470
+     - 0.227
+     - -0.487
    * - clock tree buffers and delay cells
      - 3.349
-     - 3.121
-     - -0.228
+     - 3.116
+     - -0.233
    * - station gate copies
      - 0
-     - 0.126
-     - +0.126
+     - 0.125
+     - +0.125
    * - hold buffers
      - 0.789
-     - 1.171
-     - +0.382
+     - 0.683
+     - -0.106
    * - repair and port buffers
      - 4.840
-     - 5.180
-     - +0.340
+     - 4.887
+     - +0.047
    * - return stations, context lines, hash, ingress and the other
        registers
      - 4.909
-     - 5.023
-     - +0.114
+     - 4.936
+     - +0.027
    * - hub logic, spares
      - 0.757
-     - 0.751
-     - -0.006
+     - 0.781
+     - +0.024
    * - all
      - 17.442
-     - 16.068
-     - -1.374
+     - 15.202
+     - -2.240
 
-The rise of the hold buffers (2,961 to 3,608 cells) and of the repair
-buffers (4,809 to 6,703) comes from the spine's request hops to the gated
-stations, whose hold at the fast corner asks for more delay (run record
-Release 1.6 layouts, section The spine hops to position 3).
+In the first release run the top's hold buffers had risen from 2,961 to
+3,608 cells and its repair buffers from 4,809 to 6,703, which took back
+0.72 mW of the stations' saving. The second layout of the top trims the
+hold buffers that keep 30 ps of hold without them after the global route,
+and its spine repair there sizes cells only (run record Release 1.6
+layouts, section Second round of the top): it holds 2,069 hold buffers and
+4,306 repair and port buffers, fewer than release 1.5.
 
 Groups of release 1.5 above 1 mW a bank or 3 mW at the top
 ---------------------------------------------------------
@@ -193,9 +198,11 @@ Groups of release 1.5 above 1 mW a bank or 3 mW at the top
      - 4.84 mW
      - data toggling on the spine nets, 3.80 mW of it switching
      - the stations load only for their own position, so the request
-       nets to the banks change less; the buffers added for hold on the
-       request hops take the saving back
-     - 5.18 mW
+       nets to the banks change less; in the first run the buffers added
+       for hold on the spine took the saving back (5.18 mW), and the
+       second layout's hold trim and sizing-only spine repair brought them
+       to about release 1.5's
+     - 4.89 mW
    * - top clock tree buffers
      - 3.33 mW
      - the trunk, the taps and the hub's tree toggle in every cycle
@@ -232,21 +239,22 @@ Estimate against measurement
      - 2.10
    * - top's own cells
      - 2.0, to 15.4 mW
-     - 1.37, to 16.07 mW
+     - 2.24, to 15.20 mW (first run 1.37, to 16.07 mW)
 
 The bank saves more than estimated because the logic and buffers after the
-gated stages no longer toggle between valids. The top saves less, because
-the hold and repair buffers rose by 0.72 mW.
+gated stages no longer toggle between valids. The top's stations and their
+logic save 2.12 mW, as estimated; in the first run its hold and repair
+buffers took back 0.72 mW, and in the second they take nothing back.
 
 The part that rests on the abstract SRAM model
 ----------------------------------------------
 
 Of the bank's 24.29 mW saved, 20.92 mW (86%) is SRAM clock-pin energy that
 the kit's fakeram Liberty charges on every edge. At the top, eight banks
-give 167.4 mW of the 195.7 mW saved against the computed 368.4 mW. Those
+give 167.4 mW of the 196.6 mW saved against the computed 368.4 mW. Those
 figures hold only as far as the real macro spends on an edge without
 ``ce_in`` what the model charges. The rest of the saving (3.37 mW a bank,
-1.37 mW at the top) comes from standard cells.
+2.24 mW at the top) comes from standard cells.
 
 The SRAM clock activity check
 -----------------------------

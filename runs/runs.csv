@@ -142,3 +142,10 @@ final,5.1,0.0,10.3,0,0,3034.8,20310,"release 1.6 top t6, ingress lead 16 ps: por
 final,25.2,0.0,8.7,0,0,2976.6,19064,"release 1.6 top t7, hub delay line of 6 cells: sign-off +16.5/+9.6 ps, port skew 38.0 ps, spine hops to position 3 at 67 to 70%; the release layout (release_1.6_layouts.rst)"
 final,16.5,0.0,9.6,0,0,2976.6,19064,"release 1.6 run from commit d257c82: make signoff exits 2 in 4,631 s; bank SIGNOFF PASS (+95.1/+12.1 ps, IR 0.26%/0.26%, 19.58 mW over the steady window, faults 4 of 4), top SIGNOFF PASS (+16.5/+9.6 ps, IR 0.74%/0.90%, 172.69 mW, own cells 16.07 mW); flat func +19.6/+12.1 and shift hold +8.6, window +16.6/+15.7; spine hops to position 3 up to 69.5%, top cells 18,800 against 16,000 and the top's own proof inconclusive fail; release 1.5's layouts with the bytes of its release run (release_1.6.rst)"
 power,,,,,,,,"release 1.6 against release 1.5 over the steady window: bank 43.87 to 19.58 mW (SRAM clock pins 24.24 to 3.31), top's own cells 17.44 to 16.07 mW, stations -2.10 mW, hold and repair buffers +0.72 mW (power_1.6.rst)"
+final,25.8,0.0,8.7,0,0,2853.8,17503,"release 1.6 top t8, hold trim on the global routes (1,543 of 3,590 hold buffers out): sign-off +17.5/+10.0 ps, 17,239 cells, hops to position 3 531 to 568 ps but the update hop 606 ps (68%) (release_1.6_layouts.rst)"
+final,24.9,0.0,5.0,0,0,2688.3,17187,"release 1.6 top t9, t8 with the spine aims on the data path alone: update hop 608 ps (68%), global-route setup -38.9 ps; not kept (release_1.6_layouts.rst)"
+final,25.9,0.0,6.0,0,0,2690.5,15118,"release 1.6 top t10, t8 with the spine repair on the global routes sizing cells only: hops to position 3 at 496 to 531 ps (56 to 60%), 14,854 cells, sign-off +17.1/+9.8 ps, routed proof equivalent, ingress window +17.2/+13.0 (release_1.6_layouts.rst)"
+final,24.0,0.0,8.2,0,0,2689.6,15118,"release 1.6 top t11, t10 with the window aims at 16/16 ps: window +15.0/+15.2, sign-off +14.9/+9.8 ps, spine and size checks pass (release_1.6_layouts.rst)"
+final,14.9,0.0,9.8,0,0,2689.6,15118,"release 1.6 second run from commit 565d1c4: make signoff exits 2 in 4,515 s on one views comparison (apb inputs' setup 0.28 ps from sign-off's report, 0.25 ps allowed); bank SIGNOFF PASS as the first run, top SIGNOFF PASS (+14.9/+9.8 ps, IR 0.78%/0.86%, 171.82 mW, own cells 15.20 mW); the top's DEF has the bytes of trial t11 (release_1.6.rst)"
+final,14.9,0.0,9.8,0,0,2689.6,15118,"release 1.6 run from commit 922f3d8: make signoff exits 0 in 4,220 s; bank SIGNOFF PASS (+95.1/+12.1 ps, 19.58 mW), top SIGNOFF PASS (+14.9/+9.8 ps, IR 0.78%/0.86%, 171.82 mW, own cells 15.20 mW); spine hops to position 3 at most 60%, top 14,854 cells, both proofs equivalent, flat func +18.6/+10.6 and shift hold +9.8, window +15.0/+15.2, views read-back pass; layouts with the bytes of the second run, release 1.5's layouts with the bytes of its release run (release_1.6.rst)"
+power,,,,,,,,"release 1.6 run from commit 922f3d8 against release 1.5 over the steady window: top's own cells 17.44 to 15.20 mW (stations and their logic -2.12 mW, hold buffers -0.11 mW, 2,069 hold buffers against 2,961), bank as the first run (power_1.6.rst)"

@@ -97,6 +97,22 @@ rdr_bank_metal,setup_slack_ns,0.073195
 rdr_bank_metal,synth_cells,14565
 rdr_bank_metal,timed_endpoints,37238
 rdr_bank_metal,wire_length_um,313575
+rdr_bank_power,bench_latency_cycles,17
+rdr_bank_power,bench_verdicts_per_us,1089.7
+rdr_bank_power,bench_window_end_ns,14455.6
+rdr_bank_power,bench_window_start_ns,11724.6
+rdr_bank_power,cell_area_um2,4483.51
+rdr_bank_power,core_area_um2,24693
+rdr_bank_power,die_area_um2,25376.5
+rdr_bank_power,excepted_endpoints,0
+rdr_bank_power,exceptions,2
+rdr_bank_power,hold_slack_ns,0.012137
+rdr_bank_power,period_ns,0.889
+rdr_bank_power,power_mw,19.5776
+rdr_bank_power,setup_slack_ns,0.095121
+rdr_bank_power,synth_cells,14573
+rdr_bank_power,timed_endpoints,37276
+rdr_bank_power,wire_length_um,310500
 rdr_bank_spare,bench_latency_cycles,17
 rdr_bank_spare,bench_verdicts_per_us,1089.7
 rdr_bank_spare,bench_window_end_ns,13095.4
@@ -147,6 +163,24 @@ rdr_metal,setup_slack_ns,0.017635
 rdr_metal,synth_cells,8528
 rdr_metal,timed_endpoints,20258
 rdr_metal,wire_length_um,411378
+rdr_power,bench_latency_cycles,17
+rdr_power,bench_verdicts_per_us,1089.7
+rdr_power,bench_window_end_ns,14455.6
+rdr_power,bench_window_start_ns,11724.6
+rdr_power,cell_area_um2,2689.59
+rdr_power,core_area_um2,243285
+rdr_power,die_area_um2,247071
+rdr_power,excepted_endpoints,1724
+rdr_power,exceptions,28
+rdr_power,hold_slack_ns,0.009821
+rdr_power,max_delays_ns,10.889
+rdr_power,period_ns,0.889
+rdr_power,power_mw,171.823
+rdr_power,setup_slack_ns,0.014946
+rdr_power,synth_cells,8549
+rdr_power,timed_endpoints,20454
+rdr_power,top_own_power_mw,15.2019
+rdr_power,wire_length_um,409463
 rdr_spare,bench_latency_cycles,17
 rdr_spare,bench_verdicts_per_us,1089.7
 rdr_spare,bench_window_end_ns,13095.4
@@ -164,37 +198,3 @@ rdr_spare,setup_slack_ns,0.017635
 rdr_spare,synth_cells,8528
 rdr_spare,timed_endpoints,20258
 rdr_spare,wire_length_um,411378
-rdr_bank_power,bench_latency_cycles,17
-rdr_bank_power,bench_verdicts_per_us,1089.7
-rdr_bank_power,bench_window_end_ns,14455.6
-rdr_bank_power,bench_window_start_ns,11724.6
-rdr_bank_power,cell_area_um2,4483.51
-rdr_bank_power,core_area_um2,24693
-rdr_bank_power,die_area_um2,25376.5
-rdr_bank_power,excepted_endpoints,0
-rdr_bank_power,exceptions,2
-rdr_bank_power,hold_slack_ns,0.012137
-rdr_bank_power,period_ns,0.889
-rdr_bank_power,power_mw,19.5776
-rdr_bank_power,setup_slack_ns,0.095121
-rdr_bank_power,synth_cells,14573
-rdr_bank_power,timed_endpoints,37276
-rdr_bank_power,wire_length_um,310500
-rdr_power,bench_latency_cycles,17
-rdr_power,bench_verdicts_per_us,1089.7
-rdr_power,bench_window_end_ns,14455.6
-rdr_power,bench_window_start_ns,11724.6
-rdr_power,cell_area_um2,2976.61
-rdr_power,core_area_um2,243285
-rdr_power,die_area_um2,247071
-rdr_power,excepted_endpoints,1724
-rdr_power,exceptions,28
-rdr_power,hold_slack_ns,0.009612
-rdr_power,max_delays_ns,10.889
-rdr_power,period_ns,0.889
-rdr_power,power_mw,172.689
-rdr_power,setup_slack_ns,0.016497
-rdr_power,synth_cells,8549
-rdr_power,timed_endpoints,20454
-rdr_power,top_own_power_mw,16.0683
-rdr_power,wire_length_um,450682
