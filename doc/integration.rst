@@ -1536,7 +1536,7 @@ every cycle and the chains keep their lengths.
      - the 8 SRAM clock pins and 742 stage flops
    * - top
      - 12 station gates in the RTL, which the layout copies to the leaves
-       of the top's tree as 109 gates of at most 16 flops
+       of the top's tree as 98 gates of at most 16 flops (the release run)
      - the 1,148 request and update flops of the four stations
 
 A request port of a bank now holds the last request of its position
@@ -1547,10 +1547,10 @@ while their valid is low, as before.
 The hand-off power of release 1.6 is taken over the bench's steady window
 at the typical corner (run record Release 1.6): 19.58 mW a bank, 13.60 mW
 of it the ``macro_mw`` adder of the SRAMs and 3.31 mW their clock pins, and
-172.69 mW for the block, of which the top's own cells draw 16.07 mW.
+171.82 mW for the block, of which the top's own cells draw 15.20 mW.
 Release 1.5 drew 43.87 mW a bank over the same window. The SRAM figures are
 estimates on the kit's abstract SRAM model. At that power the static drop
-is 0.26% on each rail inside a bank and 0.74% (VDD) and 0.90% (VSS) in the
+is 0.26% on each rail inside a bank and 0.78% (VDD) and 0.86% (VSS) in the
 top's grid, within 1.5% at each level.
 
 .. figure:: images/rdr_bank_gated.png
@@ -1565,9 +1565,37 @@ Because the bank's registers now lie about 19 ps later in its own tree, the
 top brings each bank's clk pin that much earlier, and the hub's delay line
 has six cells in place of four (run record Release 1.6 layouts). A
 station's gated registers are clocked through copies of its gate at the
-leaves of the top's tree, and the spine's request hops to position 3 carry
-more hold buffers than in release 1.5, which takes them to 67 to 70% of the
-period.
+leaves of the top's tree.
+
+Two steps of the top's flow are release 1.6's own (run record Release 1.6
+layouts, section Second round of the top). After the global route, every
+hold buffer that leaves at least 30 ps of hold on the worst path through it
+is taken out, in rounds (``flow/gated/hold_trim.tcl``): the repairs before
+it had padded paths that later setup repairs slowed again, among them the
+joined responses of all positions ahead of the hub's return registers,
+which position 0's station, clocked 116 ps ahead of the hub at the fast
+corner, needs. And the spine hops' repair on the global routes sizes cells
+only, since the dense inverter chains that it built there routed about
+200 ps slower than the global route's estimate on the update bus. With
+both, every hop to position 3 takes at most 60% of the period and the top
+holds 14,854 cells (the plan's 16,000).
+
+.. figure:: images/top_routed_gated.png
+   :width: 100%
+
+   The routed top of release 1.6, drawn by ``make gated-image-route-top``
+   from the final DEF of its second release run, which the release run
+   rebuilt byte for byte. The hub column stands at the west, the spine
+   between the bank rows, and position 3's station at its east end.
+
+For the project's own proof of the routed top, the proof's netlist joins
+each station gate's copies into one gate again, once a script has checked
+that every copy has the gate's enable and test enable and is fed from
+``clk`` through buffers alone (``flow/gated/eq_gate_merge.tcl``, tested on
+good and bad netlists by ``make test-eq-gate-merge``). The checker reads
+clock buffers as wires, so under its clock model the copies are that one
+gate; without the join it paired none of them with the RTL's gates and
+ended undecided.
 
 Sign-off status
 ---------------
@@ -1579,12 +1607,13 @@ bank's run (``signoff/reports/rdr_bank_power/summary.txt``) gives SIGNOFF
 PASS with +95.1/+12.1 ps of setup and hold, 19.58 mW over the steady window
 and a static drop of 0.26%, and the top's run over it
 (``signoff/reports/rdr_power/summary.txt``) gives SIGNOFF PASS with
-+16.5/+9.6 ps, 172.69 mW and 0.74%/0.90%. Flat timing of both levels
-passes in both modes (+19.6/+12.1 ps in func, +8.6 ps of hold in shift),
-the ingress window is +16.6/+15.7 ps, and the SRAM clock activity and the
-new gates' enable timing pass. The spine hops to position 3 (up to 69.5%
-of the period), the top's cell count against the plan and the project's
-own proof of the routed top do not pass.
++14.9/+9.8 ps, 171.82 mW (15.20 mW of the top's own cells) and
+0.78%/0.86%. Flat timing of both levels passes in both modes (+18.6/+10.6
+ps in func, +9.8 ps of hold in shift), the ingress window is +15.0/+15.2
+ps, the spine hops to position 3 take at most 60% of the period, the top
+holds 14,854 cells, both routed netlists are proved equal to the RTL, and
+the SRAM clock activity, the new gates' enable timing and the views'
+read-back pass.
 
 Release 1.5 is built by one ``make signoff`` that lays out release 1.4's
 two levels, makes reason code 13 in the bank's metal layers, and runs both

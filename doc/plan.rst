@@ -1012,7 +1012,7 @@ registers by the gate's delay. The enables come from registers (the valids
 and the SRAM access enables) or, at a station and at the bank's input
 stages, from the request ports with the station's decode. On the flat
 design and the sign-off extraction at the slow corner (run record Release
-1.6, section Own checks again):
+1.6, the second release run):
 
 .. list-table:: Worst setup slack of each new gate's enable
    :header-rows: 1
@@ -1024,17 +1024,17 @@ design and the sign-off extraction at the slow corner (run record Release
    * - SRAM gates, ``u_perm``
      - +199.0 to +325.6
    * - ``u_inst`` input, compare and select gates
-     - +390.2, +508.3, +385.8
+     - +394.4, +508.3, +385.8
    * - ``u_perm`` input and compare gates
-     - +308.3, +508.7
+     - +312.6, +508.7
    * - ``u_entitle`` input, compare and check gates
-     - +343.9, +511.7, +500.6
+     - +348.2, +511.7, +500.6
    * - ``u_phase/u_read_gate``, ``u_update/u_input_gate``
-     - +396.2, +409.3
+     - +396.2, +408.3
    * - station request gates, over their copies
-     - +263.6 to +391.3
+     - +324.3 to +462.2
    * - station update gates, over their copies
-     - +237.9 to +366.6
+     - +267.1 to +386.4
 
 The bank's figures are the worst over the eight banks.
 
@@ -1083,11 +1083,13 @@ like one with it, and is an estimate.
      - 15.4
      -
 
-The release run measured 19.58 mW a bank and 16.07 mW for the top's own
+The release run measured 19.58 mW a bank and 15.20 mW for the top's own
 cells: the bank saved more than expected, because the logic behind the
-gated stages stops toggling too, and the top less, because its hold and
-repair buffers grew by 0.72 mW (run record Power of release 1.6 against
-release 1.5).
+gated stages stops toggling too, and the top as expected. The first
+release run's top drew 16.07 mW, because its hold and repair buffers grew
+by 0.72 mW; the second layout of the top trims the hold buffers with hold
+to spare after the global route and holds fewer buffers than release 1.5
+(run record Power of release 1.6 against release 1.5).
 
 Sign-off names
 --------------

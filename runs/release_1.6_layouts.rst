@@ -155,14 +155,86 @@ slow corner, against the plan's limit of 65% and release 1.5's worst of
      - 618 (70%)
      - 543 (61%)
 
-The setup slack of the request hops is still about 300 ps, and that of the
-response hops 25 to 47 ps. The worst request path, from ``u_hash.inst_key``
-to ``u_tap3/inst_req_key``, holds five hold buffers, 205 ps in all. The
-cause is inferred and was not shown by a run of its own: a station's gated
-register is now clocked through its gate's copy, fed one level above its
-leaf, so the common part of its clock path with the hub's register ends
-higher up the tree, and the derated hold check at the fast corner asks for
-more delay than release 1.5's did. The plan's remedy for a
-hop over 65%, a mid-spine station on both response legs, would make the
-latency 19 cycles, which release 1.6 must keep at 17, so the hops stand as
-a miss of the spine check. The top's sign-off timing passes.
+The first release record put this down, without a run of its own, to the
+station gates' copies making the derated hold check at the stations
+stricter. The trials below read the paths and show another cause.
+
+Second round of the top
+-----------------------
+
+These trials read t7 (the first release run's top) stage by stage and were
+built each in a checkout and build of its own, with release 1.6's bank as
+released (its DEF has the bytes of the release run's), at the top's four
+threads. Their figures are the flow's, and the spine report's and size
+check's on the flow's extraction; sign-off figures are from ``signoff run
+signoff/rdr_power.toml --only slack,electrical`` on each.
+
+What t7 shows:
+
+- **Hold buffers with hold to spare.** On t7's global routes, 2,301 of its
+  3,590 hold buffers had over 60 ps of hold slack beyond their own delay on
+  the worst path through them at the fast corner, and 406 more 30 to 60 ps;
+  the hold slack of the worst request path to position 3, through five hold
+  buffers, was 105 to 159 ps at each. The hold repairs after the tree and
+  the global route pad every end as it stands then, and the setup repairs
+  that follow them (the spine hops' aims among them) slow many of those
+  paths again. By the worst path through them the buffers stood on the
+  ingress paths (677), the verdict outputs (401), the response paths from
+  position 0 to the hub's return registers (about 700) and the paths from
+  the banks into the stations. Position 0's station is clocked 116 ps
+  ahead of the hub's return registers at the fast corner, and its response
+  paths took hold buffers where the responses of all four positions join
+  ahead of those registers, so that the hops from position 3 carried them
+  too.
+- **A dense chain on the update bus.** The update bus's worst path to
+  position 3 had six buffers (``BUFx12f``, ``BUFx6f``) about 90 um apart
+  after the tree; the spine hops' repair on the global routes replaced them
+  by 19 ``INVx8`` 28.5 um apart, which the global route's estimate gave
+  447 ps. Routed, the chain's nets took 1,013 um of wire for 604 um between
+  their pins (more jogs between ``M4`` and the cells' pins), the hop took
+  654 ps, and the routed repair, which only resized cells on the crowded
+  wires, brought it to 606 to 613 ps.
+- The top gains 4,750 cells between the tree and the global route (14,297
+  to 19,046 with the spares): the flow's hold repair after the global
+  route put in 1,687 hold buffers, the spine hops' repair a net 1,871
+  buffers and its own and the hook's hold repairs 1,161 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+     - cause
+     - change
+   * - t8, hold trim on the global routes
+     - 1,543 of 3,590 hold buffers taken out, hold met everywhere after it
+       with no buffer added; setup +25.8 ps, hold +8.7 ps, 17,239 cells
+       (flow); sign-off setup +17.5 ps, hold +10.0 ps; hops to position 3
+       531 to 568 ps, but the update hop 606 ps (68%)
+     - the dense chain on the update bus (above)
+     - first, the spine aims on the data path alone
+   * - t9, t8 with the spine aims on the data path alone
+       (``SPINE_AIM_LATENCY=0``)
+     - the tree's step put 1,176 buffers on the hops, the global route's
+       setup fell to -38.9 ps, the update hop stayed at 608 ps (68%), hold
+       +5.0 ps (flow)
+     - the aims change which hops are repaired, not the chain
+     - back to t8's aims, and no buffering in the spine repair on the
+       global routes
+   * - t10, t8 with the spine repair on the global routes sizing cells only
+     - 1,257 hold buffers taken out; setup +25.9 ps, hold +6.0 ps, 14,854
+       cells (flow); sign-off setup +17.1 ps, hold +9.8 ps; every hop to
+       position 3 at 496 to 531 ps (56 to 60%), spine check 0 failures,
+       size check 0 failures; the routed proof, with the gates' copies
+       joined, equivalent; but the ingress window setup +17.2 ps, hold
+       +13.0 ps on sign-off's extraction
+     - the window is 30.2 ps wide, and the routed window repair kept setup
+       at its aim of 18 ps and hold 2.8 ps short of its aim of 17
+     - both window aims at 16 ps
+   * - t11, t10 with both window aims at 16 ps
+     - window setup +15.0 ps, hold +15.2 ps on sign-off's extraction;
+       setup +24.0 ps, hold +8.2 ps, 14,854 cells (flow); sign-off setup
+       +14.9 ps, hold +9.8 ps; hops as in t10
+     -
+     - released; the second and third release runs rebuilt its final DEF
+       and netlist byte for byte (run record Release 1.6)
