@@ -381,6 +381,7 @@ clean:
 -include flow/spare.mk
 -include flow/metal.mk
 -include flow/gated.mk
+-include flow/tall.mk
 -include flow/gated/tests.mk
 -include flow/gated/checks.mk
 -include flow/gated/phase_tests.mk

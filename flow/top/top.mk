@@ -1,6 +1,10 @@
 TOP := $(BUILD)/top
 TOP_STAMPS := $(TOP)/stamps
 TOP_FLOW := flow/top
+# the layout's configuration and the channel check; the tall outline gives
+# its own (flow/tall.mk)
+TOP_CONFIG ?= $(TOP_FLOW)/config.mk
+TOP_CHANNEL_CHECK ?= $(TOP_FLOW)/channels.tcl
 TOP_THREADS ?= 4
 # the sign-off run's own parallel jobs, which leave the layout as it is
 TOP_SIGNOFF_THREADS ?= 8
@@ -48,7 +52,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/rdr/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/rdr/base
 TOP_REPORTS := $(TOP)/reports
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(TOP_WORK) \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
 	BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW)) BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST)) \
 	BANK_TYPICAL_LIB=$(abspath $(TOP_BANK_TYPICAL)) BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
@@ -59,7 +63,7 @@ top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,pins.tcl scan_swap.tcl place_banks.tcl regions.tcl pdn.tcl) tools/top_ports.tcl
 $(TOP_STAMPS)/floorplan.md5: $(TOP_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(FLOW_GRADE_SCRIPTS) $(FLOW_GRADE_TOP_SCRIPTS),$(TOP_DONT_USE) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_FAST) $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS) $(FLOW_GRADE_SCRIPTS) $(FLOW_GRADE_TOP_SCRIPTS),$(TOP_DONT_USE) $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_TOP_SETTINGS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
 	rm -rf $(TOP_WORK) $(TOP_REPORTS)
@@ -404,7 +408,7 @@ size-check-top: $(TOP_RESULTS)/6_final.gds
 		SIZE_TOLERANCE=10 SIZE_SLVT=28 \
 		SIZE_DONT_USE="$(TOP_SIZE_DONT_USE)" SIZE_SYNTH_NETLIST=$(TOP_NETLIST) SIZE_DONT_USE_ALLOWED=$(TOP_DONT_USE_ALLOWED) tclsh $(TOP_FLOW)/size_check.tcl > $(TOP_CHECKS)/size.log 2>&1 || true
 	CHANNEL_DEF=$(TOP_RESULTS)/6_final.def CHANNEL_LEF=$(TOP_BANK_LEF) CHANNEL_WIDEST=12 \
-		tclsh $(TOP_FLOW)/channels.tcl > $(TOP_CHECKS)/channels.log 2>&1 || true
+		tclsh $(TOP_CHANNEL_CHECK) > $(TOP_CHECKS)/channels.log 2>&1 || true
 	$(if $(SPARE_TOP_PLAN),$(call spare_check,$(SPARE_TOP_PLAN),$(TOP_RESULTS)/6_final.def,$(filter-out %fakeram_256x128.lef %fakeram_256x64.lef,$(BANK_LEFS)) $(abspath $(TOP_BANK_LEF)),$(TOP_DONT_USE),$(TOP_CHECKS)/spare.log) || true)
 	@cat $(TOP_CHECKS)/size.log $(TOP_CHECKS)/channels.log $(if $(SPARE_TOP_PLAN),$(TOP_CHECKS)/spare.log)
 	@grep -q "^size: 0 failures" $(TOP_CHECKS)/size.log && grep -q "^channel: 0 failures" $(TOP_CHECKS)/channels.log \

@@ -1,0 +1,141 @@
+# Release 1.7: a second top level, the tall outline (design plan, section
+# Tall outline), over release 1.6's bank byte for byte, with the same
+# function, ports, clocks and modes. Its RTL patch stands in eco/tall and
+# goes into a fourth copy, build/tall/src, which is release 1.6's copy with
+# it applied. The tall top is laid out under build/tall by the strip's flow
+# with its own configuration and the scripts of flow/tall, reads release
+# 1.6's bank from build/gated, and is signed off on signoff/rdr_tall.toml.
+TALL := $(BUILD)/tall
+TALL_STAMPS := $(TALL)/stamps
+TALL_SRC := $(TALL)/src
+TALL_PATCHES := $(sort $(wildcard eco/tall/*.patch))
+
+$(TALL_STAMPS)/src.md5: FORCE
+	$(call stamp,$(ECO_COPIED_FILES) $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(TALL_PATCHES),$(ECO_COPIED))
+
+$(TALL_SRC)/patched: $(TALL_STAMPS)/src.md5 $(GATED_SRC)/patched
+	rm -rf $(TALL_SRC)
+	mkdir -p $(TALL_SRC)
+	cp -r $(addprefix $(GATED_SRC)/,$(ECO_COPIED)) $(TALL_SRC)/
+	$(foreach patch,$(TALL_PATCHES),patch -s -p1 -d $(TALL_SRC) < $(patch) &&) true
+	@! find $(TALL_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	printf '%s\n' $(TALL_PATCHES) > $@
+
+.PHONY: tall-src
+tall-src: $(TALL_SRC)/patched
+
+TALL_TOP := $(TALL)/top
+TALL_TOP_SIGNOFF := $(BUILD)/signoff/rdr_tall
+TALL_SDC_DIR := $(TALL_SRC)/constraints/$(GRADE)
+TALL_TOP_RTL := $(addprefix $(TALL_SRC)/,$(TOP_RTL))
+TALL_BANK_RTL := $(addprefix $(TALL_SRC)/,$(BANK_RTL))
+
+# The tall top takes release 1.6's top settings, but for the clock trunk's
+# hook, the spare plan and the scan walk, which are the tall outline's, and
+# the trunk's trims, which follow from its own arrivals:
+# - positions 0 and 2 stand next to the hub column on their spines, and get
+#   the four delay cells ahead of their taps that the grade gives the
+#   strip's position 0 (CLOCK_TAP_DELAYS);
+# - the hub's delay line has release 1.6's six cells.
+TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=4,0,4,0 CLOCK_HUB_DELAY=6
+TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=%,\
+	$(GRADE_TOP_SETTINGS) $(SPARE_TOP_SETTINGS) $(GATED_TOP_SETTINGS)) \
+	PRE_CTS_TCL=$(abspath flow/tall/cts_pre.tcl) SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) \
+	SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS)
+TALL_SCRIPTS := $(sort $(wildcard flow/tall/*.tcl))
+
+# The bank is release 1.6's: its views, GDS, DEF and netlist are read from
+# release 1.6's build, which make builds first, and no bank target is made
+# in the tall build.
+TALL_BANK_FILES := TOP_BANK_VIEWS=$(GATED_BANK)/views TOP_BANK_GDS=$(GATED_BANK)/final/rdr_bank.gds \
+	TOP_BANK_DEF=$(GATED_BANK)/final/rdr_bank.def CHECK_BANK_NETLIST=$(GATED_BANK)/final/rdr_bank.v
+TALL_SETTINGS := BUILD=$(TALL) SDC_DIR=$(TALL_SDC_DIR) \
+	BANK_RTL="$(TALL_BANK_RTL)" TOP_RTL="$(TALL_TOP_RTL)" $(TALL_BANK_FILES) \
+	TOP_CONFIG=flow/tall/config.mk TOP_CHANNEL_CHECK=flow/tall/channels.tcl \
+	FLOW_GRADE_SETTINGS="$(GRADE_FLOW_SETTINGS)" FLOW_GRADE_TOP_SETTINGS="$(TALL_TOP_SETTINGS)" \
+	FLOW_GRADE_SCRIPTS="$(SPARE_SCRIPTS)" FLOW_GRADE_TOP_SCRIPTS="$(SPARE_TOP_SCRIPTS) $(GATED_TOP_SCRIPTS) $(TALL_SCRIPTS)" \
+	SPARE_TOP_PLAN=flow/tall/spare_plan.tcl \
+	THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
+	TOP_SIGNOFF=$(TALL_TOP_SIGNOFF) BANK_PARASITICS=$(GATED_BANK_SIGNOFF)/parasitics \
+	TOP_PARASITICS=$(TALL_TOP_SIGNOFF)/parasitics HANDOFF_SDC_DIR=$(TALL_SDC_DIR) \
+	TOP_SIZE_DONT_USE="$(GATED_TOP_SIZE_DONT_USE)"
+TALL_MAKE := $(MAKE) --no-print-directory $(TALL_SETTINGS)
+
+# any target of the top's flow in the tall build: make tall-TARGET
+tall-%: $(TALL_SRC)/patched
+	$(TALL_MAKE) $*
+
+# the tall top's layout, over release 1.6's bank
+.PHONY: top-tall
+top-tall: bank-gated $(TALL_SRC)/patched
+	$(TALL_MAKE) final-top
+
+# sign-off of the tall top; it reads the bank's sign-off run, and its
+# [frozen] table holds it to release 1.6's routed top
+TALL_SIGNOFF_ARGS ?=
+.PHONY: signoff-top-tall
+signoff-top-tall: top-tall | signoff-bank-gated top-gated
+	signoff run signoff/rdr_tall.toml -j $(TOP_SIGNOFF_THREADS) $(TALL_SIGNOFF_ARGS) > $(TALL_TOP)/signoff.log 2>&1; \
+	echo $$? > $(TALL_TOP)/signoff.status
+	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(TALL_TOP)/signoff.log | tail -40
+	@test "$$(cat $(TALL_TOP)/signoff.status)" = 0
+
+# every own check of release 1.6's top on the tall top, each apart, so that
+# one failure leaves the others
+TALL_CHECKS := scan-check-top reset-x-check flat-timing-signoff port-window clock-check-top spine-check-top size-check-top
+.PHONY: checks-tall checks-tall-own checks-tall-equivalence views-top-tall
+checks-tall: checks-tall-own checks-tall-equivalence
+
+checks-tall-own: $(TALL_SRC)/patched
+	$(TALL_MAKE) -k $(TALL_CHECKS) CHECK_STAGE=6_final
+
+checks-tall-equivalence: export EQ_NETLIST_EDIT = $(abspath flow/gated/eq_gate_merge.tcl)
+checks-tall-equivalence: $(TALL_SRC)/patched
+	$(TALL_MAKE) equivalence-top
+
+# the tall top's views, from its sign-off run, and their read-back
+views-top-tall: $(TALL_SRC)/patched
+	$(TALL_MAKE) views-top check-views-top
+
+.PHONY: signoff-tall
+signoff-tall: signoff-top-tall
+	$(MAKE) --no-print-directory -k checks-tall views-top-tall
+
+# hand-off views of the tall top with release 1.6's bank, by release 1.1's
+# rule in the tall build
+TALL_HANDOFF := $(TALL)/handoff
+.PHONY: handoff-tall
+handoff-tall: $(TALL_SRC)/patched
+	@test -s $(TALL_TOP)/views/rdr.lef || { echo "handoff: no tall top views; run make signoff first"; exit 1; }
+	$(TALL_MAKE) handoff-tall-views HANDOFF=$(TALL_HANDOFF)
+
+.PHONY: handoff-tall-views
+handoff-tall-views:
+	@$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_newer,$(TOP_PARASITICS)/$(corner).spef,$(TOP_RESULTS)/6_final.gds) &&) true
+	rm -rf $(HANDOFF).new
+	mkdir -p $(HANDOFF).new/rdr_bank $(HANDOFF).new/rdr
+	@echo "md5  view  source" > $(HANDOFF).new/manifest.txt
+	$(call handoff_view,rdr_bank/rdr_bank.gds,$(TOP_BANK_GDS))
+	$(call handoff_view,rdr_bank/rdr_bank.lef,$(TOP_BANK_LEF))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,rdr_bank/rdr_bank_$(corner).lib,$(TOP_BANK_VIEWS)/rdr_bank_$(corner).lib))
+	$(call handoff_view,rdr_bank/rdr_bank.v,$(CHECK_BANK_NETLIST))
+	$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_view,rdr_bank/rdr_bank_$(corner).spef,$(BANK_PARASITICS)/$(corner).spef))
+	$(call handoff_view,rdr_bank/rdr_bank.sdc,$(BANK_SDC))
+	$(call handoff_view,rdr/rdr.gds,$(TOP_RESULTS)/6_final.gds)
+	$(call handoff_view,rdr/rdr.lef,$(TOP_VIEWS)/rdr.lef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,rdr/rdr_$(corner).lib,$(TOP_VIEWS)/rdr_$(corner).lib))
+	$(call handoff_view,rdr/rdr.v,$(TOP_RESULTS)/6_final.v)
+	$(call handoff_view,rdr/rdr_flat.v,$(CHECK_BANK_NETLIST) $(TOP_RESULTS)/6_final.v)
+	$(foreach corner,$(HANDOFF_EXTRACTIONS),$(call handoff_view,rdr/rdr_$(corner).spef,$(TOP_PARASITICS)/$(corner).spef))
+	$(foreach mode,func shift,$(call handoff_view,rdr/rdr_$(mode).sdc,$(HANDOFF_SDC_DIR)/rdr_$(mode).sdc))
+	flow/handoff_note.sh $(TOP_RESULTS)/6_final.v > $(HANDOFF).new/README.txt
+	@echo "$$(md5sum < $(HANDOFF).new/README.txt | cut -c1-32)  README.txt  flow/handoff_note.sh $(TOP_RESULTS)/6_final.v" >> $(HANDOFF).new/manifest.txt
+	@test $$(grep -c "^module " $(HANDOFF).new/rdr/rdr_flat.v) -eq 2 || { echo "handoff: rdr_flat.v must hold two modules"; exit 1; }
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).new $(HANDOFF)
+	@cat $(HANDOFF)/manifest.txt
+
+# pictures of the placed and the routed tall top
+.PHONY: image-tall
+image-tall: $(TALL_SRC)/patched
+	$(TALL_MAKE) image-route-top
