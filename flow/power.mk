@@ -11,6 +11,7 @@ power-sources:
 	$(POWER_SOURCES) write bank signoff/rdr_bank_eco.toml
 	$(POWER_SOURCES) write top signoff/rdr_1125.toml
 	$(POWER_SOURCES) write bank signoff/rdr_bank_1125.toml
+	$(POWER_SOURCES) write tall signoff/rdr_tall.toml
 
 .PHONY: check-power-sources
 check-power-sources:
@@ -21,6 +22,7 @@ check-power-sources:
 	$(POWER_SOURCES) check bank signoff/rdr_bank_eco.toml || status=1; \
 	$(POWER_SOURCES) check top signoff/rdr_1125.toml || status=1; \
 	$(POWER_SOURCES) check bank signoff/rdr_bank_1125.toml || status=1; \
+	$(POWER_SOURCES) check tall signoff/rdr_tall.toml || status=1; \
 	exit $$status
 
 # the check must fail on a copy with one point moved, and on lists written

@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP_PDN = ROOT / "flow/top/pdn.tcl"
 BANK_PDN = ROOT / "flow/bank/pdn.tcl"
 TOP_CONFIG = ROOT / "flow/top/config.mk"
+TALL_CONFIG = ROOT / "flow/tall/config.mk"
 BANK_CONFIG = ROOT / "flow/bank/config.mk"
 SCRIPT = "flow/power_sources.py"
 END_MARK = "# end of generated sources"
@@ -20,6 +21,7 @@ END_MARK = "# end of generated sources"
 # feed that the supply model assumes at each level
 FEEDS = {
     "top": {"feed_pitch": "43.2", "strap_step": 4, "ground_strap": 2, "feed_points": 3, "point_spacing": "6"},
+    "tall": {"feed_pitch": "43.2", "strap_step": 4, "ground_strap": 2, "feed_points": 3, "point_spacing": "6"},
     "bank": {"feed_pitch": "10.8", "strap_step": 1, "ground_strap": 0, "feed_points": 1, "point_spacing": "0"},
 }
 
@@ -121,13 +123,14 @@ def level_sources(level, feed):
     if feed["feed_points"] > 1 and spacing <= 0:
         raise SourceError("the points of one feed need a positive spacing")
 
-    if level == "top":
-        # M9 runs north-south, and the chip's grid joins it from above
+    if level in ("top", "tall"):
+        # M9 runs north-south, and the chip's grid joins it from above; the
+        # tall outline has the strip's grid in its own outline
         layer = "M9"
         grid = stripe(TOP_PDN, "core", layer)
         bank_die = area(make_variables(BANK_CONFIG, {}), "DIE_AREA")
         known = {"BANK_WIDTH": um(bank_die[2] - bank_die[0]), "BANK_HEIGHT": um(bank_die[3] - bank_die[1])}
-        core = area(make_variables(TOP_CONFIG, known), "CORE_AREA")
+        core = area(make_variables(TALL_CONFIG if level == "tall" else TOP_CONFIG, known), "CORE_AREA")
         across = strap_centres(grid, core[0], core[2])
         # VDD and VSS feeds are half a feed pitch apart along the straps
         starts = {"VDD": pitch // 2, "VSS": 0}
@@ -155,7 +158,7 @@ def level_sources(level, feed):
         for centre in along[net]:
             for strap in straps:
                 for offset in offsets:
-                    if level == "top":
+                    if level in ("top", "tall"):
                         rows.append((centre, strap, centre + offset))
                     else:
                         rows.append((strap, centre + offset, strap))
