@@ -36,13 +36,21 @@ TALL_BANK_RTL := $(addprefix $(TALL_SRC)/,$(BANK_RTL))
 # - positions 0 and 2 stand next to the hub column on their spines, and get
 #   the four delay cells ahead of their taps that the grade gives the
 #   strip's position 0 (CLOCK_TAP_DELAYS);
-# - the hub's delay line has release 1.6's six cells.
-TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=4,0,4,0 CLOCK_HUB_DELAY=6
-TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=%,\
+# - the hub's delay line has five cells, one fewer than release 1.6's: on
+#   the first tall layouts six put the hub 1 ps ahead of the stations'
+#   common arrival at the slow corner, before the return leg gained the tap
+#   cell at its start.
+TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=4,0,4,0 CLOCK_HUB_DELAY=5
+# - after release 1.6's hook after the tree, the request stations' hops into
+#   their banks are repaired towards 33% of the period (flow/tall/cts_post.tcl)
+TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% POST_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=%,\
 	$(GRADE_TOP_SETTINGS) $(SPARE_TOP_SETTINGS) $(GATED_TOP_SETTINGS)) \
-	PRE_CTS_TCL=$(abspath flow/tall/cts_pre.tcl) SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) \
-	SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS)
-TALL_SCRIPTS := $(sort $(wildcard flow/tall/*.tcl))
+	PRE_CTS_TCL=$(abspath flow/tall/cts_pre.tcl) POST_CTS_TCL=$(abspath flow/tall/cts_post.tcl) BANK_HOP_AIM=0.33 \
+	SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS)
+# the layout's scripts, whose content the stamps hold; the checks' scripts
+# of the folder are not among them
+TALL_CHECK_SCRIPTS := flow/tall/channels.tcl flow/tall/check_floorplan.tcl flow/tall/clock_arrivals.tcl
+TALL_SCRIPTS := $(sort $(filter-out $(TALL_CHECK_SCRIPTS),$(wildcard flow/tall/*.tcl)))
 
 # The bank is release 1.6's: its views, GDS, DEF and netlist are read from
 # release 1.6's build, which make builds first, and no bank target is made
@@ -139,3 +147,18 @@ handoff-tall-views:
 .PHONY: image-tall
 image-tall: $(TALL_SRC)/patched
 	$(TALL_MAKE) image-route-top
+
+# clock arrivals of the hub, the ingress registers, each station and each
+# bank's registers at both corners, on a stage of the tall top
+.PHONY: clock-arrivals-tall
+clock-arrivals-tall: $(TALL_SRC)/patched
+	$(TALL_MAKE) clock-arrivals-top
+
+.PHONY: clock-arrivals-top
+clock-arrivals-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
+	mkdir -p $(TOP_CHECKS)
+	$(foreach corner,slow fast,$(call top_run,flow/tall/clock_arrivals.tcl,arrivals_$(corner)_func,CORNERS=$(corner) \
+		CHECK_MODE=func CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=$(abspath $(SDC_DIR)/rdr_func.sdc)) && \
+		cp $(TOP_LOGS)/arrivals_$(corner)_func.log $(TOP_CHECKS)/arrivals_$(corner)_$(CHECK_STAGE).log &&) true
+	@grep -h "^arrival" $(TOP_CHECKS)/arrivals_*_$(CHECK_STAGE).log
+	@! grep -q -h "^arrival fail" $(TOP_CHECKS)/arrivals_*_$(CHECK_STAGE).log

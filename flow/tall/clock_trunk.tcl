@@ -7,10 +7,12 @@
 # that the tree builder balances the banks' clk pins against the stations;
 # the two spines mirror each other about the fork, so each position has its
 # twin on the other spine at the same distance. The hub is fed back from the
-# north branch TALL_CLOCK_RETURN um after the fork, measured along the
-# branch, through a return leg of the trunk's own cells, whose delay scales
-# from corner to corner as the positions' does, and CLOCK_HUB_DELAY small
-# buffers that trim it.
+# north branch's stage that feeds position 0's tap, through a return leg of
+# the trunk's own cells, whose delay scales from corner to corner as the
+# positions' does, and CLOCK_HUB_DELAY small buffers that trim it. Fed from
+# a stage of its own further along, the leg gave the north branch one stage
+# more than the south one and put position 1 38 ps behind position 3 at the
+# slow corner.
 set block [ord::get_db_block]
 set trunk_cell BUFx24_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
@@ -128,7 +130,8 @@ for {set i 0} {$i < $::env(CLOCK_HUB_DELAY)} {incr i} {
     set head [stage $delay_cell [list [input_of $head]] [expr {$hub_x + 4.0}] $hub_y clock_hub_delay]
     lappend cells $head
 }
-set return_distance $::env(TALL_CLOCK_RETURN)
+set return_point [lindex [dict get $stops A] 0]
+set return_distance [lindex $return_point 0]
 lassign [point_at [dict get $branches A] $return_distance] return_x return_y
 # the leg runs 4 um beside the branch: west of it up the hub column, north of
 # it along the spine
@@ -149,7 +152,14 @@ for {set i 1} {$i < $count} {incr i} {
     set head [stage $trunk_cell [list [input_of $head]] {*}[point_at $leg [expr {$i * $leg_length / $count}]] clock_return]
     lappend cells $head
 }
-dict lappend stops A [list $return_distance [list [input_of $head]]]
+# The leg starts with a tap cell at the branch, so that the branch's stage
+# sees one input pin and not the leg's first wire: that wire, up to a stage
+# pitch long, put spine A's positions 10 to 17 ps behind spine B's at the
+# slow corner.
+set head [stage $tap_cell [list [input_of $head]] {*}[lindex $leg end] clock_return]
+lappend cells $head
+# the leg hangs on position 0's stop, the first on the north branch
+dict set stops A [lreplace [dict get $stops A] 0 0 [list $return_distance [concat [lindex $return_point 1] [list [input_of $head]]]]]
 
 # clock gates of the hub, fed ahead of the hub's tap
 foreach pin [dict get $sinks gate] {
@@ -206,5 +216,5 @@ foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
     lappend clock_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]]
 }
 set ::clock_tree_nets $clock_nets
-utl::info FLW 942 [format "clock trunk: %d cells, fork at (%.0f, %.0f) um, taps %s, the hub at (%.0f, %.0f) fed back from %.0f um along the north branch through %d delay cells" \
+utl::info FLW 942 [format "clock trunk: %d cells, fork at (%.0f, %.0f) um, taps %s, the hub at (%.0f, %.0f) fed back from position 0's stage %.0f um along the north branch through %d delay cells" \
     [llength $cells] $trunk_x $port_y [join $tap_points ", "] $hub_x $hub_y $return_distance $::env(CLOCK_HUB_DELAY)]

@@ -38,6 +38,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
 BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BANK_LEF))
 BANK_WIDTH := $(word 1,$(BANK_SIZE))
 BANK_HEIGHT := $(word 2,$(BANK_SIZE))
+# The hub column keeps the strip's 30.24 um. The plan allows 36 um for the
+# trunks, but on the global routes the 25 to 50 gcell edges over the
+# router's adjusted capacity all kept free tracks at 30.24 um, as the
+# strip's 65 did, and a 36 um column gave as many.
 export TOP_HUB_WIDTH = 30.24
 export TOP_CHANNEL = 10.0
 export TOP_SPINE_HEIGHT = 30.24
@@ -77,15 +81,14 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree
 # As in the strip, but the trunk forks in the hub column, north to spine A
-# and south to spine B (flow/tall/clock_trunk.tcl). The hub is fed back from
-# the north branch TALL_CLOCK_RETURN um after the fork, measured along the
-# trunk, through a leg of trunk cells and CLOCK_HUB_DELAY delay cells.
+# and south to spine B (flow/tall/clock_trunk.tcl), and the hub is fed back
+# from the north branch's stage at position 0 through a return leg and
+# CLOCK_HUB_DELAY delay cells.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(STRIP_FLOW)/cts_post.tcl
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/rdr_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CTS_SETTINGS = $(PROJECT_ROOT)/tools/top_cts.tcl
-export TALL_CLOCK_RETURN = 265
 export CLOCK_HUB_DELAY = 4
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

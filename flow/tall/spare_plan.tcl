@@ -4,11 +4,13 @@
 # from it: the hub column west of the banks and the core's north and south
 # edges. The rule is the strip's (integration notes, section Spare cells):
 # every cell of the hub column within 20 um of a cluster's centre
-# (Manhattan), with two columns of clusters at the column's quarter points
-# and rows 22 um apart from 10 um under the north edge down to the south
-# edge, since the hub column's logic, the trunks' buffers and the port
-# registers reach over its whole height. The clusters in the APB band at the
-# north end (the last 30.24 um) clock their flop by pclk, the others by clk.
+# (Manhattan), since the hub column's logic, the trunks' buffers and the
+# port registers reach over its whole height. Two columns of clusters stand
+# at the column's quarter points, at most a quarter of its width from any
+# cell across, and the rows are spread evenly over the core's height at
+# most 21 um apart, which leaves every cell within a quarter width plus
+# 10.5 um of a cluster. The clusters in the APB band at the north end (the
+# last 30.24 um) clock their flop by pclk, the others by clk.
 #
 # A group is {name x y clock masters}: the group's point in um from the
 # top's origin (R0), the clock of its flop, and its masters with their
@@ -35,11 +37,13 @@ if {$spare_bank eq "NULL"} {
 set spare_west_edge [ord::dbu_to_microns [[$spare_bank getBBox] xMin]]
 set spare_column [expr {$spare_west_edge - 1.08 - $spare_left}]
 set spare_apb_band 30.24
-set spare_pitch 22.0
+set spare_rows [expr {int(ceil(($spare_top - $spare_bottom) / 21.0))}]
+set spare_pitch [expr {($spare_top - $spare_bottom) / $spare_rows}]
 
 set spare_groups {}
 set index 0
-for {set y [expr {$spare_top - 10.0}]} {$y > $spare_bottom} {set y [expr {$y - $spare_pitch}]} {
+for {set row 0} {$row < $spare_rows} {incr row} {
+    set y [expr {$spare_top - ($row + 0.5) * $spare_pitch}]
     set clock [expr {$y > $spare_top - $spare_apb_band ? "pclk" : "clk"}]
     foreach quarter {0.25 0.75} {
         set x [expr {$spare_left + $quarter * $spare_column}]
