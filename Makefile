@@ -382,6 +382,7 @@ clean:
 -include flow/metal.mk
 -include flow/gated.mk
 -include flow/tall.mk
+-include flow/tall_ci.mk
 -include flow/gated/tests.mk
 -include flow/gated/checks.mk
 -include flow/gated/phase_tests.mk

@@ -52,8 +52,9 @@ step metal-bench-fails make test-metal-bench
 # release 1.6: the third copy, the function of both configurations, the
 # SRAM clock tests and the mutants' better test, each with its failing
 # case, the activity check failing on release 1.5's bank, the new bank
-# through global placement with its early sign-off run and proof, and the
-# top proof's gate merge with its two bad netlists
+# built whole, whose views the tall top reads, with its checks through
+# global placement, its early sign-off run and proof, and the top proof's
+# gate merge with its two bad netlists
 step gated-src make gated-src
 step function-bank-power signoff run signoff/rdr_bank_power.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank_power.ci
 step function-top-power signoff run signoff/rdr_power.toml --only lock,design,bench -j 12 --out build/signoff/rdr_power.ci
@@ -64,10 +65,20 @@ step phase-table make test-phase-table
 step phase-table-fails make test-phase-table-fails
 step apb-reset make test-apb-reset
 step apb-reset-fails make test-apb-reset-fails
+step bank-gated make bank-gated
 step flow-bank-gated make ci-bank-gated
 step equivalence-bank-gated make equivalence-bank-gated-ci
 step early-bank-gated signoff run signoff/rdr_bank_power.toml --early build/gated/bank/ci/placed.def
 step eq-gate-merge make test-eq-gate-merge
+
+# release 1.7: the fourth copy, the tall top's synthesis and floorplan over
+# release 1.6's bank with the floorplan and scan check, the early sign-off
+# run on that floorplan, and the check failing on a 13 um channel and on a
+# bank of row B-south turned R0
+step tall-src make tall-src
+step flow-tall make ci-tall
+step early-tall signoff run signoff/rdr_tall.toml --early build/tall/top/floorplan.def
+step floorplan-check-tall-fails make test-check-floorplan-tall
 
 step power-sources make check-power-sources
 step power-sources-fails make test-power-sources
