@@ -5,4 +5,10 @@ set -euo pipefail
 list=$1
 top=$2
 shift 2
-exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps -nospecify --threads "${SIM_THREADS:-3}" "$@"
+threads=(--threads "${SIM_THREADS:-3}")
+
+# the build takes threads of its own beyond SIM_THREADS unless SIM_BUILD_THREADS caps it
+if [ -n "${SIM_BUILD_THREADS:-}" ]; then
+  threads+=(--build-threads "$SIM_BUILD_THREADS")
+fi
+exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps -nospecify "${threads[@]}" "$@"
