@@ -383,10 +383,12 @@ clean:
 -include flow/gated.mk
 -include flow/tall.mk
 -include flow/tall_ci.mk
+-include flow/tall_checks.mk
 -include flow/gated/tests.mk
 -include flow/gated/checks.mk
 -include flow/gated/phase_tests.mk
 -include flow/gated/apb_tests.mk
+-include flow/gated/power_tests.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
 # extraction's SPEF and the SDC by mode, with a note on reading them and a
@@ -485,5 +487,5 @@ handoff-1.5: handoff-metal
 # release 1.6: gated SRAM clocks and stage registers, both levels laid out
 # again (flow/gated.mk)
 .PHONY: signoff handoff
-signoff: signoff-gated
-handoff: handoff-gated
+signoff: signoff-1.7
+handoff: handoff-1.7

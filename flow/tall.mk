@@ -49,8 +49,8 @@ TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% POST_CTS_TCL=% SPARE_PLAN=% SPAR
 	SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS)
 # the layout's scripts, whose content the stamps hold; the checks' scripts
 # of the folder are not among them
-TALL_CHECK_SCRIPTS := flow/tall/channels.tcl flow/tall/check_floorplan.tcl flow/tall/clock_arrivals.tcl
-TALL_SCRIPTS := $(sort $(filter-out $(TALL_CHECK_SCRIPTS),$(wildcard flow/tall/*.tcl)))
+TALL_CHECK_SCRIPTS := flow/tall/channels.tcl flow/tall/check_floorplan.tcl flow/tall/clock_arrivals.tcl flow/tall/spare_hole.py
+TALL_SCRIPTS := $(sort $(filter-out $(TALL_CHECK_SCRIPTS),$(wildcard flow/tall/*.tcl))) tools/tall_route_release.tcl
 
 # The bank is release 1.6's: its views, GDS, DEF and netlist are read from
 # release 1.6's build, which make builds first, and no bank target is made
@@ -162,3 +162,34 @@ clock-arrivals-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 		cp $(TOP_LOGS)/arrivals_$(corner)_func.log $(TOP_CHECKS)/arrivals_$(corner)_$(CHECK_STAGE).log &&) true
 	@grep -h "^arrival" $(TOP_CHECKS)/arrivals_*_$(CHECK_STAGE).log
 	@! grep -q -h "^arrival fail" $(TOP_CHECKS)/arrivals_*_$(CHECK_STAGE).log
+
+# release 1.7: release 1.6's bank and strip top from synthesis with their
+# sign-off runs and own checks, then the tall top over the same bank with
+# its own (TALL_SIGNOFF_ARGS=--record writes its figures to
+# runs/signoff.csv, as GATED_SIGNOFF_ARGS does release 1.6's)
+.PHONY: signoff-1.6 handoff-1.6 signoff-1.7 handoff-1.7
+signoff-1.6: signoff-gated
+handoff-1.6: handoff-gated
+signoff-1.7: signoff-gated signoff-tall
+handoff-1.7: handoff-gated handoff-tall
+
+# The spare-cell check must pass on the tall top's final DEF and fail on a
+# copy with the two clusters of the grid row nearest the hub's middle moved
+# 76 placement rows (20.52 um) north, which leaves the hub cells of that
+# row out of reach.
+TALL_SPARE_HOLE := h32,h33
+.PHONY: test-spare-check-tall spare-check-top-hole
+test-spare-check-tall: $(TALL_SRC)/patched
+	$(TALL_MAKE) spare-check-top-hole
+
+spare-check-top-hole: $(TOP_RESULTS)/6_final.gds
+	rm -rf $(TOP_CHECKS)/spare_hole
+	mkdir -p $(TOP_CHECKS)/spare_hole
+	python3 flow/tall/spare_hole.py --def $(TOP_RESULTS)/6_final.def --groups $(TALL_SPARE_HOLE) --rows 76 \
+		-o $(TOP_CHECKS)/spare_hole/rdr.def
+	$(call spare_check,$(SPARE_TOP_PLAN),$(TOP_RESULTS)/6_final.def,$(filter-out %fakeram_256x128.lef %fakeram_256x64.lef,$(BANK_LEFS)) $(abspath $(TOP_BANK_LEF)),$(TOP_DONT_USE),$(TOP_CHECKS)/spare_hole/good.log) || true
+	grep -E "^spare (count|reach|clusters)" $(TOP_CHECKS)/spare_hole/good.log
+	grep -q "^spare: 0 failures" $(TOP_CHECKS)/spare_hole/good.log
+	$(call spare_check,$(SPARE_TOP_PLAN),$(TOP_CHECKS)/spare_hole/rdr.def,$(filter-out %fakeram_256x128.lef %fakeram_256x64.lef,$(BANK_LEFS)) $(abspath $(TOP_BANK_LEF)),$(TOP_DONT_USE),$(TOP_CHECKS)/spare_hole/hole.log) || true
+	grep -E "^spare (fail|reach)" $(TOP_CHECKS)/spare_hole/hole.log | head -8
+	grep -q "^spare fail: .* from the nearest cluster, beyond 20.0 um" $(TOP_CHECKS)/spare_hole/hole.log

@@ -103,8 +103,11 @@ export POST_GLOBAL_ROUTE_TCL = $(STRIP_FLOW)/grt_post.tcl
 export TOP_ROUTE_SETTINGS = $(PROJECT_ROOT)/tools/top_route.tcl
 
 # detailed route
-# Fill and decap cells go in before the router, which then sees their metal.
-export PRE_DETAIL_ROUTE_TCL = $(STRIP_FLOW)/fill.tcl
+# Fill and decap cells go in before the router, which then sees their metal,
+# and the spine nets' layers, which the global routes kept, are released
+# for the router (the router's own setting).
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
+export TALL_ROUTE_RELEASE = $(PROJECT_ROOT)/tools/tall_route_release.tcl
 
 # final layout, with the bank's own GDS merged in
 BANK_GDS ?= $(PROJECT_ROOT)/build/bank/final/rdr_bank.gds
