@@ -71,11 +71,22 @@ step equivalence-bank-gated make equivalence-bank-gated-ci
 step early-bank-gated signoff run signoff/rdr_bank_power.toml --early build/gated/bank/ci/placed.def
 step eq-gate-merge make test-eq-gate-merge
 
-# release 1.7: the fourth copy, the tall top's synthesis and floorplan over
-# release 1.6's bank with the floorplan and scan check, the early sign-off
-# run on that floorplan, and the check failing on a 13 um channel and on a
-# bank of row B-south turned R0
+# the power record script on a small committed run, and failing on a flop
+# given 0.3 mW, a total that does not parse and an instance left out
+step power-record-fails make test-power-record
+
+# release 1.7: the fourth copy, the tall top's function on its RTL, the
+# bench from random and all-ones starts with its failing case, the proof of
+# its RTL against release 1.6's with its failing case, its synthesis and
+# floorplan over release 1.6's bank with the floorplan and scan check, the
+# early sign-off run on that floorplan, and the check failing on a 13 um
+# channel and on a bank of row B-south turned R0
 step tall-src make tall-src
+step function-top-tall signoff run signoff/rdr_tall.toml --only lock,design,bench -j 12 --out build/signoff/rdr_tall.ci
+step bench-starts-tall make bench-starts-tall-rtl
+step bench-starts-tall-fails make test-bench-starts-tall-rtl
+step equivalence-tall-rtl make equivalence-tall-rtl
+step equivalence-tall-rtl-fails make test-equivalence-tall-rtl
 step flow-tall make ci-tall
 step early-tall signoff run signoff/rdr_tall.toml --early build/tall/top/floorplan.def
 step floorplan-check-tall-fails make test-check-floorplan-tall
