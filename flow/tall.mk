@@ -31,19 +31,29 @@ TALL_TOP_RTL := $(addprefix $(TALL_SRC)/,$(TOP_RTL))
 TALL_BANK_RTL := $(addprefix $(TALL_SRC)/,$(BANK_RTL))
 
 # The tall top takes release 1.6's top settings, but for the clock trunk's
-# hook, the spare plan and the scan walk, which are the tall outline's, and
-# the trunk's trims, which follow from its own arrivals:
-# - positions 0 and 2 stand next to the hub column on their spines, and get
-#   the four delay cells ahead of their taps that the grade gives the
-#   strip's position 0 (CLOCK_TAP_DELAYS);
-# - the hub's delay line has five cells, one fewer than release 1.6's: on
-#   the first tall layouts six put the hub 1 ps ahead of the stations'
-#   common arrival at the slow corner, before the return leg gained the tap
-#   cell at its start.
-TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=4,0,4,0 CLOCK_HUB_DELAY=5
+# hooks, the spare plan and the scan walk, which are the tall outline's, and
+# the trunk's trims, which follow from its own arrivals (run record Release
+# 1.7 layouts):
+# - The ingress window is set by the derates on the hub's whole clock path.
+#   At release 1.6's trims (four delay cells ahead of the taps of positions
+#   0 and 2, as the grade gives the strip's position 0, six in the hub's
+#   delay line, later five, and the ingress registers built 30 ps ahead) it
+#   came out 17.6 ps wide on the flow's extraction, against 30 for its aim
+#   of 15 ps on each side. Without delay cells ahead of the taps the
+#   stations' common arrival and the hub come about 70 ps earlier at the
+#   slow corner, with three cells in the hub's delay line, and the ingress
+#   registers built 45 ps ahead, as in release 1.1, trade hold buffers on
+#   their paths for lead: the window is 33 ps wide on the flow's extraction
+#   and 33.1 on sign-off's. The hub then lies 16 to 17 ps ahead of the
+#   stations' common arrival, a fourth delay cell's worth, which the window
+#   needs, positions 0 and 2 lie 60 to 85 ps ahead of 1 and 3 at the slow
+#   corner, and the spine hops take at most 53% of the period.
+TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=0,0,0,0 CLOCK_HUB_DELAY=3 INGRESS_AHEAD=45
 # - after release 1.6's hook after the tree, the request stations' hops into
-#   their banks are repaired towards 33% of the period (flow/tall/cts_post.tcl)
-TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% POST_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=%,\
+#   their banks are repaired towards 33% of the period, bare ports get their
+#   buffer again and the scan enable's tree is held to 250 ps of slew
+#   (flow/tall/cts_post.tcl)
+TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% POST_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=% INGRESS_AHEAD=%,\
 	$(GRADE_TOP_SETTINGS) $(SPARE_TOP_SETTINGS) $(GATED_TOP_SETTINGS)) \
 	PRE_CTS_TCL=$(abspath flow/tall/cts_pre.tcl) POST_CTS_TCL=$(abspath flow/tall/cts_post.tcl) BANK_HOP_AIM=0.33 \
 	SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS)
@@ -167,11 +177,53 @@ clock-arrivals-top: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 # sign-off runs and own checks, then the tall top over the same bank with
 # its own (TALL_SIGNOFF_ARGS=--record writes its figures to
 # runs/signoff.csv, as GATED_SIGNOFF_ARGS does release 1.6's)
-.PHONY: signoff-1.6 handoff-1.6 signoff-1.7 handoff-1.7
+#
+# The layouts and the bank's sign-off run go first, one after the other.
+# Then each top's sign-off run and own checks go side by side, each in a
+# make of its own that calls only its own build's targets, so that neither
+# touches the other's stamps.
+RELEASE := $(BUILD)/release
+.PHONY: signoff-1.6 handoff-1.6 signoff-1.7 handoff-1.7 release-strip release-tall
 signoff-1.6: signoff-gated
 handoff-1.6: handoff-gated
-signoff-1.7: signoff-gated signoff-tall
 handoff-1.7: handoff-gated handoff-tall
+
+signoff-1.7:
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-bank-gated top-gated top-tall frozen-starts-gated || status=1; \
+	mkdir -p $(RELEASE); \
+	{ $(MAKE) --no-print-directory -k release-strip > $(RELEASE)/strip.log 2>&1; echo $$? > $(RELEASE)/strip.status; } & \
+	{ $(MAKE) --no-print-directory -k release-tall > $(RELEASE)/tall.log 2>&1; echo $$? > $(RELEASE)/tall.status; } & \
+	wait; \
+	cat $(RELEASE)/strip.log $(RELEASE)/tall.log; \
+	echo "release strip: exit $$(cat $(RELEASE)/strip.status), tall: exit $$(cat $(RELEASE)/tall.status)"; \
+	test "$$(cat $(RELEASE)/strip.status)" = 0 || status=1; \
+	test "$$(cat $(RELEASE)/tall.status)" = 0 || status=1; \
+	exit $$status
+
+# the strip top's sign-off run and release 1.6's own checks and views, on
+# the layouts made before
+release-strip:
+	@status=0; \
+	signoff run signoff/rdr_power.toml -j $(TOP_SIGNOFF_THREADS) $(GATED_SIGNOFF_ARGS) > $(GATED_TOP)/signoff.log 2>&1 || status=1; \
+	grep -E "^(SIGNOFF|FAIL|OPEN)" $(GATED_TOP)/signoff.log | tail -40; \
+	$(GATED_MAKE) -k $(GRADE_CHECKS) CHECK_STAGE=6_final || status=1; \
+	$(GATED_MAKE) gate-enable FLAT_EXTRACTION=signoff || status=1; \
+	$(MAKE) --no-print-directory check-sram-activity SRAM_ACTIVITY_RUN=$(GATED_BANK_SIGNOFF) || status=1; \
+	$(GATED_MAKE) equivalence-bank EQ_STAGE=6_final || status=1; \
+	EQ_NETLIST_EDIT=$(abspath flow/gated/eq_gate_merge.tcl) $(GATED_MAKE) equivalence-top || status=1; \
+	$(GATED_MAKE) views-top check-views-top || status=1; \
+	exit $$status
+
+# the tall top's sign-off run, its own checks and views
+release-tall:
+	@status=0; \
+	signoff run signoff/rdr_tall.toml -j $(TOP_SIGNOFF_THREADS) $(TALL_SIGNOFF_ARGS) > $(TALL_TOP)/signoff.log 2>&1 || status=1; \
+	grep -E "^(SIGNOFF|FAIL|OPEN)" $(TALL_TOP)/signoff.log | tail -40; \
+	$(TALL_MAKE) -k $(TALL_CHECKS) clock-arrivals-top spare-check-top-hole CHECK_STAGE=6_final || status=1; \
+	EQ_NETLIST_EDIT=$(abspath flow/gated/eq_gate_merge.tcl) $(TALL_MAKE) equivalence-top || status=1; \
+	$(TALL_MAKE) views-top check-views-top || status=1; \
+	exit $$status
 
 # The spare-cell check must pass on the tall top's final DEF and fail on a
 # copy with the two clusters of the grid row nearest the hub's middle moved

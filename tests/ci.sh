@@ -98,13 +98,13 @@ step power-sources-fails make test-power-sources
 step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank.ci
 step lock-top signoff run signoff/rdr.toml --only lock,design --out build/signoff/rdr.ci
 
-# bank flow through global placement, equivalence, early sign-off
+# bank flow through global placement, equivalence, early sign-off; release
+# 1.1's whole bank, its views and its top's synthesis with the early run
+# on it give way to release 1.6's whole bank and the tall top's synthesis,
+# floorplan and early run above
 step flow-bank make ci-bank
 step equivalence-bank make equivalence-bank
 step early-bank signoff run signoff/rdr_bank.toml --early build/bank/ci/placed.def
-step views-bank make views-bank
-step synth-top make synth-top
-step early-top signoff run signoff/rdr.toml --early build/top/synth/rdr.v
 
 # release 1.3, the 1.125 GHz grade, and release 1.4, the grade with spare
 # cells: the lock of every configuration (with the design check, which

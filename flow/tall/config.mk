@@ -104,8 +104,9 @@ export TOP_ROUTE_SETTINGS = $(PROJECT_ROOT)/tools/top_route.tcl
 
 # detailed route
 # Fill and decap cells go in before the router, which then sees their metal,
-# and the spine nets' layers, which the global routes kept, are released
-# for the router (the router's own setting).
+# and the request and response spine hops' nets, which the global routes
+# kept on their planned layers, are opened to every routing layer for the
+# router (the router's own setting), which can't route them held there.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
 export TALL_ROUTE_RELEASE = $(PROJECT_ROOT)/tools/tall_route_release.tcl
 

@@ -28,3 +28,42 @@ unset_path_exceptions -from $stations -to $bank_pins
 utl::info FLW 1014 [format "bank hops: %d stations into %d bank pins aimed at %.0f%% of the period" \
     [llength $stations] [llength $bank_pins] [expr {100 * $::env(BANK_HOP_AIM)}]]
 report_worst_slack -max
+
+# scan enable
+# scan_en runs from the north edge to the far end of spine B, about 770 um.
+# On the routed wires of the tall layouts its net into position 3's
+# stations, a BUFx2 with 40 loads, reached 345 to 362 ps of slew, over the
+# scan flops' 320 ps limit: function mode holds scan_en at 0, and the
+# repairs leave a constant net as it is. With that case lifted, the design
+# is repaired once more with a fifth of each slew limit in hand for the
+# routed wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# bare ports
+# In one tall layout the repairs of this stage put the hub's reset
+# synchronizer on rst_n itself, which sign-off's rule of a buffer at every
+# port fails. Each port whose net meets logic gets a buffer again, as ahead
+# of the repairs.
+set bare {}
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND} || [$term getName] in {clk pclk}} continue
+    foreach iterm [$net getITerms] {
+        set logic [expr {![string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+        if {$logic && ([$term getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+            lappend bare [$term getName]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+                -buffer_name port_buffer -net_name port_net
+            break
+        }
+    }
+}
+if {[llength $bare]} {
+    detailed_placement
+    check_placement -verbose
+}
+utl::info FLW 1016 "bare ports after the repairs: [expr {[llength $bare] ? [join $bare {, }] : "none"}]"

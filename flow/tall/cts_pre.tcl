@@ -1,6 +1,16 @@
 # ahead of the clock tree of the tall outline: the strip's steps, with the
 # tall outline's trunk, and the station gates of release 1.6 taken out of
 # the tree as in the strip
+# spare flops and clock gates
+# The scan walk keeps them from the placement's repairs, but the trunk's
+# taps must take their clock pins, so they are free until the hook after
+# the tree keeps them again.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # clock wires
 set_wire_rc -clock -layer M5
 

@@ -182,3 +182,16 @@ if {$open} {
     utl::error FLW 934 "$open scan flops have an open SI"
 }
 utl::info FLW 935 "scan stitch: [llength [dict get $flops clk]] clk flops in 32 chains, [llength $walk] pclk flops in one"
+
+# spare flops and clock gates
+# They are kept from here on: in a tall layout the placement's repair sized
+# spare_h31's flop up for the scan wire behind it, which the spare check
+# fails, where the strip keeps them only from the tree on.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+utl::info FLW 1018 "spare cells: $kept flops and clock gates kept from the first stitch on"
