@@ -42,13 +42,16 @@ TALL_BANK_RTL := $(addprefix $(TALL_SRC)/,$(BANK_RTL))
 #   of 15 ps on each side. Without delay cells ahead of the taps the
 #   stations' common arrival and the hub come about 70 ps earlier at the
 #   slow corner, with three cells in the hub's delay line, and the ingress
-#   registers built 45 ps ahead, as in release 1.1, trade hold buffers on
-#   their paths for lead: the window is 33 ps wide on the flow's extraction
-#   and 33.1 on sign-off's. The hub then lies 16 to 17 ps ahead of the
+#   registers built further ahead trade hold buffers on their paths for
+#   lead: at 45 ps, as in release 1.1, the window was 36 ps wide on the
+#   flow's extraction and 35.8 on sign-off's, but 21 ingress registers lay
+#   up to 45.9 ps ahead of the mean arrival at the slow corner, over the
+#   44.45 ps that sign-off allows port registers, so they are built 40 ps
+#   ahead. The hub then lies 16 to 17 ps ahead of the
 #   stations' common arrival, a fourth delay cell's worth, which the window
 #   needs, positions 0 and 2 lie 60 to 85 ps ahead of 1 and 3 at the slow
 #   corner, and the spine hops take at most 53% of the period.
-TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=0,0,0,0 CLOCK_HUB_DELAY=3 INGRESS_AHEAD=45
+TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=0,0,0,0 CLOCK_HUB_DELAY=3 INGRESS_AHEAD=40
 # - after release 1.6's hook after the tree, the request stations' hops into
 #   their banks are repaired towards 33% of the period, bare ports get their
 #   buffer again and the scan enable's tree is held to 250 ps of slew

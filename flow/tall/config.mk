@@ -49,7 +49,10 @@ export TALL_MIDDLE_CHANNEL = 7.56
 export TOP_APB_HEIGHT = 30.24
 export TOP_PORT_BAND = 6.48
 export TOP_STATION_MARGIN = 5.0
-export TOP_MOUTH_REACH = 20.0
+# The band of leg registers at mid-height reaches 30 um beyond the spine's
+# rows on either side, against the strip's 20: at 20 the static drop on VSS
+# reached 1.52% at the band's east edge, over the top's 1.5%.
+export TOP_MOUTH_REACH = 30.0
 TOP_MARGIN_X = 1.08
 TOP_MARGIN_Y = 2.16
 TOP_CORE_WIDTH := $(shell echo "$(TOP_HUB_WIDTH) + 2 * $(BANK_WIDTH) + $(TOP_CHANNEL)" | bc)

@@ -44,9 +44,9 @@ set apb_bottom [expr {$core_top - $::env(TOP_APB_HEIGHT)}]
 set regions(apb) [make_region apb $core_left $apb_bottom $hub_right $core_top]
 
 # hub registers of the spine legs at mid-height, where the buses fork north
-# to spine A and south to spine B, in a band as tall as the strip's mouth
-# (the spine's rows and the reach on either side), so that the 367 leg
-# registers and their buffers stand at the strip's density.
+# to spine A and south to spine B, in a band of the spine's rows and the
+# reach on either side, as the strip's mouth, with the tall outline's reach
+# (flow/tall/config.mk).
 set mouth_left [expr {$core_left + $::env(TOP_PORT_BAND)}]
 set mouth_half [expr {$::env(TOP_SPINE_HEIGHT) / 2 - $halo + $::env(TOP_MOUTH_REACH)}]
 set regions(mouth) [make_region mouth $mouth_left [expr {$hub_middle - $mouth_half}] \
