@@ -47,10 +47,11 @@ TALL_BANK_RTL := $(addprefix $(TALL_SRC)/,$(BANK_RTL))
 #   flow's extraction and 35.8 on sign-off's, but 21 ingress registers lay
 #   up to 45.9 ps ahead of the mean arrival at the slow corner, over the
 #   44.45 ps that sign-off allows port registers, so they are built 40 ps
-#   ahead. The hub then lies 16 to 17 ps ahead of the
-#   stations' common arrival, a fourth delay cell's worth, which the window
-#   needs, positions 0 and 2 lie 60 to 85 ps ahead of 1 and 3 at the slow
-#   corner, and the spine hops take at most 53% of the period.
+#   ahead. The hub then lies within 17 ps of the stations' common arrival,
+#   positions 0 and 2 lie 60 to 85 ps ahead of 1 and 3 at the slow corner,
+#   and the spine hops take at most 55% of the period. From layout to
+#   layout the window moved by up to 15 ps at the same trims, and at 40 ps
+#   it missed 15 ps of hold (run record Release 1.7 layouts).
 TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=0,0,0,0 CLOCK_HUB_DELAY=3 INGRESS_AHEAD=40
 # - after release 1.6's hook after the tree, the request stations' hops into
 #   their banks are repaired towards 33% of the period, bare ports get their
@@ -248,3 +249,13 @@ spare-check-top-hole: $(TOP_RESULTS)/6_final.gds
 	$(call spare_check,$(SPARE_TOP_PLAN),$(TOP_CHECKS)/spare_hole/rdr.def,$(filter-out %fakeram_256x128.lef %fakeram_256x64.lef,$(BANK_LEFS)) $(abspath $(TOP_BANK_LEF)),$(TOP_DONT_USE),$(TOP_CHECKS)/spare_hole/hole.log) || true
 	grep -E "^spare (fail|reach)" $(TOP_CHECKS)/spare_hole/hole.log | head -8
 	grep -q "^spare fail: .* from the nearest cluster, beyond 20.0 um" $(TOP_CHECKS)/spare_hole/hole.log
+
+# excerpts of the tall top's sign-off run and own checks for the repository,
+# from the output of its side of the release run (RELEASE_LOG)
+.PHONY: excerpts-tall
+excerpts-tall:
+	test -s "$(RELEASE_LOG)" && test -n "$(RELEASE_TITLE)"
+	mkdir -p signoff/reports/rdr_tall
+	$(EXCERPTS) summary --log $(TALL_TOP)/signoff.log --level rdr_tall --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_tall/summary.txt
+	$(EXCERPTS) items --report $(TALL_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_tall/timing_layout.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.7.txt

@@ -2,7 +2,8 @@
 # the project's test command: function at both levels, the bank flow through
 # global placement with its checks, equivalence, early sign-off and the
 # floorplan check, for release 1.1 and its ECO, for the 1.125 GHz grade, for
-# that grade with spare cells and for code 13 in its metal layers
+# that grade with spare cells, for code 13 in its metal layers, for the
+# gated release and for the tall top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -98,20 +99,19 @@ step power-sources-fails make test-power-sources
 step function-bank signoff run signoff/rdr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/rdr_bank.ci
 step lock-top signoff run signoff/rdr.toml --only lock,design --out build/signoff/rdr.ci
 
-# bank flow through global placement, equivalence, early sign-off; release
-# 1.1's whole bank, its views and its top's synthesis with the early run
-# on it give way to release 1.6's whole bank and the tall top's synthesis,
-# floorplan and early run above
+# bank flow through global placement and equivalence; release 1.1's early
+# sign-off run, its whole bank, its views and its top's synthesis with the
+# early run on it give way to release 1.6's whole bank and the tall top's
+# synthesis, floorplan and early run above
 step flow-bank make ci-bank
 step equivalence-bank make equivalence-bank
-step early-bank signoff run signoff/rdr_bank.toml --early build/bank/ci/placed.def
 
 # release 1.3, the 1.125 GHz grade, and release 1.4, the grade with spare
 # cells: the lock of every configuration (with the design check, which
 # judges something where no lock is at hand), the newest top's design and
 # bench checks at 0.889 ns, and the newest bank's flow through global
-# placement with its spares and checks, its equivalence proof and its early
-# sign-off run
+# placement with its spares and checks and its equivalence proof; its early
+# sign-off run gives way to release 1.6's and the tall top's
 step lock-eco-top signoff run signoff/rdr_eco.toml --only lock,design --out build/signoff/rdr_eco.ci
 step lock-bank-1125 signoff run signoff/rdr_bank_1125.toml --only lock,design --out build/signoff/rdr_bank_1125.ci
 step lock-top-1125 signoff run signoff/rdr_1125.toml --only lock,design --out build/signoff/rdr_1125.ci
@@ -119,7 +119,6 @@ step lock-bank-spare signoff run signoff/rdr_bank_spare.toml --only lock,design 
 step lock-top-spare signoff run signoff/rdr_spare.toml --only lock,design --out build/signoff/rdr_spare.ci
 step flow-bank-spare make spare-ci-bank
 step equivalence-bank-spare make spare-equivalence-bank
-step early-bank-spare signoff run signoff/rdr_bank_spare.toml --early build/spare/bank/ci/placed.def
 # the spare-cell check on that placement, and failing on a copy with one
 # spare input left floating
 step spare-check-bank make test-spare-check-ci
