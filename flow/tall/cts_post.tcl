@@ -40,30 +40,6 @@ report_worst_slack -max
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-
-# After that repair the routed leaf into position 0's stations still
-# reached 330 ps at 18 scan flops, so every buffer of the tree smaller than
-# BUFx6f is made a BUFx6f. The net is constant in function, so its larger
-# cells draw no switching power.
-set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set tree_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-set swapped 0
-while {[llength $tree_nets]} {
-    set net [lindex $tree_nets 0]
-    set tree_nets [lrange $tree_nets 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)x([0-9]+)} [[$inst getMaster] getName] -> kind size]} continue
-        if {$kind eq "BUF" && $size < 6 && ![$inst isDoNotTouch]} {
-            $inst swapMaster $strong
-            incr swapped
-        }
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend tree_nets [$output getNet] }
-    }
-}
-utl::info FLW 1017 "scan enable: $swapped buffers of its tree made BUFx6f"
 detailed_placement
 check_placement -verbose
 
