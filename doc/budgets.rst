@@ -445,3 +445,74 @@ of both levels on the sign-off extraction closes at every position:
 
 The whole design's flat worst slack is +22.1 ps of setup (slow) and
 +10.4 ps of hold (fast) in ``func``, and +6.4 ps of hold in ``shift``.
+
+The tall outline
+----------------
+
+The tall outline (Viseite-RDR plan, section Tall outline) keeps the bank
+and its port budgets unchanged. Each bank port still meets one station
+register of its position in the spine between its row and the other row of
+that spine, so the bank hops keep the strip's lengths: on the tall top's
+routed layouts every request hop from a station into a bank took at most
+37% of the period, against the 40% that the set gives it, after the
+stations' hops were repaired towards 33% (run record Release 1.7 layouts).
+
+Flat timing of both levels on the sign-off extraction of layout t14, the
+tall top's release layout (``make flat-timing-signoff`` in the tall build,
+after the release run of commit ff62d61, whose sign-off run had written
+the top's extraction before it stopped), gives every bank instance of the
+tall outline its budgets' slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance, position
+     - ``func`` slow setup / hold
+     - ``func`` fast setup / hold
+     - ``shift`` slow setup / hold
+     - ``shift`` fast setup / hold
+   * - ``u_bank_n0``, 0, spine A
+     - 220.1 / 122.2
+     - 512.0 / 52.2
+     - 4,358.9 / 122.2
+     - 4,618.0 / 52.2
+   * - ``u_bank_n1``, 1, spine A
+     - 159.0 / 102.2
+     - 494.3 / 42.6
+     - 4,177.3 / 102.2
+     - 4,469.1 / 42.6
+   * - ``u_bank_n2``, 2, spine B
+     - 172.1 / 120.2
+     - 470.8 / 49.6
+     - 3,802.7 / 120.2
+     - 4,310.2 / 49.6
+   * - ``u_bank_n3``, 3, spine B
+     - 144.3 / 87.6
+     - 480.0 / 35.8
+     - 3,496.4 / 87.6
+     - 4,152.6 / 35.8
+   * - ``u_bank_s0``, 0, spine A
+     - 204.8 / 108.0
+     - 516.0 / 42.8
+     - 4,286.1 / 108.0
+     - 4,571.5 / 42.8
+   * - ``u_bank_s1``, 1, spine A
+     - 162.3 / 86.6
+     - 517.0 / 35.4
+     - 4,011.5 / 86.6
+     - 4,400.5 / 35.4
+   * - ``u_bank_s2``, 2, spine B
+     - 201.3 / 132.2
+     - 460.9 / 56.3
+     - 3,862.5 / 132.2
+     - 4,340.2 / 56.3
+   * - ``u_bank_s3``, 3, spine B
+     - 138.9 / 101.0
+     - 500.4 / 43.6
+     - 3,642.1 / 101.0
+     - 4,213.8 / 43.6
+
+Every one of the 5,836 drivers without parasitics has no load. The flat
+timing of the whole design misses elsewhere, not at the banks' ports: hold
+at the fast corner by 10.7 ps in func (432 ps in all) and by 0.4 ps at the
+slow corner in shift (run record Release 1.7).

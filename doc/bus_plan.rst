@@ -521,3 +521,182 @@ Every spine hop stays under 65% with at least 97% of its wire on its
 planned layers, and every bank hop under 40% (worst 325 ps, 37%, the
 instrument request to ``u_bank_s3``). The update hop to position 3 is again
 the tightest, 2 ps slower than in release 1.3.
+
+Tall outline
+------------
+
+The tall outline (Viseite-RDR plan, section Tall outline) keeps every
+leg's stations, registers, edges, cycles and bank pins of the strip, so the
+table of section Stations holds at every position as it stands. The four
+taps are the same ``rdr_spine_tap`` instances with the same ``POSITION``.
+What changes is the way from the hub to each station. Every request bus
+and the update bus leaves its hub register in the band at mid-height of
+the hub column and forks there, north to spine A and south to spine B, and
+each response chain ends in the hub, where the two chains meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - tap
+     - spine
+     - north bank (R0), origin (um)
+     - south bank (MX), origin (um)
+   * - 0
+     - ``u_tap0``
+     - A
+     - ``u_bank_n0`` (bank 0), (31.296, 548.10)
+     - ``u_bank_s0`` (bank 4), (31.296, 358.56)
+   * - 1
+     - ``u_tap1``
+     - A
+     - ``u_bank_n1`` (bank 1), (200.592, 548.10)
+     - ``u_bank_s1`` (bank 5), (200.592, 358.56)
+   * - 2
+     - ``u_tap2``
+     - B
+     - ``u_bank_n2`` (bank 2), (31.296, 191.70)
+     - ``u_bank_s2`` (bank 6), (31.296, 2.16)
+   * - 3
+     - ``u_tap3``
+     - B
+     - ``u_bank_n3`` (bank 3), (200.592, 191.70)
+     - ``u_bank_s3`` (bank 7), (200.592, 2.16)
+
+The origins are those that the floorplan script gives the banks, before
+the final DEF. Both banks of a position present each leg at the same x, as
+in the strip.
+
+The response chain is split in the RTL. The chain of spine A starts at
+``u_tap1``, whose east inputs are tied to zero, and runs through the OR2s
+of ``u_tap1`` and ``u_tap0``. The chain of spine B starts at ``u_tap3``,
+whose east inputs are tied to zero as in the strip, and runs through the
+OR2s of ``u_tap3`` and ``u_tap2``. The hub ORs the west outputs of
+``u_tap0`` and ``u_tap2`` ahead of ``u_return``, one OR2 a bit, for the 61
+bits of the instrument response and the 7 of the permission response. A
+bank still drives zeros while its valid is low, and a cycle carries at most
+one message, so the OR of the two chains passes the one response
+unchanged.
+
+Each leg takes two cycles at every position, as in the strip, and no leg has
+a feedthrough. Every station stands in its spine and the hub registers in
+the hub column, and no station stands in the column channel or the middle
+channel. In the table, the spine hop runs from the hub register to the
+station, or back, and its layers are the planned pair of the strip's hop,
+the first on the hub column's trunk and the second along the spine. The
+station to bank hop is the strip's at every position, on M5 with jogs on M4
+to the bank's M5 pins. The lengths are planned from the floorplan, with the
+trunk from the hub's mid-height band to a spine about 180 um and the taps at
+about the middle of their positions.
+
+.. list-table:: Legs of the tall outline
+   :header-rows: 1
+   :widths: 12 8 38 18 12 12
+
+   * - leg
+     - position
+     - spine hop
+     - layers of the spine hop
+     - cycles
+     - feedthroughs
+   * - ``inst_req``, ``perm_req``
+     - 0
+     - hub register (E1 for ``inst_req``, E9 for ``perm_req``), north
+       trunk, spine A east about 95 um to the station of ``u_tap0`` (E2 or
+       E10)
+     - M7 in the hub column, M6 along the spine
+     - 2
+     - none
+   * - ``inst_req``, ``perm_req``
+     - 1
+     - hub register, north trunk, spine A east past ``u_tap0`` about
+       270 um to the station of ``u_tap1``
+     - M7, M6
+     - 2
+     - none
+   * - ``inst_req``, ``perm_req``
+     - 2
+     - hub register, south trunk, spine B east about 95 um to the station
+       of ``u_tap2``
+     - M7, M6
+     - 2
+     - none
+   * - ``inst_req``, ``perm_req``
+     - 3
+     - hub register, south trunk, spine B east past ``u_tap2`` about
+       270 um to the station of ``u_tap3``
+     - M7, M6
+     - 2
+     - none
+   * - ``upd``
+     - 0
+     - ``u_update`` (E1 or E9), north trunk, spine A to the station of
+       ``u_tap0`` (E2 or E10)
+     - M5 in the hub column, M4 along the spine
+     - 2
+     - none
+   * - ``upd``
+     - 1
+     - ``u_update``, north trunk, spine A past ``u_tap0`` to ``u_tap1``
+     - M5, M4
+     - 2
+     - none
+   * - ``upd``
+     - 2
+     - ``u_update``, south trunk, spine B to ``u_tap2``
+     - M5, M4
+     - 2
+     - none
+   * - ``upd``
+     - 3
+     - ``u_update``, south trunk, spine B past ``u_tap2`` to ``u_tap3``
+     - M5, M4
+     - 2
+     - none
+   * - ``inst_rsp``, ``perm_rsp``
+     - 0
+     - return station of ``u_tap0`` (E7 for ``inst_rsp``, E15 for
+       ``perm_rsp``), its OR2, spine A west, north trunk south to the hub's
+       OR2, ``u_return`` (E8 or E16)
+     - M7 in the hub column, M6 along the spine
+     - 2
+     - none
+   * - ``inst_rsp``, ``perm_rsp``
+     - 1
+     - return station of ``u_tap1``, the OR2s of ``u_tap1`` and
+       ``u_tap0``, spine A west, north trunk south to the hub's OR2,
+       ``u_return``
+     - M7, M6
+     - 2
+     - none
+   * - ``inst_rsp``, ``perm_rsp``
+     - 2
+     - return station of ``u_tap2``, its OR2, south trunk north to the
+       hub's OR2, ``u_return``
+     - M7, M6
+     - 2
+     - none
+   * - ``inst_rsp``, ``perm_rsp``
+     - 3
+     - return station of ``u_tap3``, the OR2s of ``u_tap3`` and
+       ``u_tap2``, spine B west, south trunk north to the hub's OR2,
+       ``u_return``
+     - M7, M6
+     - 2
+     - none
+
+The four legs of a message take 8 of its 17 cycles at every bank, as in
+the strip. A response from position 1 or 3 passes three OR2s on its way to
+the hub, against four from position 3 in the strip. The longest spine hop,
+to position 1 or 3, is planned at about 450 um of wire and 490 to 520 ps
+(55% to 58% of the 889 ps period), and the shortest, to position 0 or 2, at
+about 275 um. The station to bank hops keep the strip's share of the bank
+port budgets, at most 40% of the period.
+
+The spine report runs on the tall top as on the strip (``make
+checks-tall-own``, which runs ``spine-check-top`` in the tall build and
+prints ``build/tall/top/checks/spine_6_final.txt``). It fails a spine hop
+above 65%, a bank hop above 40% and a hop with less than two thirds of its
+routed wire on its two planned layers. The measured delays and layer shares
+of every leg at every position come from the tall top's release run and
+are given in its run record.

@@ -270,3 +270,73 @@ last column.
        SRAM clock pin pulses more often than its ``ce_in`` is set.
      - ``make check-sram-activity`` on the bank's sign-off run, and
        ``make test-sram-activity-fails`` on release 1.5's bank, in CI
+
+Release 1.7 change plan
+-----------------------
+
+The change plan of release 1.7 (the tall outline, Viseite-RDR plan,
+section Tall outline) names three failing cases, R17-1 to R17-3, ahead of
+the tall top's layout. Each is answered by the test or run in the last
+column. The make targets there run in the tall build, through ``make
+checks-tall-own``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17-1
+     - Fed at the trunk's entry, the hub's registers see ``clk`` about
+       400 ps ahead of the stations and the bank registers, which arrive at
+       about 600 ps at the slow corner. A response hop then has about
+       489 ps of the 889 ps period, less setup and uncertainty, against a
+       hop planned at 490 to 520 ps, and a request or update hop needs hold
+       delay wherever its own delay is shorter than the 400 ps.
+     - high
+     - The hub is fed back from the north branch after the fork, through a
+       return leg of the trunk's own cells and a trim of small buffers, and
+       aimed at the stations' common arrival at every corner, with the
+       ingress registers about 30 ps ahead.
+     - ``clock-check-top`` and ``make clock-arrivals-tall``, whose table of
+       the measured arrivals of the hub, the ingress registers, the
+       stations and each bank's registers at both corners stands in the run
+       record Release 1.7. The hub came within 16.3 ps of the stations'
+       common arrival; its trim and the ingress lead are held to the
+       ingress window (run record Release 1.7 layouts).
+   * - R17-2
+     - The five legs' trunks run about 180 um north-south in the hub
+       column, where M6 and M4, the strip's main spine layers, run across,
+       so each trunk must run on its hop's turn layer. On M7 alone their
+       367 wires would take 88% of the 418 clear tracks of a 30.24 um
+       column, beside the clock trunk.
+     - medium
+     - The request and response trunks run on M7 with jogs on M6 (223
+       wires, 53% of the clear M7 tracks), the update trunk on M5 with
+       turns on M4 (144 wires, 24% of the clear M5 tracks). These are the
+       strip's planned pairs, so every hop keeps its routing range.
+     - ``spine-check-top``, which fails a hop with less than two thirds of
+       its routed wire on its two planned layers, at every position. Not
+       met: the detailed router can't route the request and response
+       spine hops held to M6-M7 beside the hub's cells, and opened for it
+       14 of their 16 keep 44 to 69% of their wire there; the update
+       and bank hops keep 98 to 100% (run record Release 1.7 layouts).
+   * - R17-3
+     - The strip's spare plan stands at fixed points from y = 341 um down
+       to 121 um. In the 705 um tall hub column it leaves every cell north
+       of about 360 um or south of about 100 um, the APB logic among them,
+       beyond the 20 um reach, and clocks its ``pclk`` clusters about
+       340 um from the APB logic.
+     - medium
+     - The grid is derived from the floorplan by query, two columns at the
+       hub column's quarter points and 34 rows spread evenly at most 21 um
+       apart, 68 clusters with the ``pclk`` band at the north end, and the
+       reach of 20 um is judged over the whole hub column.
+     - the spare-cell check of ``size-check-top``, passing on the tall top
+       (farthest cell 17.92 um from a cluster on layout t13), and ``make
+       test-spare-check-tall``, which fails it on a copy with the two
+       clusters of one row moved 20.52 um north (423 cells beyond the
+       reach)

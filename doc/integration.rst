@@ -1597,6 +1597,27 @@ clock buffers as wires, so under its clock model the copies are that one
 gate; without the join it paired none of them with the RTL's gates and
 ended undecided.
 
+Tall outline
+------------
+
+The tall top (Viseite-RDR plan, section Tall outline) is a block of
+361.0 um by 709.56 um for a slot about twice as tall as wide, with release
+1.6's ports, their edges and their order: message in, ready, verdict,
+``clk`` and ``rst_n`` on the west edge around its middle (y = 354.78 um),
+between the two spines, and the APB and scan pins on the north edge over
+the hub column. Its views come from ``make handoff`` under
+``build/tall/handoff``, with the bank's of release 1.6 beside them, by the
+rule of section Hand-off views.
+
+The chip's grid feeds it by the strip's rule (section Power): every fourth
+M9 strap of each rail, the fed straps 43.2 um apart, with joins every
+43.2 um along them. The sign-off configuration's sources for the tall
+outline are 432 VDD points and 384 VSS points (``flow/power_sources.py
+tall``). Its static drop and power over the steady window stand in the run
+record Release 1.7; the drop stays within the top's 1.5% with the band of
+leg registers at mid-height 88 um tall, where a band of the strip's 68 um
+gave 1.52% on VSS at its east edge.
+
 Sign-off status
 ---------------
 

@@ -1091,6 +1091,306 @@ by 0.72 mW; the second layout of the top trims the hold buffers with hold
 to spare after the global route and holds fewer buffers than release 1.5
 (run record Power of release 1.6 against release 1.5).
 
+Tall outline
+------------
+
+The tall outline is a second top level for a slot about twice as tall as
+it is wide, made in release 1.7. It holds release 1.6's bank byte for byte
+and keeps release 1.6's function, ports, clocks, modes, port budgets,
+latency of 17 cycles and throughput. The module stays ``rdr``, and the
+sign-off level is ``rdr_tall``. The one RTL change splits the response
+chain in two, one for each spine. Position 1 closes spine A's chain into
+position 0, position 3 closes spine B's into position 2, and the hub ORs
+the two chains ahead of its return register. The change is a patch that
+the build applies to a fourth copy of the sources, release 1.6's copy with
+the patch.
+
+Floorplan
+~~~~~~~~~
+
+The banks stand in four rows of two. Each pair of rows faces a spine, as
+the strip's two rows face its spine, and the south row of each pair is
+mirrored so that its ports face the spine. The hub column runs the full
+height at the west. Bank ``u_bank_<n|s><p>`` stands at position ``p``:
+positions 0 and 1 on spine A, 2 and 3 on spine B, the even position in
+column 0 and the odd one in column 1, north of its spine for ``n``. The
+columns stand at the strip's x of positions 0 and 1. The y ranges are those
+of the rows as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, north to south
+     - orientation
+     - banks or cells
+     - positions
+     - y (um)
+   * - row A-north
+     - R0, pins facing south
+     - ``u_bank_n0``, ``u_bank_n1``
+     - 0, 1
+     - 548.10 to 707.40
+   * - spine A
+     -
+     - ``u_tap0``, ``u_tap1``
+     - 0, 1
+     - 517.86 to 548.10
+   * - row A-south
+     - MX, pins facing north
+     - ``u_bank_s0``, ``u_bank_s1``
+     - 0, 1
+     - 358.56 to 517.86
+   * - middle channel
+     -
+     - no planned cells
+     -
+     - 351.00 to 358.56
+   * - row B-north
+     - R0, pins facing south
+     - ``u_bank_n2``, ``u_bank_n3``
+     - 2, 3
+     - 191.70 to 351.00
+   * - spine B
+     -
+     - ``u_tap2``, ``u_tap3``
+     - 2, 3
+     - 161.46 to 191.70
+   * - row B-south
+     - MX, pins facing north
+     - ``u_bank_s2``, ``u_bank_s3``
+     - 2, 3
+     - 2.16 to 161.46
+
+.. list-table::
+   :header-rows: 1
+
+   * - column, west to east
+     - x (um)
+     - contents
+   * - hub column
+     - 1.08 to 31.296
+     - hub logic, the trunks of every leg and the clock trunk's fork
+   * - column 0
+     - 31.296 to 190.596
+     - positions 0 and 2
+   * - column channel
+     - 190.596 to 200.592
+     - no planned cells
+   * - column 1
+     - 200.592 to 359.892
+     - positions 1 and 3
+
+The outline follows from the bank, 159.30 um square, and the strip's
+margins and widths. Across, the core margins of 1.08 um, the hub column of
+30.24 um, two banks and the column channel of 10.0 um give 1.08 + 30.24 +
+159.30 + 10.0 + 159.30 + 1.08 = 361.0 um. Up, the core margins of 2.16 um,
+four banks, two spines of 30.24 um and the middle channel of 7.56 um give
+2.16 + 4 × 159.30 + 2 × 30.24 + 7.56 + 2.16 = 709.56 um. The die is
+256,151 um², with an aspect of 1.97, against the locked goal of at most
+262,000 um². The hub column may widen to 36 um if its trunks need it,
+which gives 260,238 um², still within the goal. Every channel stays at
+12 um or less. The bank columns are snapped to the M5 track grid, so the
+column channel is 9.996 um as placed and the hub column ends at the
+banks' west edge at x = 31.296 um.
+
+The middle channel of 7.56 um, 28 rows, puts spine A's rows 356.4 um above
+spine B's, 66 pitches of 5.4 um. The strip's M8 straps stand 5.4 um apart
+with a VSS strap over the VSS pins of both rows of a spine, and those pins
+lie at the same offset from each spine's rows, so the same straps lie over
+the supply pins of both spines. The grid script stops where the spines are
+not a whole number of M8 pitches apart.
+
+The hub stands at mid-height between the spines, at y = 354.78 um. The
+ingress and verdict registers are placed against the west pins there, and
+the hub registers that launch and capture the spine legs in a band at
+mid-height, where the buses fork, 88 um tall (the spine's rows and 30 um on
+either side, where the strip's mouth has 20 um, which at mid-height left
+the static drop on VSS at 1.52%). The APB logic and its
+synchronizers stand at the north end of the column (the last 30.24 um),
+under the APB and scan pins. The ports, their edges and their order are
+release 1.6's, placed by the strip's rule: ``clk`` and ``rst_n`` at the
+middle of the west edge, message in above them and the verdict below, and
+the APB and scan pins eastward over the hub column on the north edge.
+
+Spines and legs
+~~~~~~~~~~~~~~~
+
+Each request bus and the update bus leaves its hub register and forks in
+the hub column, north to spine A and south to spine B, and runs east along
+each spine past the stations of its two positions. The stations are
+release 1.6's, with their registers, gates and cycles, and every leg keeps
+its two hops of one cycle. Each response leg runs west along its own spine
+through the OR chain of its two positions and then along the hub column to
+the hub, where the two chains meet in an OR ahead of the return register.
+Viseite-RDR bus plan, section Tall outline, gives every leg at every
+position.
+
+The longest leg runs from the hub to position 1 or 3, about 180 um of
+trunk and 270 um of spine, against 620 um of spine to position 3 in the
+strip. Its spine hop is estimated at 490 to 520 ps, 55% to 58% of the
+889 ps period, below the 65% at which a mid-spine station would be added.
+The estimate rests on the strip's hops to position 2, whose worst paths ran
+384 to 489 um in release 1.1 and took 466 to 526 ps in release 1.4
+(Viseite-RDR bus plan, sections Measured delays and With spare cells). The
+latency stays 17 cycles at every bank.
+
+Trunk layers
+~~~~~~~~~~~~
+
+In the hub column the trunks run north-south. The request and response
+trunks run on M7 with jogs on M6, and the update trunk on M5 with turns on
+M4. These are the planned layer pairs of the spine hops, with the roles of
+the two layers exchanged in the column, so every hop keeps its range for
+the router and its share in the spine report, at least two thirds of its
+routed wire on its two planned layers. The global routes keep every hop on
+its pair. The detailed router could not route the request and response
+spine hops held to M6 and M7 (or to any range above M3) through the hub
+column's cells, so they are opened to every routing layer for it, and
+keep 44 to 70% of their routed wire on M6 and M7; the update and bank hops
+keep their ranges and all of their wire on their pairs (run record Release
+1.7 layouts). The request and response hops therefore miss the plan's two
+thirds.
+
+The track shares follow from the platform's technology LEF and the core
+grid of the strip. A pair of supply straps is counted as blocked across
+its whole width, the gap between the two straps included, with the
+spacing to the next track on either side, as the strip's spine was counted
+(section Bus plan).
+
+.. list-table:: Trunk tracks in a hub column of 30.24 um
+   :header-rows: 1
+
+   * - layer
+     - tracks
+     - supply straps in the column
+     - clear tracks
+     - trunk wires
+     - share
+   * - M7, pitch 64 nm
+     - 472
+     - two pairs of 0.544 um straps 0.544 um apart, every 21.6 um, 27
+       tracks a pair
+     - 418
+     - 223: instrument request 77 and permission request 78, with the
+       hub's valid and bank number, and the responses 61 and 7
+     - 53%
+   * - M5, pitch 48 nm
+     - 630
+     - five pairs of 0.12 um straps 0.072 um apart, every 5.4 um, 8 tracks
+       a pair
+     - 590
+     - 144: valid, bank, table, way, address and data
+     - 24%
+
+Each half of the column, north and south of the fork, carries one copy of
+every request bus and of the update bus and the response chain of its own
+spine, so the shares hold over the whole height. Counted with the 8 tracks
+in the gap of each M7 pair, the request and response share would be 51%.
+All five legs on M7 alone would take 367 of the 418 clear tracks (88%).
+
+Clock
+~~~~~
+
+``clk`` enters the west edge at the hub. A trunk of ``BUFx24`` stages, at
+most 85 um apart, runs from the port into the hub column and forks there,
+north up the column to spine A and south to spine B, and then east along
+each spine to one tap a position, at the x of that position's sinks. Each
+position's banks and stations share its tap, so that the tree builder
+balances the banks' ``clk`` pins against the stations. The two spines
+mirror each other about the fork, so the bank clock pins of both spines
+are balanced to one insertion delay, position by position. Positions 0 and
+2, next to the hub column, take their taps about 150 um of trunk ahead of
+positions 1 and 3, and get no delay cells ahead of them.
+
+The hub is fed back from the north branch's stage that feeds position 0's
+tap, about 245 um along the branch from the fork, through a tap cell, a
+return leg of the trunk's own cells and a trim of small buffers. It is not
+fed at the entry, where it would lie about 400 ps ahead of the stations
+and the bank registers, which arrive at about 600 ps at the slow corner.
+The return leg scales from corner to corner as the positions' branches do,
+so the hub follows the stations' common arrival at every corner, and the
+ingress registers are built ahead of the hub.
+
+The hub's trim and the ingress registers' lead are set by the ingress
+window, which must keep 15 ps on each side at sign-off. The derates of the
+constraints (5% early and late) act on the whole clock path of the
+ingress registers and of the reference register of the port budgets,
+which share no credit for their common path at a port, so the window
+narrows by about a tenth of the hub's latency at the slow and the fast
+corner together. Aimed exactly at the stations' common arrival, with four
+delay cells ahead of positions 0 and 2 and the ingress registers built
+30 ps ahead as in release 1.6, the window came out about 18 ps wide, against
+30. Without the positions' delay cells the stations' common arrival and
+the hub come about 70 ps earlier at the slow corner. With three cells in
+the hub's trim the hub lies within 17 ps of that common arrival (16.3 ps
+after it at the slow corner and 11.4 ps at the fast one on the release
+layout), and the ingress registers are built 40 ps ahead of the hub, which
+takes hold buffers off their paths; at 45 ps they left the port registers'
+bound of 44.45 ps from the mean arrival. The window still misses its aim
+(run record Release 1.7 layouts). The run record of the tall top's
+release run gives the arrivals measured at each corner, of the hub, the
+ingress registers, the stations of each position and each bank's
+registers.
+
+Supply grid
+~~~~~~~~~~~
+
+The tall outline takes the strip's grid, M1 to M9 over the hub, spines and
+channels and M7 to M9 over the banks, unchanged in the new outline. The
+chip feeds it by the strip's rule (Viseite-RDR integration, section Power):
+every fourth M9 strap of each rail is fed, the fed straps 43.2 um apart,
+with a join every 43.2 um along each, a join being three points 6 um
+apart. The sign-off configuration's sources are generated by
+``flow/power_sources.py tall`` from the grid settings and the outline, 432
+VDD points (nine straps of 16 joins) and 384 VSS points (eight straps of
+16 joins). The static drop at the top is held to 1.5% on each rail, the
+top's share.
+
+Spare cells
+~~~~~~~~~~~
+
+The hub column's spare grid is derived from the floorplan by query, with
+the strip's cluster and rule (integration notes, section Spare cells): two
+columns of clusters at the quarter points of the hub column (x = 8.36 um
+and 22.93 um), and rows spread evenly over the core's height at most 21 um
+apart, which gives 34 rows 20.74 um apart from y = 697.03 um down to
+12.53 um. That is 68 clusters of eleven cells and a tie each, 816 cells. A
+cell is then at most a quarter of the column's width (7.3 um) across and
+10.4 um along from a cluster, within the reach of 20 um (Manhattan, from a
+cell to the centre of the nearest cluster), which is judged over the whole
+hub column, because its logic, the trunks' repeaters and the port
+registers reach over its whole height. The two clusters in the APB band at
+the north end clock their flop by ``pclk``, the others by ``clk``. The
+strip's plan, at fixed points from y = 341 um down to 121 um, would leave
+every cell north of about 360 um or south of about 100 um without a
+cluster in reach, the APB logic among them, and would clock its ``pclk``
+clusters at y = 341 um, about 340 um south of the APB logic.
+
+Power
+~~~~~
+
+The trunks' switching is budgeted against the top's own-cell goal of
+17 mW. A request bit runs from the hub along about 180 um of trunk to each
+spine and about 280 um along each, about 920 um of wire against 650 um in
+the strip (30 um in the hub column and 620 um of spine). Release 1.6's top
+spends 3.39 mW over the steady window in the switching of its repair and
+port buffers, most of them the spine's repeaters, which drive its wires
+(run record Power of release 1.6 against release 1.5, and its generated
+table of the groups, whose switching column gives the figure).
+Scaled by the longer wire, that gives an estimated +1.4 mW on release
+1.6's 15.20 mW, leaving 0.4 mW, under the 0.5 mW below which the plan
+gives each spine its own copy of the hub's request registers, loaded only
+for a message to that spine. The estimate scales every one of those
+buffers by the wire ratio and counts the update and response wires with
+the request bits. The copies were not built: a routed tall layout of the
+trials measured the top's own cells at 15.43 mW over the steady window
+(trial x3 of run record Release 1.7 layouts, sign-off's power check), and
+the copies were held back on that figure. The layout of the release run
+(t14) then drew 16.56 mW (the sign-off power check's instance table of
+that run, less the banks' rows), 0.44 mW under the goal, as the estimate
+had it, so by the plan's rule the copies are owed and stay open (run
+record Release 1.7).
+
 Sign-off names
 --------------
 
@@ -1107,6 +1407,12 @@ Sign-off names
      - ``signoff/rdr.limits.toml``; at 1.125 GHz, with and without spares,
        ``signoff/rdr_1125.limits.toml``; with the power goals of release
        1.6, ``signoff/rdr_power.limits.toml``
+     - ``func``, ``shift``
+     - ``clk``, ``pclk``
+   * - tall top, sign-off level ``rdr_tall``
+     - ``rdr``
+     - ``signoff/rdr_tall.limits.toml``, with release 1.6's power goal
+       of the top and a die area of at most 262,000 um²
      - ``func``, ``shift``
      - ``clk``, ``pclk``
    * - bank
@@ -1135,6 +1441,9 @@ Sign-off names
      - 0 to 3, west to east
      - 1, south
      - MX
+
+In the tall outline the instances keep their names and bank numbers and
+stand as section Tall outline gives.
 
 The workload run of the testbench prints ``FIGURE verdicts_per_us``, the
 verdicts per microsecond at the run's clock period, and

@@ -149,3 +149,11 @@ final,24.0,0.0,8.2,0,0,2689.6,15118,"release 1.6 top t11, t10 with the window ai
 final,14.9,0.0,9.8,0,0,2689.6,15118,"release 1.6 second run from commit 565d1c4: make signoff exits 2 in 4,515 s on one views comparison (apb inputs' setup 0.28 ps from sign-off's report, 0.25 ps allowed); bank SIGNOFF PASS as the first run, top SIGNOFF PASS (+14.9/+9.8 ps, IR 0.78%/0.86%, 171.82 mW, own cells 15.20 mW); the top's DEF has the bytes of trial t11 (release_1.6.rst)"
 final,14.9,0.0,9.8,0,0,2689.6,15118,"release 1.6 run from commit 922f3d8: make signoff exits 0 in 4,220 s; bank SIGNOFF PASS (+95.1/+12.1 ps, 19.58 mW), top SIGNOFF PASS (+14.9/+9.8 ps, IR 0.78%/0.86%, 171.82 mW, own cells 15.20 mW); spine hops to position 3 at most 60%, top 14,854 cells, both proofs equivalent, flat func +18.6/+10.6 and shift hold +9.8, window +15.0/+15.2, views read-back pass; layouts with the bytes of the second run, release 1.5's layouts with the bytes of its release run (release_1.6.rst)"
 power,,,,,,,,"release 1.6 run from commit 922f3d8 against release 1.5 over the steady window: top's own cells 17.44 to 15.20 mW (stations and their logic -2.12 mW, hold buffers -0.11 mW, 2,069 hold buffers against 2,961), bank as the first run (power_1.6.rst)"
+grt,0.8,0.0,0.6,0,,,17427,"release 1.7 tall top t7 (spare rows spread, 68 clusters): global route setup +0.8 ps, hold +0.6 ps (flow), 23 gcell edges into the router's reserve with free tracks, every spine hop at most 42%; the detailed route with the spine nets held to their layers stopped at 41,010 violations (release_1.7_layouts.rst)"
+final,17.3,0.0,6.5,0,0,,16894,"release 1.7 tall top t13: sign-off +17.3/+6.5 ps, electrical passed, window 17.3/18.5 ps; clocks failed (21 ingress registers up to 45.9 ps from the mean, limit 44.45) and drop 1.515% on VSS (release_1.7_layouts.rst)"
+final,15.2,0.0,6.1,0,0,2851.1,17104,"release 1.7 tall top t14, the release layout: sign-off +15.2/+6.1 ps, clocks and drop (1.17%) passed; window 15.2/6.2 ps against 15 each side; request and response spine hops 44 to 69% on M6 and M7 (release_1.7_layouts.rst)"
+final,,,,,,,,"release 1.7 run from commit ff62d61, stopped after 51 minutes when the disk filled up: bank SIGNOFF PASS (+95.1/+12.1 ps, 19.58 mW), bank and strip layouts with the bytes of release 1.6's release run, tall top t14 built; both tops' sign-off runs passed 24 checks before they stopped, the tall top's electrical failed (18 scan flops at 329.9 ps of slew, limit 320) (release_1.7.rst)"
+final,-8.5,-109.4,5.7,0,0,,17063,"release 1.7 tall top t17 from commit 52b93a5 (every buffer of the scan enable's tree made a BUFx6f): flow setup -8.5 ps, window 5.7/11.9 ps; taken back (release_1.7_layouts.rst)"
+final,-11.9,-174.4,3.6,0,0,,17290,"release 1.7 tall top t18 (the scan enable's tree repaired with 35% of the slew limit in hand): flow setup -11.9 ps; taken back (release_1.7_layouts.rst)"
+checks,,,,,,,16288,"release 1.7 own checks on t14 after the run: scan, reset, clock slew 55.6 ps, size (16,288 cells, +1.8%), channels and spares (farthest 17.79 um) pass; flat hold -10.7 ps (func fast) and -0.4 ps (shift slow), window hold +6.2 ps, 14 spine hops off their layers; the routed proof's netlist stopped on a station gate's copies (release_1.7.rst)"
+power,,,,,,,,"release 1.7 tall top t14 in the stopped run: own cells 16.56 mW over the steady window by the power check's instance table less the banks' rows (the same sum gives the strip 15.20 mW), banks 156.62 mW; trial x3 15.43 mW (release_1.7.rst)"
