@@ -74,7 +74,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # clk to pclk crossing
 # the acknowledge and the status bits (version, core ready) each pass a
-# two-stage synchronizer on pclk and are read one at a time, so they need
-# only settle within one pclk period
+# two-stage synchronizer of their own on pclk, and one pclk period bounds
+# each path. The APB side ends a command's wait on the acknowledge low and
+# core ready high, which a core reset drops at one edge and nothing orders,
+# so where the acknowledge is seen to fall an edge first, BUSY reads 0
+# through the reset and the clear (mended by eco/crossing)
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

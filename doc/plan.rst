@@ -343,10 +343,15 @@ The two clocks meet only in these crossings:
      - ``clk``
      - four-phase request and acknowledge, the request through a two-stage
        synchronizer, the held data sampled after it
-   * - command acknowledge
+   * - command acknowledge and hold
      - ``clk``
      - ``pclk``
-     - two-stage synchronizer
+     - two-stage synchronizer on each bit. The hold is one register, the
+       acknowledge or a core that is not ready, so it stays 1 through a core
+       reset and the clear. The request falls once both read 1, and the
+       command's wait ends on the hold with ``CORE_READY`` (release 1.8 on;
+       before it, on the acknowledge with ``CORE_READY``, which a core reset
+       drops at one edge)
    * - ``VERSION``, ``CORE_READY``
      - ``clk``
      - ``pclk``
