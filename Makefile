@@ -382,12 +382,13 @@ clean:
 -include flow/metal.mk
 -include flow/gated.mk
 -include flow/tall.mk
+-include flow/crossing.mk
 -include flow/tall_ci.mk
 -include flow/tall_checks.mk
 -include flow/gated/tests.mk
 -include flow/gated/checks.mk
 -include flow/gated/phase_tests.mk
--include flow/gated/apb_tests.mk
+-include flow/crossing/apb_tests.mk
 -include flow/gated/power_tests.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, the sign-off
@@ -487,5 +488,5 @@ handoff-1.5: handoff-metal
 # release 1.6: gated SRAM clocks and stage registers, both levels laid out
 # again (flow/gated.mk)
 .PHONY: signoff handoff
-signoff: signoff-1.7
-handoff: handoff-1.7
+signoff: signoff-1.8
+handoff: handoff-1.8

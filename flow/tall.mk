@@ -5,10 +5,13 @@
 # it applied. The tall top is laid out under build/tall by the strip's flow
 # with its own configuration and the scripts of flow/tall, reads release
 # 1.6's bank from build/gated, and is signed off on signoff/rdr_tall.toml.
+# From release 1.8 on, the copy also takes the APB unit's mended crossing
+# (eco/crossing) after its own patch; release 1.7's layout t14 is built
+# without it at commit 5022607.
 TALL := $(BUILD)/tall
 TALL_STAMPS := $(TALL)/stamps
 TALL_SRC := $(TALL)/src
-TALL_PATCHES := $(sort $(wildcard eco/tall/*.patch))
+TALL_PATCHES := $(sort $(wildcard eco/tall/*.patch)) $(sort $(wildcard eco/crossing/*.patch))
 
 $(TALL_STAMPS)/src.md5: FORCE
 	$(call stamp,$(ECO_COPIED_FILES) $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(TALL_PATCHES),$(ECO_COPIED))
@@ -56,15 +59,19 @@ TALL_CLOCK_SETTINGS := CLOCK_TAP_DELAYS=0,0,0,0 CLOCK_HUB_DELAY=3 INGRESS_AHEAD=
 # - after release 1.6's hook after the tree, the request stations' hops into
 #   their banks are repaired towards 33% of the period, bare ports get their
 #   buffer again and the scan enable's tree is held to 250 ps of slew
-#   (flow/tall/cts_post.tcl)
-TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% POST_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=% INGRESS_AHEAD=%,\
+#   (flow/tall/cts_post.tcl); after the route repair, the tree is sized up
+#   on the routed wires to 290 ps, where the scan flops of position 0 had
+#   reached 330 to 362 ps (flow/top/scan_enable_repair.tcl)
+TALL_TOP_SETTINGS := $(filter-out PRE_CTS_TCL=% POST_CTS_TCL=% SPARE_PLAN=% SPARE_AFTER_CREATE=% CLOCK_TAP_DELAYS=% CLOCK_HUB_DELAY=% INGRESS_AHEAD=% POST_DETAIL_ROUTE_TCL=%,\
 	$(GRADE_TOP_SETTINGS) $(SPARE_TOP_SETTINGS) $(GATED_TOP_SETTINGS)) \
 	PRE_CTS_TCL=$(abspath flow/tall/cts_pre.tcl) POST_CTS_TCL=$(abspath flow/tall/cts_post.tcl) BANK_HOP_AIM=0.33 \
-	SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS)
+	SPARE_PLAN=$(abspath flow/tall/spare_plan.tcl) SPARE_AFTER_CREATE=$(abspath flow/tall/scan_stitch.tcl) $(TALL_CLOCK_SETTINGS) \
+	POST_DETAIL_ROUTE_TCL=$(abspath flow/top/route_finish.tcl) SCAN_ENABLE_SLEW_AIM=290
 # the layout's scripts, whose content the stamps hold; the checks' scripts
 # of the folder are not among them
 TALL_CHECK_SCRIPTS := flow/tall/channels.tcl flow/tall/check_floorplan.tcl flow/tall/clock_arrivals.tcl flow/tall/spare_hole.py
-TALL_SCRIPTS := $(sort $(filter-out $(TALL_CHECK_SCRIPTS),$(wildcard flow/tall/*.tcl))) tools/tall_route_release.tcl
+TALL_SCRIPTS := $(sort $(filter-out $(TALL_CHECK_SCRIPTS),$(wildcard flow/tall/*.tcl))) tools/tall_route_release.tcl \
+	flow/top/route_finish.tcl flow/top/scan_enable_repair.tcl
 
 # The bank is release 1.6's: its views, GDS, DEF and netlist are read from
 # release 1.6's build, which make builds first, and no bank target is made

@@ -105,34 +105,35 @@ test-bench-starts-tall-netlist:
 	grep "^bench from\|BENCH FAIL" $(TALL_BAD_NETLIST)/check.log
 	test $$(grep -c "^bench from [a-z0-9]*: 0 of 1 runs pass" $(TALL_BAD_NETLIST)/check.log) -eq $(words $(TALL_STARTS))
 
-# equivalence of the tall top's RTL with release 1.6's, the banks kept as
-# boxes with their pins, each text proved against the other's gates
+# equivalence of the tall top's RTL with the strip's of the same release
+# (release 1.6's copy with the mended crossing), the banks kept as boxes with
+# their pins, each text proved against the other's gates
 TALL_EQ := $(TALL)/equivalence_rtl
 TALL_EQ_FILES := $(TOP_RTL) rtl/bank/rdr_bank.sv
 TALL_EQ_SETTINGS := EQUIV_LIBS="$(SLOW_CELL_LIBS)" EQUIV_BLACKBOXES=rdr_bank EQUIV_CLOCKS="clk pclk" EQUIV_THREADS=4
 
 .PHONY: equivalence-tall-rtl
-equivalence-tall-rtl: $(TALL_SRC)/patched
+equivalence-tall-rtl: $(TALL_SRC)/patched $(CROSSING_SRC)/patched
 	rm -rf $(TALL_EQ)
 	mkdir -p $(TALL_EQ)
-	printf '%s\n' $(abspath $(addprefix $(GATED_SRC)/,$(TALL_EQ_FILES))) > $(TALL_EQ)/gated.f
+	printf '%s\n' $(abspath $(addprefix $(CROSSING_SRC)/,$(TALL_EQ_FILES))) > $(TALL_EQ)/strip.f
 	printf '%s\n' $(abspath $(addprefix $(TALL_SRC)/,$(TALL_EQ_FILES))) > $(TALL_EQ)/tall.f
-	$(TALL_EQ_SETTINGS) $(EQUIV_RTL_CMD) rdr $(TALL_EQ)/gated.f $(TALL_EQ)/tall.f $(TALL_EQ)/tall_against_gated
-	$(TALL_EQ_SETTINGS) $(EQUIV_RTL_CMD) rdr $(TALL_EQ)/tall.f $(TALL_EQ)/gated.f $(TALL_EQ)/gated_against_tall
+	$(TALL_EQ_SETTINGS) $(EQUIV_RTL_CMD) rdr $(TALL_EQ)/strip.f $(TALL_EQ)/tall.f $(TALL_EQ)/tall_against_strip
+	$(TALL_EQ_SETTINGS) $(EQUIV_RTL_CMD) rdr $(TALL_EQ)/tall.f $(TALL_EQ)/strip.f $(TALL_EQ)/strip_against_tall
 
 # the proof must fail on a copy whose hub drops spine B's instrument hit
 TALL_EQ_BAD := $(TALL)/equivalence_rtl_bad
 
 .PHONY: test-equivalence-tall-rtl
-test-equivalence-tall-rtl: $(TALL_SRC)/patched tests/cases/tall/hub_hit_spine_b_lost.patch
+test-equivalence-tall-rtl: $(TALL_SRC)/patched $(CROSSING_SRC)/patched tests/cases/tall/hub_hit_spine_b_lost.patch
 	rm -rf $(TALL_EQ_BAD)
 	mkdir -p $(TALL_EQ_BAD)/src
 	cp -r $(TALL_SRC)/rtl $(TALL_EQ_BAD)/src/
 	patch -s -p4 -d $(TALL_EQ_BAD)/src < tests/cases/tall/hub_hit_spine_b_lost.patch
 	! diff -q $(TALL_SRC)/rtl/top/rdr.sv $(TALL_EQ_BAD)/src/rtl/top/rdr.sv > /dev/null
-	printf '%s\n' $(abspath $(addprefix $(GATED_SRC)/,$(TALL_EQ_FILES))) > $(TALL_EQ_BAD)/gated.f
+	printf '%s\n' $(abspath $(addprefix $(CROSSING_SRC)/,$(TALL_EQ_FILES))) > $(TALL_EQ_BAD)/strip.f
 	printf '%s\n' $(abspath $(addprefix $(TALL_EQ_BAD)/src/,$(TALL_EQ_FILES))) > $(TALL_EQ_BAD)/bad.f
-	status=0; $(TALL_EQ_SETTINGS) $(EQUIV_RTL_CMD) rdr $(TALL_EQ_BAD)/gated.f $(TALL_EQ_BAD)/bad.f $(TALL_EQ_BAD)/proof \
+	status=0; $(TALL_EQ_SETTINGS) $(EQUIV_RTL_CMD) rdr $(TALL_EQ_BAD)/strip.f $(TALL_EQ_BAD)/bad.f $(TALL_EQ_BAD)/proof \
 		> $(TALL_EQ_BAD)/proof.log 2>&1 || status=$$?; cat $(TALL_EQ_BAD)/proof.log; \
 		test $$status -eq 1 || { echo "the proof of a copy without spine B's hit ended with exit $$status"; exit 1; }
 	grep -q "^rtl proof: not equivalent$$" $(TALL_EQ_BAD)/proof.log

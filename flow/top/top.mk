@@ -431,3 +431,10 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 	@grep -E "^(SIGNOFF|FAIL|OPEN)" $(TOP)/signoff.log | tail -40
 	$(MAKE) --no-print-directory -k clock-check-top spine-check-top size-check-top CHECK_STAGE=6_final
 	@test "$$(cat $(TOP)/signoff.status)" = 0
+
+# a script of one's own in the top's flow setting, for probes:
+# make top-run TOP_RUN_SCRIPT=FILE TOP_RUN_LOG=NAME (log in the flow's logs)
+.PHONY: top-run
+top-run:
+	$(call top_run,$(TOP_RUN_SCRIPT),$(TOP_RUN_LOG),)
+	@echo $(TOP_LOGS)/$(TOP_RUN_LOG).log
