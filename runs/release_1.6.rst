@@ -304,14 +304,13 @@ Surviving mutants:
   and fails on it (``make test-phase-table-fails``). Its count at the top
   stays, because that test is a bench of the bank.
 - top 31, named for the reset of the APB unit's ``command_waiting``, which
-  in sign-off's model holds the register at 0. BUSY then falls one pclk
-  cycle earlier after each command, a cycle that the specification does not
-  fix, and no read that it allows separates the mutant from a command that
-  ended just before a core reset, because STATUS follows the core two or
-  three pclk edges late. A directed APB reset test was written from the
-  specification (``make test-apb-reset``); it fails on the register without
-  its reset (``make test-apb-reset-fails``) and passes on this mutant,
-  which stays a survivor (run record Release 1.6 APB test).
+  in sign-off's model holds the register at 0. A core reset that falls
+  inside a command's crossing then lets BUSY read 0 with CORE_READY 0. The
+  directed APB reset test (``make test-apb-reset``) first passed on it,
+  because it read a reset as inside the crossing only 40 ns after it; with
+  the window placed from ``hdr_ready`` it fails on the mutant at 25 of 80
+  points, and the locked bench alone leaves it a survivor (run record
+  Release 1.6 APB test).
 
 Own checks, first run
 ~~~~~~~~~~~~~~~~~~~~~

@@ -19,8 +19,11 @@ a core reset that comes between the acknowledge and its fall, it falls with
 The design, the draw and the locked bench stay as they are. A bench of the
 project's own at the top's ports, ``tests/apb_reset``, was written from the
 Viseite-RDR interface specification (sections APB registers, Table writes
-and epochs, Clocks and resets, Resets alone and together). It does not catch
-survivor 31, for the reason given below.
+and epochs, Clocks and resets, Resets alone and together). Its first
+version, recorded below, did not catch survivor 31; the strict window of
+section Survivor 31 does. From release 1.8 its make targets run on release
+1.8's copy (run record Release 1.8); the figures here are from release
+1.6's.
 
 Test
 ----
@@ -66,7 +69,7 @@ the APB response is never unknown while the APB side is out of reset.
 ``+points=N`` and ``+step_ps=N`` give a shorter sweep, and ``+period_ns``
 sets the period of ``clk``.
 
-``make test-apb-reset`` runs the test on ``build/gated/src`` in 4.0 s::
+The first version ran on ``build/gated/src`` in 4.0 s::
 
    check apb_alone: 40 points, flip carried out at 35, dropped at 5
    check core_alone: 40 points, core reset in the crossing at 30
@@ -76,9 +79,10 @@ sets the period of ``clk``.
 A lost reset of ``command_waiting``
 -----------------------------------
 
-``make test-apb-reset-fails`` copies ``build/gated/src`` to
-``build/gated/apb_reset/waiting_reset_lost`` and applies
-``tests/cases/apb_reset/waiting_reset_lost.patch``, which moves
+The failing case copied ``build/gated/src`` to
+``build/gated/apb_reset/waiting_reset_lost`` and applied
+a patch (now ``tests/cases/apb_reset/crossing_waiting_reset_lost.patch``
+against release 1.8's copy), which moves
 ``command_waiting`` into a register of its own without the reset. The
 target passes only when the test fails with ``BUSY`` reading 1 in both
 steps that put the APB reset in the clear, and not in ``apb_alone``::
@@ -94,32 +98,36 @@ unknown until the first clear ends (28 reads, ``FAIL power_up at 76.7 ns:
 unknown APB response``). Verilator starts from zeros and shows only the
 reset cases.
 
-Why survivor 31 survives
-------------------------
+Survivor 31
+-----------
 
-With ``command_waiting`` held at 0, ``BUSY`` falls one ``pclk`` cycle
-earlier after each command. The specification bounds when ``BUSY`` falls
-only by the slot edge and the write, so that cycle is not specified.
+With ``command_waiting`` held at 0, ``BUSY`` follows the request and the
+acknowledge alone. After a core reset that falls between the APB side's
+view of the acknowledge and the core's fall of it, ``BUSY`` falls with
+``CORE_READY`` instead of holding until ``STATUS`` reads ``CORE_READY`` 1,
+against the interface specification, section Resets alone and together.
 
-The one specified difference is the rule that ``BUSY`` stays 1 until
-``STATUS`` reads ``CORE_READY`` 1 after a core reset during a command.
-The mutant breaks it only where the core reset falls after the APB side has
-seen the acknowledge and before the core has dropped it. ``STATUS`` shows
-the core two or three ``pclk`` edges late, so a read at the reset gives
-``BUSY`` 1 both there and where the core had dropped the acknowledge up to
-two cycles before the reset. In the second case the design itself lets
-``BUSY`` fall before ``CORE_READY`` reads 0. A trial of the bench that took
-``BUSY`` 1 at the reset as proof of a command cut short failed on the design
-at 1 of 16 points (``core_alone[8]``, ``BUSY reads 0 before CORE_READY reads
-1 after a core reset during a command``). The committed check counts a command
-as cut short only when ``BUSY`` reads 1 in a read that starts more than
-40 ns (four ``pclk`` cycles) after the reset. The mutant has dropped ``BUSY`` by then, so it passes the test.
+That window can be placed from the ports. The core acknowledges no earlier
+than the command's deciding edge (the slot edge for a flip, edge 1 for an
+instrument write, edge 9 for a permission or phase write), the slot edge is
+the edge that ends the cycle in which ``hdr_ready`` is low, and ``STATUS``
+shows a change in the core only after the second or third ``pclk`` edge
+that follows it. A core reset before the later of the edge at which the
+write reaches its table and the second ``pclk`` edge after the deciding
+edge is therefore inside the crossing, and ``BUSY`` must then stay 1 until
+``CORE_READY`` reads 1.
 
-A test that catches it would need the cycle in which the core drops the
-acknowledge, which the specification does not give. Either the
-specification states that the rule applies to a reset at or before the
-edge at which ``BUSY`` would have fallen without it, or the survivor stays
-listed with this reason.
+The first version of ``core_alone`` instead counted a command as cut short
+only where ``BUSY`` read 1 in a read that started more than 40 ns after the
+reset, which covers the whole window, and the mutant passed it. The test
+now finds the reserved slots from ``hdr_ready``, places half of its core
+resets around the first ``pclk`` edge after the deciding edge, and checks
+every reset inside that window strictly (tests/apb_reset). Run on release
+1.6's copy, it passes on the design (47 of 80 resets inside the crossing)
+and fails on the mutant, planted by hand in a scratch copy, at 25 of 80
+points with ``BUSY reads 0 with CORE_READY 0 after a core reset inside the
+crossing``. On release 1.8's copy the same case is ``make
+test-apb-reset-waiting-held`` (run record Release 1.8).
 
 Results
 -------
@@ -131,10 +139,14 @@ Results
      - design
      - lost reset
      - survivor 31 (held at 0)
-   * - default simulator, 40 points
+   * - default simulator, 40 points, first version of ``core_alone``
      - pass
      - fail, 132 checks
      - pass
+   * - default simulator, 80 points of ``core_alone`` with the strict window
+     - pass
+     - not run on this copy
+     - fail, 25 checks
    * - default simulator, 16 points of 4.3 ns, ``+period_ns=0.889``
      - pass
      - not run
@@ -153,8 +165,8 @@ The sign-off run was ``signoff run signoff/rdr_power.toml --only
 design,mutants -j 2`` with the bench added to that configuration for the run as
 ``[[extra_bench]]`` (plusargs ``+points=16 +step_ps=4300``), 1200 s.
 It left survivors 21, 31 and 112 (``mutants/mutants.csv``:
-``31,all,survived``). The configuration was then restored, because the bench
-catches no survivor of the draw.
+``31,all,survived``), since that version had no strict window. The
+configuration was then restored.
 
 Not covered
 -----------

@@ -3,7 +3,7 @@
 # global placement with its checks, equivalence, early sign-off and the
 # floorplan check, for release 1.1 and its ECO, for the 1.125 GHz grade, for
 # that grade with spare cells, for code 13 in its metal layers, for the
-# gated release and for the tall top
+# gated release, for the tall top and for the mended crossing
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -51,8 +51,8 @@ step metal-bench-fails make test-metal-bench
 
 # supply sources against the grid settings, and the check failing on bad lists
 # release 1.6: the third copy, the function of both configurations, the
-# SRAM clock tests and the mutants' better test, each with its failing
-# case, the activity check failing on release 1.5's bank, the new bank
+# SRAM clock tests, each with its failing case, the activity check failing
+# on release 1.5's bank, the new bank
 # built whole, whose views the tall top reads, with its checks through
 # global placement, its early sign-off run and proof, and the top proof's
 # gate merge with its two bad netlists
@@ -64,8 +64,6 @@ step sram-gate-fails make test-sram-gate-fails
 step sram-activity-fails make test-sram-activity-fails
 step phase-table make test-phase-table
 step phase-table-fails make test-phase-table-fails
-step apb-reset make test-apb-reset
-step apb-reset-fails make test-apb-reset-fails
 step bank-gated make bank-gated
 step flow-bank-gated make ci-bank-gated
 step equivalence-bank-gated make equivalence-bank-gated-ci
@@ -76,12 +74,25 @@ step eq-gate-merge make test-eq-gate-merge
 # given 0.3 mW, a total that does not parse and an instance left out
 step power-record-fails make test-power-record
 
-# release 1.7: the fourth copy, the tall top's function on its RTL, the
-# bench from random and all-ones starts with its failing case, the proof of
-# its RTL against release 1.6's with its failing case, its synthesis and
-# floorplan over release 1.6's bank with the floorplan and scan check, the
-# early sign-off run on that floorplan, and the check failing on a 13 um
-# channel and on a bank of row B-south turned R0
+# release 1.8: the fifth copy with the APB unit's crossing mended, the strip
+# top's function on it, and the directed APB tests with their failing cases:
+# the resets' test, a lost reset and command_waiting held at 0, and the
+# crossing with one synchronized bit late, which release 1.6's copy fails
+step crossing-src make crossing-src
+step function-top-crossing signoff run signoff/rdr_crossing.toml --only lock,design,bench -j 12 --out build/signoff/rdr_crossing.ci
+step apb-reset make test-apb-reset
+step apb-reset-fails make test-apb-reset-fails
+step apb-reset-waiting-held make test-apb-reset-waiting-held
+step apb-skew make test-apb-skew
+step apb-skew-fails make test-apb-skew-fails
+
+# the tall top (release 1.7, with the crossing of release 1.8): its copy,
+# its function on its RTL, the bench from random and all-ones starts with
+# its failing case, the proof of its RTL against the strip's with its
+# failing case, its synthesis and floorplan over release 1.6's bank with
+# the floorplan and scan check, the early sign-off run on that floorplan,
+# and the check failing on a 13 um channel and on a bank of row B-south
+# turned R0
 step tall-src make tall-src
 step function-top-tall signoff run signoff/rdr_tall.toml --only lock,design,bench -j 12 --out build/signoff/rdr_tall.ci
 step bench-starts-tall make bench-starts-tall-rtl

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -203,6 +204,8 @@ class Run:
                 if len(fields) != 6:
                     raise ValueError
                 values = [float(field) * 1000 for field in fields[2:]]
+                if not all(math.isfinite(value) for value in values):
+                    raise ValueError
             except ValueError:
                 raise RecordError(f"{instances}:{number}: unparsed line: {line[:120]}")
             if fields[0] in rows:

@@ -7,7 +7,7 @@ POWER_RECORD_TEST := $(BUILD)/power_record_test
 POWER_BAD_RUNS := flop unparsed missing
 POWER_BAD_flop := $$2 ~ /^DFF/ && !done { $$3 += 0.0003; $$6 += 0.0003; done = 1 } { print }
 POWER_BAD_flop_SAYS := % FAIL
-POWER_BAD_unparsed := $$2 ~ /^DFF/ && !done { $$6 = "nan?"; done = 1 } { print }
+POWER_BAD_unparsed := $$2 ~ /^DFF/ && !done { $$6 = "nan"; done = 1 } { print }
 POWER_BAD_unparsed_SAYS := unparsed line
 POWER_BAD_missing := $$2 ~ /^DFF/ && !done { done = 1; next } { print }
 POWER_BAD_missing_SAYS := 1 netlist instances missing
