@@ -215,8 +215,8 @@ messages/s at 941 ps and 1.090 G messages/s at 889 ps (release 1.3).
 Verdict
 -------
 
-Every accepted header gets exactly one verdict, in the order in which the
-headers were accepted. ``verdict_valid`` is high for one cycle, at edge 17 of
+Every accepted header that no core reset discards gets exactly one verdict,
+in the order in which the headers were accepted. ``verdict_valid`` is high for one cycle, at edge 17 of
 the message: the verdict register is loaded at the 17th rising edge after the
 edge that accepted the header, whatever banks the message used.
 ``verdict_data`` is all zeros while ``verdict_valid`` is low.
@@ -520,9 +520,10 @@ Update port of the bank
    * - ``upd_table[1:0]``
      - 0 instrument, 1 permission, 2 phase; 3 is never sent
    * - ``upd_way[1:0]``
-     - the way, or the version in bit 0 for a phase write
+     - the way, or the version in bit 0 for a phase write, bit 1 ignored
    * - ``upd_address[7:0]``
-     - the slot address, or the segment for a phase write
+     - the slot address, or the segment in bits 6:0 for a phase write, bit 7
+       ignored
    * - ``upd_data[127:0]``
      - the record; a permission record or phase entry in bits 63:0
 
@@ -530,7 +531,8 @@ Bank ports
 ----------
 
 Every bank port is synchronous to ``clk``. The bank's ``rst_n`` is a
-synchronous reset, already timed to ``clk`` by the top. A request is taken at
+synchronous reset, already timed to ``clk`` by the top. The bank's ``rst_n``
+must be low at 4 or more consecutive edges of ``clk``. A request is taken at
 the edge at which its valid is high (bank edge 0), and its response is driven
 from the bank output register after the third edge that follows (bank edge 3),
 valid for one cycle. Every response port is 0 while its valid is low, because
@@ -670,7 +672,10 @@ follows it. ``CORE_READY`` rises in the core at the edge at which
 transfer whose setup cycle follows the edge that accepted a command, until
 the crossing has finished. By then the command's slot edge has passed and its
 write has reached its table, and after a flip ``VERSION`` reads the new
-version.
+version. With both clocks at their function frequencies, ``BUSY`` reads 0
+again at most 13 cycles of ``pclk`` after the accepting edge, or after
+``STATUS`` first reads ``CORE_READY`` 1 following a core reset. ``STATUS``
+keeps no record of a core reset once ``CORE_READY`` reads 1 again.
 
 .. list-table:: ``COMMAND``
    :header-rows: 1
@@ -820,13 +825,14 @@ lasts, so ``STATUS`` is correct in the first transfer after the release.
    * - a core reset while a command is in its crossing, at any point of it
      - The command leaves no trace, also where its write had reached its table
        or its flip had changed the version. ``BUSY`` stays 1 until ``STATUS``
-       reads ``CORE_READY`` 1, and then falls.
+       reads ``CORE_READY`` 1, and then falls. The read that first shows
+       ``CORE_READY`` 1 may show ``BUSY`` 0 or 1.
    * - a ``COMMAND`` write after ``rst_n`` falls, before ``STATUS`` reads
        ``CORE_READY`` 0
      - It can be accepted, and it is then ended without effect as above.
    * - a ``COMMAND`` write during a core reset or the clear
      - It is refused, because ``CORE_READY`` reads 0. Writes of ``TARGET``
-       and ``DATA`` are accepted and kept.
+       and ``DATA`` are accepted and kept unless ``BUSY`` reads 1.
    * - the APB registers after a core reset
      - ``TARGET`` and ``DATA`` keep their values. ``STATUS`` reads
        ``VERSION`` 0, and ``CORE_READY`` 0 until the core is ready.
@@ -839,18 +845,24 @@ lasts, so ``STATUS`` is correct in the first transfer after the release.
        has finished, and once ``BUSY`` reads 0 the command has been carried
        out or never will be. With both clocks at their stated frequencies this
        is settled before a reset of minimum length ends, and ``BUSY`` reads 0
-       in the first transfer after the release.
+       in the first transfer set up after the release. Software that does
+       not know the outcome commits the staged record again, which
+       ``TARGET`` and ``DATA`` still hold, and reads a flip's outcome in
+       ``VERSION``.
    * - an APB reset during a transfer
      - The transfer does not end while ``presetn`` is low. A requester that
        the same reset clears drops it, and it then has no effect. A transfer
        that is held through the release ends in the first cycle with
        ``apb_pready`` high, with the response decided in its last setup
-       cycle, and a write then takes effect.
+       cycle, and a write then takes effect. Where ``presetn`` falls in or
+       before its setup cycle, the response's ``STATUS`` is as it stood
+       before or after the reset acted, which is free.
    * - a transfer whose setup cycle is the first with ``apb_pready`` high
      - It is carried out as usual.
    * - both resets together
      - Each acts as it does alone, and a command in its crossing leaves no
-       trace.
+       trace. ``BUSY`` reads 0 in the first transfer set up after the APB
+       release, also while the core is in reset or clear.
 
 Hash masks
 ----------
