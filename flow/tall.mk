@@ -226,12 +226,14 @@ release-strip:
 	$(GATED_MAKE) views-top check-views-top || status=1; \
 	exit $$status
 
-# the tall top's sign-off run, its own checks and views
+# the tall top's sign-off run, its own checks, the new gates' enable timing
+# and the views
 release-tall:
 	@status=0; \
 	signoff run signoff/rdr_tall.toml -j $(TOP_SIGNOFF_THREADS) $(TALL_SIGNOFF_ARGS) > $(TALL_TOP)/signoff.log 2>&1 || status=1; \
 	grep -E "^(SIGNOFF|FAIL|OPEN)" $(TALL_TOP)/signoff.log | tail -40; \
 	$(TALL_MAKE) -k $(TALL_CHECKS) clock-arrivals-top spare-check-top-hole CHECK_STAGE=6_final || status=1; \
+	$(TALL_MAKE) gate-enable FLAT_EXTRACTION=signoff || status=1; \
 	EQ_NETLIST_EDIT=$(abspath flow/gated/eq_gate_merge.tcl) $(TALL_MAKE) equivalence-top || status=1; \
 	$(TALL_MAKE) views-top check-views-top || status=1; \
 	exit $$status

@@ -8,9 +8,11 @@
 # of a gate has the gate's enable and test enable, and its clock input is
 # fed from the clk port through clock buffers alone; the checker reads
 # clock buffers as wires, so that under the checker's clock model the copies
-# are one gate that clocks all their registers. This script checks those
-# two facts for each copy, stops with an error where one fails, and only
-# then joins the copies: the first keeps its place and takes the gate's
+# are one gate that clocks all their registers. The routed repairs may put
+# buffers on an enable, so a copy's enable and test enable count as the
+# gate's where they reach the same net through buffers alone. This script
+# checks those facts for each copy, stops with an error where one fails, and
+# only then joins the copies: the first keeps its place and takes the gate's
 # name, and the registers of the others move to its output.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
@@ -48,16 +50,33 @@ proc eq_clock_from_root {net root} {
     return 0
 }
 
+# the net that a net is buffered from, through buffers alone
+proc eq_buffer_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return $net
+        }
+        set net $input
+    }
+    return $net
+}
+
 set joined 0
 dict for {gate copies} $groups {
     set copies [lsort -integer -index 0 $copies]
     set keep [lindex $copies 0 1]
-    set enable [[$keep findITerm ENA] getNet]
-    set test [[$keep findITerm SE] getNet]
+    set enable [eq_buffer_root [[$keep findITerm ENA] getNet]]
+    set test [eq_buffer_root [[$keep findITerm SE] getNet]]
     set output [[$keep findITerm GCLK] getNet]
     foreach entry $copies {
         set copy [lindex $entry 1]
-        if {[[$copy findITerm ENA] getNet] ne $enable || [[$copy findITerm SE] getNet] ne $test} {
+        if {[eq_buffer_root [[$copy findITerm ENA] getNet]] ne $enable
+            || [eq_buffer_root [[$copy findITerm SE] getNet]] ne $test} {
             utl::error FLW 982 "eq gate merge: [$copy getName] has another enable or test enable than [$keep getName]"
         }
         if {![eq_clock_from_root [[$copy findITerm CLK] getNet] $clock_root]} {

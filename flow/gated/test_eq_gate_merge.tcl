@@ -1,9 +1,11 @@
 # Test of the proof netlist's gate merge (eq_gate_merge.tcl) on a small
 # netlist built here: a clk port, a clock buffer, a gate's three copies at
 # the leaves, each clocking two flops, and a second enable. The merge must
-# join the good netlist into one gate named as the gate, and stop on each
-# bad one: a copy with another enable (FLW-0982), and a copy fed from a
-# cell other than a buffer (FLW-0983). Prints one line a case and exits 1
+# join the good netlist into one gate named as the gate, also where one
+# copy's enable comes through a buffer, and stop on each bad one: a copy
+# with another enable (FLW-0982), one whose enable comes through an
+# inverter (FLW-0982), and a copy fed from a cell other than a buffer
+# (FLW-0983). Prints one line a case and exits 1
 # on the first case that does not end as it should.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,7 +20,7 @@ proc master {name} {
     return $found
 }
 
-# the netlist of one case: CASE good, enable or feed
+# the netlist of one case: CASE good, buffered, enable, inverted or feed
 proc build {case} {
     set block [$::chip getBlock]
     if {$block ne "NULL"} { odb::dbBlock_destroy $block }
@@ -41,6 +43,13 @@ proc build {case} {
         set copy [odb::dbInst_create $block [master ICGx1_ASAP7_75t_L] u_tap0/u_inst_gate.u_icg_leaf$index]
         set enable enable
         if {$case eq "enable" && $index == 2} { set enable other_enable }
+        if {$case in {buffered inverted} && $index == 2} {
+            set enable enable_copy
+            set master [expr {$case eq "buffered" ? "BUFx2_ASAP7_75t_L" : "INVx2_ASAP7_75t_L"}]
+            set repeater [odb::dbInst_create $block [master $master] enable_repeater]
+            [$repeater findITerm A] connect [$block findNet enable]
+            [$repeater findITerm Y] connect [odb::dbNet_create $block enable_copy]
+        }
         set feed $trunk
         if {$case eq "feed" && $index == 1} { set feed $inverted }
         [$copy findITerm ENA] connect [$block findNet $enable]
@@ -58,10 +67,10 @@ proc build {case} {
 }
 
 set failures 0
-foreach {case expect} {good FLW-0985 enable FLW-0982 feed FLW-0983} {
+foreach {case expect} {good FLW-0985 buffered FLW-0985 enable FLW-0982 inverted FLW-0982 feed FLW-0983} {
     set block [build $case]
     set failed [catch {source $script} message]
-    if {$case eq "good"} {
+    if {$case in {good buffered}} {
         set gate [$block findInst u_tap0/u_inst_gate.u_icg]
         set copies 0
         foreach inst [$block getInsts] {
