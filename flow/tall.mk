@@ -267,4 +267,4 @@ excerpts-tall:
 	mkdir -p signoff/reports/rdr_tall
 	$(EXCERPTS) summary --log $(TALL_TOP)/signoff.log --level rdr_tall --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_tall/summary.txt
 	$(EXCERPTS) items --report $(TALL_TOP_SIGNOFF)/report.json --title "$(RELEASE_TITLE)" -o signoff/reports/rdr_tall/timing_layout.txt
-	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.7.txt
+	$(EXCERPTS) own --log $(RELEASE_LOG) --title "$(RELEASE_TITLE)" -o signoff/reports/own_checks_1.8_tall.txt
