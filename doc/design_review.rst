@@ -340,3 +340,47 @@ checks-tall-own``.
        test-spare-check-tall``, which fails it on a copy with the two
        clusters of one row moved 20.52 um north (423 cells beyond the
        reach)
+
+Release 1.8 change plan
+-----------------------
+
+Release 1.8 mends a defect of the APB unit's crossing and lays out both
+tops again. Its two failing cases are answered by the tests in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18-1
+     - A core reset drops the acknowledge and core-ready at one ``clk``
+       edge, and they pass separate synchronizers. Where the acknowledge
+       is seen to fall a ``pclk`` edge first, the APB unit's wait ends on
+       acknowledge low and core-ready high, and ``STATUS`` reads ``BUSY``
+       0 with ``CORE_READY`` 0 through the reset and the clear.
+     - high
+     - One core register, the hold (the acknowledge or a core that is not
+       ready), stays 1 through every core reset and clear and falls a
+       ``clk`` edge after core-ready rises. The request falls once the
+       acknowledge and the hold both read 1, and the wait ends on the hold
+       with core-ready.
+     - ``make test-apb-skew`` (each synchronized bit late by 0.3 to 10 ns,
+       672 core resets, none failing) and ``make test-apb-skew-fails``
+       (release 1.6's copy, 25 of 128 with core-ready late), and the
+       strict core-reset window of ``make test-apb-reset`` with ``make
+       test-apb-reset-waiting-held``, in CI
+   * - R18-2
+     - The constraints hold ``scan_en`` at 0 in func, so the flow's
+       repairs don't see its tree, and on the routed wires of a new layout
+       a leaf buffer gave 44 scan flops up to 362 ps of slew in shift,
+       over their 320 ps.
+     - medium
+     - After the route repair, the tree's cells are sized up on the routed
+       extraction to 290 ps, the fill is taken out and put back, and the
+       touched nets are routed again.
+     - sign-off's electrical check at both tops (run record Release 1.8)

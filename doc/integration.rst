@@ -1607,7 +1607,8 @@ The tall top (Viseite-RDR plan, section Tall outline) is a block of
 between the two spines, and the APB and scan pins on the north edge over
 the hub column. Its views come from ``make handoff`` under
 ``build/tall/handoff``, with the bank's of release 1.6 beside them, by the
-rule of section Hand-off views.
+rule of section Hand-off views. From release 1.8 it has the mended APB
+crossing.
 
 The chip's grid feeds it by the strip's rule (section Power): every fourth
 M9 strap of each rail, the fed straps 43.2 um apart, with joins every
@@ -1620,6 +1621,19 @@ gave 1.52% on VSS at its east edge.
 
 Sign-off status
 ---------------
+
+Release 1.8 is built by one ``make signoff`` from a clean checkout of
+commit faf5040 (run record Release 1.8). It lays out release 1.6's bank
+with its sign-off run, which gives its figures again, and both tops from
+the mended RTL over it. The strip top's hand-off is under
+``build/crossing/handoff`` and the tall top's under ``build/tall/handoff``,
+each with the bank's views, by the rule of section Hand-off views. The
+strip top (``signoff/reports/rdr_crossing/summary.txt``) gives +15.3/+7.4 ps
+of setup and hold, 171.15 mW (14.53 mW of its own cells) and 0.83%/0.84% of
+static drop; the tall top (``signoff/reports/rdr_tall/summary.txt``) gives
++1.8/+11.3 ps, 172.03 mW (15.41 mW) and 1.05%/1.02%. A chip that reads
+``STATUS`` after a core reset can rely on ``BUSY`` staying 1 until
+``CORE_READY`` reads 1 only from this release on.
 
 Release 1.6 is built by one ``make signoff`` that lays out both levels
 with their clock gates from synthesis and runs both of its sign-off

@@ -4,7 +4,8 @@ Viseite-RDR releases
 Each release of Viseite-RDR makes one change to the release before it.
 Each is signed off from one run of its own ``make`` target from a clean
 checkout of the commit below, and the targets build releases 1.1 to 1.6
-from the current checkout. The run records named in each section give the
+and 1.8 from the current checkout, and release 1.7's from its commit. The run
+records named in each section give the
 runs, and ``runs/runs.csv`` is the table of all runs.
 
 .. list-table::
@@ -16,12 +17,25 @@ runs, and ``runs/runs.csv`` is the table of all runs.
      - commit of the release run
      - targets
      - status
+   * - 1.8
+     - the APB unit's crossing mended, both tops laid out again over
+       release 1.6's bank
+     - faf5040
+     - ``make signoff-1.8``, ``make handoff-1.8`` (``make signoff`` and
+       ``make handoff`` build it), ``make crossing-TARGET``, ``make
+       tall-TARGET``
+     - see the README
+   * - 1.7
+     - the tall outline of release 1.6's top
+     - ff62d61, stopped; layout t14 at 5022607
+     - ``make signoff-1.7`` at that commit; from release 1.8 the tall top
+       takes the mended crossing
+     - not signed off
    * - 1.6
      - gated SRAM clocks and stage registers gated on their valid, both
        levels laid out again
      - 922f3d8
-     - ``make signoff-gated``, ``make handoff-gated`` (``make signoff`` and
-       ``make handoff`` build it), ``make gated-TARGET``
+     - ``make signoff-1.6``, ``make handoff-1.6``, ``make gated-TARGET``
      - signed off
    * - 1.5
      - reason code 13 (``MARKET_ORDER_SIZE``) in the metal layers of
@@ -62,6 +76,36 @@ runs, and ``runs/runs.csv`` is the table of all runs.
 
 Releases 1.1 and 1.2 run at 1.0625 GHz (941 ps) and releases 1.3 to 1.6 at
 1.125 GHz (889 ps), with the same outline and pins.
+
+Release 1.8
+-----------
+
+Release 1.8 mends the clk to pclk crossing of the APB unit. In release 1.6
+a core reset during a command's crossing could let ``STATUS`` read ``BUSY``
+0 with ``CORE_READY`` 0 through the reset and the clear, where the core's
+acknowledge was seen to fall a ``pclk`` edge ahead of core-ready. The core
+now sends a third bit, the hold (the acknowledge or a core that is not
+ready, in one register), and the APB unit ends a command's wait on it
+(Viseite-RDR plan, section Clocks, resets and modes). The patch stands in
+``eco/crossing``. ``make crossing-src`` applies it to a fifth copy,
+release 1.6's plus the patch, under ``build/crossing/src``, and the tall
+top's copy takes it after ``eco/tall``. Both tops are laid out again from
+synthesis over release 1.6's bank, the strip under ``build/crossing`` with
+release 1.6's settings and signed off on ``signoff/rdr_crossing.toml``, the
+tall top under ``build/tall`` on ``signoff/rdr_tall.toml``. After the route
+repair, a scripted stage sizes up the scan enable's tree on the routed
+wires (``flow/top/scan_enable_repair.tcl``). The run record is Release
+1.8.
+
+Release 1.7
+-----------
+
+Release 1.7 added the tall outline of release 1.6's top (Viseite-RDR plan,
+section Tall outline). Its release run of commit ff62d61 stopped before
+sign-off ended, and its layout t14 failed the electrical check on the scan
+enable's slew (run records Release 1.7 and Release 1.7 layouts). From
+release 1.8 the tall top is built with the mended crossing; commit 5022607
+builds layout t14.
 
 Release 1.6
 -----------
@@ -493,6 +537,15 @@ coverage and mutants), the SRAM wrapper tests and the phase-table test,
 each with its failing case, the SRAM clock activity check failing on
 release 1.5's bank, the new bank through global placement with its
 equivalence proof and early sign-off, the APB reset test with its failing
-case, and the top proof's gate merge on a good netlist and two bad ones.
+case, and the top proof's gate merge on a good netlist and bad ones. For
+release 1.7, the tall top's copy, its function, the bench from random and
+all-ones starts with its failing case, the proof of its RTL against the
+strip's, its synthesis, floorplan, floorplan check with two bad inputs and
+early sign-off, and the power record script on three bad runs. For release
+1.8, the fifth copy, ``signoff`` on the strip's configuration for the lock,
+the design and the testbench, the directed APB test with the strict
+core-reset window, its failing cases (``command_waiting`` without its reset
+and held at 0), and the crossing with one synchronized bit late, which
+passes on the fifth copy and fails on release 1.6's.
 It also holds the supply sources of the sign-off configurations to the
 grid settings and fails the check on bad lists.

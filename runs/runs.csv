@@ -157,3 +157,9 @@ final,-8.5,-109.4,5.7,0,0,,17063,"release 1.7 tall top t17 from commit 52b93a5 (
 final,-11.9,-174.4,3.6,0,0,,17290,"release 1.7 tall top t18 (the scan enable's tree repaired with 35% of the slew limit in hand): flow setup -11.9 ps; taken back (release_1.7_layouts.rst)"
 checks,,,,,,,16288,"release 1.7 own checks on t14 after the run: scan, reset, clock slew 55.6 ps, size (16,288 cells, +1.8%), channels and spares (farthest 17.79 um) pass; flat hold -10.7 ps (func fast) and -0.4 ps (shift slow), window hold +6.2 ps, 14 spine hops off their layers; the routed proof's netlist stopped on a station gate's copies (release_1.7.rst)"
 power,,,,,,,,"release 1.7 tall top t14 in the stopped run: own cells 16.56 mW over the steady window by the power check's instance table less the banks' rows (the same sum gives the strip 15.20 mW), banks 156.62 mW; trial x3 15.43 mW (release_1.7.rst)"
+final,21.5,0.0,6.4,0,0,2617.3,15911,"release 1.8 strip top (mended APB crossing, scan enable sized after the route repair: 3 cells, 6 nets), flow's extraction (release_1.8.rst)"
+final,-2.8,-5.5,10.1,0,0,2743.1,16987,"release 1.8 tall top (mended APB crossing, scan enable sized after the route repair: 1 cell, 2 nets), flow's extraction; sign-off +1.8 ps (release_1.8.rst)"
+signoff,15.3,,7.4,,,,,"release 1.8 strip top, release run of commit faf5040: SIGNOFF PASS rdr_crossing, 30 passed, 171.15 mW, own cells 14.53 mW, drop 0.83%/0.84% (release_1.8.rst)"
+signoff,1.8,,11.3,,,,,"release 1.8 tall top, release run of commit faf5040: SIGNOFF PASS rdr_tall, 30 passed, 172.03 mW, own cells 15.41 mW, drop 1.05%/1.02% (release_1.8.rst)"
+checks,,,,,,,15647,"release 1.8 strip own checks: all pass; ingress window +15.3/+12.9 ps misses its 15 ps hold aim (release_1.8.rst)"
+checks,,,,,,,16171,"release 1.8 tall own checks: all pass but the spine layer shares (14 hops at 47-65% on M6/M7); ingress window +1.9/+13.5 ps misses its aims (release_1.8.rst)"

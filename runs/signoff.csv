@@ -129,6 +129,24 @@ rdr_bank_spare,setup_slack_ns,0.07334
 rdr_bank_spare,synth_cells,14571
 rdr_bank_spare,timed_endpoints,37236
 rdr_bank_spare,wire_length_um,313212
+rdr_crossing,bench_latency_cycles,17
+rdr_crossing,bench_verdicts_per_us,1089.7
+rdr_crossing,bench_window_end_ns,14455.6
+rdr_crossing,bench_window_start_ns,11724.6
+rdr_crossing,cell_area_um2,2617.27
+rdr_crossing,core_area_um2,243285
+rdr_crossing,die_area_um2,247071
+rdr_crossing,excepted_endpoints,1728
+rdr_crossing,exceptions,28
+rdr_crossing,hold_slack_ns,0.007431
+rdr_crossing,max_delays_ns,10.889
+rdr_crossing,period_ns,0.889
+rdr_crossing,power_mw,171.153
+rdr_crossing,setup_slack_ns,0.015281
+rdr_crossing,synth_cells,8552
+rdr_crossing,timed_endpoints,20466
+rdr_crossing,top_own_power_mw,14.5319
+rdr_crossing,wire_length_um,413286
 rdr_eco,bench_latency_cycles,17
 rdr_eco,bench_verdicts_per_us,1029.5
 rdr_eco,bench_window_end_ns,12967.5
@@ -198,3 +216,21 @@ rdr_spare,setup_slack_ns,0.017635
 rdr_spare,synth_cells,8528
 rdr_spare,timed_endpoints,20258
 rdr_spare,wire_length_um,411378
+rdr_tall,bench_latency_cycles,17
+rdr_tall,bench_verdicts_per_us,1089.7
+rdr_tall,bench_window_end_ns,14455.6
+rdr_tall,bench_window_start_ns,11724.6
+rdr_tall,cell_area_um2,2743.05
+rdr_tall,core_area_um2,253061
+rdr_tall,die_area_um2,256151
+rdr_tall,excepted_endpoints,1728
+rdr_tall,exceptions,28
+rdr_tall,hold_slack_ns,0.011296
+rdr_tall,max_delays_ns,10.889
+rdr_tall,period_ns,0.889
+rdr_tall,power_mw,172.033
+rdr_tall,setup_slack_ns,0.001782
+rdr_tall,synth_cells,8551
+rdr_tall,timed_endpoints,20546
+rdr_tall,top_own_power_mw,15.4124
+rdr_tall,wire_length_um,571629
