@@ -50,30 +50,46 @@ test-apb-reset-waiting-held: $(CROSSING_SRC)/patched $(CROSSING_APB_SOURCES) \
 	$(call crossing_apb_mutant,waiting_held)
 	@$(CROSSING_APB_SUMMARY) waiting-held $@ $(CROSSING_APB)/waiting_held/src $(CROSSING_APB)/waiting_held/test.log
 
-# One run for each late bit, side by side, with clk at the faster grade's
-# 889 ps: $(call crossing_apb_skew,LIST,FOLDER,BITS)
+# One run for each skew setting, side by side, with clk at the faster
+# grade's 889 ps: $(call crossing_apb_skew,LIST,FOLDER,SETTINGS). A setting
+# is a late bit's name, or NAME=BIT:PS,BIT:PS,... with several bits late.
 define crossing_apb_skew
 @rm -rf $(2)
 @mkdir -p $(2)
-@for bit in $(3); do \
-	{ APB_RESET_FILES=$(1) $(CROSSING_APB_SIM) tests/apb_reset/run.sh +skew=$$bit +period_ns=0.889 \
-		> $(2)/$$bit.log 2>&1; echo $$? > $(2)/$$bit.log.status; } & \
+@for setting in $(3); do \
+	name=$${setting%%=*}; \
+	{ APB_RESET_FILES=$(1) $(CROSSING_APB_SIM) tests/apb_reset/run.sh +skew=$${setting#*=} +period_ns=0.889 \
+		> $(2)/$$name.log 2>&1; echo $$? > $(2)/$$name.log.status; } & \
 done; wait
 endef
 
+crossing_skew_logs = $(foreach setting,$(2),$(1)/$(firstword $(subst =, ,$(setting))).log)
+
+# Bits late together. The request into clk is late by its bound and one clk
+# edge (1.778 ns), and each bit into pclk by one pclk period, or in the
+# last two settings by its bound and one pclk edge (20 ns).
 CROSSING_SKEW_BITS := none command_hold command_ack core_version core_ready command_request
-CROSSING_SKEW_LOGS := $(patsubst %,$(CROSSING_APB)/skew/%.log,$(CROSSING_SKEW_BITS))
+CROSSING_SKEW_TOGETHER := \
+	request_hold=command_request:1778,command_hold:10000 \
+	request_ack=command_request:1778,command_ack:10000 \
+	hold_ack=command_hold:10000,command_ack:10000 \
+	request_hold_ack=command_request:1778,command_hold:10000,command_ack:10000 \
+	all_bits=command_request:1778,command_hold:10000,command_ack:10000,core_ready:10000,core_version:10000 \
+	request_hold_ack_20ns=command_request:1778,command_hold:20000,command_ack:20000 \
+	all_bits_20ns=command_request:1778,command_hold:20000,command_ack:20000,core_ready:20000,core_version:20000
+CROSSING_SKEW_SETTINGS := $(CROSSING_SKEW_BITS) $(CROSSING_SKEW_TOGETHER)
+CROSSING_SKEW_LOGS := $(call crossing_skew_logs,$(CROSSING_APB)/skew,$(CROSSING_SKEW_SETTINGS))
 
 .PHONY: test-apb-skew
 test-apb-skew: $(CROSSING_SRC)/patched $(CROSSING_APB_SOURCES)
-	$(call crossing_apb_skew,tests/apb_reset/crossing.f,$(CROSSING_APB)/skew,$(CROSSING_SKEW_BITS))
+	$(call crossing_apb_skew,tests/apb_reset/crossing.f,$(CROSSING_APB)/skew,$(CROSSING_SKEW_SETTINGS))
 	@$(CROSSING_APB_SUMMARY) skew $@ $(CROSSING_SRC) $(CROSSING_SKEW_LOGS)
 
 # Release 1.6's copy, whose core_ready and acknowledge fall at one clk edge
 # and pass separate synchronizers. With core_ready late the test must fail
 # with BUSY reading 0 and CORE_READY 0 after a core reset inside the crossing.
 GATED_SKEW_BITS := core_ready command_ack core_version
-GATED_SKEW_LOGS := $(patsubst %,$(CROSSING_APB)/skew_release_1.6/%.log,$(GATED_SKEW_BITS))
+GATED_SKEW_LOGS := $(call crossing_skew_logs,$(CROSSING_APB)/skew_release_1.6,$(GATED_SKEW_BITS))
 
 .PHONY: test-apb-skew-fails
 test-apb-skew-fails: $(GATED_SRC)/patched $(CROSSING_APB_SOURCES) tests/apb_reset/files.f

@@ -33,6 +33,8 @@ module apb_reset_tb;
   int period_ps = 941;
   real period_ns;
   string skew_name = "";
+  string bound_sweep = "window";
+  int ready_points = 80;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -40,6 +42,8 @@ module apb_reset_tb;
     void'($value$plusargs("points=%d", sweep_points));
     void'($value$plusargs("step_ps=%d", sweep_step_ps));
     void'($value$plusargs("skew=%s", skew_name));
+    void'($value$plusargs("bound_sweep=%s", bound_sweep));
+    void'($value$plusargs("ready_points=%d", ready_points));
     sweep_step = sweep_step_ps / 1000.0;
   end
 
@@ -119,6 +123,9 @@ module apb_reset_tb;
 
   int failures = 0;
   string case_name = "power_up";
+  longint case_start_ps = 0;
+
+  always @(case_name) case_start_ps = now_ps();
 
   function automatic void fail(input string text);
     failures++;
@@ -172,6 +179,38 @@ module apb_reset_tb;
     end
     ready_before = hdr_ready;
   end
+
+  // busy at every pclk edge, as a read set up in the cycle before sees it
+  localparam int PCLK_RING = 64;
+  longint pclk_edges = 0;
+  logic   busy_at [PCLK_RING];
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    busy_at[pclk_edges % PCLK_RING] = dut.u_apb.busy;
+  end
+
+  // first pclk edge after after_ps, up to until_ps, with busy low
+  function automatic longint first_idle_edge(input longint after_ps, input longint until_ps);
+    longint first;
+    longint last;
+    first = (after_ps - pclk_first_ps) / PCLK_PS + 2;
+    last = (until_ps - pclk_first_ps) / PCLK_PS + 1;
+    if (last > pclk_edges || pclk_edges - first >= PCLK_RING) begin
+      fail("busy is not on record for the pclk edges asked for");
+      return -1;
+    end
+    for (longint count = first; count <= last; count++)
+      if (busy_at[count % PCLK_RING] === 1'b0) return pclk_first_ps + (count - 1) * PCLK_PS;
+    return -1;
+  endfunction
+
+  // the core's acknowledge and core ready, as they rise
+  longint release_ps = -1;
+  longint ready_rise_ps = -1;
+
+  always @(posedge dut.u_update.command_ack) release_ps = now_ps();
+  always @(posedge dut.u_ingress.core_ready) ready_rise_ps = now_ps();
 
   // clk edge times, past or coming
   function automatic longint edge_time(input longint count);
@@ -361,6 +400,7 @@ module apb_reset_tb;
   int  crossing_resets;
   int  strict_resets;
   int  ready_to_idle_max;
+  int  ready_to_edge_max;
 
   task automatic follow_core_reset(input plan_t plan, input longint reset_ps, input longint grace_ps,
                                    output logic strict, output logic cut_short);
@@ -369,6 +409,7 @@ module apb_reset_tb;
     logic        ready_again = 1'b0;
     logic        reported = 1'b0;
     longint      ready_ps;
+    longint      idle_ps;
     int          polls = 0;
 
     strict = reset_ps < plan.strict_end_ps;
@@ -407,8 +448,13 @@ module apb_reset_tb;
     end
     if (status[BUSY] !== 1'b0) fail("BUSY still reads 1 after 40 reads once CORE_READY reads 1");
     if (status !== 32'd4) fail($sformatf("STATUS %h once the core is ready, expected 00000004", status));
+    idle_ps = first_idle_edge(ready_ps - 1, decided_ps);
+    if (idle_ps < 0 || (decided_ps > ready_ps && idle_ps <= decided_ps - 2 * PCLK_PS))
+      fail("the first read of BUSY 0 disagrees with busy at the pclk edges");
     if (cut_short && (decided_ps - ready_ps) / PCLK_PS > ready_to_idle_max)
       ready_to_idle_max = (decided_ps - ready_ps) / PCLK_PS;
+    if (cut_short && (idle_ps - ready_ps) / PCLK_PS > ready_to_edge_max)
+      ready_to_edge_max = (idle_ps - ready_ps) / PCLK_PS;
     crossing_resets += cut_short;
     strict_resets += strict;
   endtask
@@ -416,14 +462,17 @@ module apb_reset_tb;
   // command without a reset
   logic version;
 
-  task automatic command_bound(input int kind, input int number, input longint slot_lead_ps, output int cycles);
+  task automatic command_bound(input int kind, input int number, input longint slot_lead_ps,
+                               output int cycles, output int edge_cycles, output longint release_lead_ps);
     logic [31:0] status;
     longint      accept_ps;
+    longint      idle_ps;
     plan_t       plan;
     int          polls = 0;
 
     place_command(kind, number, slot_lead_ps, accept_ps);
     plan = plan_command(kind, accept_ps);
+    release_ps = -1;
     do begin
       read_register(STATUS, status);
       polls++;
@@ -436,70 +485,183 @@ module apb_reset_tb;
       if (status[VERSION] !== ~version) fail($sformatf("VERSION reads %b after a flip from %b", status[VERSION], version));
       version = ~version;
     end
+
+    // the read before saw busy high, two pclk cycles earlier
+    idle_ps = first_idle_edge(accept_ps, decided_ps);
+    if (idle_ps < 0 || idle_ps <= decided_ps - 2 * PCLK_PS)
+      fail($sformatf("%s: the first read of BUSY 0 disagrees with busy at the pclk edges", kind_name(kind)));
+    edge_cycles = (idle_ps - accept_ps) / PCLK_PS;
+    if (release_ps < accept_ps) fail($sformatf("%s: no acknowledge after the accept", kind_name(kind)));
+    release_lead_ps = release_ps - accept_ps;
   endtask
 
-  // skew mode, one bit late through a transport delay
-  longint skew_ps = 0;
+  // skew mode, synchronized bits late through transport delays
+  localparam int SINGLE_DELAYS = 4;
+  localparam longint SINGLE_DELAY_PS [SINGLE_DELAYS] = '{300, 5000, 9700, 10000};
+
+  string  late_bits [$];
+  longint late_ps [string];
+  logic   several_late = 1'b0;
   logic   skew_on = 1'b0;
-  int     skewed_captures = 0;
+  int     skewed_captures [string];
+  longint ack_delay_ps = 0;
+  longint version_delay_ps = 0;
+  longint ready_delay_ps = 0;
+  longint request_delay_ps = 0;
+  longint hold_delay_ps = 0;
   logic   ack_late;
   logic   version_late;
   logic   ready_late;
   logic   request_late;
-  logic   skew_source;
-  logic   skew_copy;
 
-  always @(dut.u_update.command_ack) ack_late <= #(skew_ps * 1ps) dut.u_update.command_ack;
-  always @(dut.u_update.version) version_late <= #(skew_ps * 1ps) dut.u_update.version;
-  always @(dut.u_ingress.core_ready) ready_late <= #(skew_ps * 1ps) dut.u_ingress.core_ready;
-  always @(dut.u_apb.command_request) request_late <= #(skew_ps * 1ps) dut.u_apb.command_request;
+  always @(dut.u_update.command_ack) ack_late <= #(ack_delay_ps * 1ps) dut.u_update.command_ack;
+  always @(dut.u_update.version) version_late <= #(version_delay_ps * 1ps) dut.u_update.version;
+  always @(dut.u_ingress.core_ready) ready_late <= #(ready_delay_ps * 1ps) dut.u_ingress.core_ready;
+  always @(dut.u_apb.command_request) request_late <= #(request_delay_ps * 1ps) dut.u_apb.command_request;
 
 `ifdef APB_COMMAND_HOLD
   logic hold_late;
 
-  always @(dut.u_update.command_hold) hold_late <= #(skew_ps * 1ps) dut.u_update.command_hold;
+  always @(dut.u_update.command_hold) hold_late <= #(hold_delay_ps * 1ps) dut.u_update.command_hold;
 `endif
 
-  always_comb begin
-    case (skew_name)
-      "command_ack": {skew_source, skew_copy} = {dut.u_update.command_ack, ack_late};
-      "core_version": {skew_source, skew_copy} = {dut.u_update.version, version_late};
-      "core_ready": {skew_source, skew_copy} = {dut.u_ingress.core_ready, ready_late};
-      "command_request": {skew_source, skew_copy} = {dut.u_apb.command_request, request_late};
-`ifdef APB_COMMAND_HOLD
-      "command_hold": {skew_source, skew_copy} = {dut.u_update.command_hold, hold_late};
-`endif
-      default: {skew_source, skew_copy} = 2'b00;
-    endcase
-  end
-
-  // a capture that sees the late copy differ from the core's own bit
+  // a capture that sees a late copy differ from the core's own bit
   always @(posedge pclk) begin
-    if (skew_on && skew_name != "command_request" && skew_copy !== skew_source) skewed_captures++;
+    if (ack_delay_ps > 0 && ack_late !== dut.u_update.command_ack) skewed_captures["command_ack"]++;
+    if (version_delay_ps > 0 && version_late !== dut.u_update.version) skewed_captures["core_version"]++;
+    if (ready_delay_ps > 0 && ready_late !== dut.u_ingress.core_ready) skewed_captures["core_ready"]++;
+`ifdef APB_COMMAND_HOLD
+    if (hold_delay_ps > 0 && hold_late !== dut.u_update.command_hold) skewed_captures["command_hold"]++;
+`endif
   end
 
   always @(posedge clk) begin
-    if (skew_on && skew_name == "command_request" && skew_copy !== skew_source) skewed_captures++;
+    if (request_delay_ps > 0 && request_late !== dut.u_apb.command_request) skewed_captures["command_request"]++;
   end
 
-  task automatic apply_skew();
-    case (skew_name)
-      "none": ;
-      "command_ack": force dut.u_apb.command_ack = ack_late;
-      "core_version": force dut.u_apb.core_version = version_late;
-      "core_ready": force dut.u_apb.core_ready = ready_late;
-      "command_request": force dut.u_update.command_request = request_late;
+  function automatic logic known_bit(input string name);
 `ifdef APB_COMMAND_HOLD
-      "command_hold": force dut.u_apb.command_hold = hold_late;
+    if (name == "command_hold") return 1'b1;
 `endif
-      default: begin
-        fail($sformatf("+skew=%0s names no bit of this copy", skew_name));
-        $display("BENCH FAIL (%0d)", failures);
-        $error("no bit to delay");
-        $finish;
+    return name == "command_ack" || name == "core_version" || name == "core_ready" || name == "command_request";
+  endfunction
+
+  function automatic logic all_digits(input string text);
+    if (text.len() == 0) return 1'b0;
+    for (int place = 0; place < text.len(); place++)
+      if (text.getc(place) < "0" || text.getc(place) > "9") return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic stop_bench(input string text);
+    fail(text);
+    $display("BENCH FAIL (%0d)", failures);
+    $error("%0s", text);
+    $finish;
+  endtask
+
+  // +skew=none, +skew=BIT, or +skew=BIT:PS,BIT:PS,... with a delay for each bit
+  task automatic read_skew();
+    string item;
+    string name;
+    string delay;
+    int    from = 0;
+    int    colon;
+    int    delays = 0;
+
+    if (skew_name == "none") return;
+    for (int place = 0; place <= skew_name.len(); place++) begin
+      if (place < skew_name.len() && skew_name.getc(place) != ",") continue;
+      item = skew_name.substr(from, place - 1);
+      from = place + 1;
+      colon = -1;
+      for (int index = 0; index < item.len(); index++)
+        if (item.getc(index) == ":") colon = index;
+      name = colon < 0 ? item : item.substr(0, colon - 1);
+      delay = colon < 0 ? "" : item.substr(colon + 1, item.len() - 1);
+      if (!known_bit(name)) stop_bench($sformatf("+skew=%0s names no bit '%0s' of this copy", skew_name, name));
+      if (late_ps.exists(name)) stop_bench($sformatf("+skew=%0s names %0s twice", skew_name, name));
+      if (colon >= 0 && !all_digits(delay)) stop_bench($sformatf("+skew=%0s gives %0s no delay in ps", skew_name, name));
+      late_bits.push_back(name);
+      late_ps[name] = delay.atoi();
+      delays += colon >= 0;
+    end
+    several_late = delays > 0;
+    if (delays != 0 && delays != late_bits.size() || delays == 0 && late_bits.size() != 1)
+      stop_bench($sformatf("+skew=%0s is neither one bit nor bits with their delays", skew_name));
+  endtask
+
+  task automatic apply_skew();
+    foreach (late_bits[index]) begin
+      case (late_bits[index])
+        "command_ack": force dut.u_apb.command_ack = ack_late;
+        "core_version": force dut.u_apb.core_version = version_late;
+        "core_ready": force dut.u_apb.core_ready = ready_late;
+        "command_request": force dut.u_update.command_request = request_late;
+`ifdef APB_COMMAND_HOLD
+        "command_hold": force dut.u_apb.command_hold = hold_late;
+`endif
+        default: stop_bench($sformatf("no bit %0s to delay", late_bits[index]));
+      endcase
+    end
+  endtask
+
+  function automatic longint delay_of(input string name);
+    return late_ps.exists(name) ? late_ps[name] : 0;
+  endfunction
+
+  task automatic set_delays();
+    ack_delay_ps = delay_of("command_ack");
+    version_delay_ps = delay_of("core_version");
+    ready_delay_ps = delay_of("core_ready");
+    request_delay_ps = delay_of("command_request");
+    hold_delay_ps = delay_of("command_hold");
+    skew_on = 1'b0;
+    foreach (late_bits[index]) skew_on |= late_ps[late_bits[index]] > 0;
+  endtask
+
+  function automatic longint largest_delay();
+    longint largest = 0;
+    foreach (late_bits[index])
+      if (late_ps[late_bits[index]] > largest) largest = late_ps[late_bits[index]];
+    return largest;
+  endfunction
+
+  function automatic string delay_text(input longint delay);
+    return delay % 100 == 0 ? $sformatf("%0.1f", delay / 1000.0) : $sformatf("%0.3f", delay / 1000.0);
+  endfunction
+
+  function automatic string setting_name();
+    string name = "";
+    foreach (late_bits[index]) begin
+      if (late_ps[late_bits[index]] == 0) continue;
+      name = {name, name == "" ? "" : " and ", $sformatf("%0s +%0s ns", late_bits[index], delay_text(late_ps[late_bits[index]]))};
+    end
+    return name == "" ? "none" : name;
+  endfunction
+
+  // late bits that a case saw across a capture edge
+  int skewed_cases [string];
+
+  task automatic count_skewed_case(output logic skewed);
+    skewed = 1'b0;
+    foreach (late_bits[index]) begin
+      if (late_ps[late_bits[index]] > 0 && skewed_captures.exists(late_bits[index])) begin
+        skewed_cases[late_bits[index]]++;
+        skewed = 1'b1;
       end
-    endcase
-    skew_on = skew_name != "none";
+    end
+    skewed_captures.delete();
+  endtask
+
+  task automatic check_skewed_cases(input string where);
+    foreach (late_bits[index]) begin
+      if (late_ps[late_bits[index]] > 0 && !skewed_cases.exists(late_bits[index])) begin
+        case_name = $sformatf("%0s[%0s]", where, setting_name());
+        fail($sformatf("no reset put %0s late across a capture edge", late_bits[index]));
+      end
+    end
+    skewed_cases.delete();
   endtask
 
   // The slot lead that puts a clk edge lag_ps ahead of the nth pclk edge
@@ -532,75 +694,224 @@ module apb_reset_tb;
   localparam int LAGS = 8;
   localparam longint LAG_PS [LAGS] = '{100, 250, 500, 1500, 3500, 5500, 7500, 9600};
 
-  function automatic string setting_name();
-    return skew_on ? $sformatf("%0s +%0.1f ns", skew_name, skew_ps / 1000.0) : "none";
-  endfunction
-
-  task automatic skew_resets(input longint delay_ps);
+  task automatic skew_resets();
     longint accept_ps;
     plan_t  plan;
     longint reset_edge_ps;
     logic   strict;
     logic   cut_short;
+    logic   skewed;
     int     kind;
     int     failed_before;
     int     failing = 0;
-    int     skewed_cases = 0;
+    int     skewed_resets = 0;
     int     cases = 0;
 
-    skew_ps = delay_ps;
     crossing_resets = 0;
     strict_resets = 0;
     ready_to_idle_max = 0;
+    ready_to_edge_max = 0;
     for (int nth = 1; nth <= 4; nth++) begin
       for (int lag = 0; lag < LAGS; lag++) begin
         kind = cases % KINDS;
         case_name = $sformatf("skew[%0s, pclk edge %0d, %0d ps]", setting_name(), nth, LAG_PS[lag]);
         failed_before = failures;
-        skewed_captures = 0;
+        skewed_captures.delete();
         place_command(kind, cases, reset_slot_lead(kind, nth, LAG_PS[lag], cases), accept_ps);
         plan = plan_command(kind, accept_ps);
         reset_edge_ps = pclk_after(plan.deciding_ps, nth) - LAG_PS[lag];
         if ((reset_edge_ps - plan.deciding_ps) % period_ps != 0 || plan.either_slot)
           fail("the command's slot is not where it was placed");
         // a late bit shows the core that much later, so the grace grows by it
-        follow_core_reset(plan, reset_edge_ps - period_ps / 2, 40000 + delay_ps, strict, cut_short);
+        follow_core_reset(plan, reset_edge_ps - period_ps / 2, 40000 + largest_delay(), strict, cut_short);
         version = 1'b0;
         cases++;
-        skewed_cases += skewed_captures > 0;
+        count_skewed_case(skewed);
+        skewed_resets += skewed;
         failing += failures > failed_before;
       end
     end
     $display("check skew %0s: %0d resets, %0d inside the crossing, %0d cut short after it, %0d with a skewed capture, %0d failing",
-             setting_name(), cases, strict_resets, crossing_resets - strict_resets, skewed_cases, failing);
-    $display("check skew %0s reset bound: %0d pclk cycles from the first read of CORE_READY 1 to the first read of BUSY 0, %0d resets in the crossing",
-             setting_name(), ready_to_idle_max, crossing_resets);
-    if (skew_on && skewed_cases == 0) begin
-      case_name = $sformatf("skew[%0s]", setting_name());
-      fail("no reset put the late bit across a capture edge");
-    end
+             setting_name(), cases, strict_resets, crossing_resets - strict_resets, skewed_resets, failing);
+    $display("check skew %0s reset bound: %0d pclk cycles from the first read of CORE_READY 1 to the first read of BUSY 0 (%0d to the first pclk edge with BUSY 0), %0d resets in the crossing",
+             setting_name(), ready_to_idle_max, ready_to_edge_max, crossing_resets);
+    check_skewed_cases("skew");
   endtask
 
-  // Commands without a reset, accepted at every half clk cycle of the slot
-  // pattern. The longest figures show up over about one clk cycle of accept
-  // positions, so a coarser sweep can miss them.
+  function automatic longint wrapped(input longint value, input longint modulus);
+    return (value % modulus + modulus) % modulus;
+  endfunction
+
+  // clk edges from the one after rst_n falls to the rise of core_ready:
+  // the reset, its second release edge and 273 clear edges
+  localparam int READY_EDGES = CORE_RESET_CYCLES + 1 + 273;
+
+  // core resets ahead of a command's slot, placed so that core_ready rises
+  // at each offset from the accept over two pclk cycles, and so at both
+  // phases of the back-to-back reads. the request is still high, so BUSY
+  // falls only after a whole handshake. +ready_points=N sets the count
+  task automatic ready_bound();
+    longint accept_ps;
+    longint offset_ps;
+    longint slot_lead_ps;
+    longint slot_ps;
+    int     back;
+    plan_t  plan;
+    logic   strict;
+    logic   cut_short;
+    int     kind;
+    int     failed_before;
+    int     failing = 0;
+
+    crossing_resets = 0;
+    strict_resets = 0;
+    ready_to_idle_max = 0;
+    ready_to_edge_max = 0;
+    for (int point = 0; point < ready_points; point++) begin
+      kind = point % KINDS;
+      offset_ps = (2 * point + 1) * PCLK_PS / ready_points;
+      case_name = $sformatf("ready[%0s, %0d ps]", setting_name(), offset_ps);
+      failed_before = failures;
+
+      // the clk edge ahead of the slot at which the reset acts
+      slot_lead_ps = 0;
+      for (back = 1; back <= 24; back++) begin
+        slot_lead_ps = 2 * PCLK_PS + wrapped(offset_ps - (READY_EDGES - back) * period_ps, 2 * PCLK_PS);
+        if (slot_lead_ps >= 22000 && slot_lead_ps < 28000 && slot_lead_ps < 32 * period_ps - period_ps / 4 &&
+            slot_lead_ps - back * period_ps - period_ps / 2 > 2000)
+          break;
+      end
+      if (back > 24) fail("no slot lead puts core_ready at the offset");
+
+      place_command(kind, point, slot_lead_ps, accept_ps);
+      plan = plan_command(kind, accept_ps);
+      slot_ps = edge_time(plan.slot_edge);
+      if (slot_ps != accept_ps + slot_lead_ps || plan.either_slot) fail("the command's slot is not where it was placed");
+      ready_rise_ps = -1;
+      follow_core_reset(plan, slot_ps - back * period_ps - period_ps / 2, 40000 + largest_delay(), strict, cut_short);
+      if (wrapped(ready_rise_ps - accept_ps, 2 * PCLK_PS) != offset_ps)
+        fail($sformatf("core_ready rose %0d ps after the accept, not at the planned offset", ready_rise_ps - accept_ps));
+      if (!strict) fail("the reset fell outside the crossing");
+      version = 1'b0;
+      failing += failures > failed_before;
+    end
+    $display("check skew %0s ready sweep: %0d resets, core_ready rising every %0d ps over two pclk cycles, %0d failing",
+             setting_name(), ready_points, 2 * PCLK_PS / ready_points, failing);
+    $display("check skew %0s ready sweep bound: %0d pclk cycles from the first read of CORE_READY 1 to the first read of BUSY 0 (%0d to the first pclk edge with BUSY 0)",
+             setting_name(), ready_to_idle_max, ready_to_edge_max);
+  endtask
+
+  // commands without a reset, first at every half clk cycle of the slot
+  // pattern. one acknowledged a pclk period later never ends BUSY earlier,
+  // so the fine pass takes the pclk period up to the latest acknowledge
+  // found, and a clk cycle either side. it puts the slot edge between each
+  // pair of neighbouring points at which an edge of one clock, moved by its
+  // delay, meets an edge of the other, so it meets every order of edges
+  // once. +bound_sweep=full takes the whole pattern
   localparam int BOUND_POINTS = 64;
+  localparam int EDGES_AFTER_ACCEPT = 20;
 
-  task automatic busy_bound(input longint delay_ps);
-    int cycles;
-    int longest [KINDS];
+  longint phases [$];
 
-    skew_ps = delay_ps;
+  function automatic void find_phases();
+    longint meets [$];
+    longint gap;
+
+    phases.delete();
+    for (int count = 0; count < EDGES_AFTER_ACCEPT; count++) begin
+      meets.push_back(wrapped(count * PCLK_PS + request_delay_ps, period_ps));
+      meets.push_back(wrapped(count * PCLK_PS - ack_delay_ps, period_ps));
+      meets.push_back(wrapped(count * PCLK_PS - hold_delay_ps, period_ps));
+    end
+    meets.sort();
+    foreach (meets[index]) begin
+      gap = (index + 1 < meets.size() ? meets[index + 1] : meets[0] + period_ps) - meets[index];
+      if (gap >= 2) phases.push_back(wrapped(meets[index] + gap / 2, period_ps));
+    end
+  endfunction
+
+  // a lead of the slot pattern, or the same lead a pattern earlier or later
+  function automatic logic in_window(input longint lead_ps, input longint low_ps, input longint high_ps);
+    for (int turn = -1; turn <= 1; turn++)
+      if (lead_ps + turn * 32 * period_ps >= low_ps && lead_ps + turn * 32 * period_ps <= high_ps) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic busy_bound();
+    int     cycles;
+    int     edge_cycles;
+    longint release_lead_ps;
+    longint lead_ps;
+    longint latest_ps;
+    longint latest_lead_ps;
+    longint fine_latest_ps;
+    longint low_ps;
+    longint high_ps;
+    int     longest [KINDS];
+    int     longest_edge [KINDS];
+    int     worst_cycles = 0;
+    int     worst_edge_cycles = 0;
+    int     worst_kind = 0;
+    longint worst_lead_ps = 0;
+    longint worst_release_ps = 0;
+    int     commands = 0;
+    int     fine_commands = 0;
+
+    find_phases();
     for (int kind = 0; kind < KINDS; kind++) begin
       longest[kind] = 0;
-      for (int point = 0; point < BOUND_POINTS; point++) begin
-        case_name = $sformatf("bound[%0s, %0s, %0.2f cycles]", setting_name(), kind_name(kind), 0.25 + point / 2.0);
-        command_bound(kind, point, longint'((0.25 + point / 2.0) * period_ps), cycles);
+      longest_edge[kind] = 0;
+      latest_ps = 0;
+      latest_lead_ps = 0;
+      for (int point = 0; point < BOUND_POINTS + 32 * phases.size(); point++) begin
+        if (point < BOUND_POINTS) begin
+          lead_ps = longint'((0.25 + point / 2.0) * period_ps);
+        end else begin
+          lead_ps = (point - BOUND_POINTS) / phases.size() * period_ps + phases[(point - BOUND_POINTS) % phases.size()];
+          if (point == BOUND_POINTS) begin
+            low_ps = latest_lead_ps - PCLK_PS - period_ps;
+            high_ps = latest_lead_ps + period_ps;
+            fine_latest_ps = 0;
+          end
+          if (bound_sweep != "full" && !in_window(lead_ps, low_ps, high_ps)) continue;
+        end
+        case_name = $sformatf("bound[%0s, %0s, slot lead %0d ps]", setting_name(), kind_name(kind), lead_ps);
+        skewed_captures.delete();
+        command_bound(kind, point, lead_ps, cycles, edge_cycles, release_lead_ps);
+        commands++;
+        if (cycles > EDGES_AFTER_ACCEPT - 2) fail("BUSY reads 1 past the pclk edges whose phases are swept");
+        if (point < BOUND_POINTS && release_lead_ps > latest_ps) begin
+          latest_ps = release_lead_ps;
+          latest_lead_ps = lead_ps;
+        end
+        if (point >= BOUND_POINTS) begin
+          fine_commands++;
+          if (release_lead_ps > fine_latest_ps) fine_latest_ps = release_lead_ps;
+        end
+        if (cycles > worst_cycles || cycles == worst_cycles && edge_cycles > worst_edge_cycles) begin
+          worst_cycles = cycles;
+          worst_edge_cycles = edge_cycles;
+          worst_kind = kind;
+          worst_lead_ps = lead_ps;
+          worst_release_ps = release_lead_ps;
+        end
         if (cycles > longest[kind]) longest[kind] = cycles;
+        if (edge_cycles > longest_edge[kind]) longest_edge[kind] = edge_cycles;
+      end
+      // the coarse pass is half a clk cycle apart, so the latest
+      // acknowledge lies at most that much beyond its own latest
+      if (bound_sweep != "full" && fine_latest_ps > latest_ps + period_ps / 2) begin
+        case_name = $sformatf("bound[%0s, %0s]", setting_name(), kind_name(kind));
+        fail($sformatf("the fine pass found an acknowledge %0d ps after the accept, past the coarse pass's %0d ps",
+                       fine_latest_ps, latest_ps));
       end
     end
     $display("check skew %0s bound: flip %0d, instrument write %0d, permission write %0d, phase write %0d pclk cycles from the accept to the first read of BUSY 0, %0d commands",
-             setting_name(), longest[0], longest[1], longest[2], longest[3], KINDS * BOUND_POINTS);
+             setting_name(), longest[0], longest[1], longest[2], longest[3], commands);
+    $display("check skew %0s first edge: flip %0d, instrument write %0d, permission write %0d, phase write %0d pclk cycles from the accept to the first pclk edge with BUSY 0, %0d phases, %0d commands in the fine pass",
+             setting_name(), longest_edge[0], longest_edge[1], longest_edge[2], longest_edge[3], phases.size(), fine_commands);
+    $display("check skew %0s longest: %0s accepted %0d ps ahead of a slot edge and acknowledged %0d ps after the accept, %0d pclk cycles to the first read of BUSY 0 and %0d to the first pclk edge with BUSY 0",
+             setting_name(), kind_name(worst_kind), worst_lead_ps, worst_release_ps, worst_cycles, worst_edge_cycles);
   endtask
 
   logic [31:0] status;
@@ -628,17 +939,21 @@ module apb_reset_tb;
     stage_record();
 
     if (skew_name != "") begin
+      read_skew();
       apply_skew();
-      if (skew_on) begin
-        skew_resets(300);
-        skew_resets(5000);
-        skew_resets(9700);
-        skew_resets(10000);
-        busy_bound(10000);
+      if (several_late || late_bits.size() == 0) begin
+        set_delays();
+        skew_resets();
       end else begin
-        skew_resets(0);
-        busy_bound(0);
+        // one bit, late by each delay in turn and by the last for the bounds
+        foreach (SINGLE_DELAY_PS[index]) begin
+          late_ps[late_bits[0]] = SINGLE_DELAY_PS[index];
+          set_delays();
+          skew_resets();
+        end
       end
+      ready_bound();
+      busy_bound();
     end else begin
 
       // apb reset alone in each cycle of a flip's crossing
@@ -753,11 +1068,16 @@ module apb_reset_tb;
     $finish;
   end
 
+  // a case still running after 100 us has hung
   initial begin
-    #1000000;
-    $display("BENCH FAIL watchdog");
-    $error("watchdog");
-    $finish;
+    forever begin
+      #10000;
+      if (now_ps() - case_start_ps > 100_000_000) begin
+        $display("BENCH FAIL watchdog in %0s", case_name);
+        $error("watchdog");
+        $finish;
+      end
+    end
   end
 
 endmodule

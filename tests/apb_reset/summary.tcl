@@ -62,16 +62,21 @@ proc failed_cases {lines loop says} {
     return [dict size $cases]
 }
 
+proc regexp_quote {text} {
+    return [regsub -all {[][+*?()|{}^$.\\]} $text {\\&}]
+}
+
 # a skew run's reset figures by setting
 proc skew_settings {lines log} {
     set settings {}
     foreach line $lines {
         if {[regexp {^check skew (.+): (\d+) resets, (\d+) inside the crossing, (\d+) cut short after it, (\d+) with a skewed capture, (\d+) failing$} \
                 $line -> setting resets strict cut skewed failing]} {
-            set name [regsub -all {[.+]} $setting {\\&}]
-            set after_ready [one_line $lines "^check skew $name reset bound: (\\d+) pclk cycles from the first read of CORE_READY 1 to the first read of BUSY 0, (\\d+) resets in the crossing\$" $log]
+            set name [regexp_quote $setting]
+            lassign [one_line $lines "^check skew $name reset bound: (\\d+) pclk cycles from the first read of CORE_READY 1 to the first read of BUSY 0 \\((\\d+) to the first pclk edge with BUSY 0\\), (\\d+) resets in the crossing\$" $log] \
+                after_ready ready_edge
             dict set settings $setting [dict create resets $resets strict $strict skewed $skewed failing $failing \
-                after_ready [lindex $after_ready 0]]
+                after_ready $after_ready ready_edge $ready_edge]
         }
     }
     if {[dict size $settings] == 0} {
@@ -80,24 +85,82 @@ proc skew_settings {lines log} {
     return $settings
 }
 
-# its longest time to BUSY 0 by setting
+# its resets placed by the rise of core_ready, by setting
+proc ready_sweeps {lines log} {
+    set sweeps {}
+    foreach line $lines {
+        if {[regexp {^check skew (.+) ready sweep: (\d+) resets, core_ready rising every (\d+) ps over two pclk cycles, (\d+) failing$} \
+                $line -> setting resets step failing]} {
+            set name [regexp_quote $setting]
+            lassign [one_line $lines "^check skew $name ready sweep bound: (\\d+) pclk cycles from the first read of CORE_READY 1 to the first read of BUSY 0 \\((\\d+) to the first pclk edge with BUSY 0\\)\$" $log] \
+                after_ready ready_edge
+            dict set sweeps $setting [dict create resets $resets failing $failing after_ready $after_ready ready_edge $ready_edge]
+        }
+    }
+    if {[dict size $sweeps] != 1} {
+        quit "[dict size $sweeps] ready sweep lines in $log"
+    }
+    return $sweeps
+}
+
+# its longest time to BUSY 0 by setting, read back to back and at the
+# first pclk edge with busy low
 proc skew_bounds {lines log} {
     set bounds {}
     foreach line $lines {
         if {[regexp {^check skew (.+) bound: flip (\d+), instrument write (\d+), permission write (\d+), phase write (\d+) pclk cycles from the accept to the first read of BUSY 0, (\d+) commands$} \
                 $line -> setting flip instrument permission phase commands]} {
-            dict set bounds $setting [dict create commands $commands \
-                after_accept [tcl::mathfunc::max $flip $instrument $permission $phase]]
+            set name [regexp_quote $setting]
+            lassign [one_line $lines "^check skew $name first edge: flip (\\d+), instrument write (\\d+), permission write (\\d+), phase write (\\d+) pclk cycles from the accept to the first pclk edge with BUSY 0, (\\d+) phases, (\\d+) commands in the fine pass\$" $log] \
+                flip_edge instrument_edge permission_edge phase_edge phases fine
+            lassign [one_line $lines "^check skew $name longest: (flip|instrument write|permission write|phase write) accepted (\\d+) ps ahead of a slot edge and acknowledged (\\d+) ps after the accept, (\\d+) pclk cycles to the first read of BUSY 0 and (\\d+) to the first pclk edge with BUSY 0\$" $log] \
+                kind lead release longest longest_edge
+            if {$longest != [tcl::mathfunc::max $flip $instrument $permission $phase]} {
+                quit "$setting: the longest command gives $longest pclk cycles against the bound line's in $log"
+            }
+            if {$fine == 0} {
+                quit "$setting: no command in the fine pass in $log"
+            }
+            dict set bounds $setting [dict create commands $commands after_accept $longest accept_edge $longest_edge \
+                kind $kind most_edges [tcl::mathfunc::max $flip_edge $instrument_edge $permission_edge $phase_edge]]
         }
     }
-    if {[dict size $bounds] == 0} {
-        quit "no bound check line in $log"
+    if {[dict size $bounds] != 1} {
+        quit "[dict size $bounds] bound check lines in $log"
     }
     return $bounds
 }
 
 proc skew_bit {setting} {
     return [lindex [split $setting] 0]
+}
+
+# the worse of two reset bounds, the read first and then the pclk edge
+proc worst_ready {worst setting figures} {
+    if {[dict get $figures after_ready] > [dict get $worst after_ready] ||
+        [dict get $figures after_ready] == [dict get $worst after_ready] &&
+        [dict get $figures ready_edge] > [dict get $worst ready_edge]} {
+        return [dict create after_ready [dict get $figures after_ready] ready_edge [dict get $figures ready_edge] setting $setting]
+    }
+    return $worst
+}
+
+# one bit late, or several, each named with its delay
+proc several_late {setting} {
+    return [expr {[string first " and " $setting] >= 0}]
+}
+
+# the delays of a setting, by bit
+proc setting_delays {setting} {
+    set delays {}
+    foreach part [split [string map {" and " "\n"} $setting] \n] {
+        if {![regexp {^([a-z_]+) \+([0-9.]+) ns$} $part -> bit delay] ||
+            $bit ni {command_request command_hold command_ack core_ready core_version}} {
+            quit "setting '$setting' has a part '$part' that is not a synchronized bit with its delay"
+        }
+        dict set delays $bit $delay
+    }
+    return $delays
 }
 
 lassign $argv mode target copy
@@ -169,43 +232,88 @@ switch -- $mode {
     skew {
         set resets 0
         set commands 0
-        set after_accept 0
-        set after_ready 0
-        set longest ""
         set bits {}
         set delays {}
+        set alone 0
+        set together 0
+        set request_most 0
+        set others_most 0
+        set accept [dict create after_accept -1 accept_edge -1]
+        set ready [dict create after_ready -1 ready_edge -1]
         foreach log $logs {
             lassign [read_log $log] status lines
             if {![passed $status $lines]} {
                 show_failures $lines $log
             }
-            dict for {setting figures} [skew_settings $lines $log] {
+            set settings [skew_settings $lines $log]
+            set sweeps [ready_sweeps $lines $log]
+            set bounds [skew_bounds $lines $log]
+            set last [lindex [dict keys $settings] end]
+            if {[dict keys $sweeps] ne [list $last] || [dict keys $bounds] ne [list $last]} {
+                quit "the ready sweep and the bound in $log are not for its last setting, $last"
+            }
+            dict for {setting figures} $settings {
                 if {[dict get $figures failing] != 0} {
                     quit "$setting: failing resets in $log without a failed check"
                 }
-                if {[skew_bit $setting] ne "none" && [dict get $figures skewed] == 0} {
+                if {$setting ne "none" && [dict get $figures skewed] == 0} {
                     quit "$setting: no reset put the late bit across a capture edge"
                 }
-                if {[skew_bit $setting] ni [concat $bits none]} {
-                    lappend bits [skew_bit $setting]
-                }
-                if {[llength $setting] == 3 && [string trimleft [lindex $setting 1] +] ni $delays} {
-                    lappend delays [string trimleft [lindex $setting 1] +]
+                if {$setting eq "none"} {
+                    set alone 1
+                } elseif {[several_late $setting]} {
+                    incr together
+                    dict for {bit delay} [setting_delays $setting] {
+                        if {$bit eq "command_request"} {
+                            set request_most [expr {max($request_most, $delay)}]
+                        } else {
+                            set others_most [expr {max($others_most, $delay)}]
+                        }
+                    }
+                } else {
+                    setting_delays $setting
+                    if {[skew_bit $setting] ni $bits} {
+                        lappend bits [skew_bit $setting]
+                    }
+                    if {[string trimleft [lindex $setting 1] +] ni $delays} {
+                        lappend delays [string trimleft [lindex $setting 1] +]
+                    }
                 }
                 incr resets [dict get $figures resets]
-                set after_ready [expr {max($after_ready, [dict get $figures after_ready])}]
+                set ready [worst_ready $ready $setting $figures]
             }
-            dict for {setting figures} [skew_bounds $lines $log] {
+            dict for {setting figures} $sweeps {
+                if {[dict get $figures failing] != 0} {
+                    quit "$setting: failing resets in the ready sweep of $log without a failed check"
+                }
+                incr resets [dict get $figures resets]
+                set ready [worst_ready $ready $setting $figures]
+            }
+            dict for {setting figures} $bounds {
                 incr commands [dict get $figures commands]
-                if {[dict get $figures after_accept] > $after_accept} {
-                    set after_accept [dict get $figures after_accept]
-                    set longest $setting
+                if {[dict get $figures after_accept] > [dict get $accept after_accept] ||
+                    [dict get $figures after_accept] == [dict get $accept after_accept] &&
+                    [dict get $figures accept_edge] > [dict get $accept accept_edge]} {
+                    set accept [dict merge $figures [dict create setting $setting]]
                 }
             }
         }
-        puts "$target: pass on $copy, 0 failing among $resets core resets and $commands commands, with no bit late and\
-              with [join $bits {, }] late by [join $delays {, }] ns, BUSY read 0 at most $after_accept pclk cycles after the\
-              accept ($longest) and $after_ready after CORE_READY read 1"
+        set late {}
+        if {$alone} {
+            lappend late "with no bit late"
+        }
+        if {[llength $bits] > 0} {
+            lappend late "with [join $bits {, }] late by [join $delays {, }] ns"
+        }
+        if {$together > 0} {
+            lappend late "with several bits late together in $together [expr {$together == 1 ? "setting" : "settings"}]\
+                          (the request by up to $request_most ns, the bits into pclk by up to $others_most ns)"
+        }
+        puts "$target: pass on $copy, 0 failing among $resets core resets and $commands commands, [join $late {, }];\
+              BUSY read 0 at most [dict get $accept after_accept] pclk cycles after the accept\
+              ([dict get $accept kind], [dict get $accept setting]; first pclk edge with BUSY 0 at\
+              [dict get $accept accept_edge]) and [dict get $ready after_ready] after CORE_READY read 1\
+              ([dict get $ready setting]; first pclk edge with BUSY 0 at [dict get $ready ready_edge])"
     }
     skew-fails {
         set parts {}
@@ -214,7 +322,7 @@ switch -- $mode {
             lassign [read_log $log] status lines
             set says {BUSY reads 0 with CORE_READY 0 after a core reset}
             foreach line [failures $lines] {
-                if {![regexp "^FAIL skew\\\[\[^\]\]*\\\] at \[0-9.\]+ ns: $says" $line]} {
+                if {![regexp "^FAIL (skew|ready)\\\[\[^\]\]*\\\] at \[0-9.\]+ ns: $says" $line]} {
                     quit "unexpected failure in $log: $line"
                 }
             }
@@ -228,8 +336,14 @@ switch -- $mode {
                 incr failing [dict get $figures failing]
                 lappend by_delay "[string trimleft [lindex $setting 1] +] ns [dict get $figures failing]"
             }
-            if {$failing != [failed_cases $lines skew $says]} {
-                quit "$failing failing resets counted in $log against [failed_cases $lines skew $says] failed cases"
+            dict for {setting figures} [ready_sweeps $lines $log] {
+                incr resets [dict get $figures resets]
+                incr failing [dict get $figures failing]
+                lappend by_delay "[string trimleft [lindex $setting 1] +] ns by the rise of core_ready [dict get $figures failing]"
+            }
+            set cases [expr {[failed_cases $lines skew $says] + [failed_cases $lines ready $says]}]
+            if {$failing != $cases} {
+                quit "$failing failing resets counted in $log against $cases failed cases"
             }
             if {$failing > 0} {
                 if {![bench_failed $status $lines]} {
