@@ -370,8 +370,9 @@ column.
        acknowledge and the hold both read 1, and the wait ends on the hold
        with core-ready.
      - ``make test-apb-skew`` (each synchronized bit late by 0.3 to 10 ns,
-       672 core resets, none failing) and ``make test-apb-skew-fails``
-       (release 1.6's copy, 25 of 128 with core-ready late), and the
+       and several together up to their bounds and an extra edge, 1,936
+       core resets, none failing) and ``make test-apb-skew-fails`` (release
+       1.6's copy, 25 of 208 with core-ready late), and the
        strict core-reset window of ``make test-apb-reset`` with ``make
        test-apb-reset-waiting-held``, in CI
    * - R18-2

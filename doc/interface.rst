@@ -673,7 +673,7 @@ transfer whose setup cycle follows the edge that accepted a command, until
 the crossing has finished. By then the command's slot edge has passed and its
 write has reached its table, and after a flip ``VERSION`` reads the new
 version. With both clocks at their function frequencies, ``BUSY`` reads 0
-again at most 13 cycles of ``pclk`` after the accepting edge, or after
+again at most 15 cycles of ``pclk`` after the accepting edge, or after
 ``STATUS`` first reads ``CORE_READY`` 1 following a core reset. ``STATUS``
 keeps no record of a core reset once ``CORE_READY`` reads 1 again.
 

@@ -35,7 +35,8 @@ Tests
 
 The directed APB test (``tests/apb_reset``) is written from the interface
 specification and runs on the fifth copy, ``build/crossing/src``. Every figure below is from its make targets
-on commit faf5040.
+on commit faf5040, but for the skew test's several-bit settings and its
+bound, which came after the release run and change no design file.
 
 .. list-table::
    :header-rows: 1
@@ -59,23 +60,51 @@ on commit faf5040.
      - fails as it must, on the strict check at 25 of 80 points
    * - ``make test-apb-skew``
      - each synchronized input (hold, acknowledge, version, core-ready) and
-       the request into ``clk`` late by 0.3, 5.0, 9.7 and 10.0 ns, core
-       resets through the acknowledge's window and commands across the
-       slot pattern
-     - pass: 0 of 672 resets and 1,536 commands fail
+       the request into ``clk`` late by 0.3, 5.0, 9.7 and 10.0 ns, and seven
+       settings with several late together (the request by up to 1.778 ns,
+       the bits into ``pclk`` by up to 20 ns), core resets through the
+       acknowledge's window and commands across the slot pattern
+     - pass: 0 of 1,936 resets and 17,768 commands fail
    * - ``make test-apb-skew-fails``
      - the same on release 1.6's copy
-     - fails as it must: ``BUSY`` 0 with ``CORE_READY`` 0 at 25 of 128
+     - fails as it must: ``BUSY`` 0 with ``CORE_READY`` 0 at 25 of 208
        resets with core-ready late, none with the acknowledge or the
        version late
 
-The skew test also measures how long ``BUSY`` stays 1. With clk at 889 ps
-and pclk at 10 ns, the first read of ``BUSY`` 0 comes at most 11 ``pclk``
-cycles after the accepting edge with no bit late, and 13 with the hold or
-the request a whole ``pclk`` period late (a synchronizer's extra edge).
-After a core reset during a crossing it comes at most 6 cycles after the
-first read of ``CORE_READY`` 1. The interface specification, section
-STATUS, now gives 13 cycles as the bound.
+The skew test also measures how long ``BUSY`` stays 1, with clk at 889 ps
+and pclk at 10 ns, the accept swept across the slot pattern and both
+clocks' phase, and ``busy`` recorded at every ``pclk`` edge. The first edge
+with ``BUSY`` 0 after the accepting edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - late bits
+     - first edge with ``BUSY`` 0
+     - first read of ``BUSY`` 0
+   * - none
+     - 10
+     - 11
+   * - the hold or the request alone, 10 ns
+     - 12
+     - 13
+   * - the request 1.778 ns (its bound and an extra ``clk`` edge) with the
+       hold, the acknowledge or both 10 ns
+     - 13
+     - 13
+   * - the same with the hold and the acknowledge 20 ns (their 10 ns bound
+       and an extra ``pclk`` edge)
+     - 15
+     - 15
+
+The worst case is a permission or phase write accepted 3.778 ns ahead of a
+slot edge, which passes that slot over. Back-to-back reads start at odd
+cycles, so a read lands on the edge figure or one cycle after it. After a
+core reset during a crossing, the first read of ``BUSY`` 0 comes at most 10
+cycles after the first read of ``CORE_READY`` 1 (20 ns model). The interface
+specification, section STATUS, gives 15 cycles for both, the worst case
+with every crossing wire at its bound and every synchronizer taking its
+extra edge.
 
 A search of the other own tests for checks eased after a failing trial
 found one: the power record script's case of an unparsed total wrote
@@ -307,5 +336,14 @@ Not run or not met
   after core-ready rises and the clear lasts about 250 ns. Sign-off's
   crossing check does not judge reconvergence, and the directed test
   delays each bit by up to one ``pclk`` period, one bit at a time.
+- The directed APB test passes in the project's simulator. Under
+  Verilator it fails at ``core_alone[24]`` (``BUSY reads 0 with CORE_READY
+  0 after a core reset inside the crossing``), and its skew mode does not
+  take effect there (the forced late copies are not applied). In that run
+  the bench's clk edge times lost their fraction of a nanosecond, so its
+  plan put the flip in the slot after the one the core took, and judged
+  strictly a reset that fell 8.5 ns after the core had dropped the
+  acknowledge; the design's signals in that run show the crossing finished
+  before the reset. The bench has not been made to run in Verilator.
 - The sign-off DRC deck ran on its default windows only; the typical
   views are written but not read back.
